@@ -1,0 +1,576 @@
+Browallia-TIC interface
+=======================
+
+This note gives what is seen at the ports and registers of ``tic_top`` and of
+the lane partition ``tic_lane``. It is the contract that the testbench checks.
+Cycle numbers count rising edges of the core clock, which is ``clk_a`` in mode A
+and ``clk_b`` in mode B.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``adc_data``
+     - 96
+     - in
+     - core
+     - sub-ADC samples, sample ``k`` in ``adc_data[12k+11:12k]``, two's complement
+   * - ``adc_valid``
+     - 1
+     - in
+     - core
+     - the word on ``adc_data`` is a converter word
+   * - ``cor_data``
+     - 112
+     - out
+     - core
+     - corrected samples, lane ``k`` in ``cor_data[14k+13:14k]``, two's complement
+   * - ``cor_valid``
+     - 1
+     - out
+     - core
+     - ``cor_data`` holds the correction of a valid input word
+   * - ``cfg_req``, ``cfg_we``
+     - 1, 1
+     - in
+     - ``cfg_clk``
+     - register request and direction (1 is a write)
+   * - ``cfg_addr``, ``cfg_wdata``
+     - 16, 32
+     - in
+     - ``cfg_clk``
+     - word address and write data
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 1, 32
+     - out
+     - ``cfg_clk``
+     - acknowledge, and read data while ``cfg_ack`` is high
+   * - ``clk_a``, ``clk_b``
+     - 1, 1
+     - in
+     -
+     - 1,000 MHz and 800 MHz converter clocks, asynchronous to each other
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - 50 MHz register port clock
+   * - ``rst_n``, ``cfg_rst_n``
+     - 1, 1
+     - in
+     -
+     - core reset and register port reset, active low, asynchronous assertion
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - 1, 1, 1
+     - in
+     -
+     - scan shift clock, shift enable, test clock select
+   * - ``scan_in``, ``scan_out``
+     - 16, 16
+     - in, out
+     - ``scan_clk``
+     - scan chains (chain ``2k+c`` passes lane ``k``'s chain ``c``)
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0. Both ``clk_a``
+and ``clk_b`` must run whenever ``rst_n`` is high, because a glitch-free clock
+mux cannot finish a switch to a stopped clock.
+
+Sample stream and latency
+-------------------------
+
+The converter presents one word of eight samples per core cycle. Samples are
+ordered in time as sample 0 to 7 of a word, then sample 0 of the next word. The
+pipeline runs every cycle and never stalls. A word with ``adc_valid`` low enters
+the pipeline as eight zero samples, so the filter window of nearby valid samples
+sees zeros there.
+
+The latency is exactly 13 core cycles in both modes and after every reset. A
+word sampled with ``adc_valid`` high at rising edge ``n`` leaves on
+``cor_data`` with ``cor_valid`` high so that the downstream device samples it at
+rising edge ``n + 13``. ``cor_valid`` is high for exactly those words that were
+valid at the input while the block was in the ``RUN`` state (see the mode
+sequencer below), and low for every other cycle. The value of ``cor_data`` while
+``cor_valid`` is low carries no meaning, but it is zero from reset until the
+first word leaves.
+
+A corrected sample is exact, as the reference model computes it, when the two
+input words before and after its own word were valid as well. At the edges of a
+stream the zero samples enter the differentiator.
+
+Corrected sample
+----------------
+
+For each lane the corrected output is computed from the lane's own sample
+``x`` (12-bit), the derivative ``d`` and the lane's coefficients, with exact
+integer arithmetic (``floor`` rounds toward minus infinity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - width
+   * - ``p[i]``
+     - ``y[i] - y[-i]`` for ``i = 1 .. M``, ``y[0] = x``
+     - 13 signed
+   * - ``d``
+     - ``floor(sum(h[i] * p[i]) / 2^8)``
+     - 17 signed
+   * - ``e``
+     - ``floor(skew * d / 2^16)``
+     - 16 signed
+   * - ``xs``
+     - ``16 * x - e``
+     - 18 signed
+   * - ``v``
+     - ``xs - offset``
+     - 19 signed
+   * - ``w``
+     - ``v * gain``
+     - 35 signed
+   * - ``z``
+     - ``sat14(floor((w + 2^15) / 2^16))``
+     - 14 signed
+
+``y[i]`` is the interleaved sample ``i`` places after the lane's own sample
+(negative ``i`` is earlier), ``M = (TAPS - 1) / 2``, and ``sat14`` clips to
+-8,192 and 8,191. ``gain`` is unsigned with 14 fractional bits (16,384 is 1.0),
+``offset`` is signed in quarters of an output LSB, and ``skew`` is signed in
+units of 2^-18 of the interleaved sample period, with a positive value
+correcting a lane that samples late. With nominal coefficients the output is
+``4 * x``. When ``CTRL.bypass`` is set the output is ``4 * x`` whatever the
+coefficients are.
+
+The differentiator coefficients are
+
+``h[i] = (-1)^(i+1) * floor(1024 * cos^2(pi * i / (TAPS + 1)) / i + 1/2)``
+
+which for the planned ``TAPS`` of 31 gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``i``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - ``h[i]``
+     - 1014
+     - -493
+     - 313
+     - -219
+     - 159
+     - -118
+     - 87
+     - -64
+     - 46
+     - -32
+     - 21
+     - -12
+     - 7
+     - -3
+     - 1
+
+Capture data for lane ``k`` is ``z`` or, with ``CTRL.cap_raw`` set, ``x``
+sign-extended to 14 bits.
+
+Estimates
+---------
+
+Each lane keeps three sums over a block of valid samples, taken on its own
+corrected sample ``z``:
+
+* ``S0``, the sum of ``z`` (offset estimate),
+* ``S1``, the sum of ``z^2`` (gain estimate),
+* ``S2``, the sum of ``q^2`` (skew estimate), where ``r = z - z_prev_channel``
+  and ``q = r - r_last``.
+
+``z_prev_channel`` is the corrected sample of the preceding channel in time: for
+lane ``k > 0`` lane ``k - 1``'s sample of the same word, and for lane 0 lane 7's
+sample of the previous word. ``r_last`` is ``r`` of the previous cycle, whether
+that cycle was valid or not, so ``q`` is the fs/4 notch of the full-rate stream
+(a zero at DC at the lane rate). ``r_last`` is 0 after reset. Only cycles with a
+valid output add to the sums. Squares are summed at full precision: a block
+holds at most 2^16 samples, so the sums need 30, 42 and 46 bits.
+
+A block ends with the word that the top marks with ``est_dump``. The lane then
+holds ``H0 = floor(S0 / 2^K)``, ``H1 = floor(S1 / 2^K)``, ``H2 = floor(S2 / 2^K)``
+and ``H3 = N`` (the number of valid samples in the block), and restarts its sums
+at zero. ``K`` is ``BLOCK.k``. The block holds exactly 2^K valid samples, except
+the first block after the block enters ``RUN``, which the top discards.
+
+Calibration rule
+----------------
+
+When a block ends in ``RUN`` with any bit of ``CAL_EN`` set, the calibration
+engine runs one round, using the estimates ``E[k][s]`` (``s`` = 0 offset,
+1 gain, 2 skew) of the eight lanes:
+
+1. Mean: ``m[s] = floor(sum over k of E[k][s] / 8)``.
+2. Sign: ``t[k][s]`` is +1 if ``E[k][s] - m[s] > DZ[s]``, -1 if
+   ``E[k][s] - m[s] < -DZ[s]``, else 0. ``DZ[s]`` is the dead zone register.
+3. Offset (if enabled): ``offset[k] += t[k][0] * STEP_OFFSET``.
+4. Gain (if enabled): ``gain[k] -= t[k][1] * STEP_GAIN``.
+5. Skew (if enabled): ``integ[k] += t[k][2]``. If ``integ[k] >= THR`` then
+   ``skew[k] += STEP_SKEW`` and ``integ[k] = 0``; if ``integ[k] <= -THR`` then
+   ``skew[k] -= STEP_SKEW`` and ``integ[k] = 0``. ``THR`` is ``SKEW_THR``, and 0
+   acts as 1.
+6. Re-centre each enabled coefficient set: ``c = floor(sum over k of coef[k] / 8)
+   - nominal`` and ``coef[k] -= c`` for every lane, with nominal 16,384 for gain
+   and 0 for offset and skew. The eight-lane mean then lies in
+   ``[nominal, nominal + 1)``, within one step of nominal.
+
+Every update saturates: gain to 0 .. 65,535, offset and skew to
+-32,768 .. 32,767, ``integ`` to -32,768 .. 32,767. Saturation applies after each
+of steps 3 to 6. The new coefficients are written to the lanes and to the active
+band's eight entries of the active mode's coefficient store before the next
+block ends. ``ROUNDS`` counts the rounds.
+
+Mode sequencer
+--------------
+
+The mode sequencer in the core domain owns the clock select of all nine clock
+muxes. Its states, as ``STATE.seq`` reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - what happens
+   * - 0
+     - ``INIT``
+     - after ``rst_n``: both coefficient stores are written with nominal
+       entries (gain 16,384, offset 0, skew 0, integrator 0), 128 cycles
+   * - 1
+     - ``HOLD``
+     - inputs are ignored (``cor_valid`` stays low) until software writes
+       ``CONFIRM`` to state that the converter runs on the selected clock
+   * - 2
+     - ``RUN``
+     - valid words are corrected and leave as valid; blocks and calibration run
+   * - 3
+     - ``DRAIN``
+     - a mode request differs from the mode: inputs are ignored, the last
+       calibration round finishes, then 17 cycles pass so that the pipeline is
+       empty
+   * - 4
+     - ``SWITCH``
+     - the new select is driven to the nine muxes; the sequencer waits for its
+       own mux to report the new clock, then 8 more cycles of the new clock
+   * - 5
+     - ``LOAD``
+     - the active band's eight entries of the new mode's store are loaded into
+       the lanes, then ``HOLD``
+
+Both after reset and after a switch the block waits in ``HOLD``, because the
+block cannot know when the converter has changed its own rate. A ``MODE`` write
+that differs from the current mode starts a switch from ``HOLD`` or ``RUN``. A
+``MODE`` write during ``DRAIN``, ``SWITCH`` or ``LOAD`` is kept and acted on in
+``HOLD``, so the last written mode always wins. ``CONFIRM`` outside ``HOLD`` is
+ignored. The wait of 8 cycles in ``SWITCH`` covers the spread between the nine
+muxes, which finish within one cycle of the old clock and one of the new clock
+of each other, plus 2 cycles of the status synchronizer.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it resets
+   * - ``rst_n``
+     - 100 ns
+     - the core of the top and every lane: registers, sequencer (to ``INIT``,
+       mode A), pipelines, estimates, coefficients (nominal); every mux
+       returns to ``clk_a``
+   * - ``cfg_rst_n``
+     - 100 ns
+     - the register port's handshake and ``PORT_STATUS``, nothing in the core
+
+The core reset asserts at once and releases through a synchronizer on each core
+clock, two cycles after ``rst_n`` rises. A mux that is switching when ``rst_n``
+falls first finishes that switch and then switches back to ``clk_a``; 100 ns
+covers two whole switches (each at most 10 ns), the synchronizers and the
+register port's view of the reset. The capture buffers keep their contents
+through any reset.
+
+Register port
+-------------
+
+The handshake is four-phase and synchronous to ``cfg_clk``. The requester raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and holds
+them until ``cfg_ack`` is high. The block raises ``cfg_ack``, with
+``cfg_rdata`` valid on a read, and holds it until ``cfg_req`` falls, then
+lowers it. ``cfg_rdata`` is 0 except while ``cfg_ack`` is high after a read.
+A new request may start once ``cfg_ack`` is low again. Accesses are executed one
+at a time, in order.
+
+While the core is in reset, or in the first cycles after its reset ends before
+the port has seen the release (at most 4 ``cfg_clk`` cycles), the port refuses
+requests: it acknowledges them with read data 0, discards writes and sets
+``PORT_STATUS.refused``. An access under way when ``rst_n`` falls is refused in
+the same way; a write of it may have been done before the reset, which then
+clears it. While ``cfg_rst_n`` is low the port acknowledges nothing. An access
+cut by ``cfg_rst_n`` is done in the core either wholly or not at all.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+RW registers read back what was written, within their fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x71C0_0001
+     -
+   * - 0x0001
+     - ``MODE``
+     - RW
+     - 0
+     - [0] requested mode, 0 is A and 1 is B
+   * - 0x0002
+     - ``STATE``
+     - RO
+     - 0
+     - [0] current mode, [3:1] ``seq``, [4] calibration round under way,
+       [5] capture under way
+   * - 0x0003
+     - ``CONFIRM``
+     - WO
+     -
+     - a write with [0] set ends ``HOLD``
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``bypass``, [1] ``cap_raw``
+   * - 0x0005
+     - ``BLOCK``
+     - RW
+     - 10
+     - [4:0] ``k``; a write stores the value clipped to 6 .. 16
+   * - 0x0006
+     - ``CAL_EN``
+     - RW
+     - 0
+     - [0] offset, [1] gain, [2] skew
+   * - 0x0007 to 0x0009
+     - ``STEP_OFFSET``, ``STEP_GAIN``, ``STEP_SKEW``
+     - RW
+     - 1
+     - [15:0] unsigned step
+   * - 0x000A to 0x000C
+     - ``DZ_OFFSET``, ``DZ_GAIN``, ``DZ_SKEW``
+     - RW
+     - 0
+     - [31:0] unsigned dead zone
+   * - 0x000D
+     - ``SKEW_THR``
+     - RW
+     - 4
+     - [15:0] integrator threshold
+   * - 0x000E
+     - ``BAND``
+     - RW
+     - 0
+     - [3:0] active band plan
+   * - 0x000F
+     - ``LOAD``
+     - WO
+     -
+     - a write with [0] set loads the active band's entries of the current
+       mode's store into the lanes
+   * - 0x0010
+     - ``ROUNDS``
+     - RO
+     - 0
+     - calibration rounds since reset
+   * - 0x0011
+     - ``BLOCKS``
+     - RO
+     - 0
+     - blocks ended in ``RUN`` since reset
+   * - 0x0020
+     - ``CAP_CTRL``
+     - RW
+     - 0
+     - write [0] = 1 starts a capture; read [0] busy, [1] done, [2]
+       ``read_busy`` (sticky, cleared by a start)
+   * - 0x0021
+     - ``CAP_ADDR``
+     - RW
+     - 0
+     - [9:0] capture word to read
+   * - 0x0024 to 0x0027
+     - ``CAP_DATA0`` to ``CAP_DATA3``
+     - RO
+     -
+     - bits [32j+31:32j] of capture word ``CAP_ADDR``
+   * - 0x0100 + 4k + f
+     - ``COEF``
+     - RO
+     - nominal
+     - lane ``k``'s coefficient ``f``: 0 gain, 1 offset, 2 skew, 3 integrator,
+       sign-extended
+   * - 0x0200 + 4k + s
+     - ``EST``
+     - RO
+     - 0
+     - lane ``k``'s held estimate ``s`` (``H0`` to ``H3``), sign-extended for
+       ``H0``
+   * - 0x1000 + 2e + h
+     - ``STORE_A``
+     - RW
+     - nominal
+     - mode A coefficient store, entry ``e`` = band x 8 + lane, half ``h``
+   * - 0x1100 + 2e + h
+     - ``STORE_B``
+     - RW
+     - nominal
+     - mode B coefficient store, laid out alike
+   * - 0xFFFF
+     - ``PORT_STATUS``
+     - RW
+     - 0
+     - [0] ``refused``, sticky, a write of 1 clears it; [1] core ready (RO).
+       Served by the port itself, also while the core is in reset
+
+A store entry is 64 bits: gain [15:0], offset [31:16], skew [47:32] and
+integrator [63:48]. Half 0 holds bits [31:0] and half 1 bits [63:32]. A write
+of one half leaves the other half as it was.
+
+Where requests meet
+-------------------
+
+* Register port and calibration engine on a store. The engine has priority; a
+  port access waits for it, at most one round. While any ``CAL_EN`` bit is set,
+  the engine owns the active band's entries of the active store: a port write
+  there is done, and the next round overwrites it with the engine's values. A
+  port write never changes the lanes' coefficients directly; ``LOAD`` does.
+* ``LOAD`` during a round is done after the round. ``LOAD`` in ``DRAIN``,
+  ``SWITCH``, ``LOAD`` or ``INIT`` is ignored, since the switch loads anyway.
+* Readback during a capture. A read of ``CAP_DATA`` while a capture runs is
+  answered at once with 0 and sets ``CAP_CTRL.read_busy``; the capture goes on
+  undisturbed. A start during a capture restarts it at word 0.
+* A mode request during a switch is kept, as described for the sequencer.
+* Store accesses during ``INIT`` wait until ``INIT`` ends.
+* Coefficient writes to the lanes take effect from the next cycle on for every
+  sample not yet past the correction stages, so a few samples around a write
+  may use either the old or the new value of each coefficient.
+
+Capture
+-------
+
+A capture writes 1,024 consecutive valid output words into the capture buffer,
+words 0 to 1,023, from the first valid output word after the start is done in
+the core. Word bits [14k+13:14k] hold lane ``k``'s capture data and bits
+[127:112] the low 16 bits of a core cycle counter that counts every cycle from
+reset, taken when the word leaves on ``cor_data``. Consecutive words of an
+unbroken stream differ by 1 in this field. The buffer's contents are undefined
+after power-up until a capture has written them.
+
+Lane ports
+----------
+
+``tic_lane`` is the same for all eight positions. The top rewires the stream so
+that the lane's own sample is the last (slot 7) of an eight-sample word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``clk_a``, ``clk_b``, ``scan_clk``
+     - 1 each
+     - in
+     - clocks into the lane's own mux
+   * - ``rst_n``, ``clk_sel``, ``test_mode``
+     - 1 each
+     - in
+     - raw core reset, clock select (1 is ``clk_b``), test clock select
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 2, 2
+     - in, in, out
+     - two scan chains
+   * - ``smp_data``, ``smp_valid``
+     - 96, 1
+     - in
+     - rewired word, slot ``j`` in ``[12j+11:12j]``, own sample in slot 7
+   * - ``est_dump``
+     - 1
+     - in
+     - marks the word that ends a block; travels with the word
+   * - ``nbr_data``
+     - 14
+     - in
+     - corrected sample of the preceding channel
+   * - ``cal_data``, ``cal_addr``, ``cal_we``
+     - 16, 2, 1
+     - in
+     - coefficient write: address 0 gain, 1 offset, 2 skew, 3 ignored
+   * - ``est_sel``
+     - 2
+     - in
+     - estimate select
+   * - ``ctl_bypass``, ``ctl_cap_raw``, ``ctl_block_k``
+     - 1, 1, 5
+     - in
+     - static controls
+   * - ``cor_data``, ``cor_valid``
+     - 14, 1
+     - out
+     - corrected own sample
+   * - ``cap_data``
+     - 14
+     - out
+     - capture data, aligned with ``cor_data``
+   * - ``est_data``
+     - 32
+     - out
+     - held estimate selected by ``est_sel``
+
+Lane timing, counted from the lane edge ``m`` at which a word is sampled on
+``smp_data``:
+
+* ``cor_data``, ``cor_valid`` and ``cap_data`` of that word's own sample change
+  after edge ``m + 10``.
+* ``nbr_data`` is sampled at edge ``m + 11`` and must then carry the preceding
+  channel's corrected sample of the same position in the stream.
+* The held estimates of a block that ends with that word are visible on
+  ``est_data`` from edge ``m + 18`` on. ``est_data`` is registered and shows the
+  value selected by ``est_sel`` one cycle after ``est_sel`` is presented.
+* ``cal_*`` is sampled at every edge, and a write takes effect from the next
+  cycle on. ``ctl_block_k`` is read when a block ends and must then be stable.

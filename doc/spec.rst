@@ -1,0 +1,267 @@
+Browallia-TIC specification
+===========================
+
+Browallia-TIC corrects the timing skew, gain and offset of an 8-way
+time-interleaved ADC. Eight 12-bit samples arrive every core cycle, 8 GS/s at
+1 GHz in mode A and 6.4 GS/s at 800 MHz in mode B, and eight corrected 14-bit
+samples leave 13 cycles later. The block is built on ASAP7 as two levels.
+``tic_lane`` corrects one sub-ADC and is hardened once and placed eight times
+(``u_lane0`` to ``u_lane7``). ``tic_top`` holds the sample spine, the capture
+buffer, the calibration engine, the register port and six SRAMs.
+
+The ports, registers, number formats, latency and the outcome of every
+collision are given in the Browallia-TIC interface note. This note gives the
+structure behind them.
+
+Data flow
+---------
+
+* The top registers the converter word every cycle (``top_in``). An invalid word
+  is registered as zeros. A second register holds the previous word.
+* For lane ``k`` the top forms ``smp_data`` from the two registers: slot ``j``
+  holds interleaved sample ``8t + k - 7 + j``, so the lane's own sample is in
+  slot 7. All eight lanes then run the same netlist.
+* Each lane keeps four words of history, enough for ``TAPS`` up to 33
+  (two future words). Above 33 a third future word is needed and the latency
+  grows by one cycle.
+* The differentiator pre-subtracts the 15 antisymmetric pairs, multiplies each
+  difference by its constant as a sum of shifted terms, and adds the terms in a
+  carry-save tree with one final adder.
+* The correction takes the skew product and the Farrow subtraction, then the
+  offset subtraction and the gain product, then rounding and saturation.
+* The lane's estimator takes the lane's own corrected output, the preceding
+  channel's corrected output (``nbr_data``) and the block marker.
+* The top registers all eight corrected samples and ``cor_valid`` in its output
+  register, feeds each lane its neighbour, and writes the capture buffer.
+
+Pipeline
+--------
+
+Edge numbers count from the edge at which the top input register takes a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - top input register, previous-word register
+     - ``top_in``
+   * - 1
+     - lane input register
+     - ``lane_window``
+   * - 2, 3
+     - two future words arrive; the window is complete after edge 3
+     - ``lane_window``
+   * - 4
+     - pre-subtracted pairs, own sample
+     - ``lane_diff``
+   * - 5
+     - carry-save tree
+     - ``lane_diff``
+   * - 6
+     - final add, derivative ``d``
+     - ``lane_diff``
+   * - 7, 8
+     - skew product, ``xs = 16x - e``
+     - ``lane_corr``
+   * - 9, 10
+     - ``v = xs - offset``, gain product
+     - ``lane_corr``
+   * - 11
+     - round, saturate, lane output register
+     - ``lane_corr``
+   * - 12
+     - top output register
+     - ``top_out``
+
+The downstream device samples the word at edge 13, which is the latency of 13
+cycles. The bound is 17. We keep the four spare cycles for timing fixes that a
+placed path justifies, one at a time.
+
+Estimators
+----------
+
+The estimator takes ``z`` from the lane output register. ``nbr_data`` is
+registered at the lane edge and ``z`` is delayed by one cycle to meet it. The
+notch and the squares follow in registered stages. The sums of squares are wide
+(42 and 46 bits), so each is kept as a 16-bit low part and an upper part. The
+low part's carry is registered and enters the upper part one cycle later. No
+adder in a one-cycle loop is then wider than 32 bits, and no precision is lost,
+so small signals still give a nonzero estimate.
+
+``est_dump`` is sampled with the word and travels along the valid pipeline to
+the estimator. When it arrives the sums, including that cycle's sample, are
+moved to the hold registers divided by ``2^K``, and the sums restart. The top
+sends one ``est_dump`` with ``smp_valid`` low when it enters ``RUN``, which
+clears the sums of the previous stream; that first block is not used.
+
+The top counts the valid words that it sends in ``RUN`` and marks every
+``2^K``-th one with ``est_dump``. It takes ``K`` from ``BLOCK`` at the start of
+each block and passes it to ``ctl_block_k`` 24 cycles after the block's marker,
+when the lanes have taken the previous block's division, so a change of
+``BLOCK`` applies cleanly to the next whole block.
+
+Calibration engine
+------------------
+
+The engine keeps a shadow of every lane's gain, offset, skew and integrator
+state. Each round it reads the three estimates of all eight lanes through
+``est_sel`` (eight words at a time), computes the means, signs, updates and
+re-centring of the interface note, writes the changed coefficients to each lane
+over its own ``cal_*`` bus, and writes the active band's eight entries back into
+the active mode's store. A round starts 24 cycles after a block's marker and
+ends within 64 cycles, before the next block (at least 64 samples) ends.
+
+The eight signs of a round need not add to zero, so without re-centring the
+mean coefficient would wander as a random walk. Re-centring after every round
+holds each eight-lane mean within one LSB of nominal.
+
+Coefficient stores and capture buffer
+-------------------------------------
+
+Each coefficient store is one ``fakeram7_128x64`` behind the wrapper
+``tic_sram_coef``: entry ``band * 8 + lane``, 16 band plans of eight lanes. Store
+A serves mode A and store B mode B. After reset both are written with nominal
+entries, 128 cycles, before the port can reach them. The capture buffer is four
+``fakeram_256x128`` behind ``tic_sram_cap``, one 128-bit word a cycle and 256
+words a macro, addressed as one memory of 1,024 words.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk_a``
+     - 1.000 ns
+     - converter clock divider, mode A
+   * - ``clk_b``
+     - 1.250 ns
+     - second divider output, mode B, asynchronous to ``clk_a``
+   * - ``cfg_clk``
+     - 20 ns
+     - control processor, asynchronous to all
+   * - ``scan_clk``
+     - 10 ns
+     - tester, shift only
+
+Each of the nine core clocks (one in the top, one in each lane) comes from its
+own ``tic_clk_mux``:
+
+* Side A has two flops on ``clk_a``. The first takes
+  ``~sel & ~b1 & ~b2``, where ``sel`` is the select and ``b1``, ``b2`` are
+  side B's flops. The second enables an ICG on ``clk_a``. Side B is the mirror.
+* Because each side looks at both flops of the other side, a side that has
+  started to turn on blocks the other side even if the select reverses in the
+  middle of a switch. The output never shows a pulse shorter than a phase of
+  either input clock (500 ps and 625 ps).
+* ``sel`` is the registered clock select ANDed with the raw ``rst_n``, so a
+  core reset requests ``clk_a`` at once and the mux goes there by an ordinary
+  switch. No mux flop has a reset.
+* A third ICG passes ``scan_clk`` while ``test_mode`` is high, and
+  ``test_mode`` closes the A and B gates. An OR cell joins the three gated
+  clocks.
+* Side B's second flop is the mux's status, which the top's sequencer reads
+  through a synchronizer to know that its own mux has switched.
+
+The mode sequencer holds the lanes' inputs low, drains the pipeline, drives the
+new select to all nine muxes, waits for its own mux and then for the slowest
+lane's, loads the new mode's coefficients and waits for software to confirm the
+converter's rate. Each mux switches in at most 2.5 cycles of the old clock plus
+3 of the new one, under 10 ns. The nine muxes take the select through their own
+synchronizers, so they finish within one old and one new cycle of each other
+(2.25 ns). After its own mux reports, the sequencer's status synchronizer adds
+2 cycles, and it then waits 8 more, which covers the spread and the difference
+in insertion delay between top and lanes with margin.
+
+In timing analysis each mode keeps ``clk_a`` and ``clk_b`` defined at their own
+periods, since every mux's flops run on them. Case analysis 0 on the enable of
+the unselected clock gate picks the mode's clock inside a level. At the top,
+case analysis 0 on the lane clock pins of the unused clocks does the same for
+the lanes. We use no clock groups between ``clk_a`` and ``clk_b``, because they
+would remove the bound on the crossings into each mux.
+
+Resets
+------
+
+``rst_n`` resets the core. It reaches each lane and the top raw, and each level
+has its own ``tic_rst_sync`` on its core clock, which asserts at once and
+releases after two edges. Core registers use the synchronized reset
+synchronously, so that scan flops without a reset pin serve every register.
+Datapath registers that only carry samples have no reset, because the valid
+pipeline qualifies them, except the top output register, which clears to 0.
+``cfg_rst_n`` resets the register port's own side in the ``cfg_clk`` domain.
+The reset lengths and their effects are in the interface note.
+
+Register port crossing
+----------------------
+
+The port side in the ``cfg_clk`` domain registers the request, and if the core
+is ready it latches address, direction and data and raises ``go``. The core
+side synchronizes ``go``, performs the access once, holds the read data and
+raises ``done``. The port side synchronizes ``done``, registers the read data,
+raises ``cfg_ack`` and lowers ``go`` once ``cfg_req`` falls. The core lowers
+``done`` when it sees ``go`` low. A new request is taken only with ``done``
+seen low. Address, data and read data are held stable while they cross, so they
+need no synchronizer. The core's synchronized reset reaches the port side
+through a synchronizer as the core ready flag.
+
+Scan
+----
+
+Every flop but those of the clock muxes and reset synchronizers is a scan flop.
+Each lane has two chains and the top sixteen; top chain ``2k + c`` runs through
+the top's own flops and then lane ``k``'s chain ``c``. The scan ports are in the
+RTL of both levels, with the outputs tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The lane core is sized from the cell area after scan, as
+``area x 1.08 / 0.52``, at an aspect of 1:2.5 (height to width), with inputs on
+the west edge and outputs on the east. The lanes stack north to south in one
+column, ``u_lane0`` at the north, with channels of at most 12 um between them.
+The west spine holds the input registers by the ``adc_*`` pins at mid-height and
+the clock trunks. The east spine holds the output registers by the ``cor_*``
+pins, the neighbour feed and the capture logic, with the four capture SRAMs in
+two stacks of two, pins facing west. A north band holds the register file, the
+calibration engine and the two coefficient stores under the ``cfg_*`` pins.
+Lanes route M1 to M6 with their power on M6, the top routes up to M7, and M8 and
+M9 carry the top's power. The measured sizes are in the README.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - plan
+   * - cells
+     - lane 24,000, top 12,000
+     - measured at the first synthesis, ``TAPS`` set to come nearest
+   * - spine path, top register to lane register
+     - 1 cycle
+     - up to 300 um from the mid-height registers, about 300 ps of wire and
+       buffers
+   * - insertion delay, clock port to any flop
+     - 595 ps
+     - about 170 ps to a lane pin, 250 ps in the lane
+   * - skew
+     - 80 ps in a lane, 100 ps top to lane, both modes
+     - top tree balanced to the lane's pin-to-flop latency
+   * - SLVT
+     - at most 25% of cells
+     - LVT and RVT first, SLVT on critical paths only
+   * - IR drop
+     - 3% per rail
+     - 1% in the lane, 2% in the top
+   * - SRAM power
+     - 8 mW a 256x128, 2 mW a 128x64
+     - estimates
