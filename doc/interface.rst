@@ -96,9 +96,8 @@ word sampled with ``adc_valid`` high at rising edge ``n`` leaves on
 ``cor_data`` with ``cor_valid`` high so that the downstream device samples it at
 rising edge ``n + 13``. ``cor_valid`` is high for exactly those words that were
 valid at the input while the block was in the ``RUN`` state (see the mode
-sequencer below), and low for every other cycle. The value of ``cor_data`` while
-``cor_valid`` is low carries no meaning, but it is zero from reset until the
-first word leaves.
+sequencer below), and low for every other cycle. ``cor_data`` is 0 whenever
+``cor_valid`` is low.
 
 A corrected sample is exact, as the reference model computes it, when the two
 input words before and after its own word were valid as well. At the edges of a
@@ -215,8 +214,10 @@ holds at most 2^16 samples, so the sums need 30, 42 and 46 bits.
 A block ends with the word that the top marks with ``est_dump``. The lane then
 holds ``H0 = floor(S0 / 2^K)``, ``H1 = floor(S1 / 2^K)``, ``H2 = floor(S2 / 2^K)``
 and ``H3 = N`` (the number of valid samples in the block), and restarts its sums
-at zero. ``K`` is ``BLOCK.k``. The block holds exactly 2^K valid samples, except
-the first block after the block enters ``RUN``, which the top discards.
+at zero. ``K`` is ``BLOCK.k``. Blocks count the valid words sent in ``RUN``, so
+every block holds exactly 2^K valid samples. On entering ``RUN`` the top sends
+one marker with ``smp_valid`` low, which clears the sums of the previous stream;
+the values it leaves in the hold registers are not used.
 
 Calibration rule
 ----------------
