@@ -1,0 +1,139 @@
+Browallia-TIC design review
+===========================
+
+The architecture plan was reviewed before design work by reviewers who had only
+the requirements and the plan, and a second review of the plan brought three
+more cases (S1 to S3). Each finding below was worked as a concrete case. The
+table gives the fix that the specification carries and the test or run that
+covers it. Rows P1 to P5 are faults that we found ourselves while writing the
+specification, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - R1
+     - Coefficient common mode drifts
+     - serious
+     - Eight signs from the eight-lane mean need not add to zero, so the mean
+       coefficient random-walks and, with a quiet input, all lanes step alike
+       to the rail.
+     - Three-valued sign with a dead zone, and re-centring of each set after
+       every round to the nominal mean within one LSB.
+     - Model study over 10^5 blocks (matched, noisy and zero input); bench run
+       ``cal`` checks the mean after every round.
+   * - R2
+     - Estimate sums wrap
+     - serious
+     - A full-scale tone near Nyquist fills a 32-bit sum of squares within tens
+       of cycles.
+     - Squares are summed at full width (42 and 46 bits) in a split
+       accumulator, and the block mean is reported.
+     - Bench run ``nyquist`` (K = 16, full scale, held estimates against the
+       model).
+   * - R3
+     - Mode select sat in the register port's reset domain
+     - serious
+     - ``cfg_rst_n`` alone switched the muxes under traffic, and ``rst_n``
+       alone left the select unknown.
+     - Register file and mode live in the core domain under ``rst_n``;
+       ``cfg_rst_n`` resets only the port; a core reset requests ``clk_a``
+       through the muxes' own switch.
+     - Bench run ``resets``; four-state simulation after ``rst_n``.
+   * - R4
+     - Switch sequence could not run
+     - serious
+     - Lanes stopped their clocks while the top still sent valid words, and a
+       lane restarting first was sampled out of phase.
+     - Sequencer: hold inputs, drain, switch, wait for the slowest mux, load,
+       hold for software's confirmation.
+     - Bench run ``switch``; mode-switch netlist simulation of the nine mux
+       outputs.
+   * - R5
+     - Top paired ``clk_a`` launches with ``clk_b`` captures in the lanes
+     - serious
+     - With both clocks on the lane views, spine paths were checked across a
+       250 ps window.
+     - Case analysis 0 on the lane pins of each mode's unused clocks; no clock
+       groups.
+     - Top timing in ``func_a`` and ``func_b``, paths through
+       ``u_lane0/smp_data[0]``; flat timing.
+   * - R6
+     - Shift mode left registers unclocked
+     - moderate
+     - With only ``scan_clk`` defined the mux flops had no clock, and the lane
+       views had no ``scan_clk`` arcs.
+     - ``clk_a`` and ``clk_b`` are defined in every mode; the lane views carry
+       ``scan_clk`` arcs.
+     - ``shift`` timing at both levels; scan shift simulation.
+   * - R7
+     - Lane outline too small for 52%
+     - serious
+     - 24,000 cells with a fifth scan flops need about 4,420 um2 after scan, 68%
+       of the first outline.
+     - Lane core sized as cell area after scan x 1.08 / 0.52.
+     - Floorplan check in CI (lane utilization).
+   * - S1
+     - A reset during a clock switch opens both gates
+     - serious
+     - Select to B at 0.5 ns, ``rst_n`` at 3.5 ns: side A sees side B's second
+       flop still low and turns on while side B's first flop is already set,
+       and a 75 ps low pulse follows.
+     - Each side of the mux is blocked by both flops of the other side, so a
+       side that has begun to turn on always finishes first; 100 ns of reset
+       covers two switches.
+     - Mux unit test of this case; bench run ``resets`` in mode B; mode-switch
+       netlist simulation.
+   * - S2
+     - Cutting squares to 16 bits blinds the skew estimate
+     - serious
+     - A -12 dBFS 160 MHz tone gives squares below 2^16, so every lane reads 0.
+     - Full-width sums in a split accumulator (the fix of R2); the block mean
+       keeps every bit above 2^-K.
+     - Small-signal case with expected estimates in bench run ``cases``.
+   * - S3
+     - A core reset in mode B marks wrongly clocked words valid
+     - serious
+     - After ``rst_n`` the block runs ``clk_a`` while the converter still sends
+       at 800 MHz, and words leave as valid.
+     - After every reset and switch the block holds in ``HOLD`` until software
+       confirms the converter's rate.
+     - Bench runs ``resets`` and ``switch``.
+   * - P1
+     - A window that shifts only on valid words has no fixed latency
+     - serious
+     - With a gap in ``adc_valid`` a word's output waits for two later words.
+     - The pipeline runs every cycle and an invalid word enters as zeros.
+     - Bench latency figure in every streaming run.
+   * - P2
+     - The zeroed output register cannot feed lane 0's neighbour
+     - moderate
+     - Lane 0 would see zeros after an invalid word where the model takes lane
+       7's sample.
+     - A separate register of lane 7's output, loaded every cycle.
+     - Cases with gaps and expected estimates.
+   * - P3
+     - A change of ``BLOCK`` mid-block scales one block wrongly
+     - minor
+     - The marker leaves with the old K while the lanes divide with the new.
+     - The top passes K to the lanes 24 cycles after each marker.
+     - Bench run ``regs``.
+   * - P4
+     - Coefficient stores power up random
+     - serious
+     - The first switch loads random coefficients into every lane.
+     - ``INIT`` writes nominal entries into both stores after every reset.
+     - Bench runs ``regs`` and ``switch``.
+   * - P5
+     - A short core reset can repeat a register write
+     - moderate
+     - The port misses a short reset and the core takes the same request again.
+     - ``rst_n`` lasts at least 100 ns, five ``cfg_clk`` cycles, so the port
+       always sees it and refuses the access.
+     - Bench run ``resets`` at the minimum length.
