@@ -1,0 +1,81 @@
+# SYNTHESIS
+# RVT and LVT first. SLVT is added only where timing needs it, and must stay
+# at most a quarter of the cells.
+SYNTH_VT ?= R L
+LANE_PARAMS ?=
+LANE_SYNTH := $(BUILD)/tic_lane/synth
+TOP_SYNTH := $(BUILD)/tic_top/synth
+TOP_MACROS := fakeram_256x128 fakeram7_128x64
+
+synth-lane: $(LANE_SYNTH)/tic_lane.v
+synth-top: $(TOP_SYNTH)/tic_top.v
+
+LANE_SYNTH_SETTINGS := $(SYNTH_VT) | $(LANE_PARAMS) | $(shell gatesyn --version)
+$(LANE_SYNTH)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(LANE_SYNTH_SETTINGS))
+
+$(LANE_SYNTH)/tic_lane.v: $(LANE_SYNTH)/inputs.sha
+	rm -rf $(LANE_SYNTH)/stages
+	SYNTH_TOP=tic_lane SYNTH_DIR=$(LANE_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS= SYNTH_BLACKBOXES= SYNTH_PARAMS='$(LANE_PARAMS)' \
+	SYNTH_SDC=constraints/tic_lane/func_a.sdc SYNTH_FILES='$(LANE_RTL)' \
+	gatesyn tools/synth.tcl > $(LANE_SYNTH)/synth.log 2>&1 || { tail -40 $(LANE_SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LANE_SYNTH)/synth.log || true
+
+TOP_SYNTH_SETTINGS := $(SYNTH_VT) | $(TOP_MACROS) | $(shell gatesyn --version)
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
+
+$(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
+	rm -rf $(TOP_SYNTH)/stages
+	SYNTH_TOP=tic_top SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
+	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(TOP_RTL)' \
+	gatesyn tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log || true
+
+# EQUIVALENCE
+# The netlist is proved against a reference written from the RTL. Any netlist
+# of the level can be given, such as the layout's (EQ_LANE_NETLIST=...): its
+# scan outputs are removed from a copy and scan_en is held at 0, so chains
+# that the layout stitched are compared in functional mode.
+EQ_LANE_NETLIST ?= $(LANE_SYNTH)/tic_lane.v
+EQ_TOP_NETLIST ?= $(TOP_SYNTH)/tic_top.v
+EQ_LANE := $(BUILD)/eq/tic_lane
+EQ_TOP := $(BUILD)/eq/tic_top
+EQ_BUDGET_S ?= 3600
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eq_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,SEQ_$(vt)VT_SS_nldm_220123.lib \
+  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz)) \
+  $(foreach macro,$(1),$(PLATFORM_LIB)/$(macro).lib)
+yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+comma := ,
+
+eq-lane: $(EQ_LANE)/pass
+eq-top: $(EQ_TOP)/pass
+
+# $(call eq_rule,level,folder,netlist,rtl,macros,blackboxes,clocks)
+define eq_rule
+$(2)/inputs.sha: $(3) FORCE
+	$$(call content_stamp,$$@,$(3) $(4) tools/eqcheck/job.yaml tools/eqcheck/remove_ports.py,$(3) $(5) $(6) $(LANE_PARAMS) $(EQ_BUDGET_S) $$(shell gatesyn --version) $$(shell eqcheck --version))
+
+$(2)/pass: $(2)/inputs.sha
+	rm -rf $(2)/in
+	mkdir -p $(2)/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(call eq_libs,$(5))) $$(addprefix --blackbox ,$(6)) \
+	  $$(addprefix -G ,$(if $(filter tic_lane,$(1)),$(LANE_PARAMS))) \
+	  --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	if [ -d $(dir $(3))stages ]; then cp -r $(dir $(3))stages $(2)/in/stages; else mkdir -p $(2)/in/stages; fi
+	python3 tools/eqcheck/remove_ports.py --top $(1) --port scan_out -o $(2)/in/net.v $(3)
+	sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$$(call yaml_list,$$(call eq_libs,$(5)))|" \
+	  -e "s|@CLOCKS@|$$(call yaml_list,$(7))|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	  -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $(2)/job.yaml
+	cd $$$$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  tail -15 eqcheck.out; exit $$$$status
+	touch $$@
+endef
+
+$(eval $(call eq_rule,tic_lane,$(EQ_LANE),$(EQ_LANE_NETLIST),$(LANE_RTL),,,clk_a clk_b scan_clk))
+$(eval $(call eq_rule,tic_top,$(EQ_TOP),$(EQ_TOP_NETLIST),$(TOP_RTL),$(TOP_MACROS),tic_lane,clk_a clk_b cfg_clk scan_clk))
