@@ -1,0 +1,14 @@
+# CLOCKS
+# Both converter clocks are defined in every mode, because the mux's own
+# flops run on them whatever the core clock is.
+create_clock -name clk_a -period 1000 [get_ports clk_a]
+create_clock -name clk_b -period 1250 [get_ports clk_b]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
