@@ -1,0 +1,88 @@
+# PROJECT CHECKS
+CHECKS_PYTHON ?= python3
+CHECKS_OUT ?= build/checks
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+RAM_LIBS = $(KIT_DIR)/lib/fakeram_256x128.lib $(KIT_DIR)/lib/fakeram7_128x64.lib
+
+LANE_PNR ?= build/tic_lane/pnr
+TOP_PNR ?= build/tic_top/pnr
+LANE_SYNTH_NETLIST ?= build/tic_lane/synth/tic_lane.v
+TOP_SYNTH_NETLIST ?= build/tic_top/synth/tic_top.v
+LANE_PLACED_DEF ?= $(LANE_PNR)/2_gpl.def
+TOP_PLACED_DEF ?= $(TOP_PNR)/2_gpl.def
+LANE_SETTINGS ?= flow/tic_lane/design.tcl flow/tic_lane/floorplan.tcl
+TOP_SETTINGS ?= flow/tic_top/design.tcl flow/tic_top/floorplan.tcl
+
+# The final netlist where the layout is done, else the synthesized one.
+lane_netlist = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_SYNTH_NETLIST))
+top_netlist = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_SYNTH_NETLIST))
+
+.PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
+  check-slvt-lane check-slvt-top check-flat-timing check-tests
+
+checks: check-floorplan check-slvt check-flat-timing
+
+# FLOORPLAN AND SCAN
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane:
+	$(CHECKS_PYTHON) checks/floorplan.py --def $(LANE_PLACED_DEF) --lef $(KIT_LEFS) \
+	  --settings $(LANE_SETTINGS) \
+	  --util-max 52 --aspect 0.4 --inputs-west --outputs-east --max-layer M6 \
+	  --setting core_utilization le 0.52 --setting core_aspect eq 0.4 \
+	  --setting scan_exclude within "u_clk_mux u_rst_sync" --setting scan_chains eq 2 \
+	  --chains 2 --sync-first 'sync_meta'
+
+# Chain 2k+c passes the top's own flops, then lane k's chain c.
+check-floorplan-top:
+	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
+	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
+	  --side west 'adc_*' --side east 'cor_*' --side north 'cfg_*' --max-layer M7 \
+	  --macro-pins 'fakeram*' west --no-halo tic_lane \
+	  --channel-max 12 --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
+	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta'
+
+# SLVT SHARE
+check-slvt: check-slvt-lane check-slvt-top
+
+check-slvt-lane:
+	$(CHECKS_PYTHON) checks/slvt_share.py $(lane_netlist) --top tic_lane --max-pct 25
+
+check-slvt-top:
+	$(CHECKS_PYTHON) checks/slvt_share.py $(top_netlist) --top tic_top --stop tic_lane --max-pct 25
+
+# FLAT TIMING
+# Routed levels give the final netlists and extracted parasitics. Before that
+# the last placed DEF of each level stands in, with parasitics estimated from
+# placement.
+LANE_FINAL_SPEF ?= $(LANE_PNR)/6_final.spef
+TOP_FINAL_SPEF ?= $(TOP_PNR)/6_final.spef
+FLAT_ESTIMATE = $(CHECKS_OUT)/estimated
+
+check-flat-timing:
+	@if [ -f $(LANE_FINAL_SPEF) ] && [ -f $(TOP_FINAL_SPEF) ]; then \
+	  $(CHECKS_PYTHON) checks/flat_timing.py --clock-tree \
+	    --top-netlist $(TOP_PNR)/6_final.v --lane-netlist $(LANE_PNR)/6_final.v \
+	    --top-spef $(TOP_FINAL_SPEF) --lane-spef $(LANE_FINAL_SPEF) \
+	    --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --out $(CHECKS_OUT)/flat_timing; \
+	else \
+	  $(MAKE) --no-print-directory check-flat-timing-estimated; \
+	fi
+
+check-flat-timing-estimated:
+	mkdir -p $(FLAT_ESTIMATE)
+	LEFS="$(KIT_LEFS)" DEF=$(LANE_PLACED_DEF) OUT=$(FLAT_ESTIMATE)/tic_lane \
+	  openroad -no_init -exit checks/estimate_parasitics.tcl > $(FLAT_ESTIMATE)/tic_lane.log 2>&1
+	LEFS="$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef" DEF=$(TOP_PLACED_DEF) OUT=$(FLAT_ESTIMATE)/tic_top \
+	  openroad -no_init -exit checks/estimate_parasitics.tcl > $(FLAT_ESTIMATE)/tic_top.log 2>&1
+	$(CHECKS_PYTHON) checks/flat_timing.py --estimated $(if $(FLAT_CLOCK_TREE),--clock-tree) \
+	  --top-netlist $(FLAT_ESTIMATE)/tic_top.v --lane-netlist $(FLAT_ESTIMATE)/tic_lane.v \
+	  --top-spef $(FLAT_ESTIMATE)/tic_top.spef --lane-spef $(FLAT_ESTIMATE)/tic_lane.spef \
+	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --out $(CHECKS_OUT)/flat_timing
+
+# TESTS OF THE CHECKS
+check-tests:
+	$(CHECKS_PYTHON) -m pytest -q tests/test_checks.py

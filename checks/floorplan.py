@@ -1,0 +1,533 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of a placed level, from its DEF and the flow's settings."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+from layout import ReadError, footprint, read_def, read_lef, read_settings, transform_rect
+
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+SCAN_FLOP = re.compile(r"^SDF")
+FEEDTHROUGH = re.compile(r"^(BUF|INV|HB)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+        self.unread = []
+
+    def line(self, ok, name, text):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+        if not ok:
+            self.failed.append(name)
+
+    def cannot(self, name, text):
+        print(f"FAIL {name}: cannot check, {text}")
+        self.unread.append(name)
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, p) for p in patterns)
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    if not match:
+        raise ReadError(f"'{layer}' is not a routing layer name")
+    return int(match.group(1))
+
+
+# UTILIZATION AND ASPECT
+
+def check_area(report, design, library, args):
+    core = design.core(library)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0
+    missing = set()
+    unplaced = 0
+    for comp in design.components.values():
+        macro = library.macros.get(comp.cell)
+        if macro is None:
+            missing.add(comp.cell)
+            continue
+        if comp.cell.startswith(("FILLER", "DECAP")):
+            continue
+        if comp.status not in ("PLACED", "FIXED", "COVER"):
+            unplaced += 1
+        x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+        used += (x2 - x1) * (y2 - y1)
+    if missing:
+        report.cannot("utilization", f"no LEF for {', '.join(sorted(missing)[:5])}")
+        return
+    util = 100.0 * used / core_area
+    width = design.um(core[2] - core[0])
+    height = design.um(core[3] - core[1])
+    text = f"{util:.1f}% of the {width:.2f} x {height:.2f} um core (target {args.util_max:g}%)"
+    if unplaced:
+        report.line(False, "utilization", f"{unplaced} instances are not placed; {text}")
+    elif args.util_min is not None:
+        report.line(args.util_min <= util <= args.util_max, "utilization",
+                    f"{text}, at least {args.util_min:g}%")
+    else:
+        report.line(util <= args.util_max, "utilization", text)
+
+    if args.aspect is not None:
+        aspect = height / width
+        error = abs(aspect / args.aspect - 1.0) * 100.0
+        report.line(error <= args.aspect_tol_pct, "aspect",
+                    f"core height to width 1:{width / height:.3f} ({aspect:.4f}), "
+                    f"{error:.1f}% from 1:{1 / args.aspect:g} (tolerance {args.aspect_tol_pct:g}%)")
+
+
+# PINS
+
+def pin_box(pin):
+    boxes = []
+    for layer, x1, y1, x2, y2 in pin.layers:
+        boxes.append((layer, pin.x + min(x1, x2), pin.y + min(y1, y2), pin.x + max(x1, x2), pin.y + max(y1, y2)))
+    return boxes
+
+
+def pin_side(design, pin):
+    die = design.die
+    boxes = pin_box(pin)
+    if not boxes or pin.status not in ("PLACED", "FIXED", "COVER"):
+        return None
+    _, x1, y1, x2, y2 = boxes[0]
+    gaps = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+    side = min(gaps, key=gaps.get)
+    return side if gaps[side] <= design.dbu // 10 else "inside"
+
+
+def check_pins(report, design, args):
+    rules = []
+    for side, pattern in args.side:
+        rules.append((side, pattern))
+    if args.inputs_west:
+        rules.append(("west", "INPUT"))
+    if args.outputs_east:
+        rules.append(("east", "OUTPUT"))
+    wrong = []
+    counted = 0
+    top_layer = 0
+    for pin in design.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        want = None
+        for side, pattern in rules:
+            if pattern in ("INPUT", "OUTPUT"):
+                if pin.direction == pattern:
+                    want = side
+                    break
+            elif fnmatch.fnmatchcase(pin.name, pattern):
+                want = side
+                break
+        for layer, *_ in pin.layers:
+            top_layer = max(top_layer, layer_number(layer))
+        if want is None:
+            if args.every_pin_ruled:
+                wrong.append(f"{pin.name} (no rule)")
+            continue
+        counted += 1
+        side = pin_side(design, pin)
+        if side != want:
+            wrong.append(f"{pin.name} on {side or 'no place'}, not {want}")
+    text = f"{counted} signal pins on their edges"
+    if wrong:
+        report.line(False, "pin_sides", f"{len(wrong)} misplaced: " + "; ".join(wrong[:8]))
+    else:
+        report.line(counted > 0, "pin_sides", text if counted else "no pin matched a rule")
+    if args.max_layer:
+        limit = layer_number(args.max_layer)
+        report.line(top_layer <= limit, "pin_layers",
+                    f"highest pin layer M{top_layer} (at most {args.max_layer})")
+
+
+# ROUTING LAYERS AND HALOS FROM THE SETTINGS
+
+def setting_value(text):
+    layer = re.fullmatch(r"M(\d+)", text)
+    if layer:
+        return int(layer.group(1))
+    return float(text)
+
+
+def check_settings(report, settings, args):
+    for name, op, want in args.setting:
+        value = settings.get(name)
+        label = f"setting {name}"
+        if value is None:
+            report.cannot(label, "the flow's settings do not set it")
+            continue
+        if op == "within":
+            ok = set(value.split()) <= set(want.split())
+        elif op == "eq" and not re.fullmatch(r"-?[0-9.]+|M\d+", want):
+            ok = value == want
+        else:
+            have, bound = setting_value(value), setting_value(want)
+            ok = {"eq": have == bound, "le": have <= bound, "ge": have >= bound}[op]
+        words = {"eq": "is", "le": "at most", "ge": "at least", "within": "within"}[op]
+        report.line(ok, label, f"{value} ({words} {want})")
+
+
+def check_halos(report, design, library, settings, args):
+    blocks = [c for c in design.components.values()
+              if library.macros.get(c.cell) and library.macros[c.cell].cls.startswith("BLOCK")]
+    if not blocks:
+        return
+    value = settings.get(args.halo_setting) if settings is not None else None
+    if value is None:
+        report.cannot("halos", f"the settings give no {args.halo_setting}, but the level has {len(blocks)} macros")
+        return
+    numbers = [float(v) for v in value.split()]
+    halo_x, halo_y = numbers[0], numbers[-1]
+    dx = int(round(halo_x * design.dbu))
+    dy = int(round(halo_y * design.dbu))
+    zones = []
+    for block in blocks:
+        if matches(block.cell, args.no_halo):
+            continue
+        x1, y1, x2, y2 = footprint(block, library.macros[block.cell], design.dbu)
+        zones.append((block.name, x1 - dx, y1 - dy, x2 + dx, y2 + dy))
+    intruders = []
+    for comp in design.components.values():
+        macro = library.macros.get(comp.cell)
+        if macro is None or macro.cls.startswith("BLOCK") or comp.status == "UNPLACED":
+            continue
+        if TAP.match(comp.cell) or PHYSICAL.match(comp.cell) and args.halo_allows_physical:
+            continue
+        x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+        for name, zx1, zy1, zx2, zy2 in zones:
+            if x1 < zx2 and x2 > zx1 and y1 < zy2 and y2 > zy1:
+                intruders.append(f"{comp.name} by {name}")
+                break
+    report.line(not intruders, "halos",
+                f"{len(zones)} macros with a {halo_x:g} x {halo_y:g} um keep-out, "
+                f"{len(intruders)} cells inside" + (": " + "; ".join(intruders[:5]) if intruders else ""))
+
+
+# MACRO ORIENTATION AND CHANNELS
+
+def check_macro_pins(report, design, library, args):
+    for pattern, side in args.macro_pins:
+        found = [c for c in design.components.values() if fnmatch.fnmatchcase(c.cell, pattern)]
+        if not found:
+            report.line(False, f"macro_pins {pattern}", "no macro of that name is placed")
+            continue
+        wrong = []
+        for comp in found:
+            macro = library.macros[comp.cell]
+            x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+            for pin, (direction, rects, use) in macro.pins.items():
+                if use in ("POWER", "GROUND") or not rects:
+                    continue
+                px1, py1, px2, py2 = transform_rect(rects[0][1:], comp, macro, design.dbu)
+                gaps = {"west": px1 - x1, "east": x2 - px2, "south": py1 - y1, "north": y2 - py2}
+                if min(gaps, key=gaps.get) != side:
+                    wrong.append(f"{comp.name} ({comp.orient}, pin {pin})")
+                    break
+        report.line(not wrong, f"macro_pins {pattern}",
+                    f"{len(found)} placed, {len(found) - len(wrong)} with pins facing {side}"
+                    + (": " + ", ".join(wrong) if wrong else ""))
+
+
+def check_channels(report, design, library, args):
+    lanes = sorted((c for c in design.components.values() if c.cell == args.block),
+                   key=lambda c: -c.y)
+    if not lanes:
+        report.line(False, "channels", f"no {args.block} is placed")
+        return
+    boxes = [footprint(c, library.macros[c.cell], design.dbu) for c in lanes]
+    gaps = []
+    for (upper, box_u), (lower, box_l) in zip(zip(lanes, boxes), zip(lanes[1:], boxes[1:])):
+        gaps.append((design.um(box_u[1] - box_l[3]), upper.name, lower.name))
+    order = [c.name for c in lanes]
+    widest = max(gaps)[0] if gaps else 0.0
+    narrowest = min(gaps)[0] if gaps else 0.0
+    ok = gaps and widest <= args.channel_max and narrowest >= 0
+    report.line(bool(ok), "channels",
+                f"{len(lanes)} {args.block} north to south {', '.join(order)}; "
+                f"channels {narrowest:.2f} to {widest:.2f} um (at most {args.channel_max:g})")
+    if args.block_order:
+        report.line(order == args.block_order, "block_order", ", ".join(order))
+
+
+# SCAN CHAINS
+
+class Connectivity:
+    def __init__(self, design, library):
+        self.design = design
+        self.library = library
+        self.net_of = {}
+        self.sinks = {}
+        self.driver = {}
+        for net, connections in design.nets.items():
+            sinks = []
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    port = design.pins.get(pin)
+                    if port is not None and port.direction == "INPUT":
+                        self.driver[net] = (inst, pin)
+                    else:
+                        sinks.append((inst, pin))
+                    continue
+                direction = self.direction(inst, pin)
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    sinks.append((inst, pin))
+            self.sinks[net] = sinks
+
+    def cell(self, inst):
+        return self.design.components[inst].cell
+
+    def direction(self, inst, pin):
+        comp = self.design.components.get(inst)
+        macro = self.library.macros.get(comp.cell) if comp else None
+        if macro is None or pin not in macro.pins:
+            return ""
+        return macro.pins[pin][0]
+
+    def output(self, inst):
+        macro = self.library.macros[self.cell(inst)]
+        outs = [p for p, (d, _, _) in macro.pins.items() if d == "OUTPUT"]
+        return outs[0] if len(outs) == 1 else None
+
+    def forward(self, net, is_end):
+        """Terminals reached from a net through buffers and inverters."""
+        found = []
+        inversions = {}
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inverted = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.sinks.get(current, []):
+                if is_end(inst, pin):
+                    found.append((inst, pin))
+                    inversions[(inst, pin)] = inverted
+                elif inst != "PIN" and FEEDTHROUGH.match(self.cell(inst)):
+                    out = self.output(inst)
+                    next_net = self.net_of.get((inst, out)) if out else None
+                    if next_net:
+                        pending.append((next_net, inverted + self.cell(inst).startswith("INV")))
+        return found, inversions
+
+    def source(self, inst, pin):
+        """Port or cell output that drives a pin, through buffers and inverters."""
+        net = self.net_of.get((inst, pin))
+        while net is not None:
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] != "PIN" and FEEDTHROUGH.match(self.cell(driver[0])):
+                inputs = [p for p, (d, _, _) in self.library.macros[self.cell(driver[0])].pins.items()
+                          if d == "INPUT"]
+                net = self.net_of.get((driver[0], inputs[0])) if len(inputs) == 1 else None
+                continue
+            return driver
+        return None
+
+
+def check_scan(report, design, library, args):
+    link = Connectivity(design, library)
+    flops = {name: c.cell for name, c in design.components.items() if FLOP.match(c.cell)}
+    scan = {name for name, cell in flops.items() if SCAN_FLOP.match(cell)}
+    plain = sorted(set(flops) - scan)
+    exempt = [n for n in plain if any(part in args.nonscan_scope for part in re.split(r"[./]", n))]
+    others = [n for n in plain if n not in exempt]
+    report.line(not others and bool(scan), "scan_flops",
+                f"{len(scan)} scan flops, {len(exempt)} plain flops in {', '.join(args.nonscan_scope)}"
+                + (f", {len(others)} other plain flops: {', '.join(others[:5])}" if others else ""))
+
+    bad_enable = []
+    for name in scan:
+        driver = link.source(name, "SE")
+        if driver != ("PIN", args.scan_enable):
+            bad_enable.append(name)
+    report.line(not bad_enable, "scan_enable",
+                f"{len(scan) - len(bad_enable)} of {len(scan)} scan flops shift on {args.scan_enable}"
+                + (f"; not: {', '.join(sorted(bad_enable)[:5])}" if bad_enable else ""))
+
+    def is_end(inst, pin):
+        if inst == "PIN":
+            return fnmatch.fnmatchcase(pin, args.scan_out)
+        if inst in scan:
+            return pin == "SI"
+        return matches(link.cell(inst), [args.block]) and fnmatch.fnmatchcase(pin, args.block_scan_in)
+
+    inputs = sorted((p for p in design.pins.values() if fnmatch.fnmatchcase(p.name, args.scan_in)),
+                    key=lambda p: port_index(p.name))
+    if len(inputs) != args.chains:
+        report.line(False, "scan_chains", f"{len(inputs)} ports match {args.scan_in}, expected {args.chains}")
+        return
+    lengths = []
+    visited = set()
+    problems = []
+    segment_ends = []
+    for port in inputs:
+        number = port_index(port.name)
+        chain = []
+        through = []
+        net = link.net_of.get(("PIN", port.name))
+        end = None
+        while net is not None:
+            found, _ = link.forward(net, is_end)
+            if len(found) != 1:
+                problems.append(f"{port.name} after {chain[-1] if chain else 'the port'} reaches "
+                                f"{len(found)} chain pins")
+                break
+            inst, pin = found[0]
+            if inst not in scan and chain:
+                segment_ends.append((port.name, chain[-1]))
+            if inst == "PIN":
+                end = pin
+                break
+            if inst in scan:
+                if inst in visited:
+                    problems.append(f"{inst} is on two chains")
+                    break
+                visited.add(inst)
+                chain.append(inst)
+                net = link.net_of.get((inst, "QN")) or link.net_of.get((inst, "Q"))
+                continue
+            # through a hardened block, from its scan input to the scan output of that number
+            through.append(f"{inst}/{pin}")
+            net = link.net_of.get((inst, pin.replace("scan_in", "scan_out")))
+            if net is None:
+                problems.append(f"{port.name}: {inst} has no net on its scan output")
+        lengths.append(len(chain))
+        if end is None:
+            problems.append(f"{port.name} reaches no scan output port")
+        elif port_index(end) != number:
+            problems.append(f"{port.name} ends at {end}")
+        if args.chain_through:
+            expected = chain_name(args.chain_through, number)
+            if through != [expected]:
+                problems.append(f"{port.name} passes {', '.join(through) or 'no block'}, not {expected}")
+        print(f"chain {port.name}: {len(chain)} flops" + (f" around {', '.join(through)}" if through else "")
+              + f", ends at {end}")
+    missing = scan - visited
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    report.line(not problems, "scan_chains",
+                f"{len(inputs)} chains of {min(lengths)} to {max(lengths)} flops"
+                + (": " + "; ".join(problems[:6]) if problems else ""))
+    spread = max(lengths) - min(lengths)
+    report.line(spread <= args.balance, "scan_balance",
+                f"chain lengths differ by {spread} flops (at most {args.balance})")
+
+    if args.sync_first:
+        pattern = re.compile(args.sync_first)
+        firsts = [n for n in flops if pattern.search(n)]
+        if not firsts:
+            report.line(False, "scan_chain_ends", f"no flop matches the first-stage pattern {args.sync_first}")
+        else:
+            bad = [f"{port} leaves its level after {flop}" for port, flop in segment_ends if pattern.search(flop)]
+            report.line(not bad, "scan_chain_ends",
+                        f"no chain ends on one of {len(firsts)} synchronizer first stages"
+                        if not bad else "; ".join(bad))
+
+
+def chain_name(template, number):
+    """Fill {n}, {n//K} and {n%K} in a name with the chain's number."""
+    def value(match):
+        op, k = match.group(1), match.group(2)
+        if op is None:
+            return str(number)
+        return str(number // int(k) if op == "//" else number % int(k))
+    return re.sub(r"\{n(?:(//|%)(\d+))?\}", value, template)
+
+
+def port_index(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", nargs="*", default=None)
+    parser.add_argument("--name", default=None)
+    parser.add_argument("--util-max", type=float)
+    parser.add_argument("--util-min", type=float)
+    parser.add_argument("--aspect", type=float, help="core height over width")
+    parser.add_argument("--aspect-tol-pct", type=float, default=2.0)
+    parser.add_argument("--inputs-west", action="store_true")
+    parser.add_argument("--outputs-east", action="store_true")
+    parser.add_argument("--side", nargs=2, action="append", default=[], metavar=("SIDE", "PATTERN"))
+    parser.add_argument("--every-pin-ruled", action="store_true")
+    parser.add_argument("--max-layer")
+    parser.add_argument("--setting", nargs=3, action="append", default=[], metavar=("NAME", "OP", "VALUE"),
+                        help="a setting of the flow held to a target: OP is eq, le, ge or within")
+    parser.add_argument("--halo-setting", default="macro_halo")
+    parser.add_argument("--halo-allows-physical", action="store_true")
+    parser.add_argument("--no-halo", nargs="*", default=[])
+    parser.add_argument("--macro-pins", nargs=2, action="append", default=[], metavar=("CELL", "SIDE"))
+    parser.add_argument("--block", default="tic_lane")
+    parser.add_argument("--block-order", nargs="*")
+    parser.add_argument("--channel-max", type=float)
+    parser.add_argument("--chains", type=int)
+    parser.add_argument("--scan-in", default="scan_in*")
+    parser.add_argument("--scan-out", default="scan_out*")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--block-scan-in", default="scan_in*")
+    parser.add_argument("--chain-through", help="block scan input that chain n passes, as u_lane{n//2}/scan_in[{n%%2}]")
+    parser.add_argument("--balance", type=int, default=1)
+    parser.add_argument("--nonscan-scope", nargs="*", default=["u_clk_mux", "u_rst_sync"])
+    parser.add_argument("--sync-first")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        library = read_lef(args.lef)
+        design = read_def(args.def_file)
+        settings = read_settings(args.settings) if args.settings is not None else None
+    except (OSError, ReadError, ValueError, IndexError) as error:
+        print(f"FAIL floorplan: cannot read the inputs ({error})")
+        return 2
+    name = args.name or design.name
+    print(f"{design.name}: {len(design.components)} instances, {len(design.pins)} pins, "
+          f"{len(design.nets)} nets, from {args.def_file}")
+
+    steps = []
+    if args.util_max is not None:
+        steps.append(("utilization", lambda: check_area(report, design, library, args)))
+    if args.side or args.inputs_west or args.outputs_east or args.max_layer:
+        steps.append(("pin_sides", lambda: check_pins(report, design, args)))
+    if args.setting:
+        if settings is None:
+            report.cannot("settings", "no settings file was given")
+        else:
+            steps.append(("settings", lambda: check_settings(report, settings, args)))
+    steps.append(("halos", lambda: check_halos(report, design, library, settings, args)))
+    if args.macro_pins:
+        steps.append(("macro_pins", lambda: check_macro_pins(report, design, library, args)))
+    if args.channel_max is not None:
+        steps.append(("channels", lambda: check_channels(report, design, library, args)))
+    if args.chains is not None:
+        steps.append(("scan", lambda: check_scan(report, design, library, args)))
+    for step, run in steps:
+        try:
+            run()
+        except (ReadError, KeyError, ValueError, IndexError) as error:
+            report.cannot(step, f"{type(error).__name__}: {error}")
+
+    if report.failed or report.unread:
+        print(f"FAIL floorplan {name}: {len(report.failed) + len(report.unread)} items failed "
+              f"({', '.join(report.failed + report.unread)})")
+        return 1 if not report.unread else 2
+    print(f"PASS floorplan {name}: every item met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

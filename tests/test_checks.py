@@ -1,0 +1,147 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "checks"
+CHECKS = ROOT / "checks"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+KIT_LEF = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef", PLATFORM / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"]
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, str(CHECKS / script), *map(str, args)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+# SLVT SHARE
+
+def test_slvt_share_fails_on_heavy_netlist():
+    code, out = run("slvt_share.py", CASES / "slvt_heavy.v", "--top", "tic_lane")
+    assert code == 1, out
+    assert "FAIL slvt_share tic_lane: 3 of 4 cells are SLVT, 75.0%" in out
+
+
+def test_slvt_share_passes_at_limit():
+    code, out = run("slvt_share.py", CASES / "slvt_light.v", "--top", "tic_lane")
+    assert code == 0, out
+    assert "PASS slvt_share tic_lane: 1 of 4 cells are SLVT, 25.0%" in out
+
+
+def test_slvt_share_fails_on_missing_module():
+    code, out = run("slvt_share.py", CASES / "slvt_light.v", "--top", "tic_top")
+    assert code == 2, out
+    assert "FAIL slvt_share tic_top: cannot read" in out
+
+
+# FLOORPLAN
+
+LANE_ARGS = ["--util-max", "52", "--aspect", "0.4", "--inputs-west", "--outputs-east", "--max-layer", "M6",
+             "--chains", "2", "--sync-first", r"u_sync\w*/stage1",
+             "--setting", "core_utilization", "le", "0.52", "--setting", "core_aspect", "eq", "0.4",
+             "--setting", "scan_exclude", "within", "u_clk_mux u_rst_sync", "--setting", "scan_chains", "eq", "2",
+             "--setting", "max_routing_layer", "le", "M6"]
+
+
+def lane_floorplan(case, settings="lane_settings.tcl"):
+    return run("floorplan.py", "--def", CASES / case, "--lef", *KIT_LEF,
+               "--settings", CASES / settings, *LANE_ARGS)
+
+
+def test_floorplan_passes_on_good_lane():
+    code, out = lane_floorplan("lane_good.def")
+    assert code == 0, out
+    assert "PASS floorplan tic_lane" in out
+
+
+@pytest.mark.parametrize("case, item", [
+    ("lane_dense.def", "FAIL utilization"),
+    ("lane_square.def", "FAIL aspect"),
+    ("lane_input_east.def", "FAIL pin_sides: 1 misplaced: smp_data[0] on east"),
+    ("lane_plain_flop.def", "FAIL scan_flops"),
+    ("lane_unbalanced.def", "FAIL scan_balance: chain lengths differ by 4"),
+    ("lane_sync_end.def", "FAIL scan_chain_ends: scan_in[0] leaves its level after u_sync_go/stage1_reg"),
+])
+def test_floorplan_fails_on_bad_lane(case, item):
+    code, out = lane_floorplan(case)
+    assert code == 1, out
+    assert item in out
+    assert "FAIL floorplan tic_lane: 1 items failed" in out
+
+
+def test_floorplan_fails_on_routing_layer_setting():
+    code, out = lane_floorplan("lane_good.def", "lane_settings_m7.tcl")
+    assert code == 1, out
+    assert "FAIL setting max_routing_layer: M7 (at most M6)" in out
+
+
+def test_floorplan_fails_on_unreadable_def():
+    code, out = lane_floorplan("slvt_light.v")
+    assert code == 2, out
+    assert "FAIL floorplan: cannot read" in out
+
+
+TOP_ARGS = ["--side", "west", "adc_*", "--side", "west", "clk_*", "--side", "west", "rst_n",
+            "--side", "east", "cor_*", "--side", "north", "cfg_*", "--side", "south", "scan_*",
+            "--every-pin-ruled", "--max-layer", "M7", "--macro-pins", "fakeram*", "west",
+            "--channel-max", "12", "--block-order", "u_lane0", "u_lane1", "--no-halo", "tic_lane",
+            "--chains", "4", "--chain-through", "u_lane{n//2}/scan_in[{n%2}]",
+            "--setting", "max_routing_layer", "le", "M7"]
+
+
+def top_floorplan(case):
+    return run("floorplan.py", "--def", CASES / case,
+               "--lef", *KIT_LEF, PLATFORM / "lef" / "fakeram_256x128.lef", CASES / "tic_lane_block.lef",
+               "--settings", CASES / "top_settings.tcl", *TOP_ARGS)
+
+
+def test_floorplan_passes_on_good_top():
+    code, out = top_floorplan("top_good.def")
+    assert code == 0, out
+    assert "PASS channels: 2 tic_lane north to south u_lane0, u_lane1; channels 6.00 to 6.00 um" in out
+
+
+@pytest.mark.parametrize("case, item", [
+    ("top_wide_channel.def", "FAIL channels"),
+    ("top_ram_flipped.def", "FAIL macro_pins fakeram*"),
+    ("top_cell_in_halo.def", "FAIL halos"),
+])
+def test_floorplan_fails_on_bad_top(case, item):
+    code, out = top_floorplan(case)
+    assert code == 1, out
+    assert item in out
+
+
+# FLAT TIMING
+
+def flat_timing(lane_netlist, tmp_path):
+    flat = CASES / "flat"
+    return run("flat_timing.py", "--top-netlist", flat / "top.v", "--lane-netlist", flat / lane_netlist,
+               "--top-spef", flat / "top.spef", "--lane-spef", flat / "lane.spef", "--sdc-dir", flat,
+               "--modes", "func_a", "--lanes", "2", "--clock-tree", "--flavours", "R", "--out", tmp_path)
+
+
+def test_flat_timing_passes_on_balanced_lanes(tmp_path):
+    code, out = flat_timing("lane.v", tmp_path)
+    assert code == 0, out
+    assert "PASS flat_timing func_a/slow lane skew: 0.0 ps" in out
+
+
+def test_flat_timing_fails_on_skewed_lane(tmp_path):
+    code, out = flat_timing("lane_skewed.v", tmp_path)
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow lane skew" in out
+    assert "FAIL flat_timing func_a/slow hold" in out
+
+
+def test_flat_timing_fails_on_missing_parasitics(tmp_path):
+    flat = CASES / "flat"
+    code, out = run("flat_timing.py", "--top-netlist", flat / "top.v", "--lane-netlist", flat / "lane.v",
+                    "--top-spef", flat / "none.spef", "--lane-spef", flat / "lane.spef", "--sdc-dir", flat,
+                    "--out", tmp_path)
+    assert code == 2, out
+    assert "FAIL flat_timing: missing inputs" in out
