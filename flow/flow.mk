@@ -1,0 +1,92 @@
+# PLACE AND ROUTE
+include tools/pnr.mk
+
+BUILD ?= build
+PNR_THREADS ?= 4
+PNR_TIME_LIMIT ?= 3h
+PYTHON_EXE ?= python3
+FLOW_DIR := flow
+FLOW_SCRIPTS := $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LANE_PNR = $(BUILD)/tic_lane/pnr
+TOP_PNR = $(BUILD)/tic_top/pnr
+LANE_VIEWS = $(LANE_PNR)/tic_lane.lef $(foreach corner,slow typical fast,$(LANE_PNR)/tic_lane_$(corner).lib)
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+# A stage runs in a session of its own, from the checkpoint of the stage
+# before, and keeps its log beside the results.
+# $(1) design, $(2) stage, $(3) script
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/pnr/logs
+	@echo "pnr: $(1) $(2)"
+	@DESIGN=$(1) RESULTS=$(abspath $(BUILD)/$(1)/pnr) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	  SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_DIR=$(abspath constraints/$(1)) \
+	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) CORNER=$(4) \
+	  timeout $(PNR_TIME_LIMIT) $(PNR_RUN) $(FLOW_DIR)/scripts/$(3).tcl \
+	  > $(BUILD)/$(1)/pnr/logs/$(2).log 2>&1 \
+	  || { tail -n 25 $(BUILD)/$(1)/pnr/logs/$(2).log; echo "pnr: $(1) $(2) failed"; exit 1; }
+	@grep -h -e "^check " -e "^scene " -e "^core " -e "^cell area" $(BUILD)/$(1)/pnr/logs/$(2).log || true
+endef
+
+# $(1) design, $(2) extra prerequisites of the floorplan, $(3) macro LEFs, $(4) macro GDS, $(5) empty cells
+define pnr_design
+$(1)_PNR = $(BUILD)/$(1)/pnr
+$(1)_DEPENDS = $(FLOW_SCRIPTS) $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints/$(1)/*.sdc)
+
+$$($(1)_PNR)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_DEPENDS) $(2)
+	$$(call pnr_stage,$(1),1_floorplan,floorplan)
+$$($(1)_PNR)/2_gpl.odb: $$($(1)_PNR)/1_floorplan.odb
+	$$(call pnr_stage,$(1),2_gpl,global_place)
+$$($(1)_PNR)/3_place.odb: $$($(1)_PNR)/2_gpl.odb
+	$$(call pnr_stage,$(1),3_place,place)
+$$($(1)_PNR)/4_cts.odb: $$($(1)_PNR)/3_place.odb
+	$$(call pnr_stage,$(1),4_cts,cts)
+$$($(1)_PNR)/5_1_grt.odb: $$($(1)_PNR)/4_cts.odb
+	$$(call pnr_stage,$(1),5_1_grt,global_route)
+$$($(1)_PNR)/5_2_route.odb: $$($(1)_PNR)/5_1_grt.odb
+	$$(call pnr_stage,$(1),5_2_route,detailed_route)
+$$($(1)_PNR)/6_final.odb: $$($(1)_PNR)/5_2_route.odb
+	$$(call pnr_stage,$(1),6_final,finish)
+$$($(1)_PNR)/6_final.def $$($(1)_PNR)/6_final.v $$($(1)_PNR)/$(1).lef: $$($(1)_PNR)/6_final.odb
+	@test -s $$@
+
+$$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl
+	$$(call pnr_stage,$(1),views_$$*,views,$$*)
+
+$$($(1)_PNR)/6_final.gds: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/merge_gds.py $(4)
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/merge_gds.py --def $$< --top $(1) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(5)' \
+	  $(foreach file,$(CELL_LEFS) $(3),--lef $(file)) $(foreach file,$(CELL_GDS) $(4),--gds $(file)) \
+	  --out $$@ > $$($(1)_PNR)/logs/6_gds.log 2>&1 || { cat $$($(1)_PNR)/logs/6_gds.log; exit 1; }
+
+$(BUILD)/$(1)/$(1).png: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/picture.tcl
+	PICTURE_LEFS="$(CELL_LEFS) $(3)" PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl \
+	  > $$($(1)_PNR)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_PNR)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call pnr_design,tic_lane,,,,))
+$(eval $(call pnr_design,tic_top,$(LANE_VIEWS),$(LANE_PNR)/tic_lane.lef $(SRAM_LEFS),$(LANE_PNR)/6_final.gds,fakeram.*))
+
+# TARGETS
+PNR_STAGES = floorplan:1_floorplan.odb gpl:2_gpl.odb place:3_place.odb cts:4_cts.odb \
+  grt:5_1_grt.odb route:5_2_route.odb final:6_final.odb gds:6_final.gds
+$(foreach stage,$(PNR_STAGES),$(eval lane-$(word 1,$(subst :, ,$(stage))): $(LANE_PNR)/$(word 2,$(subst :, ,$(stage)))))
+$(foreach stage,$(PNR_STAGES),$(eval top-$(word 1,$(subst :, ,$(stage))): $(TOP_PNR)/$(word 2,$(subst :, ,$(stage)))))
+
+lane-views: $(LANE_VIEWS)
+lane-picture: $(BUILD)/tic_lane/tic_lane.png
+top-picture: $(BUILD)/tic_top/tic_top.png
+lane: lane-gds lane-views lane-picture
+top: top-gds top-picture
+pnr: lane top
+
+# The CI point: the lane through global placement, with its checks.
+pnr-ci: lane-gpl
+
+.PHONY: $(foreach stage,$(PNR_STAGES),lane-$(word 1,$(subst :, ,$(stage))) top-$(word 1,$(subst :, ,$(stage)))) \
+  lane-views lane-picture top-picture lane top pnr pnr-ci

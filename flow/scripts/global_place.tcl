@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/scan.tcl
+source $flow_dir/scripts/checks.tcl
+source $settings_dir/place.tcl
+
+load_stage 1_floorplan
+set block [ord::get_db_block]
+
+# FIRST PLACEMENT
+# A placement for wire length alone gives the scan flops the places by which
+# the chains are ordered.
+global_placement -density $place_density
+scan_stitch $block $results/scan_chains.txt
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage 2_gpl
+
+save_stage 2_gpl
+write_def $results/2_gpl.def
+write_verilog -remove_cells $physical_cells $results/2_gpl.v
+
+# CHECKS
+set faults 0
+incr faults [report_faults constraints [check_constraints]]
+incr faults [report_faults macros [check_macros]]
+incr faults [report_faults supplies [check_supplies 0]]
+if {$faults} {
+  error "global placement: $faults faults"
+}

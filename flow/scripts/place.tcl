@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/checks.tcl
+source $settings_dir/place.tcl
+
+load_stage 2_gpl
+estimate_parasitics -placement
+
+# REPAIR
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+report_stage 3_place
+
+# CHECKS
+check_placement -verbose
+set faults [report_faults supplies [check_supplies 1]]
+save_stage 3_place
+write_def $results/3_place.def
+if {$faults} {
+  error "placement: $faults faults"
+}

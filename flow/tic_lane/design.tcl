@@ -1,0 +1,24 @@
+# LIBRARIES
+set vt_flavors {R L SL}
+set macro_lefs {}
+set macro_libs {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# CONSTRAINTS
+set sdc_dir $::env(SDC_DIR)
+set modes {func_a func_b shift}
+set clock_wire_layer M5
+
+# SCAN
+set scan_exclude {u_clk_mux u_rst_sync}
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+set scan_chains 2
+set scan_column_um 10
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_no_chain_end {(sync|release)_meta}
+
+# CHECKS
+# The raw reset is asynchronous and bounded by a set_max_delay alone.
+set inputs_without_delay {rst_n}
