@@ -13,17 +13,27 @@ LANE_SYNTH_NETLIST ?= build/tic_lane/synth/tic_lane.v
 TOP_SYNTH_NETLIST ?= build/tic_top/synth/tic_top.v
 LANE_PLACED_DEF ?= $(LANE_PNR)/2_gpl.def
 TOP_PLACED_DEF ?= $(TOP_PNR)/2_gpl.def
-LANE_SETTINGS ?= flow/tic_lane/design.tcl flow/tic_lane/floorplan.tcl
-TOP_SETTINGS ?= flow/tic_top/design.tcl flow/tic_top/floorplan.tcl
+LANE_SETTINGS ?= $(addprefix flow/tic_lane/,design.tcl floorplan.tcl route.tcl)
+TOP_SETTINGS ?= $(addprefix flow/tic_top/,design.tcl floorplan.tcl route.tcl)
 
 # The final netlist where the layout is done, else the synthesized one.
 lane_netlist = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_SYNTH_NETLIST))
 top_netlist = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_SYNTH_NETLIST))
 
-.PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
-  check-slvt-lane check-slvt-top check-flat-timing check-tests
+# The stitched netlist: the final one, else the one from placement.
+lane_stitched = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_PNR)/2_gpl.v)
+top_stitched = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_PNR)/2_gpl.v)
 
-checks: check-floorplan check-slvt check-flat-timing
+# Four-state netlist simulation with timing off, as a command template with
+# {top} and {files} (a file list); the tools' make include sets it.
+NETLIST_SIM ?=
+RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
+
+.PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
+  check-slvt-lane check-slvt-top check-flat-timing check-flat-timing-estimated \
+  check-scan check-scan-lane check-scan-top check-tests
+
+checks: check-floorplan check-slvt check-flat-timing check-scan
 
 # FLOORPLAN AND SCAN
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -34,13 +44,18 @@ check-floorplan-lane:
 	  --util-max 52 --aspect 0.4 --inputs-west --outputs-east --max-layer M6 \
 	  --setting core_utilization le 0.52 --setting core_aspect eq 0.4 \
 	  --setting scan_exclude within "u_clk_mux u_rst_sync" --setting scan_chains eq 2 \
-	  --chains 2 --sync-first 'sync_meta'
+	  --setting signal_layers le M6 --setting clock_layers le M6 \
+	  --chains 2 --sync-first 'sync_meta' --sync-first-may-be-absent
 
+# The top's port side has its own clock mux and reset synchronizer, built from
+# the same wrappers and kept out of the chains alike.
 # Chain 2k+c passes the top's own flops, then lane k's chain c.
 check-floorplan-top:
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
 	  --side west 'adc_*' --side east 'cor_*' --side north 'cfg_*' --max-layer M7 \
+	  --setting signal_layers le M7 --setting clock_layers le M7 \
+	  --nonscan-scope u_clk_mux u_rst_sync u_cfg_clk_mux u_cfg_rst_sync \
 	  --macro-pins 'fakeram*' west --no-halo tic_lane \
 	  --channel-max 12 --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
 	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta'
@@ -83,6 +98,19 @@ check-flat-timing-estimated:
 	  --top-spef $(FLAT_ESTIMATE)/tic_top.spef --lane-spef $(FLAT_ESTIMATE)/tic_lane.spef \
 	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --out $(CHECKS_OUT)/flat_timing
 
+# SCAN SHIFT
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane:
+	$(CHECKS_PYTHON) checks/scan_shift.py --top tic_lane --netlist $(lane_stitched) \
+	  --chains $(LANE_PNR)/scan_chains.txt --simulator '$(NETLIST_SIM)' --out $(CHECKS_OUT)/scan/tic_lane
+
+check-scan-top:
+	$(CHECKS_PYTHON) checks/scan_shift.py --top tic_top --netlist $(top_stitched) $(lane_stitched) \
+	  --chains $(TOP_PNR)/scan_chains.txt --block tic_lane --block-chains $(LANE_PNR)/scan_chains.txt \
+	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) \
+	  --simulator '$(NETLIST_SIM)' --out $(CHECKS_OUT)/scan/tic_top
+
 # TESTS OF THE CHECKS
 check-tests:
-	$(CHECKS_PYTHON) -m pytest -q tests/test_checks.py
+	NETLIST_SIM='$(NETLIST_SIM)' $(CHECKS_PYTHON) -m pytest -q tests/test_checks.py

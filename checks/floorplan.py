@@ -7,6 +7,7 @@ import re
 import sys
 
 from layout import ReadError, footprint, read_def, read_lef, read_settings, transform_rect
+from netlist import numbered
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -150,7 +151,8 @@ def check_pins(report, design, args):
 # ROUTING LAYERS AND HALOS FROM THE SETTINGS
 
 def setting_value(text):
-    layer = re.fullmatch(r"M(\d+)", text)
+    """A number, a layer (M6) or the top of a layer range (M2-M6)."""
+    layer = re.fullmatch(r"(?:M\d+-)?M(\d+)", text)
     if layer:
         return int(layer.group(1))
     return float(text)
@@ -165,7 +167,7 @@ def check_settings(report, settings, args):
             continue
         if op == "within":
             ok = set(value.split()) <= set(want.split())
-        elif op == "eq" and not re.fullmatch(r"-?[0-9.]+|M\d+", want):
+        elif op == "eq" and not re.fullmatch(r"-?[0-9.]+|(M\d+-)?M\d+", want):
             ok = value == want
         else:
             have, bound = setting_value(value), setting_value(want)
@@ -409,7 +411,7 @@ def check_scan(report, design, library, args):
         elif port_index(end) != number:
             problems.append(f"{port.name} ends at {end}")
         if args.chain_through:
-            expected = chain_name(args.chain_through, number)
+            expected = numbered(args.chain_through, number)
             if through != [expected]:
                 problems.append(f"{port.name} passes {', '.join(through) or 'no block'}, not {expected}")
         print(f"chain {port.name}: {len(chain)} flops" + (f" around {', '.join(through)}" if through else "")
@@ -427,23 +429,15 @@ def check_scan(report, design, library, args):
     if args.sync_first:
         pattern = re.compile(args.sync_first)
         firsts = [n for n in flops if pattern.search(n)]
-        if not firsts:
+        if not firsts and args.sync_first_may_be_absent:
+            report.line(True, "scan_chain_ends", f"the level has no synchronizer first stage ({args.sync_first})")
+        elif not firsts:
             report.line(False, "scan_chain_ends", f"no flop matches the first-stage pattern {args.sync_first}")
         else:
             bad = [f"{port} leaves its level after {flop}" for port, flop in segment_ends if pattern.search(flop)]
             report.line(not bad, "scan_chain_ends",
                         f"no chain ends on one of {len(firsts)} synchronizer first stages"
                         if not bad else "; ".join(bad))
-
-
-def chain_name(template, number):
-    """Fill {n}, {n//K} and {n%K} in a name with the chain's number."""
-    def value(match):
-        op, k = match.group(1), match.group(2)
-        if op is None:
-            return str(number)
-        return str(number // int(k) if op == "//" else number % int(k))
-    return re.sub(r"\{n(?:(//|%)(\d+))?\}", value, template)
 
 
 def port_index(name):
@@ -483,7 +477,8 @@ def main():
     parser.add_argument("--chain-through", help="block scan input that chain n passes, as u_lane{n//2}/scan_in[{n%%2}]")
     parser.add_argument("--balance", type=int, default=1)
     parser.add_argument("--nonscan-scope", nargs="*", default=["u_clk_mux", "u_rst_sync"])
-    parser.add_argument("--sync-first")
+    parser.add_argument("--sync-first", help="pattern of the first stages of synchronizers")
+    parser.add_argument("--sync-first-may-be-absent", action="store_true")
     args = parser.parse_args()
 
     report = Report()

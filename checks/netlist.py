@@ -35,6 +35,7 @@ class Module:
     name: str
     ports: list = field(default_factory=list)
     instances: list = field(default_factory=list)
+    directions: dict = field(default_factory=dict)    # port -> (direction, msb, lsb) or (direction, None, None)
 
 
 def tokens(text):
@@ -112,6 +113,9 @@ def _read_body(stream, module, path):
     for token in stream:
         if token == "endmodule":
             return
+        if token in ("input", "output", "inout"):
+            _read_ports(stream, module, token)
+            continue
         if token in DECLARATIONS:
             if token == "specify":
                 for inner in stream:
@@ -157,6 +161,24 @@ def _read_body(stream, module, path):
     raise NetlistError(f"{path}: module {module.name} has no endmodule")
 
 
+def _read_ports(stream, module, direction):
+    msb = lsb = None
+    words = []
+    for token in stream:
+        if token == ";":
+            break
+        words.append(token)
+    text = " ".join(words)
+    match = re.match(r"^(?:wire|reg|logic|signed|\s)*\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\](.*)$", text)
+    if match:
+        msb, lsb = int(match.group(1)), int(match.group(2))
+        text = match.group(3)
+    for name in text.replace(",", " ").split():
+        if name in ("wire", "reg", "logic", "signed"):
+            continue
+        module.directions[name] = (direction, msb, lsb)
+
+
 def leaf_cells(modules, top, stop=()):
     """Kit cells below top, flattened through modules that the netlist defines.
 
@@ -181,3 +203,13 @@ def leaf_cells(modules, top, stop=()):
             else:
                 others.append((instance.cell, path))
     return cells, others
+
+
+def numbered(template, number):
+    """Fill {n}, {n//K} and {n%K} in a name with a chain's number."""
+    def value(match):
+        op, k = match.group(1), match.group(2)
+        if op is None:
+            return str(number)
+        return str(number // int(k) if op == "//" else number % int(k))
+    return re.sub(r"\{n(?:(//|%)(\d+))?\}", value, template)

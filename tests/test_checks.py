@@ -145,3 +145,38 @@ def test_flat_timing_fails_on_missing_parasitics(tmp_path):
                     "--out", tmp_path)
     assert code == 2, out
     assert "FAIL flat_timing: missing inputs" in out
+
+
+# SCAN SHIFT
+
+def simulator():
+    command = os.environ.get("NETLIST_SIM", "")
+    assert command, "NETLIST_SIM, the netlist simulator's command, is not set"
+    return command
+
+
+def scan_shift(netlist, tmp_path):
+    scan = CASES / "scan"
+    return run("scan_shift.py", "--top", "scan_mini", "--netlist", scan / netlist, "--chains", scan / "chains.txt",
+               "--simulator", simulator(), "--out", tmp_path / "scan")
+
+
+def test_scan_shift_passes_on_intact_chains(tmp_path):
+    code, out = scan_shift("mini.v", tmp_path)
+    assert code == 0, out
+    assert "PASS chain 1: 3 flops, 97 bits out inverted after 2 cycles" in out
+
+
+def test_scan_shift_fails_on_crossed_chain(tmp_path):
+    code, out = scan_shift("mini_crossed.v", tmp_path)
+    assert code == 1, out
+    assert "FAIL chain 1" in out
+    assert "FAIL scan_shift scan_mini: 1 of 2 chains lose the pattern" in out
+
+
+def test_scan_shift_fails_without_simulator(tmp_path):
+    scan = CASES / "scan"
+    code, out = run("scan_shift.py", "--top", "scan_mini", "--netlist", scan / "mini.v", "--chains", scan / "chains.txt",
+                    "--simulator", "", "--out", tmp_path / "scan")
+    assert code == 2, out
+    assert "no simulator command is set" in out

@@ -1,0 +1,89 @@
+"""Netlist simulation with the kit's cell models, shared by the simulation checks."""
+
+import os
+import re
+import shlex
+import subprocess
+from pathlib import Path
+
+STDCELL = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+PRIMITIVE = re.compile(r"^primitive\s+\w+.*?^endprimitive\b", re.MULTILINE | re.DOTALL)
+REGISTER_OUTPUT = re.compile(r"^(\s*)buf \((QN?), ", re.MULTILINE)
+
+# Clock to output of every flop and latch, in the models' 1 ns unit.
+CLOCK_TO_OUTPUT = "0.02"
+
+
+class SimError(Exception):
+    pass
+
+
+def cell_models(out_dir, flavours=("R", "L", "SL")):
+    """Run-time copies of the kit's cell models, one set per threshold flavour.
+
+    The kit ships models of the RVT cells only, so the other flavours are the
+    same models under their own names. With timing checks and paths off, every
+    cell would switch in zero time and a flop behind a deeper clock tree would
+    take its neighbour's new value, so each register output gets a small
+    delay.
+    """
+    out_dir = Path(out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    files = []
+    primitives = set()
+
+    # The kit's files repeat their primitives; each is kept once.
+    def first_only(match):
+        name = match.group().split()[1]
+        if name in primitives:
+            return ""
+        primitives.add(name)
+        return match.group()
+
+    for flavour in flavours:
+        for name in MODEL_FILES:
+            source = STDCELL / name
+            if not source.is_file():
+                raise SimError(f"no cell models at {source}")
+            text = PRIMITIVE.sub(first_only, source.read_text())
+            if flavour != "R":
+                text = text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ")
+                text = text.replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}(")
+            text = REGISTER_OUTPUT.sub(rf"\1buf #({CLOCK_TO_OUTPUT}) (\2, ", text)
+            target = out_dir / name.replace("_RVT_", f"_{flavour}VT_")
+            if not target.exists() or target.read_text() != text:
+                target.write_text(text)
+            files.append(target)
+    return files
+
+
+def simulate(command, top, files, log, timeout):
+    """Compile and run one simulation; returns the exit code and the printed text.
+
+    command is a template with {top} and {files}, the latter a file list.
+    """
+    if not command.strip():
+        raise SimError("no simulator command is set")
+    log = Path(log)
+    file_list = log.with_suffix(".f")
+    file_list.write_text("\n".join(str(f) for f in files) + "\n")
+    words = [w.format(top=top, files=file_list) for w in shlex.split(command)]
+    try:
+        with open(log, "w") as handle:
+            handle.write("# " + " ".join(words) + "\n")
+            handle.flush()
+            result = subprocess.run(words, stdout=handle, stderr=subprocess.STDOUT,
+                                    stdin=subprocess.DEVNULL, timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = "time-out"
+    except OSError as error:
+        raise SimError(f"cannot start the simulator: {error}")
+    return code, log.read_text(errors="replace")
+
+
+def simulator_name(command):
+    return shlex.split(command)[0] if command.strip() else "none"
