@@ -31,6 +31,10 @@ foreach macro $::env(SYNTH_MACROS) {
 }
 flow_source $platform/setRC.tcl
 
+# A late derate 5% beyond sign-off's leaves room for what placement and
+# routing lose.
+set_layout_estimate -figures {derate 0.05}
+
 # CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin, and the layout flow swaps every
 # other flop for its scan version, so neither may be used. Scan flops come
@@ -58,9 +62,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The clock gates and the join of each clock mux stay as instantiated, and
 # their nets get no buffers, so that the mux keeps its glitch-free shape.
-set clock_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set clock_cells [concat $clock_cells [get_cells -hierarchical *u_clk_mux.u_join]]
-set_dont_touch $clock_cells
+set_dont_touch [get_cells {*.u_icg *clk_mux.u_gate_* *clk_mux.u_join}]
 
 # BUILD
 synthesize -stages $out/stages
@@ -74,13 +76,18 @@ write_netlist $out/$top.v
 
 # CELL COUNTS
 set cells [get_cells *]
-set registers [all_registers -cells]
 set slvt 0
 set macros 0
+set registers 0
 foreach cell $cells {
   if {[get_property $cell is_macro]} {
     incr macros
-  } elseif {[string match *_SL [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[string match DFF* [get_property $cell ref_name]]} {
+    incr registers
+  }
+  if {[string match *_SL [get_property $cell ref_name]]} {
     incr slvt
   }
 }
@@ -88,7 +95,7 @@ set total [expr {[llength $cells] - $macros}]
 set summary [open $out/cell_count.txt w]
 puts $summary [format "%-10s %s" level $top]
 puts $summary [format "%-10s %d" cells $total]
-puts $summary [format "%-10s %d" registers [llength $registers]]
+puts $summary [format "%-10s %d" flops $registers]
 puts $summary [format "%-10s %d" macros $macros]
 puts $summary [format "%-10s %d (%.1f%%)" slvt $slvt [expr {100.0 * $slvt / max($total, 1)}]]
 close $summary
