@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/scan.tcl
-source $settings_dir/floorplan.tcl
 
 read_physical
 read_liberty_corners slow
@@ -8,6 +7,7 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $settings_dir/floorplan.tcl
 
 # OUTLINE
 foreach library [[ord::get_db] getLibs] {
@@ -23,11 +23,16 @@ if {[info exists core_utilization]} {
   set core_area [expr {$cell_area * $core_growth / $core_utilization}]
   set rows [expr {2 * round(sqrt($core_area * $core_aspect) / $row_height / 2)}]
   set core_height [expr {$rows * $row_height}]
-  set sites [expr {10 * int(ceil($core_area / $core_height / $site_width / 10))}]
-  set core_width [expr {$sites * $site_width}]
-  puts [format "floorplan: cell area after scan %.1f um2, core %.3f x %.3f um (%d rows)" \
-    $cell_area $core_width $core_height $rows]
+  set core_width [expr {$core_area / $core_height}]
+  puts [format "floorplan: cell area after scan %.1f um2" $cell_area]
 }
+
+# The core is a whole number of row pairs high and of ten sites wide.
+set rows [expr {2 * int(ceil($core_height / $row_height / 2 - 1e-6))}]
+set sites [expr {10 * int(ceil($core_width / $site_width / 10 - 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um, %d rows" $core_width $core_height $rows]
 lassign $core_margin bottom top left right
 set core_box [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
 set die_box [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $core_height + $top}]]
@@ -131,7 +136,7 @@ if {$placed != $ports} {
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+  -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo end]
 
 # POWER GRID
 source $settings_dir/pdn.tcl

@@ -6,6 +6,11 @@ source $settings_dir/place.tcl
 load_stage 1_floorplan
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # FIRST PLACEMENT
 # A placement for wire length alone gives the scan flops the places by which
 # the chains are ordered.

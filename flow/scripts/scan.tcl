@@ -205,10 +205,12 @@ proc remove_idle_ties {net} {
 }
 
 # Chains split the placed scan flops into bands by height, one chain a band,
-# and run through each band in columns, down one and up the next, from the
-# west edge to the east edge.
+# and run through each band in columns, down one and up the next, across the
+# die. A chain ends on its scan output port, or on the pin that the settings
+# name, where the chain goes on through a hardened block.
 proc scan_stitch {block file} {
   global scan_chains scan_column_um scan_no_chain_end scan_input scan_output
+  global scan_bands_from scan_columns_from scan_chain_end
   set dbu [$block getDbUnitsPerMicron]
   set rising {}
   set falling {}
@@ -231,8 +233,11 @@ proc scan_stitch {block file} {
     error "only $total scan flops for $scan_chains chains"
   }
 
-  # bands by height, chain 0 at the bottom
+  # bands by height, chain 0 at the south or north edge
   set by_height [lsort -integer -index 2 $rising]
+  if {$scan_bands_from eq "north"} {
+    set by_height [lreverse $by_height]
+  }
   set bands {}
   set start 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -249,7 +254,10 @@ proc scan_stitch {block file} {
     foreach flop [lindex $bands $chain] {
       lassign $flop inst x y
       set index [expr {$x / $column}]
-      lappend keyed [list $inst $index [expr {$index % 2 ? -$y : $y}]]
+      if {$scan_columns_from eq "east"} {
+        set index [expr {-$index}]
+      }
+      lappend keyed [list $inst $index [expr {abs($index) % 2 ? -$y : $y}]]
     }
     set flops [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
     set first [expr {$chain * [llength $falling] / $scan_chains}]
@@ -271,7 +279,11 @@ proc scan_stitch {block file} {
 
   # wire the chains
   set out [open $file w]
-  puts $out "# scan chains of $::design, written by the flow's scan stitch: chain position instance inversions"
+  puts $out "# Scan chains of $::design, written by the flow's scan stitch (flow/scripts/scan.tcl)."
+  puts $out "# Columns: chain, position from scan_in, instance, inversions from scan_in to the flop's D."
+  puts $out "# Every scan flop drives the chain from QN, so each stage inverts: the flop at position p"
+  puts $out "# holds the scan_in bit inverted p times, and scan_out, the last flop's QN, is inverted"
+  puts $out "# once per flop of the chain."
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $order $chain]
     set previous [port_net $block "${scan_input}\[$chain\]"]
@@ -284,8 +296,15 @@ proc scan_stitch {block file} {
       set previous [scan_output_net $block $flop]
       incr position
     }
-    drive_scan_output $block "${scan_output}\[$chain\]" $previous
-    puts "scan: chain $chain has [llength $flops] flops, scan_out is inverted [expr {[llength $flops] % 2}] times"
+    if {$scan_chain_end eq ""} {
+      drive_scan_output $block "${scan_output}\[$chain\]" $previous
+    } else {
+      lassign [split [subst $scan_chain_end] /] name pin
+      set iterm [[$block findInst $name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    puts "scan: chain $chain has [llength $flops] flops, inverted [expr {[llength $flops] % 2}] times"
   }
   close $out
 }

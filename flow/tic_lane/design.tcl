@@ -18,6 +18,9 @@ set scan_chains 2
 set scan_column_um 10
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_no_chain_end {(sync|release)_meta}
+set scan_chain_end {}
+set scan_bands_from south
+set scan_columns_from west
 
 # CHECKS
 # The raw reset is asynchronous and bounded by a set_max_delay alone.

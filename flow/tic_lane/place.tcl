@@ -1,3 +1,6 @@
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+
 # GLOBAL PLACEMENT
 set place_density 0.60
 

@@ -1,0 +1,3 @@
+run,level,stage,setup_a_ps,setup_b_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+lane_01,tic_lane,final,53.5,61.0,0,3.0,0,0,1271.1,51.1,lane_01_first_flow.rst
+lane_02,tic_lane,global placement,60.1,157.4,0,-6.3,,,1221.1,49.1,lane_02_flow_checks.rst
