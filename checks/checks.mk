@@ -31,9 +31,9 @@ RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing check-flat-timing-estimated \
-  check-scan check-scan-lane check-scan-top check-tests
+  check-scan check-scan-lane check-scan-top check-mode-switch check-tests
 
-checks: check-floorplan check-slvt check-flat-timing check-scan
+checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch
 
 # FLOORPLAN AND SCAN
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -110,6 +110,16 @@ check-scan-top:
 	  --chains $(TOP_PNR)/scan_chains.txt --block tic_lane --block-chains $(LANE_PNR)/scan_chains.txt \
 	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM)' --out $(CHECKS_OUT)/scan/tic_top
+
+# MODE SWITCH
+# The synthesized netlists of both levels, every lane linked in.
+CHECKS_SIM_JOBS ?= 4
+CHECKS_CPUS ?=
+
+check-mode-switch:
+	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
+	  --rtl $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) \
+	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/mode_switch
 
 # TESTS OF THE CHECKS
 check-tests:

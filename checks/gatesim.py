@@ -60,10 +60,22 @@ def cell_models(out_dir, flavours=("R", "L", "SL")):
     return files
 
 
-def simulate(command, top, files, log, timeout):
+def cpu_list(text):
+    """CPUs as '0-3,8' for taskset-like pinning, or None."""
+    if not text:
+        return None
+    cpus = set()
+    for part in text.split(","):
+        low, _, high = part.partition("-")
+        cpus.update(range(int(low), int(high or low) + 1))
+    return cpus
+
+
+def simulate(command, top, files, log, timeout, cpus=None):
     """Compile and run one simulation; returns the exit code and the printed text.
 
     command is a template with {top} and {files}, the latter a file list.
+    cpus, where given, pins the simulator to those CPUs.
     """
     if not command.strip():
         raise SimError("no simulator command is set")
@@ -75,8 +87,9 @@ def simulate(command, top, files, log, timeout):
         with open(log, "w") as handle:
             handle.write("# " + " ".join(words) + "\n")
             handle.flush()
+            pin = (lambda: os.sched_setaffinity(0, cpus)) if cpus else None
             result = subprocess.run(words, stdout=handle, stderr=subprocess.STDOUT,
-                                    stdin=subprocess.DEVNULL, timeout=timeout)
+                                    stdin=subprocess.DEVNULL, timeout=timeout, preexec_fn=pin)
         code = result.returncode
     except subprocess.TimeoutExpired:
         code = "time-out"

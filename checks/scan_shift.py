@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from gatesim import SimError, cell_models, simulate, simulator_name
+from gatesim import SimError, cell_models, cpu_list, simulate, simulator_name
 from netlist import NetlistError, numbered, read_netlist
 
 PATTERN_BITS = 96
@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--hold", nargs=2, action="append", default=[], metavar=("PORT", "VALUE"))
     parser.add_argument("--simulator", default="")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--cpus", help="CPUs that the simulations may use, as 0-3")
     parser.add_argument("--out", default="build/checks/scan")
     args = parser.parse_args()
 
@@ -233,7 +234,7 @@ def main():
     try:
         models = cell_models(out.parent / "cells")
         code, text = simulate(args.simulator, "scan_shift_tb", models + args.models + args.netlist + [bench],
-                              out / "scan_shift.log", args.timeout)
+                              out / "scan_shift.log", args.timeout, cpu_list(args.cpus))
     except SimError as error:
         print(f"FAIL {label}: {error}")
         return 2

@@ -180,3 +180,35 @@ def test_scan_shift_fails_without_simulator(tmp_path):
                     "--simulator", "", "--out", tmp_path / "scan")
     assert code == 2, out
     assert "no simulator command is set" in out
+
+
+# MODE SWITCH
+
+def top_rtl(replace=None):
+    import json
+    files = json.loads((ROOT / "designs" / "tic_top.json").read_text())["files"]
+    packages = [str(p.relative_to(ROOT)) for p in sorted((ROOT / "rtl").glob("*_pkg.sv")) if str(p.relative_to(ROOT)) not in files]
+    files = packages + files + ["macros/fakeram_256x128.sv", "macros/fakeram7_128x64.sv"]
+    if replace:
+        files = [replace.get(f, f) for f in files]
+    return [ROOT / f for f in files]
+
+
+def mode_switch(files, tmp_path):
+    return run("mode_switch.py", "--rtl", *files, "--simulator", simulator(), "--runs", "0", "3", "10", "16",
+               "--jobs", "4", "--out", tmp_path / "mode_switch")
+
+
+def test_mode_switch_passes_on_glitch_free_mux(tmp_path):
+    code, out = mode_switch(top_rtl(), tmp_path)
+    assert code == 0, out
+    assert "the top's RTL with the lanes' RTL" in out
+    assert "PASS mode_switch: 4 runs" in out
+
+
+def test_mode_switch_fails_on_plain_mux(tmp_path):
+    unsafe = str(CASES / "mode_switch" / "tic_clk_mux.sv")
+    code, out = mode_switch(top_rtl({"rtl/tic_clk_mux.sv": unsafe}), tmp_path)
+    assert code == 1, out
+    assert "pulses under 450 ps" in out
+    assert "FAIL mode_switch" in out
