@@ -38,14 +38,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK MUX CROSSINGS
-# Each side's first flop samples both flops of the other side, which run on
-# the other clock. The bound of 300 ps, under the shorter phase of 500 ps,
-# lets the first stage see a change at its next or second edge, as the
-# switch's cycle count assumes.
 set side_a_first [get_pins u_clk_mux.a1*/D]
 set side_b_first [get_pins u_clk_mux.b1*/D]
 set side_a_flops [get_cells {u_clk_mux.a1* u_clk_mux.a2*}]
 set side_b_flops [get_cells {u_clk_mux.b1* u_clk_mux.b2*}]
+
+# Each side's first flop samples both flops of the other side, which run on
+# the other clock. The bound of 300 ps, under the shorter phase of 500 ps,
+# lets the first stage see a change at its next or second edge, as the
+# switch's cycle count assumes.
 set_max_delay 300 -ignore_clock_latency -from $side_b_flops -to $side_a_first
 # The first stage is a synchronizer, so the crossing has no hold relation.
 set_false_path -hold -from $side_b_flops -to $side_a_first

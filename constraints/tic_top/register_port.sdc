@@ -1,4 +1,9 @@
 # REGISTER PORT CROSSINGS
+set port_to_core_from [get_cells {u_regs.go* u_regs.port_addr* u_regs.port_we* u_regs.port_wdata*}]
+set port_to_core_to [get_pins {u_regs.u_go_sync.sync_meta*/D u_regs.cmd_addr*/D u_regs.cmd_we*/D u_regs.cmd_wdata*/D}]
+set core_to_port_from [get_cells {u_regs.done* u_regs.core_rdata* u_rst_sync.release_sync*}]
+set core_to_port_to [get_pins {u_regs.u_done_sync.sync_meta*/D u_regs.u_ready_sync.sync_meta*/D u_regs.cfg_rdata*/D}]
+
 # In the functional modes the port side runs on cfg_clk and the core on the
 # mode's clock. go and done cross through two-flop synchronizers. Address,
 # direction and write data are held from acceptance until done is seen low,
@@ -6,10 +11,6 @@
 # they cross without one. A bound of one clk_a cycle from the launching
 # register is shorter than the two synchronizer stages that follow every
 # change of go or done, so the held words have settled before they are taken.
-set port_to_core_from [get_cells {u_regs.go* u_regs.port_addr* u_regs.port_we* u_regs.port_wdata*}]
-set port_to_core_to [get_pins {u_regs.u_go_sync.sync_meta*/D u_regs.cmd_addr*/D u_regs.cmd_we*/D u_regs.cmd_wdata*/D}]
-set core_to_port_from [get_cells {u_regs.done* u_regs.core_rdata* u_rst_sync.release_sync*}]
-set core_to_port_to [get_pins {u_regs.u_done_sync.sync_meta*/D u_regs.u_ready_sync.sync_meta*/D u_regs.cfg_rdata*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $port_to_core_from -to $port_to_core_to
 # The go synchronizer and the held words have no hold relation to the core clock.
 set_false_path -hold -from $port_to_core_from -to $port_to_core_to
