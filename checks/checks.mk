@@ -31,9 +31,9 @@ RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing check-flat-timing-estimated \
-  check-scan check-scan-lane check-scan-top check-mode-switch check-tests
+  check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-tests
 
-checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch
+checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop
 
 # FLOORPLAN AND SCAN
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -120,6 +120,11 @@ check-mode-switch:
 	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
 	  --rtl $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) \
 	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/mode_switch
+
+# FOUR-STATE START
+check-xprop:
+	$(CHECKS_PYTHON) checks/xprop.py --files $(top_netlist) $(lane_netlist) $(RAM_MODELS) \
+	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/xprop
 
 # TESTS OF THE CHECKS
 check-tests:

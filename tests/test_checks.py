@@ -212,3 +212,22 @@ def test_mode_switch_fails_on_plain_mux(tmp_path):
     assert code == 1, out
     assert "pulses under 450 ps" in out
     assert "FAIL mode_switch" in out
+
+
+# FOUR-STATE START
+
+def xprop(case, tmp_path):
+    return run("xprop.py", "--files", CASES / "xprop" / case, "--simulator", simulator(), "--out", tmp_path / "xprop")
+
+
+def test_xprop_passes_when_resets_clear_outputs(tmp_path):
+    code, out = xprop("top_reset.v", tmp_path)
+    assert code == 0, out
+    assert "PASS cor_valid: known from cycle 1" in out
+
+
+def test_xprop_fails_on_unreset_output(tmp_path):
+    code, out = xprop("top_unreset.v", tmp_path)
+    assert code == 1, out
+    assert "FAIL cor_valid: still unknown" in out
+    assert "FAIL xprop: cor_valid unknown after reset" in out

@@ -1,0 +1,36 @@
+module tic_top (clk_a, clk_b, cfg_clk, scan_clk, rst_n, cfg_rst_n, adc_data, adc_valid, cor_data, cor_valid,
+    cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata, scan_en, test_mode, scan_in, scan_out);
+  input clk_a;
+  input clk_b;
+  input cfg_clk;
+  input scan_clk;
+  input rst_n;
+  input cfg_rst_n;
+  input [95:0] adc_data;
+  input adc_valid;
+  output [111:0] cor_data;
+  output cor_valid;
+  input cfg_req;
+  input cfg_we;
+  input [15:0] cfg_addr;
+  input [31:0] cfg_wdata;
+  output cfg_ack;
+  output [31:0] cfg_rdata;
+  input scan_en;
+  input test_mode;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+  wire valid_d;
+  wire valid_qn;
+  wire ack_d;
+  wire ack_qn;
+  XOR2x1_ASAP7_75t_R u_valid_xor (.A(valid_qn), .B(adc_valid), .Y(valid_d));
+  DFFHQNx1_ASAP7_75t_R u_valid_reg (.CLK(clk_a), .D(valid_d), .QN(valid_qn));
+  INVx1_ASAP7_75t_R u_valid_inv (.A(valid_qn), .Y(cor_valid));
+  AND2x2_ASAP7_75t_R u_ack_and (.A(cfg_rst_n), .B(cfg_req), .Y(ack_d));
+  DFFHQNx1_ASAP7_75t_R u_ack_reg (.CLK(cfg_clk), .D(ack_d), .QN(ack_qn));
+  INVx1_ASAP7_75t_R u_ack_inv (.A(ack_qn), .Y(cfg_ack));
+  assign cor_data = 112'b0;
+  assign cfg_rdata = 32'b0;
+  assign scan_out = 16'b0;
+endmodule
