@@ -21,6 +21,7 @@ $(LANE_SYNTH)/tic_lane.v: $(LANE_SYNTH)/inputs.sha
 	SYNTH_SDC=constraints/tic_lane/func_a.sdc SYNTH_FILES='$(LANE_RTL)' \
 	gatesyn tools/synth.tcl > $(LANE_SYNTH)/synth.log 2>&1 || { tail -40 $(LANE_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LANE_SYNTH)/synth.log || true
+	@cat $(LANE_SYNTH)/cell_count.txt
 
 TOP_SYNTH_SETTINGS := $(SYNTH_VT) | $(TOP_MACROS) | $(shell gatesyn --version)
 $(TOP_SYNTH)/inputs.sha: FORCE
@@ -33,6 +34,7 @@ $(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
 	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(TOP_RTL)' \
 	gatesyn tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log || true
+	@cat $(TOP_SYNTH)/cell_count.txt
 
 # EQUIVALENCE
 # The netlist is proved against a reference written from the RTL. Any netlist
