@@ -25,15 +25,20 @@ lane_stitched = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_PNR)/2_gpl.
 top_stitched = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_PNR)/2_gpl.v)
 
 # Four-state netlist simulation with timing off, as a command template with
-# {top} and {files} (a file list); the tools' make include sets it.
+# {top} and {files} (a file list); the tools' make include sets it. The
+# testbench's own runs start the design's registers at random two-state
+# values instead, as sign-off's netlist runs do, since the bench judges its
+# ports from the start of reset.
 NETLIST_SIM ?=
+NETLIST_SIM_RANDOM ?=
 RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing check-flat-timing-estimated \
-  check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-tests
+  check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-latency check-tests
 
-checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop
+checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop \
+  check-latency
 
 # FLOORPLAN AND SCAN
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -125,6 +130,13 @@ check-mode-switch:
 check-xprop:
 	$(CHECKS_PYTHON) checks/xprop.py --files $(top_netlist) $(lane_netlist) $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/xprop
+
+# LATENCY
+# The testbench's workload run on the synthesized netlists of both levels.
+check-latency:
+	$(CHECKS_PYTHON) checks/latency.py --design designs/tic_top.json \
+	  --files $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) $(RAM_MODELS) \
+	  --simulator '$(NETLIST_SIM_RANDOM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/latency
 
 # TESTS OF THE CHECKS
 check-tests:

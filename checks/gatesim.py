@@ -71,25 +71,26 @@ def cpu_list(text):
     return cpus
 
 
-def simulate(command, top, files, log, timeout, cpus=None):
+def simulate(command, top, files, log, timeout, cpus=None, plusargs=(), cwd=None):
     """Compile and run one simulation; returns the exit code and the printed text.
 
     command is a template with {top} and {files}, the latter a file list.
-    cpus, where given, pins the simulator to those CPUs.
+    cpus, where given, pins the simulator to those CPUs. Plusargs follow the
+    command.
     """
     if not command.strip():
         raise SimError("no simulator command is set")
     log = Path(log)
     file_list = log.with_suffix(".f")
-    file_list.write_text("\n".join(str(f) for f in files) + "\n")
-    words = [w.format(top=top, files=file_list) for w in shlex.split(command)]
+    file_list.write_text("\n".join(str(Path(f).resolve()) for f in files) + "\n")
+    words = [w.format(top=top, files=file_list.resolve()) for w in shlex.split(command)] + list(plusargs)
     try:
         with open(log, "w") as handle:
             handle.write("# " + " ".join(words) + "\n")
             handle.flush()
             pin = (lambda: os.sched_setaffinity(0, cpus)) if cpus else None
             result = subprocess.run(words, stdout=handle, stderr=subprocess.STDOUT,
-                                    stdin=subprocess.DEVNULL, timeout=timeout, preexec_fn=pin)
+                                    stdin=subprocess.DEVNULL, timeout=timeout, preexec_fn=pin, cwd=cwd)
         code = result.returncode
     except subprocess.TimeoutExpired:
         code = "time-out"

@@ -231,3 +231,23 @@ def test_xprop_fails_on_unreset_output(tmp_path):
     assert code == 1, out
     assert "FAIL cor_valid: still unknown" in out
     assert "FAIL xprop: cor_valid unknown after reset" in out
+
+
+# LATENCY
+
+def latency(netlist, tmp_path):
+    case = CASES / "latency"
+    return run("latency.py", "--design", case / "design.json", "--files", case / netlist,
+               "--simulator", simulator(), "--out", tmp_path / "latency")
+
+
+def test_latency_passes_at_13_cycles(tmp_path):
+    code, out = latency("pipe13.v", tmp_path)
+    assert code == 0, out
+    assert "PASS latency: 13 cycles" in out
+
+
+def test_latency_fails_at_14_cycles(tmp_path):
+    code, out = latency("pipe14.v", tmp_path)
+    assert code == 1, out
+    assert "FAIL latency: 14 cycles" in out
