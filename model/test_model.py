@@ -138,6 +138,15 @@ def test_estimators_match_sample_loop():
     assert not np.array_equal(result.estimates, loop_estimates(result.z, result.valid, 6, notch_every_cycle=False))
 
 
+def test_rewired_word_ends_with_own_sample():
+    words = np.arange(4 * tm.LANES).reshape(4, tm.LANES) + 1
+    assert np.array_equal(tm.rewired(words, 7), words)
+    for lane in range(tm.LANES):
+        assert np.array_equal(tm.rewired(words, lane)[:, 7], words[:, lane])
+    assert tm.rewired(words, 0)[2].tolist() == words[1, 1:].tolist() + [words[2, 0]]
+    assert tm.rewired(words, 0)[0].tolist() == [0] * 7 + [1]
+
+
 def test_neighbour_is_preceding_sample():
     z = np.arange(3 * tm.LANES).reshape(3, tm.LANES) * 7 % 23
     previous = tm.neighbour(z, z_before=99)
@@ -246,17 +255,16 @@ def random_round_inputs(rng):
 
 def test_calibration_round_matches_rule():
     rng = np.random.default_rng(5)
-    mismatches = 0
+    differences = 0
     for _ in range(3000):
         estimates, coefficients, registers = random_round_inputs(rng)
-        model = tm.calibration_round(estimates, coefficients, registers)
         lists = [c.tolist() for c in (coefficients.gain, coefficients.offset, coefficients.skew, coefficients.integ)]
-        rule = rule_round(estimates.tolist(), *lists, registers)
-        assert [model.gain.tolist(), model.offset.tolist(), model.skew.tolist(), model.integ.tolist()] == list(rule)
-        unrecentred = tm.calibration_round(estimates, coefficients, registers, recentre=False)
-        mismatches += registers.cal_en != 0 and unrecentred.gain.tolist() + unrecentred.offset.tolist() != \
-            rule[0] + rule[1]
-    assert mismatches > 0
+        rule = [list(values) for values in rule_round(estimates.tolist(), *lists, registers)]
+        model = tm.calibration_round(estimates, coefficients, registers)
+        assert [model.gain.tolist(), model.offset.tolist(), model.skew.tolist(), model.integ.tolist()] == rule
+        broken = tm.calibration_round(estimates, coefficients, registers, recentre=False)
+        differences += [broken.gain.tolist(), broken.offset.tolist(), broken.skew.tolist()] != rule[:3]
+    assert differences > 0
 
 
 def test_recentring_holds_the_mean():

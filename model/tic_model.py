@@ -216,6 +216,14 @@ def simulate(words, valid, coefficients, registers=None, taps=TAPS_PLANNED, squa
                         estimates=held_estimates(sums, registers.block_k), q=q)
 
 
+def rewired(words, lane):
+    # smp_data of a lane: slot j holds interleaved sample 8t + lane - 7 + j, the lane's own sample in slot 7
+    words = np.asarray(words, dtype=np.int64).reshape(-1, LANES)
+    stream = np.concatenate([np.zeros(LANES, dtype=np.int64), words.reshape(-1)])
+    index = lane + 1 + LANES * np.arange(len(words))[:, None] + np.arange(LANES)
+    return stream[index]
+
+
 def pack_samples(samples, bits):
     mask = (1 << bits) - 1
     return sum((int(value) & mask) << (bits * lane) for lane, value in enumerate(samples))
