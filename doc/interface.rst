@@ -91,7 +91,9 @@ pipeline runs every cycle and never stalls. A word with ``adc_valid`` low enters
 the pipeline as eight zero samples, so the filter window of nearby valid samples
 sees zeros there.
 
-The latency is exactly 13 core cycles in both modes and after every reset. A
+The latency is exactly 13 core cycles in both modes and after every reset
+(for ``TAPS`` up to 33, which includes the planned 31; a longer filter needs a
+third future word and adds one cycle). A
 word sampled with ``adc_valid`` high at rising edge ``n`` leaves on
 ``cor_data`` with ``cor_valid`` high so that the downstream device samples it at
 rising edge ``n + 13``. ``cor_valid`` is high for exactly those words that were
@@ -207,9 +209,11 @@ corrected sample ``z``:
 lane ``k > 0`` lane ``k - 1``'s sample of the same word, and for lane 0 lane 7's
 sample of the previous word. ``r_last`` is ``r`` of the previous cycle, whether
 that cycle was valid or not, so ``q`` is the fs/4 notch of the full-rate stream
-(a zero at DC at the lane rate). ``r_last`` is 0 after reset. Only cycles with a
-valid output add to the sums. Squares are summed at full precision: a block
-holds at most 2^16 samples, so the sums need 30, 42 and 46 bits.
+(a zero at DC at the lane rate). ``r_last`` is 0 after reset. Every cycle's ``z`` is the free-running output of the
+pipeline, also in cycles without a valid word, and only cycles with a valid
+output add to the sums. In bypass the estimators see the bypassed output. Squares are summed at full precision: a block
+holds at most 2^16 samples, so the sums need 30, 43 and 46 bits (a block of
+2^16 samples of -8,192 gives ``S1`` = 2^42).
 
 A block ends with the word that the top marks with ``est_dump``. The lane then
 holds ``H0 = floor(S0 / 2^K)``, ``H1 = floor(S1 / 2^K)``, ``H2 = floor(S2 / 2^K)``
