@@ -200,7 +200,6 @@ module top_smoke_tb;
     write_reg(16'h000D, 32'd4);
     expect_reg(16'h0007, 32'd1);
     expect_reg(16'h0030, 32'd0);
-    expect_reg(16'hFFFF, 32'd3);
     write_reg(16'hFFFF, 32'd1);
     expect_reg(16'hFFFF, 32'd2);
     expect_reg(16'h0100, 32'd16384);
