@@ -150,7 +150,6 @@ module lane_tb;
   task automatic build_stimulus();
     int seed;
     int next_k_change;
-    int reach;
     seed = SEED;
     void'($urandom(seed));
     for (int index = 1; index <= HALF; index++) begin
@@ -159,13 +158,7 @@ module lane_tb;
         coefficient[index] = -coefficient[index];
       end
     end
-    reach = 0;
-    for (int index = 1; index <= HALF; index++) begin
-      if (coefficient[index] != 0) begin
-        reach = index;
-      end
-    end
-    lag = (reach > 16) ? 1 : 0;
+    lag = (HALF > 16) ? 1 : 0;
     next_k_change = 0;
     for (int edge_index = 0; edge_index <= EDGES; edge_index++) begin
       bit active;
