@@ -1,6 +1,7 @@
 {
   "top": "tic_lane",
   "files": [
+    "rtl/lane_diff_pkg.sv",
     "rtl/tic_sync.sv",
     "rtl/tic_rst_sync.sv",
     "rtl/tic_clk_gate.sv",
@@ -14,11 +15,27 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_a",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tic_tb",
     "files": [
@@ -37,15 +54,30 @@
     ],
     "instance": "dut.u_lane0",
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload_a"]
+    "plusargs": [
+      "+test=workload_a"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tic_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tic_lane/func_a.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tic_lane/func_a.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

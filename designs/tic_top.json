@@ -1,6 +1,7 @@
 {
   "top": "tic_top",
   "files": [
+    "rtl/lane_diff_pkg.sv",
     "rtl/tic_sync.sv",
     "rtl/tic_rst_sync.sv",
     "rtl/tic_clk_gate.sv",
@@ -23,26 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_a",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tic_tb",
-    "files": ["tb/tic_tb.sv"],
+    "files": [
+      "tb/tic_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload_a"]
+    "plusargs": [
+      "+test=workload_a"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tic_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "tic_lane"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "tic_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tic_top/func_a.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tic_top/func_a.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

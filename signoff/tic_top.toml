@@ -19,6 +19,17 @@ sdc = ["constraints/tic_top/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/tic_top/shift.sdc"]
 
+# Shift budgets: a fifth of the scan_clk period on every data port.
+[[timing.port]]
+name = ["adc_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["cor_*", "cfg_ack", "cfg_rdata", "scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
