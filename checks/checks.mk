@@ -5,7 +5,7 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
-RAM_LIBS = $(KIT_DIR)/lib/fakeram_256x128.lib $(KIT_DIR)/lib/fakeram7_128x64.lib
+RAM_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 LANE_PNR ?= build/tic_lane/pnr
 TOP_PNR ?= build/tic_top/pnr

@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* $platform/lib/fakeram*.lib] {
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* $platform/lib/NLDM/fakeram*.lib] {
   read_liberty $library
 }
 read_def $::env(DEF)

@@ -53,7 +53,7 @@ foreach {kind end} {max setup min hold} {
 
 # CLOCK ARRIVALS
 # Every flop on the mode's core clock counts, but those of the clock muxes,
-# which run on the raw input clocks.
+# which run on the raw input clocks. Macros are no flops.
 if {[info exists ::env(FLAT_CORE_CLOCK)] && $::env(FLAT_CORE_CLOCK) ne ""} {
   set clock $::env(FLAT_CORE_CLOCK)
   set latest -1e30
@@ -64,6 +64,10 @@ if {[info exists ::env(FLAT_CORE_CLOCK)] && $::env(FLAT_CORE_CLOCK) ne ""} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     if {[string match *u_clk_mux* $name]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match *DFF* [get_property $cell ref_name]] && ![string match SDF* [get_property $cell ref_name]]} {
       continue
     }
     set late [get_property $pin arrival_max_rise]
