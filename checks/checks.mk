@@ -54,14 +54,19 @@ check-floorplan-lane:
 
 # The top's port side has its own clock mux and reset synchronizer, built from
 # the same wrappers and kept out of the chains alike.
-# Chain 2k+c passes the top's own flops, then lane k's chain c.
+# Samples enter west, corrected samples leave east and the register port sits
+# north. The clocks and the core reset enter by the west spine and scan takes
+# the south edge. Chain 2k+c passes the top's own flops, then lane k's chain c.
+# The capture buffers' pins face west; the coefficient stores' face each other.
 check-floorplan-top:
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
-	  --side west 'adc_*' --side east 'cor_*' --side north 'cfg_*' --max-layer M7 \
+	  --side west 'adc_*' --side west clk_a --side west clk_b --side west rst_n \
+	  --side east 'cor_*' --side north 'cfg_*' --side south 'scan_*' --side south test_mode \
+	  --every-pin-ruled --max-layer M7 \
 	  --setting signal_layers le M7 --setting clock_layers le M7 \
 	  --nonscan-scope u_clk_mux u_rst_sync u_cfg_clk_mux u_cfg_rst_sync \
-	  --macro-pins 'fakeram*' west --no-halo tic_lane \
+	  --macro-pins fakeram_256x128 west \
 	  --channel-max 12 --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
 	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta'
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with every lane linked in, one session per mode and corner."""
-
 import argparse
 import os
 import subprocess

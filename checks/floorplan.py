@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of a placed level, from its DEF and the flow's settings."""
-
 import argparse
 import fnmatch
 import re
@@ -50,16 +48,16 @@ def check_area(report, design, library, args):
     used = 0
     missing = set()
     unplaced = 0
-    for comp in design.components.values():
-        macro = library.macros.get(comp.cell)
+    for component in design.components.values():
+        macro = library.macros.get(component.cell)
         if macro is None:
-            missing.add(comp.cell)
+            missing.add(component.cell)
             continue
-        if comp.cell.startswith(("FILLER", "DECAP")):
+        if component.cell.startswith(("FILLER", "DECAP")):
             continue
-        if comp.status not in ("PLACED", "FIXED", "COVER"):
+        if component.status not in ("PLACED", "FIXED", "COVER"):
             unplaced += 1
-        x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+        x1, y1, x2, y2 = footprint(component, macro, design.dbu)
         used += (x2 - x1) * (y2 - y1)
     if missing:
         report.cannot("utilization", f"no LEF for {', '.join(sorted(missing)[:5])}")
@@ -178,7 +176,7 @@ def check_settings(report, settings, args):
 
 def check_halos(report, design, library, settings, args):
     blocks = [c for c in design.components.values()
-              if library.macros.get(c.cell) and library.macros[c.cell].cls.startswith("BLOCK")]
+              if library.macros.get(c.cell) and library.macros[c.cell].kind.startswith("BLOCK")]
     if not blocks:
         return
     value = settings.get(args.halo_setting) if settings is not None else None
@@ -196,16 +194,16 @@ def check_halos(report, design, library, settings, args):
         x1, y1, x2, y2 = footprint(block, library.macros[block.cell], design.dbu)
         zones.append((block.name, x1 - dx, y1 - dy, x2 + dx, y2 + dy))
     intruders = []
-    for comp in design.components.values():
-        macro = library.macros.get(comp.cell)
-        if macro is None or macro.cls.startswith("BLOCK") or comp.status == "UNPLACED":
+    for component in design.components.values():
+        macro = library.macros.get(component.cell)
+        if macro is None or macro.kind.startswith("BLOCK") or component.status == "UNPLACED":
             continue
-        if TAP.match(comp.cell) or PHYSICAL.match(comp.cell) and args.halo_allows_physical:
+        if TAP.match(component.cell) or PHYSICAL.match(component.cell) and args.halo_allows_physical:
             continue
-        x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+        x1, y1, x2, y2 = footprint(component, macro, design.dbu)
         for name, zx1, zy1, zx2, zy2 in zones:
             if x1 < zx2 and x2 > zx1 and y1 < zy2 and y2 > zy1:
-                intruders.append(f"{comp.name} by {name}")
+                intruders.append(f"{component.name} by {name}")
                 break
     report.line(not intruders, "halos",
                 f"{len(zones)} macros with a {halo_x:g} x {halo_y:g} um keep-out, "
@@ -221,16 +219,16 @@ def check_macro_pins(report, design, library, args):
             report.line(False, f"macro_pins {pattern}", "no macro of that name is placed")
             continue
         wrong = []
-        for comp in found:
-            macro = library.macros[comp.cell]
-            x1, y1, x2, y2 = footprint(comp, macro, design.dbu)
+        for component in found:
+            macro = library.macros[component.cell]
+            x1, y1, x2, y2 = footprint(component, macro, design.dbu)
             for pin, (direction, rects, use) in macro.pins.items():
                 if use in ("POWER", "GROUND") or not rects:
                     continue
-                px1, py1, px2, py2 = transform_rect(rects[0][1:], comp, macro, design.dbu)
+                px1, py1, px2, py2 = transform_rect(rects[0][1:], component, macro, design.dbu)
                 gaps = {"west": px1 - x1, "east": x2 - px2, "south": py1 - y1, "north": y2 - py2}
                 if min(gaps, key=gaps.get) != side:
-                    wrong.append(f"{comp.name} ({comp.orient}, pin {pin})")
+                    wrong.append(f"{component.name} ({component.orient}, pin {pin})")
                     break
         report.line(not wrong, f"macro_pins {pattern}",
                     f"{len(found)} placed, {len(found) - len(wrong)} with pins facing {side}"
@@ -289,8 +287,8 @@ class Connectivity:
         return self.design.components[inst].cell
 
     def direction(self, inst, pin):
-        comp = self.design.components.get(inst)
-        macro = self.library.macros.get(comp.cell) if comp else None
+        component = self.design.components.get(inst)
+        macro = self.library.macros.get(component.cell) if component else None
         if macro is None or pin not in macro.pins:
             return ""
         return macro.pins[pin][0]

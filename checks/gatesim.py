@@ -1,5 +1,3 @@
-"""Netlist simulation with the kit's cell models, shared by the simulation checks."""
-
 import os
 import re
 import shlex

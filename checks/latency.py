@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Latency of the top's netlist in the testbench's workload run."""
-
 import argparse
 import json
 import re

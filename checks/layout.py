@@ -1,5 +1,3 @@
-"""Readers for the DEF, LEF and make settings that the layout checks use."""
-
 import gzip
 import re
 from dataclasses import dataclass, field
@@ -20,7 +18,7 @@ def open_text(path):
 @dataclass
 class Macro:
     name: str
-    cls: str = ""
+    kind: str = ""
     width: float = 0.0
     height: float = 0.0
     pins: dict = field(default_factory=dict)    # name -> [direction, [(layer, x1, y1, x2, y2)], use]
@@ -64,7 +62,7 @@ def read_lef(paths, library=None):
                     library.macros[macro.name] = macro
                     macro = None
                 elif key == "CLASS" and pin is None:
-                    macro.cls = " ".join(w for w in words[1:] if w != ";")
+                    macro.kind = " ".join(w for w in words[1:] if w != ";")
                 elif key == "SIZE" and pin is None:
                     macro.width = float(words[1])
                     macro.height = float(words[3])
@@ -97,7 +95,6 @@ class Component:
     x: int = 0
     y: int = 0
     orient: str = "N"
-    halo: tuple = None
 
 
 @dataclass
@@ -122,8 +119,6 @@ class Design:
     components: dict = field(default_factory=dict)
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)    # name -> [(inst or "PIN", pin)]
-    blockages: list = field(default_factory=list)    # (kind, soft, x1, y1, x2, y2)
-    routed_layers: set = field(default_factory=set)
 
     def um(self, value):
         return value / self.dbu
@@ -191,26 +186,21 @@ def _point(words, index):
 
 
 def _read_component(words, design):
-    comp = Component(unescape(words[1]), words[2])
+    component = Component(unescape(words[1]), words[2])
     i = 3
     while i < len(words):
         if words[i] == "+" and i + 1 < len(words):
             key = words[i + 1]
             if key in ("PLACED", "FIXED", "COVER"):
-                comp.status = key
-                comp.x, comp.y, i = _point(words, i + 2)
-                comp.orient = words[i]
+                component.status = key
+                component.x, component.y, i = _point(words, i + 2)
+                component.orient = words[i]
                 i += 1
                 continue
             if key == "UNPLACED":
-                comp.status = key
-            if key == "HALO":
-                j = i + 2
-                if words[j] == "SOFT":
-                    j += 1
-                comp.halo = tuple(int(float(w)) for w in words[j:j + 4])
+                component.status = key
         i += 1
-    design.components[comp.name] = comp
+    design.components[component.name] = component
 
 
 def _read_pin(words, design):
@@ -247,7 +237,7 @@ def _read_pin(words, design):
     design.pins[pin.name] = pin
 
 
-def _read_net(words, design, special):
+def _read_net(words, design):
     name = unescape(words[1])
     connections = []
     i = 2
@@ -257,25 +247,7 @@ def _read_net(words, design, special):
             i += 4
         else:
             i += 1
-    for j in range(i, len(words)):
-        if words[j] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and j + 1 < len(words):
-            layer = words[j + 1]
-            if not special:
-                design.routed_layers.add(layer)
-    if not special:
-        design.nets[name] = connections
-
-
-def _read_blockage(words, design):
-    kind = words[1]
-    soft = "SOFT" in words or "PARTIAL" in words
-    i = words.index("RECT") if "RECT" in words else -1
-    if i < 0:
-        return
-    x1, y1, j = _point(words, i + 1)
-    x2, y2, j = _point(words, j)
-    label = words[2] if kind == "LAYER" else "PLACEMENT"
-    design.blockages.append((label, soft, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    design.nets[name] = connections
 
 
 def read_def(path):
@@ -310,11 +282,7 @@ def read_def(path):
             elif section == "PINS":
                 _read_pin(words, design)
             elif section == "NETS":
-                _read_net(words, design, False)
-            elif section == "SPECIALNETS":
-                _read_net(words, design, True)
-            elif section == "BLOCKAGES":
-                _read_blockage(words, design)
+                _read_net(words, design)
     if not design.dbu or design.die is None:
         raise ReadError(f"{path}: no UNITS or DIEAREA, not a DEF that this reader knows")
     return design
@@ -322,20 +290,20 @@ def read_def(path):
 
 # placed footprint of an instance
 
-def footprint(comp, macro, dbu):
+def footprint(component, macro, dbu):
     width = int(round(macro.width * dbu))
     height = int(round(macro.height * dbu))
-    if comp.orient in ("E", "W", "FE", "FW"):
+    if component.orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return comp.x, comp.y, comp.x + width, comp.y + height
+    return component.x, component.y, component.x + width, component.y + height
 
 
-def transform_rect(rect, comp, macro, dbu):
+def transform_rect(rect, component, macro, dbu):
     """Rectangle of a macro pin, in DEF units, after the instance's orientation."""
     x1, y1, x2, y2 = (int(round(v * dbu)) for v in rect)
     width = int(round(macro.width * dbu))
     height = int(round(macro.height * dbu))
-    orient = comp.orient
+    orient = component.orient
     if orient == "N":
         box = (x1, y1, x2, y2)
     elif orient == "FN":
@@ -352,7 +320,7 @@ def transform_rect(rect, comp, macro, dbu):
         box = (y1, x1, y2, x2)
     else:
         box = (height - y2, width - x2, height - y1, width - x1)
-    return box[0] + comp.x, box[1] + comp.y, box[2] + comp.x, box[3] + comp.y
+    return box[0] + component.x, box[1] + component.y, box[2] + component.x, box[3] + component.y
 
 
 # settings

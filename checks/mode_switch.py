@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Mode switches of the top's netlist under traffic, with the nine clock mux outputs watched."""
-
 import argparse
 import re
 import sys

@@ -1,5 +1,3 @@
-"""Reader for structural Verilog netlists."""
-
 import re
 from dataclasses import dataclass, field
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a stitched netlist."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells at one level of a netlist."""
-
 import argparse
 import sys
 

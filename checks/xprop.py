@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state simulation of the top from unknown registers through reset."""
-
 import argparse
 import re
 import sys

@@ -44,7 +44,7 @@ LANE_ARGS = ["--util-max", "52", "--aspect", "0.4", "--inputs-west", "--outputs-
              "--chains", "2", "--sync-first", r"u_sync\w*/stage1",
              "--setting", "core_utilization", "le", "0.52", "--setting", "core_aspect", "eq", "0.4",
              "--setting", "scan_exclude", "within", "u_clk_mux u_rst_sync", "--setting", "scan_chains", "eq", "2",
-             "--setting", "max_routing_layer", "le", "M6"]
+             "--setting", "signal_layers", "le", "M6", "--setting", "clock_layers", "le", "M6"]
 
 
 def lane_floorplan(case, settings="lane_settings.tcl"):
@@ -76,7 +76,7 @@ def test_floorplan_fails_on_bad_lane(case, item):
 def test_floorplan_fails_on_routing_layer_setting():
     code, out = lane_floorplan("lane_good.def", "lane_settings_m7.tcl")
     assert code == 1, out
-    assert "FAIL setting max_routing_layer: M7 (at most M6)" in out
+    assert "FAIL setting signal_layers: M2-M7 (at most M6)" in out
 
 
 def test_floorplan_fails_on_unreadable_def():
@@ -90,7 +90,7 @@ TOP_ARGS = ["--side", "west", "adc_*", "--side", "west", "clk_*", "--side", "wes
             "--every-pin-ruled", "--max-layer", "M7", "--macro-pins", "fakeram*", "west",
             "--channel-max", "12", "--block-order", "u_lane0", "u_lane1", "--no-halo", "tic_lane",
             "--chains", "4", "--chain-through", "u_lane{n//2}/scan_in[{n%2}]",
-            "--setting", "max_routing_layer", "le", "M7"]
+            "--setting", "signal_layers", "le", "M7"]
 
 
 def top_floorplan(case):

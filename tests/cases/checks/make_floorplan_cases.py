@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the small placed DEFs on which the floorplan check is tested."""
-
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -78,10 +76,10 @@ class Block:
             lines.append(f"    - {escape(name)} {master} + {status} ( {x} {y} ) {orient} ;")
         lines.append("END COMPONENTS")
         lines.append(f"PINS {len(self.pins)} ;")
-        for name, direction, x, y, layer, hw, hh in self.pins:
+        for name, direction, x, y, layer, half_width, half_height in self.pins:
             lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
             lines.append("      + PORT")
-            lines.append(f"        + LAYER {layer} ( {-hw} {-hh} ) ( {hw} {hh} )")
+            lines.append(f"        + LAYER {layer} ( {-half_width} {-half_height} ) ( {half_width} {half_height} )")
             lines.append(f"        + PLACED ( {x} {y} ) N ;")
         lines.append("END PINS")
         lines.append(f"NETS {len(self.nets)} ;")

@@ -1,2 +1,3 @@
-set max_routing_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
 set macro_halo {2 2}

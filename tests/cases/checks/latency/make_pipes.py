@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the register pipelines on which the latency check is tested."""
-
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
