@@ -11,8 +11,9 @@ LANE_PNR ?= build/tic_lane/pnr
 TOP_PNR ?= build/tic_top/pnr
 LANE_SYNTH_NETLIST ?= build/tic_lane/synth/tic_lane.v
 TOP_SYNTH_NETLIST ?= build/tic_top/synth/tic_top.v
-LANE_PLACED_DEF ?= $(LANE_PNR)/2_gpl.def
-TOP_PLACED_DEF ?= $(TOP_PNR)/2_gpl.def
+# The detailed placement where it exists, else the global one.
+LANE_PLACED_DEF ?= $(firstword $(wildcard $(LANE_PNR)/3_place.def) $(LANE_PNR)/2_gpl.def)
+TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_PNR)/3_place.def) $(TOP_PNR)/2_gpl.def)
 LANE_SETTINGS ?= $(addprefix flow/tic_lane/,design.tcl floorplan.tcl route.tcl)
 TOP_SETTINGS ?= $(addprefix flow/tic_top/,design.tcl floorplan.tcl route.tcl)
 

@@ -205,9 +205,21 @@ def check_halos(report, design, library, settings, args):
             if x1 < zx2 and x2 > zx1 and y1 < zy2 and y2 > zy1:
                 intruders.append(f"{component.name} by {name}")
                 break
+    if intruders and not legalized(design, library):
+        print("note: the cells are not yet on their rows, so a global placement's cells may still leave the keep-outs")
     report.line(not intruders, "halos",
                 f"{len(zones)} macros with a {halo_x:g} x {halo_y:g} um keep-out, "
                 f"{len(intruders)} cells inside" + (": " + "; ".join(intruders[:5]) if intruders else ""))
+
+
+def legalized(design, library):
+    rows = {(x, y) for _, x, y, *_ in design.rows}
+    row_y = {y for _, y in rows}
+    for component in design.components.values():
+        macro = library.macros.get(component.cell)
+        if macro and macro.kind.startswith("CORE") and component.status == "PLACED" and component.y not in row_y:
+            return False
+    return True
 
 
 # MACRO ORIENTATION AND CHANNELS
