@@ -114,13 +114,14 @@ check-scan: check-scan-lane check-scan-top
 
 check-scan-lane:
 	$(CHECKS_PYTHON) checks/scan_shift.py --top tic_lane --netlist $(lane_stitched) \
-	  --chains $(LANE_PNR)/scan_chains.txt --simulator '$(NETLIST_SIM)' --out $(CHECKS_OUT)/scan/tic_lane
+	  --chains $(LANE_PNR)/scan_chains.txt --simulator '$(NETLIST_SIM)' \
+	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan/tic_lane
 
 check-scan-top:
 	$(CHECKS_PYTHON) checks/scan_shift.py --top tic_top --netlist $(top_stitched) $(lane_stitched) \
 	  --chains $(TOP_PNR)/scan_chains.txt --block tic_lane --block-chains $(LANE_PNR)/scan_chains.txt \
 	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) \
-	  --simulator '$(NETLIST_SIM)' --out $(CHECKS_OUT)/scan/tic_top
+	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan/tic_top
 
 # MODE SWITCH
 # The synthesized netlists of both levels, every lane linked in.
