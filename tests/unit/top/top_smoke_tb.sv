@@ -186,6 +186,21 @@ module top_smoke_tb;
     check_on = 1'b0;
   endtask
 
+  // KNOWN OUTPUTS
+  bit outputs_known_on = 1'b0;
+
+  always @(posedge clk_a) begin
+    if (outputs_known_on && $isunknown({cor_valid, cor_data, cfg_ack, scan_out})) begin
+      fail("an output is unknown after reset");
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (outputs_known_on && $isunknown(cfg_rdata)) begin
+      fail("cfg_rdata is unknown after reset");
+    end
+  end
+
   // CHECKS
   task automatic check_registers();
     logic [31:0] value;
@@ -265,6 +280,8 @@ module top_smoke_tb;
     #120000;
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
+    #10000;
+    outputs_known_on = 1'b1;
     wait_state(32'h2);
 
     check_registers();
