@@ -335,9 +335,12 @@ at a time, in order.
 While the core is in reset, or in the first cycles after its reset ends before
 the port has seen the release (at most 4 ``cfg_clk`` cycles), the port refuses
 requests: it acknowledges them with read data 0, discards writes and sets
-``PORT_STATUS.refused``. An access under way when ``rst_n`` falls is refused in
-the same way; a write of it may have been done before the reset, which then
-clears it. While ``cfg_rst_n`` is low the port acknowledges nothing. An access
+``PORT_STATUS.refused``. An access under way when ``rst_n`` falls ends in one
+of two ways. If the core had finished it before the reset, and the port sees
+that within about three ``cfg_clk`` cycles, it is acknowledged normally, with
+the read data from before the reset. Otherwise it is refused as above. A write
+that was done before the reset is then cleared by the reset, so either outcome
+leaves the registers at their reset values. While ``cfg_rst_n`` is low the port acknowledges nothing. An access
 cut by ``cfg_rst_n`` is done in the core either wholly or not at all.
 
 Registers
@@ -446,8 +449,8 @@ RW registers read back what was written, within their fields.
      - ``COEF``
      - RO
      - nominal
-     - lane ``k``'s coefficient ``f``: 0 gain, 1 offset, 2 skew, 3 integrator,
-       sign-extended
+     - lane ``k``'s coefficient ``f``: 0 gain (zero-extended), 1 offset,
+       2 skew, 3 integrator (sign-extended)
    * - 0x0200 + 4k + s
      - ``EST``
      - RO
@@ -483,8 +486,14 @@ Where requests meet
   the engine owns the active band's entries of the active store: a port write
   there is done, and the next round overwrites it with the engine's values. A
   port write never changes the lanes' coefficients directly; ``LOAD`` does.
-* ``LOAD`` during a round is done after the round. ``LOAD`` in ``DRAIN``,
-  ``SWITCH``, ``LOAD`` or ``INIT`` is ignored, since the switch loads anyway.
+* ``LOAD`` during a round is done after the round. A ``LOAD`` written in
+  ``DRAIN``, ``SWITCH``, ``LOAD`` or ``INIT`` is ignored, since the switch loads
+  anyway; one written earlier and still waiting for a round is done before the
+  drain ends.
+* ``CAL_EN`` is taken at each block's marker, so a change applies from the next
+  round on. ``BAND`` is taken at each write-back and each ``LOAD``. The active
+  store is the one of the clock that the muxes select.
+* ``EST`` reads wait while the sequencer is in ``SWITCH``.
 * Readback during a capture. A read of ``CAP_DATA`` while a capture runs is
   answered at once with 0 and sets ``CAP_CTRL.read_busy``; the capture goes on
   undisturbed. A start during a capture restarts it at word 0.
