@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 // Four-state start of tic_top: every register unknown until the resets act.
-module xprop_tb;
+module xprop_tb #(
+  parameter real PHASE_CFG = 3.0    // first rising edge of cfg_clk, ns
+);
 
   localparam real RESET_NS = 100.0;
   localparam int  AFTER_CYCLES = 300;
@@ -58,7 +60,8 @@ module xprop_tb;
     forever #0.625 clk_b = ~clk_b;
   end
   initial begin
-    #3.0;
+    #(PHASE_CFG);
+    cfg_clk = 1'b1;
     forever #10.0 cfg_clk = ~cfg_clk;
   end
   initial forever #5.0 scan_clk = ~scan_clk;
