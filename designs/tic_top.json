@@ -6,6 +6,7 @@
     "rtl/tic_rst_sync.sv",
     "rtl/tic_clk_gate.sv",
     "rtl/tic_clk_mux.sv",
+    "rtl/tic_test_clk_mux.sv",
     "rtl/lane_window.sv",
     "rtl/lane_diff.sv",
     "rtl/lane_corr.sv",

@@ -169,6 +169,10 @@ own ``tic_clk_mux``:
 * Side B's second flop is the mux's status, which the top's sequencer reads
   through a synchronizer to know that its own mux has switched.
 
+The register port's side has one functional clock, so ``tic_test_clk_mux``
+serves it: two ICGs, ``cfg_clk`` behind ``~test_mode`` and ``scan_clk`` behind
+``test_mode``, joined by an OR cell, with no flops.
+
 The mode sequencer holds the lanes' inputs low, drains the pipeline, drives the
 new select to all nine muxes, waits for its own mux and then for the slowest
 lane's, loads the new mode's coefficients and waits for software to confirm the

@@ -9,8 +9,6 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 0 [get_pins u_clk_mux.u_gate_a/ENA]
 # Gate of scan_clk closed: the core runs on clk_b.
 set_case_analysis 0 [get_pins u_clk_mux.u_gate_scan/ENA]
-# The port mux's select is tied low, so its side B never opens.
-set_case_analysis 0 [get_pins u_cfg_clk_mux.u_gate_b/ENA]
 # Gate of scan_clk closed: the register port runs on cfg_clk.
 set_case_analysis 0 [get_pins u_cfg_clk_mux.u_gate_scan/ENA]
 # The lanes run on clk_b, so their clk_a pins carry no clock.
@@ -28,8 +26,6 @@ set_disable_timing -from CLK -to GCLK [get_cells u_clk_mux.u_gate_a]
 # The timers take no closed gate from a constant enable and would still pass
 # scan_clk through it, so the gate's clock arc is disabled as well.
 set_disable_timing -from CLK -to GCLK [get_cells u_clk_mux.u_gate_scan]
-# As above for the port mux's side B, which would give cfg_clk two paths.
-set_disable_timing -from CLK -to GCLK [get_cells u_cfg_clk_mux.u_gate_b]
 # As above for the port mux's scan_clk gate.
 set_disable_timing -from CLK -to GCLK [get_cells u_cfg_clk_mux.u_gate_scan]
 

@@ -11,9 +11,7 @@ set_case_analysis 0 [get_pins u_clk_mux.u_gate_a/ENA]
 # Gate of clk_b closed: the core runs on scan_clk.
 set_case_analysis 0 [get_pins u_clk_mux.u_gate_b/ENA]
 # Gate of cfg_clk closed: the register port runs on scan_clk.
-set_case_analysis 0 [get_pins u_cfg_clk_mux.u_gate_a/ENA]
-# The port mux's select is tied low, so its side B never opens.
-set_case_analysis 0 [get_pins u_cfg_clk_mux.u_gate_b/ENA]
+set_case_analysis 0 [get_pins u_cfg_clk_mux.u_gate_func/ENA]
 # The lanes shift on scan_clk, so their clk_a pins carry no clock.
 set_case_analysis 0 [get_pins u_lane*/clk_a]
 # The lanes shift on scan_clk, so their clk_b pins carry no clock.
@@ -30,9 +28,7 @@ set_disable_timing -from CLK -to GCLK [get_cells u_clk_mux.u_gate_a]
 # clk_b through it, so the gate's clock arc is disabled as well.
 set_disable_timing -from CLK -to GCLK [get_cells u_clk_mux.u_gate_b]
 # As above for the port mux's cfg_clk gate.
-set_disable_timing -from CLK -to GCLK [get_cells u_cfg_clk_mux.u_gate_a]
-# As above for the port mux's side B.
-set_disable_timing -from CLK -to GCLK [get_cells u_cfg_clk_mux.u_gate_b]
+set_disable_timing -from CLK -to GCLK [get_cells u_cfg_clk_mux.u_gate_func]
 
 source [file join [file dirname [info script]] ports.sdc]
 

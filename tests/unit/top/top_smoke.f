@@ -2,6 +2,7 @@ rtl/tic_sync.sv
 rtl/tic_rst_sync.sv
 rtl/tic_clk_gate.sv
 rtl/tic_clk_mux.sv
+rtl/tic_test_clk_mux.sv
 rtl/lane_diff_pkg.sv
 rtl/lane_window.sv
 rtl/lane_diff.sv
@@ -22,4 +23,5 @@ macros/fakeram_256x128.sv
 macros/fakeram7_128x64.sv
 sim/cells/ICGx1_ASAP7_75t_R.sv
 sim/cells/OR3x1_ASAP7_75t_R.sv
+sim/cells/OR2x2_ASAP7_75t_R.sv
 tests/unit/top/top_smoke_tb.sv
