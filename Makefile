@@ -38,3 +38,49 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/tic_lane/synth $(BUILD)/tic_top/synth $(BUILD)/eq
+
+# PROJECT CHECKS
+-include checks/checks.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level, the lane first because the top's run needs the lane's verdict, then
+# the project's own checks.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff signoff-lane signoff-top ci ci-function ci-lane ci-top ci-early
+signoff: signoff-lane signoff-top
+	$(MAKE) checks
+
+signoff-lane: lane
+	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane
+
+signoff-top: top signoff-lane
+	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top
+
+# CONTINUOUS INTEGRATION
+# The function checks at both levels, the model's and the checks' own tests,
+# the lane's flow through global placement with its floorplan check and the
+# equivalence of that netlist, and the early sign-off of every level.
+CI_OUT := $(BUILD)/ci
+CI_FUNCTION := lock,design,bench,mutants
+
+ci: ci-function ci-lane ci-top ci-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/tic_lane.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_function
+	signoff run signoff/tic_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_function
+	python3 -m pytest -q model tests
+
+ci-lane: pnr-ci
+	$(MAKE) check-floorplan-lane
+	$(MAKE) eq-lane EQ_LANE_NETLIST=$(LANE_PNR)/2_gpl.v
+
+ci-top: synth-top
+	$(MAKE) eq-top
+
+ci-early: pnr-ci synth-top
+	signoff run signoff/tic_lane.toml --early $(LANE_PNR)/2_gpl.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_early
+	signoff run signoff/tic_top.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_early
