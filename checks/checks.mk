@@ -35,7 +35,7 @@ NETLIST_SIM_RANDOM ?=
 RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
-  check-slvt-lane check-slvt-top check-flat-timing check-flat-timing-estimated \
+  check-slvt-lane check-slvt-top check-flat-timing \
   check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-latency check-tests
 
 checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop \
@@ -81,33 +81,34 @@ check-slvt-top:
 	$(CHECKS_PYTHON) checks/slvt_share.py $(top_netlist) --top tic_top --stop tic_lane --max-pct 25
 
 # FLAT TIMING
-# Routed levels give the final netlists and extracted parasitics. Before that
-# the last placed DEF of each level stands in, with parasitics estimated from
-# placement.
-LANE_FINAL_SPEF ?= $(LANE_PNR)/6_final.spef
-TOP_FINAL_SPEF ?= $(TOP_PNR)/6_final.spef
-FLAT_ESTIMATE = $(CHECKS_OUT)/estimated
+# Each level's latest layout gives its netlist and parasitics: the routed one
+# is extracted with the kit's rules, a placed one estimated from placement.
+# Skew and insertion delay need both levels past the clock tree.
+FLAT_DIR = $(CHECKS_OUT)/flat
+CHECKS_THREADS ?= 2
+latest_layout = $(firstword $(wildcard $(1)/6_final.def $(1)/4_cts.def $(1)/3_place.def) $(1)/2_gpl.def)
+LANE_LAYOUT = $(call latest_layout,$(LANE_PNR))
+TOP_LAYOUT = $(call latest_layout,$(TOP_PNR))
+routed = $(if $(filter %/6_final.def,$(1)),1,0)
+parasitics_source = $(if $(filter %/6_final.def,$(1)),extracted from,estimated from the placement in) $(1)
+with_trees = $(and $(filter %/6_final.def %/4_cts.def,$(LANE_LAYOUT)),$(filter %/6_final.def %/4_cts.def,$(TOP_LAYOUT)))
+
+# $(call level_parasitics,level,layout,LEFs,more Liberty)
+define level_parasitics
+	LEFS="$(3)" EXTRA_LIBS="$(4)" DEF=$(2) ROUTED=$(call routed,$(2)) OUT=$(FLAT_DIR)/$(1) \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/level_parasitics.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL flat_timing: no parasitics for $(1)"; exit 2; }
+endef
 
 check-flat-timing:
-	@if [ -f $(LANE_FINAL_SPEF) ] && [ -f $(TOP_FINAL_SPEF) ]; then \
-	  $(CHECKS_PYTHON) checks/flat_timing.py --clock-tree \
-	    --top-netlist $(TOP_PNR)/6_final.v --lane-netlist $(LANE_PNR)/6_final.v \
-	    --top-spef $(TOP_FINAL_SPEF) --lane-spef $(LANE_FINAL_SPEF) \
-	    --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --out $(CHECKS_OUT)/flat_timing; \
-	else \
-	  $(MAKE) --no-print-directory check-flat-timing-estimated; \
-	fi
-
-check-flat-timing-estimated:
-	mkdir -p $(FLAT_ESTIMATE)
-	LEFS="$(KIT_LEFS)" DEF=$(LANE_PLACED_DEF) OUT=$(FLAT_ESTIMATE)/tic_lane \
-	  openroad -no_init -exit checks/estimate_parasitics.tcl > $(FLAT_ESTIMATE)/tic_lane.log 2>&1
-	LEFS="$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef" DEF=$(TOP_PLACED_DEF) OUT=$(FLAT_ESTIMATE)/tic_top \
-	  openroad -no_init -exit checks/estimate_parasitics.tcl > $(FLAT_ESTIMATE)/tic_top.log 2>&1
-	$(CHECKS_PYTHON) checks/flat_timing.py --estimated $(if $(FLAT_CLOCK_TREE),--clock-tree) \
-	  --top-netlist $(FLAT_ESTIMATE)/tic_top.v --lane-netlist $(FLAT_ESTIMATE)/tic_lane.v \
-	  --top-spef $(FLAT_ESTIMATE)/tic_top.spef --lane-spef $(FLAT_ESTIMATE)/tic_lane.spef \
-	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --out $(CHECKS_OUT)/flat_timing
+	mkdir -p $(FLAT_DIR)
+	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),)
+	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
+	$(CHECKS_PYTHON) checks/flat_timing.py $(if $(with_trees),--clock-tree) \
+	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
+	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
+	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
+	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
 
 # SCAN SHIFT
 check-scan: check-scan-lane check-scan-top

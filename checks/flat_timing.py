@@ -71,7 +71,8 @@ def main():
     parser.add_argument("--lane-spef", required=True)
     parser.add_argument("--top-spef-fast")
     parser.add_argument("--lane-spef-fast")
-    parser.add_argument("--estimated", action="store_true", help="the parasitics come from placement")
+    parser.add_argument("--top-source", default="extracted parasitics", help="where the top's parasitics come from")
+    parser.add_argument("--lane-source", default="extracted parasitics", help="where the lane's parasitics come from")
     parser.add_argument("--clock-tree", action="store_true", help="the layouts have their clock trees")
     parser.add_argument("--sdc-dir", required=True)
     parser.add_argument("--macro-liberty", nargs="*", default=[])
@@ -97,9 +98,9 @@ def main():
         print(f"FAIL flat_timing: missing inputs: {', '.join(missing)}")
         return 2
 
-    source = "parasitics estimated from placement" if args.estimated else "extracted parasitics"
     tree = "with clock trees" if args.clock_tree else "without clock trees (ideal clocks)"
-    print(f"flat timing of {args.top} with {args.lanes} lanes linked in, {source}, {tree}")
+    print(f"flat timing of {args.top} with {args.lanes} lanes linked in, {tree}")
+    print(f"parasitics: {args.top}, {args.top_source}; lane, {args.lane_source}")
     if len({args.top_spef_fast, args.lane_spef_fast} - {None}) == 0 and "fast" in args.corners:
         print("note: one parasitics file per level serves both corners")
 
@@ -158,6 +159,10 @@ def main():
         lane_skew = max((arrivals[g][1] - arrivals[g][0], g) for g in lanes)
         top_low, top_high = arrivals["top"]
         cross = max((max(top_high - arrivals[g][0], arrivals[g][1] - top_low), g) for g in lanes)
+        lane_low = min(arrivals[g][0] for g in lanes)
+        lane_high = max(arrivals[g][1] for g in lanes)
+        print(f"clock arrival at {values['clock_flops'][0]} flops: top {top_low:.1f} to {top_high:.1f} ps, "
+              f"lanes {lane_low:.1f} to {lane_high:.1f} ps")
         for item, (skew, group), limit in (("lane skew", lane_skew, args.lane_skew_ps),
                                            ("top to lane skew", cross, args.top_lane_skew_ps)):
             verdict = "PASS" if skew <= limit else "FAIL"
@@ -165,7 +170,8 @@ def main():
             if verdict == "FAIL":
                 failed.append(f"{label} {item}")
 
-    note = " (estimated parasitics)" if args.estimated else ""
+    estimated = "estimated" in args.top_source + args.lane_source
+    note = " (parasitics partly estimated from placement)" if estimated else ""
     if failed:
         print(f"FAIL flat_timing{note}: {len(failed)} items failed: {', '.join(failed)}")
         return 1
