@@ -32,6 +32,8 @@ top_stitched = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_PNR)/2_gpl.v)
 # ports from the start of reset.
 NETLIST_SIM ?=
 NETLIST_SIM_RANDOM ?=
+CHECKS_SIM_JOBS ?= 4
+CHECKS_CPUS ?=
 RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
@@ -53,12 +55,12 @@ check-floorplan-lane:
 	  --setting signal_layers le M6 --setting clock_layers le M6 \
 	  --chains 2 --sync-first 'sync_meta' --sync-first-may-be-absent
 
-# The top's port side has its own clock mux and reset synchronizer, built from
-# the same wrappers and kept out of the chains alike.
 # Samples enter west, corrected samples leave east and the register port sits
 # north. The clocks and the core reset enter by the west spine and scan takes
-# the south edge. Chain 2k+c passes the top's own flops, then lane k's chain c.
-# The capture buffers' pins face west; the coefficient stores' face each other.
+# the south edge. The capture buffers' pins face west, while the coefficient
+# stores' face each other. The port side has its own clock mux and reset
+# synchronizer, kept out of the chains like the core's. Chain 2k+c passes the
+# top's own flops, then lane k's chain c.
 check-floorplan-top:
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
@@ -126,9 +128,6 @@ check-scan-top:
 
 # MODE SWITCH
 # The synthesized netlists of both levels, every lane linked in.
-CHECKS_SIM_JOBS ?= 4
-CHECKS_CPUS ?=
-
 check-mode-switch:
 	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
 	  --rtl $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) \
@@ -137,7 +136,8 @@ check-mode-switch:
 # FOUR-STATE START
 check-xprop:
 	$(CHECKS_PYTHON) checks/xprop.py --files $(top_netlist) $(lane_netlist) $(RAM_MODELS) \
-	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/xprop
+	  --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) \
+	  --out $(CHECKS_OUT)/xprop
 
 # LATENCY
 # The testbench's workload run on the synthesized netlists of both levels.

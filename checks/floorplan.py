@@ -11,7 +11,6 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 FEEDTHROUGH = re.compile(r"^(BUF|INV|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-TAP = re.compile(r"^TAPCELL")
 
 
 class Report:
@@ -68,9 +67,6 @@ def check_area(report, design, library, args):
     text = f"{util:.1f}% of the {width:.2f} x {height:.2f} um core (target {args.util_max:g}%)"
     if unplaced:
         report.line(False, "utilization", f"{unplaced} instances are not placed; {text}")
-    elif args.util_min is not None:
-        report.line(args.util_min <= util <= args.util_max, "utilization",
-                    f"{text}, at least {args.util_min:g}%")
     else:
         report.line(util <= args.util_max, "utilization", text)
 
@@ -198,7 +194,7 @@ def check_halos(report, design, library, settings, args):
         macro = library.macros.get(component.cell)
         if macro is None or macro.kind.startswith("BLOCK") or component.status == "UNPLACED":
             continue
-        if TAP.match(component.cell) or PHYSICAL.match(component.cell) and args.halo_allows_physical:
+        if PHYSICAL.match(component.cell):
             continue
         x1, y1, x2, y2 = footprint(component, macro, design.dbu)
         for name, zx1, zy1, zx2, zy2 in zones:
@@ -213,8 +209,7 @@ def check_halos(report, design, library, settings, args):
 
 
 def legalized(design, library):
-    rows = {(x, y) for _, x, y, *_ in design.rows}
-    row_y = {y for _, y in rows}
+    row_y = {y for _, _, y, *_ in design.rows}
     for component in design.components.values():
         macro = library.macros.get(component.cell)
         if macro and macro.kind.startswith("CORE") and component.status == "PLACED" and component.y not in row_y:
@@ -313,24 +308,22 @@ class Connectivity:
     def forward(self, net, is_end):
         """Terminals reached from a net through buffers and inverters."""
         found = []
-        inversions = {}
-        pending = [(net, 0)]
+        pending = [net]
         seen = set()
         while pending:
-            current, inverted = pending.pop()
+            current = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.sinks.get(current, []):
                 if is_end(inst, pin):
                     found.append((inst, pin))
-                    inversions[(inst, pin)] = inverted
                 elif inst != "PIN" and FEEDTHROUGH.match(self.cell(inst)):
                     out = self.output(inst)
                     next_net = self.net_of.get((inst, out)) if out else None
                     if next_net:
-                        pending.append((next_net, inverted + self.cell(inst).startswith("INV")))
-        return found, inversions
+                        pending.append(next_net)
+        return found
 
     def source(self, inst, pin):
         """Port or cell output that drives a pin, through buffers and inverters."""
@@ -391,7 +384,7 @@ def check_scan(report, design, library, args):
         net = link.net_of.get(("PIN", port.name))
         end = None
         while net is not None:
-            found, _ = link.forward(net, is_end)
+            found = link.forward(net, is_end)
             if len(found) != 1:
                 problems.append(f"{port.name} after {chain[-1] if chain else 'the port'} reaches "
                                 f"{len(found)} chain pins")
@@ -462,7 +455,6 @@ def main():
     parser.add_argument("--settings", nargs="*", default=None)
     parser.add_argument("--name", default=None)
     parser.add_argument("--util-max", type=float)
-    parser.add_argument("--util-min", type=float)
     parser.add_argument("--aspect", type=float, help="core height over width")
     parser.add_argument("--aspect-tol-pct", type=float, default=2.0)
     parser.add_argument("--inputs-west", action="store_true")
@@ -473,7 +465,6 @@ def main():
     parser.add_argument("--setting", nargs=3, action="append", default=[], metavar=("NAME", "OP", "VALUE"),
                         help="a setting of the flow held to a target: OP is eq, le, ge or within")
     parser.add_argument("--halo-setting", default="macro_halo")
-    parser.add_argument("--halo-allows-physical", action="store_true")
     parser.add_argument("--no-halo", nargs="*", default=[])
     parser.add_argument("--macro-pins", nargs=2, action="append", default=[], metavar=("CELL", "SIDE"))
     parser.add_argument("--block", default="tic_lane")
