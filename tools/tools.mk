@@ -81,3 +81,9 @@ endef
 
 $(eval $(call eq_rule,tic_lane,$(EQ_LANE),$(EQ_LANE_NETLIST),$(LANE_RTL),,,clk_a clk_b scan_clk))
 $(eval $(call eq_rule,tic_top,$(EQ_TOP),$(EQ_TOP_NETLIST),$(TOP_RTL),$(TOP_MACROS),tic_lane,clk_a clk_b cfg_clk scan_clk))
+
+# NETLIST SIMULATION
+# Four-state runs of a netlist with timing off, and two-state runs from a
+# random start, as command templates for the project's own checks.
+export NETLIST_SIM = poppy sim -nospecify --threads 1 --build-threads 1 --top {top} -f {files}
+export NETLIST_SIM_RANDOM = poppy sim -nospecify --threads 4 --build-threads 4 --two-state=random:1 --two-state-module tic_top --top {top} -f {files}
