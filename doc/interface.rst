@@ -91,12 +91,14 @@ pipeline runs every cycle and never stalls. A word with ``adc_valid`` low enters
 the pipeline as eight zero samples, so the filter window of nearby valid samples
 sees zeros there.
 
-The latency is exactly 13 core cycles in both modes and after every reset
-(for ``TAPS`` up to 33, which includes the planned 31; a longer filter needs a
-third future word and adds one cycle). A
+The latency is exactly 14 core cycles in both modes and after every reset. A
 word sampled with ``adc_valid`` high at rising edge ``n`` leaves on
 ``cor_data`` with ``cor_valid`` high so that the downstream device samples it at
-rising edge ``n + 13``. ``cor_valid`` is high for exactly those words that were
+rising edge ``n + 14``. The latency follows from ``TAPS``, which is 39: a
+window of 19 samples either side of the lane's own sample needs three future
+words (a length of 33 or less needs two and gives 13 cycles).
+
+``cor_valid`` is high for exactly those words that were
 valid at the input while the block was in the ``RUN`` state (see the mode
 sequencer below), and low for every other cycle. ``cor_data`` is 0 whenever
 ``cor_valid`` is low.
@@ -153,7 +155,7 @@ The differentiator coefficients are
 
 ``h[i] = (-1)^(i+1) * floor(1024 * cos^2(pi * i / (TAPS + 1)) / i + 1/2)``
 
-which for the planned ``TAPS`` of 31 gives
+which for ``TAPS`` = 39 gives
 
 .. list-table::
    :header-rows: 1
@@ -174,22 +176,30 @@ which for the planned ``TAPS`` of 31 gives
      - 13
      - 14
      - 15
+     - 16
+     - 17
+     - 18
+     - 19
    * - ``h[i]``
-     - 1014
-     - -493
-     - 313
-     - -219
-     - 159
-     - -118
-     - 87
-     - -64
-     - 46
-     - -32
-     - 21
-     - -12
-     - 7
-     - -3
-     - 1
+     - 1018
+     - -499
+     - 323
+     - -232
+     - 175
+     - -135
+     - 106
+     - -84
+     - 66
+     - -51
+     - 39
+     - -29
+     - 22
+     - -15
+     - 10
+     - -6
+     - 3
+     - -1
+     - 0
 
 Capture data for lane ``k`` is ``z`` or, with ``CTRL.cap_raw`` set, ``x``
 sign-extended to 14 bits.
@@ -577,14 +587,15 @@ that the lane's own sample is the last (slot 7) of an eight-sample word.
      - held estimate selected by ``est_sel``
 
 Lane timing, counted from the lane edge ``m`` at which a word is sampled on
-``smp_data``:
+``smp_data`` (for ``TAPS`` = 39; a length of 33 or less moves every figure one
+edge earlier):
 
 * ``cor_data``, ``cor_valid`` and ``cap_data`` of that word's own sample change
-  after edge ``m + 10``.
-* ``nbr_data`` is sampled at edge ``m + 11`` and must then carry the preceding
+  after edge ``m + 11``.
+* ``nbr_data`` is sampled at edge ``m + 12`` and must then carry the preceding
   channel's corrected sample of the same position in the stream.
 * The held estimates of a block that ends with that word are visible on
-  ``est_data`` from edge ``m + 18`` on. ``est_data`` is registered and shows the
+  ``est_data`` from edge ``m + 19`` on. ``est_data`` is registered and shows the
   value selected by ``est_sel`` one cycle after ``est_sel`` is presented.
 * ``cal_*`` is sampled at every edge, and a write takes effect from the next
   cycle on. ``ctl_block_k`` is read when a block ends and must then be stable.

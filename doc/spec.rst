@@ -4,7 +4,7 @@ Browallia-TIC specification
 Browallia-TIC corrects the timing skew, gain and offset of an 8-way
 time-interleaved ADC. Eight 12-bit samples arrive every core cycle, 8 GS/s at
 1 GHz in mode A and 6.4 GS/s at 800 MHz in mode B, and eight corrected 14-bit
-samples leave 13 cycles later. The block is built on ASAP7 as two levels.
+samples leave 14 cycles later. The block is built on ASAP7 as two levels.
 ``tic_lane`` corrects one sub-ADC and is hardened once and placed eight times
 (``u_lane0`` to ``u_lane7``). ``tic_top`` holds the sample spine, the capture
 buffer, the calibration engine, the register port and six SRAMs.
@@ -21,10 +21,11 @@ Data flow
 * For lane ``k`` the top forms ``smp_data`` from the two registers: slot ``j``
   holds interleaved sample ``8t + k - 7 + j``, so the lane's own sample is in
   slot 7. All eight lanes then run the same netlist.
-* Each lane keeps four words of history, enough for ``TAPS`` up to 33
-  (two future words). Above 33 a third future word is needed and the latency
-  grows by one cycle.
-* The differentiator pre-subtracts the 15 antisymmetric pairs, multiplies each
+* Each lane keeps the words that its window spans. ``TAPS`` is 39, set at the
+  first synthesis as the length that comes nearest the planned lane size, so
+  the window reaches 19 samples either side and needs three future words. A
+  length of 33 or less would need two and give one cycle less.
+* The differentiator pre-subtracts the 19 antisymmetric pairs, multiplies each
   difference by its constant as a sum of shifted terms, and adds the terms in a
   carry-save tree with one final adder.
 * The correction takes the skew product and the Farrow subtraction, then the
@@ -51,33 +52,33 @@ Edge numbers count from the edge at which the top input register takes a word.
    * - 1
      - lane input register
      - ``lane_window``
-   * - 2, 3
-     - two future words arrive; the window is complete after edge 3
+   * - 2 to 4
+     - three future words arrive; the window is complete after edge 4
      - ``lane_window``
-   * - 4
+   * - 5
      - pre-subtracted pairs, own sample
      - ``lane_diff``
-   * - 5
-     - carry-save tree
-     - ``lane_diff``
    * - 6
-     - final add, derivative ``d``
+     - carry-save tree, reduced to four rows
      - ``lane_diff``
-   * - 7, 8
-     - skew product, ``xs = 16x - e``
+   * - 7
+     - rest of the tree and final add, derivative ``d``
+     - ``lane_diff``
+   * - 8, 9
+     - skew product in two halves, then ``v = 16x - e - offset`` as one sum
      - ``lane_corr``
-   * - 9, 10
-     - ``v = xs - offset``, gain product
-     - ``lane_corr``
-   * - 11
-     - round, saturate, lane output register
+   * - 10, 11
+     - gain product in two halves, then the rounded quotient
      - ``lane_corr``
    * - 12
+     - saturate, bypass, lane output register
+     - ``lane_corr``
+   * - 13
      - top output register
      - ``top_out``
 
-The downstream device samples the word at edge 13, which is the latency of 13
-cycles. The bound is 17. We keep the four spare cycles for timing fixes that a
+The downstream device samples the word at edge 14, which is the latency of 14
+cycles. The bound is 17. We keep the three spare cycles for timing fixes that a
 placed path justifies, one at a time.
 
 Estimators

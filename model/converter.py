@@ -81,7 +81,7 @@ def ideal_coefficients(converter):
 class StreamSource:
     """Interleaved samples of one converter per run, as run_block_loop takes them."""
 
-    def __init__(self, converters, block_k, taps=tm.TAPS_PLANNED):
+    def __init__(self, converters, block_k, taps=tm.TAPS_CHOSEN):
         self.converters = list(converters)
         self.length = 1 << block_k
         self.half = (taps - 1) // 2

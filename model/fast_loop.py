@@ -40,7 +40,7 @@ def load_library():
 
 
 def run_block_loop(source, coefficients, registers, blocks, lag=0, recentre=True, estimate_raw=False,
-                   taps=tm.TAPS_PLANNED, chunk=1000):
+                   taps=tm.TAPS_CHOSEN, chunk=1000):
     """The same loop as tic_model.run_block_loop, compiled, with the next chunk read while one runs."""
     handle = load_library()
     runs = len(coefficients)

@@ -230,7 +230,7 @@ def build_cases():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of tests/cases from the reference model.")
-    parser.add_argument("--taps", type=int, default=tm.TAPS_PLANNED)
+    parser.add_argument("--taps", type=int, default=tm.TAPS_CHOSEN)
     parser.add_argument("--out", type=Path, default=CASES_FOLDER)
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)

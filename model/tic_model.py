@@ -16,7 +16,7 @@ COEF_MIN = -32768
 COEF_MAX = 32767
 TAPS_MIN = 23
 TAPS_MAX = 39
-TAPS_PLANNED = 31
+TAPS_CHOSEN = 39
 BLOCK_K_MIN = 6
 BLOCK_K_MAX = 16
 BLOCK_K_RESET = 10
@@ -33,7 +33,7 @@ CAL_GAIN = 2
 CAL_SKEW = 4
 
 
-def diff_coefficients(taps=TAPS_PLANNED):
+def diff_coefficients(taps=TAPS_CHOSEN):
     if taps % 2 == 0 or not TAPS_MIN <= taps <= TAPS_MAX:
         raise ValueError(f"TAPS must be odd and from {TAPS_MIN} to {TAPS_MAX}, not {taps}")
     coefficients = []
@@ -58,23 +58,23 @@ def fits_signed(values, bits):
 
 # DIFFERENTIATOR
 
-def derivative_kernel(taps=TAPS_PLANNED):
+def derivative_kernel(taps=TAPS_CHOSEN):
     h = diff_coefficients(taps)
     return np.array([-value for value in reversed(h)] + [0] + h, dtype=np.int64)
 
 
-def derivative_interior(extended, taps=TAPS_PLANNED):
+def derivative_interior(extended, taps=TAPS_CHOSEN):
     # d of extended[M:-M], with M samples on each side as the window's edges
     extended = np.asarray(extended, dtype=np.int64)
     return np.correlate(extended, derivative_kernel(taps), "valid") >> 8
 
 
-def derivative(stream, taps=TAPS_PLANNED):
+def derivative(stream, taps=TAPS_CHOSEN):
     half = (taps - 1) // 2
     return derivative_interior(np.pad(np.asarray(stream, dtype=np.int64), half), taps)
 
 
-def pair_differences(stream, taps=TAPS_PLANNED):
+def pair_differences(stream, taps=TAPS_CHOSEN):
     half = (taps - 1) // 2
     padded = np.pad(np.asarray(stream, dtype=np.int64), half)
     count = len(padded) - 2 * half
@@ -190,7 +190,7 @@ class StreamResult:
     q: np.ndarray
 
 
-def simulate(words, valid, coefficients, registers=None, taps=TAPS_PLANNED, square=None):
+def simulate(words, valid, coefficients, registers=None, taps=TAPS_CHOSEN, square=None):
     registers = registers or Registers()
     if not BLOCK_K_MIN <= registers.block_k <= BLOCK_K_MAX:
         raise ValueError("BLOCK.k lies from 6 to 16")
@@ -299,7 +299,7 @@ class LoopResult:
 
 
 def run_block_loop(source, coefficients, registers, blocks, lag=0, recentre=True, estimate_raw=False,
-                   taps=TAPS_PLANNED, chunk=1000):
+                   taps=TAPS_CHOSEN, chunk=1000):
     """Run one calibration round after every block of 2^K valid words, for several runs.
 
     coefficients holds one Coefficients per run. source(first_block, count)

@@ -1,6 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/rtl_lane
-TAPS  ?= 31
+TAPS  ?= 39
 SEED  ?= 1
 
 CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/cells/OR3x1_ASAP7_75t_R.sv

@@ -3,7 +3,7 @@
 
 module top_smoke_tb;
 
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 14;
   localparam int HISTORY = 4096;
 
   // CLOCKS
