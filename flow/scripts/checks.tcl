@@ -1,32 +1,76 @@
 # Each check returns the faults that it found, one line each.
 
 # CONSTRAINTS
-# Inputs that are bounded by a set_max_delay alone, such as an asynchronous
-# reset, may go without an input delay when the settings name them.
+# The timer's own check runs in every mode. Some of its findings are no fault
+# and are dropped: a clock pin that the mode holds constant, an endpoint that
+# still has a finite slack through a block's timing view, and ports that the
+# settings name as bounded by a set_max_delay alone, such as an asynchronous
+# reset.
 proc check_constraints {} {
-  global modes inputs_without_delay
+  global modes inputs_without_delay outputs_without_delay
   set faults {}
   foreach mode $modes {
     set_mode $mode
-    with_output_to_variable text {
-      check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
-        -loops -generated_clocks -clock_gating
-    }
-    foreach line [split [string trim $text] "\n"] {
-      if {[string trim $line] ne ""} {
-        lappend faults "$mode: [string trim $line]"
+    with_output_to_variable text { check_setup -verbose }
+    set kind ""
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq ""} {
+        continue
       }
-    }
-    with_output_to_variable text { check_setup -verbose -no_input_delay }
-    foreach line [lrange [split [string trim $text] "\n"] 1 end] {
-      set port [string trim $line]
-      if {$port ne "" && $port ni $inputs_without_delay} {
-        lappend faults "$mode: input $port has no input delay"
+      if {[string match Warning:* $line]} {
+        set kind $line
+        continue
       }
+      if {![constraint_fault $kind $line]} {
+        continue
+      }
+      lappend faults "$mode: $kind $line"
     }
   }
   set_mode [lindex $modes 0]
   return $faults
+}
+
+proc constraint_fault {kind name} {
+  global inputs_without_delay outputs_without_delay
+  if {[string match "*missing set_input_delay*" $kind]} {
+    return [expr {![matches_any $name $inputs_without_delay]}]
+  }
+  if {[string match "*missing set_output_delay*" $kind]} {
+    return [expr {![matches_any $name $outputs_without_delay]}]
+  }
+  if {[string match "*unclocked*" $kind]} {
+    set pin [get_pins -quiet $name]
+    return [expr {$pin eq "" || [sta::pin_sim_logic_value $pin] ni {0 1}}]
+  }
+  if {[string match "*unconstrained endpoints*" $kind]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    return [expr {$pin eq "" || [finite_slack $pin] == 0}]
+  }
+  return 1
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc finite_slack {pin} {
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && abs($slack) < 1e20} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # MACROS
@@ -101,6 +145,15 @@ proc check_supplies {legal} {
     }
   }
   return $faults
+}
+
+# ROUTING
+proc route_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  $category getMarkerCount
 }
 
 proc report_faults {name faults} {

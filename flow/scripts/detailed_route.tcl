@@ -5,6 +5,25 @@ source $settings_dir/route.tcl
 load_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# GATE
+# Detailed routing starts only from a global route without overflow and with
+# setup within reach in the main modes.
+estimate_parasitics -global_routing
+set faults {}
+set overflow [route_overflow]
+if {$overflow > 0} {
+  lappend faults "$overflow congested gcells, see $reports/5_1_congestion.rpt"
+}
+foreach {scene least} $route_gate {
+  set slack [worst_slack -max -scene $scene]
+  if {$slack < $least} {
+    lappend faults [format "%s setup slack %.1f ps is under %.1f ps" $scene $slack $least]
+  }
+}
+if {[report_faults route_gate $faults]} {
+  error "global route: not ready for detailed routing"
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $route_iterations \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \

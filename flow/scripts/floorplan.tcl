@@ -39,13 +39,13 @@ set die_box [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $co
 initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
+# SCAN FLOPS
+scan_swap $block
+
 # MACROS
 if {[info exists macro_script]} {
   source $macro_script
 }
-
-# SCAN FLOPS
-scan_swap $block
 
 # PINS
 proc edge_ports {patterns} {

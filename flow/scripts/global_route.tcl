@@ -8,7 +8,18 @@ foreach {layer_name adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
 
+# The router keeps its congestion markers in the database and reports old
+# ones with new, so each route starts from none.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $::reports/5_1_congestion.rpt
+}
+
 # FIRST ROUTE
+clear_route_markers
 global_route -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
@@ -32,28 +43,12 @@ filler_placement $fillers
 check_placement -verbose
 
 # SECOND ROUTE
-global_route -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt
+clear_route_markers
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_clock_trees 5_1_grt
+puts "global route: [route_overflow] congested gcells"
 save_stage 5_1_grt
 
-# GATE
-# Detailed routing starts only from a global route without overflow and with
-# setup within reach in the main modes.
-set faults {}
-if {[file exists $reports/5_1_congestion.rpt] && [file size $reports/5_1_congestion.rpt] > 0} {
-  set overflow [exec grep -c -i violation $reports/5_1_congestion.rpt]
-  if {$overflow > 0} {
-    lappend faults "$overflow congested gcells, see $reports/5_1_congestion.rpt"
-  }
-}
-foreach {scene least} $route_gate {
-  set slack [worst_slack -max -scene $scene]
-  if {$slack < $least} {
-    lappend faults [format "%s setup slack %.1f ps is under %.1f ps" $scene $slack $least]
-  }
-}
-if {[report_faults route_gate $faults]} {
-  error "global route: not ready for detailed routing"
-}

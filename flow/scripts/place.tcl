@@ -3,6 +3,12 @@ source $flow_dir/scripts/checks.tcl
 source $settings_dir/place.tcl
 
 load_stage 2_gpl
+set block [ord::get_db_block]
+
+# Regions only steer the global placement.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # REPAIR

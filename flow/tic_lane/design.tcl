@@ -25,3 +25,4 @@ set scan_columns_from west
 # CHECKS
 # The raw reset is asynchronous and bounded by a set_max_delay alone.
 set inputs_without_delay {rst_n}
+set outputs_without_delay {}

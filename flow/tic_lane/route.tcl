@@ -3,6 +3,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 
+# CONGESTION
+set congestion_iterations 100
+
 # REPAIR
 set slew_margin 10
 set cap_margin 10

@@ -39,5 +39,7 @@ set scan_bands_from north
 set scan_columns_from east
 
 # CHECKS
-# The raw resets are asynchronous and bounded by a set_max_delay alone.
-set inputs_without_delay {rst_n cfg_rst_n}
+# The raw resets are asynchronous, and outside shift the scan ports carry no
+# budget, so each is bounded by a set_max_delay alone.
+set inputs_without_delay {rst_n cfg_rst_n scan_in*}
+set outputs_without_delay {scan_out*}

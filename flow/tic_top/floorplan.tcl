@@ -10,6 +10,7 @@ set east_spine 51.84
 set north_band 36.72
 set south_band 8.64
 set channel 6.48
+set north_channel 8.64
 set capture_gap 25.92
 set stack_gap 2.16
 
@@ -27,7 +28,8 @@ foreach inst [$block getInsts] {
     incr lanes
   }
 }
-set column_height [expr {$lanes * $lane_height + ($lanes - 1) * $channel}]
+set lane_pitch [expr {ceil(($lane_height + $channel) / $macro_grid - 1e-6) * $macro_grid}]
+set column_height [expr {$lanes * $lane_pitch - ($lane_pitch - $lane_height)}]
 set stacks_height [expr {4 * $capture_height + 2 * $stack_gap + $capture_gap}]
 set core_width [expr {$west_spine + $lane_width + $east_spine}]
 set core_height [expr {$south_band + max($column_height + $north_band, $stacks_height)}]

@@ -28,10 +28,11 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # u_lane0 is at the north end of the column.
 set lane_left [expr {$core_left + $west_spine}]
 set lane_top [expr {$core_bottom + $south_band + $column_height}]
+set lane_bottom [expr {round(($lane_top - $lane_height) / $macro_grid) * $macro_grid}]
+set lane_top [expr {$lane_bottom + $lane_height}]
 set index 0
 foreach lane [macros_of tic_lane] {
-  set y [expr {$lane_top - $lane_height - $index * ($lane_height + $channel)}]
-  place_on_grid $lane $lane_left $y R0
+  place_on_grid $lane $lane_left [expr {$lane_bottom - $index * $lane_pitch}] R0
   incr index
 }
 
@@ -55,3 +56,81 @@ set centre [expr {$lane_left + $lane_width / 2}]
 lassign [macros_of fakeram7_128x64] store_a store_b
 place_on_grid $store_a [expr {$centre - 12.96 - $store_width}] $store_y MY
 place_on_grid $store_b [expr {$centre + 12.96}] $store_y R0
+
+# REGIONS
+# The register port and the calibration engine are held to the north band
+# under the cfg pins while the cells are first spread. The netlist is flat and only registers
+# keep their module's name, so a region takes the registers by name and then
+# every cell whose loads all lie in the region. The placer closes a region to
+# every other cell, so the band leaves a strip along the north edge for the
+# cfg port buffers, and stands off the lanes by a channel in which the
+# spines' wires turn into the band. The region is released before legalization, so that
+# clock and repair buffers may go anywhere.
+proc region_members {prefixes} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match "$prefix.*" [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        break
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $members $name] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$loads && $inside} {
+        dict set members $name $inst
+        set grown 1
+      }
+    }
+  }
+  dict values $members
+}
+
+proc place_region {name prefixes box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set members [region_members $prefixes]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "region: %s holds %d cells in %.2f %.2f %.2f %.2f" $name [llength $members] {*}$box]
+}
+
+lassign $macro_halo halo_x halo_y
+place_region north_band {u_cal u_regs} \
+  [list $core_left [expr {$lane_top + $north_channel}] [expr {$capture_left - $halo_x}] [expr {$core_top - 4.32}]]
