@@ -9,6 +9,26 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 6_final
 report_clock_trees 6_final
 
+# IR DROP
+# Each supply is fed over its pins on the grid's top layer, as the level's
+# parent feeds it. The activity is the timer's default, not a workload's.
+foreach {layer_name resistance} $added_layer_resistance {
+  set_layer_rc -layer $layer_name -resistance $resistance
+}
+set ir_scene [lindex $modes 0]_slow
+set ir_report [open $reports/6_final.ir.rpt w]
+foreach net {VDD VSS} {
+  if {$net eq "VDD"} {
+    set_pdnsim_net_voltage -net $net -voltage $supply_voltage -corner $ir_scene
+  }
+  with_output_to_variable text {
+    analyze_power_grid -net $net -corner $ir_scene -source_type FULL
+  }
+  puts $ir_report $text
+  puts $text
+}
+close $ir_report
+
 # CHECKS
 check_placement -verbose
 set faults [report_faults supplies [check_supplies 1]]

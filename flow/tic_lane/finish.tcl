@@ -6,3 +6,7 @@ foreach vt {R L SL} {
     lappend physical_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# IR DROP
+set supply_voltage 0.63
+set added_layer_resistance {}

@@ -6,3 +6,9 @@ foreach vt {R L SL} {
     lappend physical_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# IR DROP
+set supply_voltage 0.63
+# M8 and M9 have no resistance in the platform's values, so the extraction
+# rules' figures stand in for them.
+set added_layer_resistance {M8 8.4e-3 M9 8.9e-3}
