@@ -150,9 +150,15 @@ proc report_stage {stage} {
       [worst_slack -max -scene $scene] [sta::total_negative_slack -scene $scene -max] \
       [worst_slack -min -scene $scene] [sta::total_negative_slack -scene $scene -min]]
   }
+  puts $out "electrical violations [electrical_violations]"
   puts $out [design_figures]
   close $out
   puts [exec cat $file]
+}
+
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+    [sta::max_fanout_violation_count]}
 }
 
 # Insertion delay and skew at the registers of each clock, by scene.

@@ -5,7 +5,9 @@ source $settings_dir/finish.tcl
 load_stage 5_2_route
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 report_stage 6_final
 report_clock_trees 6_final
 
@@ -16,6 +18,13 @@ foreach {layer_name resistance} $added_layer_resistance {
   set_layer_rc -layer $layer_name -resistance $resistance
 }
 set ir_scene [lindex $modes 0]_slow
+foreach {cell power} $macro_power {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $power -corner $ir_scene
+    }
+  }
+}
 set ir_report [open $reports/6_final.ir.rpt w]
 foreach net {VDD VSS} {
   if {$net eq "VDD"} {

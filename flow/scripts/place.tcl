@@ -12,7 +12,10 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Ports under case analysis, such as the scan enable, are buffered too, so
+# that their wide nets get a tree.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports \
+  -max_wire_length $max_wire_length
 detailed_placement
 improve_placement
 estimate_parasitics -placement

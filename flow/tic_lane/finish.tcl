@@ -10,3 +10,4 @@ foreach vt {R L SL} {
 # IR DROP
 set supply_voltage 0.63
 set added_layer_resistance {}
+set macro_power {}

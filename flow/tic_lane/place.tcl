@@ -11,3 +11,5 @@ set physical_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
 set slew_margin 10
 set cap_margin 10
 set setup_margin 10
+# No net of the strip is long enough to need a length limit.
+set max_wire_length 0

@@ -7,8 +7,8 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 set congestion_iterations 100
 
 # REPAIR
-set slew_margin 10
-set cap_margin 10
+set slew_margin 0
+set cap_margin 0
 set setup_margin 5
 set hold_margin 10
 
