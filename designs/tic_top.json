@@ -69,7 +69,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload_a"
+      "+test=workload_a",
+      "+test=workload_b",
+      "+test=nyquist",
+      "+test=cases",
+      "+test=switch +seed=1",
+      "+test=resets +seed=1",
+      "+test=regs",
+      "+test=capture",
+      "+test=cal"
     ]
   },
   "spec": "doc/interface.rst",
