@@ -29,7 +29,8 @@ define pnr_stage
 	  timeout $(PNR_TIME_LIMIT) $(PNR_RUN) $(FLOW_DIR)/scripts/$(3).tcl \
 	  > $(BUILD)/$(1)/pnr/logs/$(2).log 2>&1 \
 	  || { tail -n 25 $(BUILD)/$(1)/pnr/logs/$(2).log; echo "pnr: $(1) $(2) failed"; exit 1; }
-	@grep -h -e "^check " -e "^scene " -e "^core " -e "^cell area" $(BUILD)/$(1)/pnr/logs/$(2).log || true
+	@grep -h -e "^check " -e "^scene " -e "^core " -e "^cell area" -e "^time " \
+	  $(BUILD)/$(1)/pnr/logs/$(2).log || true
 endef
 
 # $(1) design, $(2) extra prerequisites of the floorplan, $(3) macro LEFs, $(4) macro GDS, $(5) empty cells

@@ -8,6 +8,7 @@ set reports $results/reports
 file mkdir $reports
 
 set_thread_count $::env(PNR_THREADS)
+set stage_start [clock seconds]
 source $settings_dir/design.tcl
 
 # LIBRARIES
@@ -137,6 +138,7 @@ proc load_stage {stage {corners {slow fast}}} {
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
+  puts "time $stage: [expr {[clock seconds] - $::stage_start}] s"
 }
 
 # REPORTS
