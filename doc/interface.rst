@@ -230,8 +230,10 @@ holds ``H0 = floor(S0 / 2^K)``, ``H1 = floor(S1 / 2^K)``, ``H2 = floor(S2 / 2^K)
 and ``H3 = N`` (the number of valid samples in the block), and restarts its sums
 at zero. ``K`` is ``BLOCK.k``. Blocks count the valid words sent in ``RUN``, so
 every block holds exactly 2^K valid samples. On entering ``RUN`` the top sends
-one marker with ``smp_valid`` low, which clears the sums of the previous stream;
-the values it leaves in the hold registers are not used.
+one marker with ``smp_valid`` low. Like any marker it moves the sums into the
+hold registers and restarts them, so the first block of a stream starts clean.
+The sums restart at reset, and no valid word passes before ``RUN``, so after a
+reset every ``EST`` register reads 0 until the first block of 2^K words ends.
 
 Calibration rule
 ----------------
