@@ -6,11 +6,6 @@ source $settings_dir/place.tcl
 load_stage 1_floorplan
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-# Every switching port gets a buffer of its own, so that no port meets logic
-# directly.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
 # FIRST PLACEMENT
 # A placement for wire length alone gives the scan flops the places by which
 # the chains are ordered.
@@ -19,6 +14,12 @@ scan_stitch $block $results/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly. They are added after the timing-driven placement, which takes
+# out buffers that it finds on its way, port buffers too.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 report_stage 2_gpl
 

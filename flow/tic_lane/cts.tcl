@@ -7,4 +7,4 @@ set cts_max_skew 50
 
 # REPAIR
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
