@@ -39,6 +39,7 @@
   "bench": {
     "top": "tic_tb",
     "files": [
+      "rtl/tic_test_clk_mux.sv",
       "rtl/tic_sram_cap.sv",
       "rtl/tic_sram_coef.sv",
       "rtl/top_in.sv",
