@@ -4,3 +4,5 @@ lane_02,tic_lane,global placement,60.1,157.4,0,-6.3,,,1221.1,49.1,lane_02_flow_c
 lane_03,tic_lane,final,34.0,101.0,0,25.3,0,0,1231.2,51.1,lane_03_ir_grid.rst
 top_01,tic_top,final,61.7,152.7,0,12.1,0,0,3154.3,54.2,top_01_north_band.rst
 top_02,tic_top,final,16.0,122.6,0,10.8,0,0,2599.2,53.2,top_02_route_repair.rst
+lane_04,tic_lane,final,36.1,137.4,0,13.8,0,0,1345.3,51.0,lane_04_current_netlist.rst
+top_03,tic_top,final,99.4,167.1,0,11.1,0,0,2781.5,55.8,top_03_current_netlist.rst
