@@ -59,13 +59,15 @@ $$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl
 	$$(call pnr_stage,$(1),views_$$*,views,$$*)
 
 $$($(1)_PNR)/6_final.gds: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/merge_gds.py $(4)
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/merge_gds.py --def $$< --top $(1) \
+	@echo "pnr: $(1) gds"
+	@$(PYTHON_EXE) $(FLOW_DIR)/scripts/merge_gds.py --def $$< --top $(1) \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(5)' \
 	  $(foreach file,$(CELL_LEFS) $(3),--lef $(file)) $(foreach file,$(CELL_GDS) $(4),--gds $(file)) \
 	  --out $$@ > $$($(1)_PNR)/logs/6_gds.log 2>&1 || { cat $$($(1)_PNR)/logs/6_gds.log; exit 1; }
 
 $(BUILD)/$(1)/$(1).png: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/picture.tcl
-	PICTURE_LEFS="$(CELL_LEFS) $(3)" PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_WIDTH=1600 \
+	@echo "pnr: $(1) picture"
+	@PICTURE_LEFS="$(CELL_LEFS) $(3)" PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_WIDTH=1600 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl \
 	  > $$($(1)_PNR)/logs/picture.log 2>&1 || { tail -n 20 $$($(1)_PNR)/logs/picture.log; exit 1; }
 endef

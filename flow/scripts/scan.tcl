@@ -283,9 +283,15 @@ proc scan_stitch {block file} {
   puts $out "# Columns: chain, position from scan_in, instance, inversions from scan_in to the flop's D."
   puts $out "# Every scan flop drives the chain from QN, so each stage inverts: the flop at position p"
   puts $out "# holds the scan_in bit inverted p times, and scan_out, the last flop's QN, is inverted"
-  puts $out "# once per flop of the chain."
+  puts $out "# once per flop of the chain. A chain that ends on a block's pin goes on there."
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $order $chain]
+    if {$scan_chain_end eq ""} {
+      set end "${scan_output}\[$chain\]"
+    } else {
+      set end [subst $scan_chain_end]
+    }
+    puts $out "# chain $chain: ${scan_input}\[$chain\] to $end"
     set previous [port_net $block "${scan_input}\[$chain\]"]
     set position 0
     foreach flop $flops {
@@ -297,9 +303,9 @@ proc scan_stitch {block file} {
       incr position
     }
     if {$scan_chain_end eq ""} {
-      drive_scan_output $block "${scan_output}\[$chain\]" $previous
+      drive_scan_output $block $end $previous
     } else {
-      lassign [split [subst $scan_chain_end] /] name pin
+      lassign [split $end /] name pin
       set iterm [[$block findInst $name] findITerm $pin]
       $iterm disconnect
       $iterm connect $previous
