@@ -5,15 +5,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
-# Rails on M1 and M2 under every row, M5 straps every 2.7 um and M6 straps
-# every 5.4 um. Most of the drop lies on the rails between M5 straps, so the
-# M5 pitch sets it. The M6 straps are the lane's supply pins, which the top
-# reaches from M7.
+# Rails on M1 and M2 under every row, and M5 and M6 straps every 2.7 um. The
+# drop lies on the rails between M5 straps and on the M5 straps between M6
+# straps, most of it under the differentiator's adders. The M6 straps are the
+# lane's supply pins, which the top reaches from M7.
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
