@@ -142,7 +142,7 @@ check-xprop:
 # LATENCY
 # The testbench's workload run on the synthesized netlists of both levels.
 check-latency:
-	$(CHECKS_PYTHON) checks/latency.py --design designs/tic_top.json \
+	$(CHECKS_PYTHON) checks/latency.py --design designs/tic_top.json --expect 14 \
 	  --files $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM_RANDOM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/latency
 

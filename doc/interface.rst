@@ -359,7 +359,9 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-RW registers read back what was written, within their fields.
+RW registers read back what was written, within their fields, and WO registers
+read 0. ``STEP_*``, ``DZ_*`` and ``SKEW_THR`` are taken by the next round,
+and ``BLOCK`` by the next block.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +432,8 @@ RW registers read back what was written, within their fields.
      - WO
      -
      - a write with [0] set loads the active band's entries of the current
-       mode's store into the lanes
+       mode's store into the lanes and the engine's shadow, integrator
+       included
    * - 0x0010
      - ``ROUNDS``
      - RO
@@ -440,7 +443,8 @@ RW registers read back what was written, within their fields.
      - ``BLOCKS``
      - RO
      - 0
-     - blocks ended in ``RUN`` since reset
+     - blocks of 2^K valid words ended in ``RUN`` since reset (the marker on
+       entering ``RUN`` is not counted)
    * - 0x0020
      - ``CAP_CTRL``
      - RW
@@ -505,7 +509,10 @@ Where requests meet
 * ``CAL_EN`` is taken at each block's marker, so a change applies from the next
   round on. ``BAND`` is taken at each write-back and each ``LOAD``. The active
   store is the one of the clock that the muxes select.
-* ``EST`` reads wait while the sequencer is in ``SWITCH``.
+* ``EST`` reads wait while the sequencer is in ``SWITCH``, and for a round
+  that is reading the estimates.
+* Words that arrive outside ``RUN`` enter the filter window as they are (only
+  ``adc_valid`` low makes a word zero), but never leave as valid.
 * Readback during a capture. A read of ``CAP_DATA`` while a capture runs is
   answered at once with 0 and sets ``CAP_CTRL.read_busy``; the capture goes on
   undisturbed. A start during a capture restarts it at word 0.

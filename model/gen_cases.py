@@ -75,7 +75,7 @@ def write_case(case, folder, taps):
     result_header = header + ([f"# TAPS {taps}"] if case.taps_dependent else [])
     write(folder / f"{case.name}.regs", [f"{address:04x} {data:08x}" for address, data in register_writes(case)],
           header)
-    repeat = [f"repeat {case.repeat}"] if case.repeat > 1 else []
+    repeat = [f"repeat {case.repeat:x}"] if case.repeat > 1 else []
     write(folder / f"{case.name}.stim", repeat + stimulus_lines(case.words, case.valid), header)
 
     words = np.tile(case.words, (case.repeat, 1))
