@@ -34,3 +34,26 @@ output_ns = [0.0, 0.45]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync"]
+reason = "the raw core reset asserts the lane's reset synchronizer at once and is released by it"
+
+# The glitch-free mux is its own synchronizer: each side's first flop takes the
+# select, the raw reset and both flops of the other side, and its second flop
+# follows. The mode-switch netlist simulation watches every mux output.
+[[crossing]]
+scheme = "other"
+from = ["clk_sel", "rst_n", "u_clk_mux.a1", "u_clk_mux.a2", "u_clk_mux.b1", "u_clk_mux.b2"]
+to = ["u_clk_mux.a1", "u_clk_mux.b1"]
+reason = "cross-coupled enables of the glitch-free clock mux, two flops a side"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
