@@ -10,7 +10,7 @@ set congestion_iterations 100
 set slew_margin 0
 set cap_margin 0
 set setup_margin 5
-set hold_margin 10
+set hold_margin 15
 
 # FILL
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
