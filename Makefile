@@ -84,3 +84,25 @@ ci-top: synth-top
 ci-early: pnr-ci synth-top
 	signoff run signoff/tic_lane.toml --early $(LANE_PNR)/2_gpl.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_early
 	signoff run signoff/tic_top.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_early
+
+# HAND-OFF
+# The views that chip integration takes: GDS, abstract, timing views, pin
+# order, netlists, parasitics and the constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: lane top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tic_lane $(HANDOFF)/tic_top
+	cp $(LANE_PNR)/6_final.gds $(HANDOFF)/tic_lane/tic_lane.gds
+	cp $(LANE_PNR)/6_final.v $(HANDOFF)/tic_lane/tic_lane.v
+	cp $(LANE_PNR)/6_final.spef $(HANDOFF)/tic_lane/tic_lane.spef
+	cp $(LANE_VIEWS) $(HANDOFF)/tic_lane/
+	python3 flow/scripts/pin_order.py $(LANE_PNR)/tic_lane.lef --out $(HANDOFF)/tic_lane/tic_lane_pins.csv
+	cp -r constraints/tic_lane $(HANDOFF)/tic_lane/constraints
+	cp $(TOP_PNR)/6_final.gds $(HANDOFF)/tic_top/tic_top.gds
+	cp $(TOP_PNR)/6_final.v $(HANDOFF)/tic_top/tic_top.v
+	cp $(TOP_PNR)/6_final.spef $(HANDOFF)/tic_top/tic_top.spef
+	cp $(TOP_PNR)/tic_top.lef $(HANDOFF)/tic_top/
+	cp -r constraints/tic_top $(HANDOFF)/tic_top/constraints
+	@ls -R $(HANDOFF)
