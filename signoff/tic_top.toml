@@ -102,7 +102,7 @@ reason = "cross-coupled enables of the glitch-free clock mux, two flops a side"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each chain runs through the top's own flops into a lane's scan_in, which the lane reads only with scan_en high, so the lanes' scan_in pins are held in the functional compare and the chains are flushed by the scan shift simulation"
