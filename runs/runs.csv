@@ -7,3 +7,4 @@ top_02,tic_top,final,16.0,122.6,0,10.8,0,0,2599.2,53.2,top_02_route_repair.rst
 lane_04,tic_lane,final,36.1,137.4,0,13.8,0,0,1345.3,51.0,lane_04_current_netlist.rst
 top_03,tic_top,final,99.4,167.1,0,11.1,0,0,2781.5,55.8,top_03_current_netlist.rst
 lane_05,tic_lane,final,21.3,139.5,0,14.2,0,0,,,lane_05_drop_margin.rst
+top_04,tic_top,final,61.6,164.8,0,8.6,0,0,,,top_04_core_grid.rst
