@@ -79,8 +79,8 @@ groups, passed placement, grid, parasitics, slack (setup 61.9 ps, hold
 7.9 ps), clocks, constrained, routing, LVS and DRC. It failed:
 
 * ``electrical``: ``10 ports meet logic with no buffer or pad between``. The
-  global placement stage now puts a buffer on every switching port
-  (``RSZ-0027 Inserted 144 BUFx2_ASAP7_75t_R input buffers``).
+  global placement stage now puts a buffer on every switching port (144 on
+  the inputs and 61 on the outputs).
 * ``sdc``: the lane's port budgets are not yet in its limits file.
 * ``power`` and ``ir``: the workload test failed in the bench, before any
   layout figure was taken.

@@ -5,12 +5,8 @@ The top's cell count rose from 15,900 at global placement to 25,800 at the
 end, and the share of SLVT cells to 19%, most of it in one step, the design
 repair on the first global route:
 
-::
-
-   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
-           0 |     +0.0% |       0 |       0 |             0 |     19570
-       final |     +1.8% |    4210 |    7091 |          6700 |         0
-   [INFO RSZ-9914] 334 nets meet their limits too narrowly for what routing may add.
+it resized 4,210 cells and added 7,091 buffers on 6,700 nets, and reported
+334 nets as meeting their limits too narrowly for what routing may add.
 
 On the same routes the timer found only 11 slew violations, all on the net
 of ``test_mode``. That port is under case analysis in every mode, so the
@@ -22,8 +18,8 @@ Fix
 ---
 
 * Placement repair buffers nets of ports under case analysis as well, and
-  cuts nets longer than 100 um in the top (``Inserted 293 buffers in 175
-  nets``), so ``test_mode`` and ``scan_en`` get trees before routing.
+  cuts nets longer than 100 um in the top (293 buffers on 175 nets), so
+  ``test_mode`` and ``scan_en`` get trees before routing.
 * The design repair on the global routes runs only when the timer finds a
   design rule broken there. On this run it found none and was skipped.
 

@@ -46,7 +46,7 @@ proc read_physical {} {
   }
 }
 
-# Every corner's Liberty is read once; scenes then pair them with the modes.
+# Every corner's Liberty is read once, and scenes then pair them with the modes.
 proc read_liberty_corners {corners} {
   foreach corner $corners {
     foreach file [liberty_files $corner] {

@@ -26,7 +26,7 @@ proc is_scan_flop {master} {
   regexp {^SDF[HL]x[1-4]_ASAP7_75t_} $master
 }
 
-# Flops to swap, as {instance twin needs_inverter}; a sequential cell with no
+# Flops to swap, as {instance twin needs_inverter}. A sequential cell with no
 # twin outside the excluded modules stops the run.
 proc scan_candidates {block} {
   set found {}

@@ -7,7 +7,7 @@ foreach cell $sram_cells {
   lappend macro_lefs $platform/lef/$cell.lef
 }
 
-# The SRAMs have one view for every corner; the constraints derate it.
+# The SRAMs have one view for every corner, which the constraints derate.
 set macro_libs {}
 foreach corner {slow typical fast} {
   set files [list $lane_pnr/tic_lane_$corner.lib]
