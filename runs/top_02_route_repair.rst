@@ -2,11 +2,10 @@ Top 02: buffers added on the global routes
 ==========================================
 
 The top's cell count rose from 15,900 at global placement to 25,800 at the
-end, and the share of SLVT cells to 19%, most of it in one step, the design
-repair on the first global route:
-
-it resized 4,210 cells and added 7,091 buffers on 6,700 nets, and reported
-334 nets as meeting their limits too narrowly for what routing may add.
+end, and the share of SLVT cells to 19%, most of it in one step. The design
+repair on the first global route resized 4,210 cells and added 7,091
+buffers on 6,700 nets, and reported 334 nets as meeting their limits too
+narrowly for what routing may add.
 
 On the same routes the timer found only 11 slew violations, all on the net
 of ``test_mode``. That port is under case analysis in every mode, so the
