@@ -78,7 +78,11 @@ Top ports
      - ``scan_clk``
      - scan chains (chain ``2k+c`` passes lane ``k``'s chain ``c``)
 
-In functional use ``test_mode`` and ``scan_en`` are held at 0. Both ``clk_a``
+In functional use ``test_mode`` and ``scan_en`` are held at 0. With
+``test_mode`` high every core clock (the top's and each lane's) and the register
+port's clock are ``scan_clk``, and ``clk_a`` and ``clk_b`` reach only the clock
+muxes' own flops. The design then works on ``scan_clk`` as it does on the core
+clock, with the same latency in cycles, and ``scan_en`` high shifts the chains. Both ``clk_a``
 and ``clk_b`` must run whenever ``rst_n`` is high, because a glitch-free clock
 mux cannot finish a switch to a stopped clock.
 
@@ -421,7 +425,8 @@ and ``BLOCK`` by the next block.
      - ``SKEW_THR``
      - RW
      - 4
-     - [15:0] integrator threshold
+     - [15:0] integrator threshold; the integrator saturates at 32,767, so a
+       threshold above that is never reached
    * - 0x000E
      - ``BAND``
      - RW
@@ -507,7 +512,10 @@ Where requests meet
   anyway; one written earlier and still waiting for a round is done before the
   drain ends.
 * ``CAL_EN`` is taken at each block's marker, so a change applies from the next
-  round on. ``BAND`` is taken at each write-back and each ``LOAD``. The active
+  round on, and the steps, dead zones and threshold are taken when a round
+  starts, 24 cycles after its marker. A register write reaches the core
+  between two and four core cycles after the port's ``cfg_clk`` edge that takes
+  ``cfg_req``, plus one core cycle for the write itself. ``BAND`` is taken at each write-back and each ``LOAD``. The active
   store is the one of the clock that the muxes select.
 * ``EST`` reads wait while the sequencer is in ``SWITCH``, and for a round
   that is reading the estimates.
