@@ -513,9 +513,7 @@ Where requests meet
   drain ends.
 * ``CAL_EN`` is taken at each block's marker, so a change applies from the next
   round on, and the steps, dead zones and threshold are taken when a round
-  starts, 24 cycles after its marker. A register write reaches the core
-  between two and four core cycles after the port's ``cfg_clk`` edge that takes
-  ``cfg_req``, plus one core cycle for the write itself. ``BAND`` is taken at each write-back and each ``LOAD``. The active
+  starts, 24 cycles after its marker. ``BAND`` is taken at each write-back and each ``LOAD``. The active
   store is the one of the clock that the muxes select.
 * ``EST`` reads wait while the sequencer is in ``SWITCH``, and for a round
   that is reading the estimates.
