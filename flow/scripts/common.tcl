@@ -133,6 +133,9 @@ proc load_stage {stage {corners {slow fast}}} {
   read_modes $corners
   set_wire_values
   set_cell_limits
+  foreach {masters sites} $::placement_padding {
+    set_placement_padding -masters $masters -left $sites -right $sites
+  }
 }
 
 proc save_stage {stage} {

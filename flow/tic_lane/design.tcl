@@ -1,8 +1,15 @@
 # LIBRARIES
-set vt_flavors {R L SL}
+# The layout keeps to the threshold voltages of synthesis, which the
+# equivalence check reads as well.
+set vt_flavors {R L}
 set macro_lefs {}
 set macro_libs {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# PLACEMENT
+# The differentiator's full adders sit in one dense patch, where the supply
+# drop peaks. A site of padding on each side of them spreads the patch.
+set placement_padding {{FAx1_ASAP7_75t_R FAx1_ASAP7_75t_L} 1}
 
 # CONSTRAINTS
 set sdc_dir $::env(SDC_DIR)

@@ -1,5 +1,7 @@
 # LIBRARIES
-set vt_flavors {R L SL}
+# The layout keeps to the threshold voltages of synthesis, which the
+# equivalence check reads as well.
+set vt_flavors {R L}
 set lane_pnr $::env(LANE_PNR)
 set sram_cells {fakeram_256x128 fakeram7_128x64}
 set macro_lefs [list $lane_pnr/tic_lane.lef]
@@ -17,6 +19,9 @@ foreach corner {slow typical fast} {
   dict set macro_libs $corner $files
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# PLACEMENT
+set placement_padding {}
 
 # CONSTRAINTS
 set sdc_dir $::env(SDC_DIR)
