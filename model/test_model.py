@@ -376,7 +376,7 @@ def read_values(path):
     lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
     repeat = 1
     if lines and lines[0].startswith("repeat "):
-        repeat = int(lines.pop(0).split()[1])
+        repeat = int(lines.pop(0).split()[1], 16)
     return lines, repeat
 
 
