@@ -106,3 +106,13 @@ handoff: lane top
 	cp $(TOP_PNR)/tic_top.lef $(HANDOFF)/tic_top/
 	cp -r constraints/tic_top $(HANDOFF)/tic_top/constraints
 	@ls -R $(HANDOFF)
+
+# README PICTURE
+# The small layout picture in the README, written from the top's final DEF.
+.PHONY: readme-picture
+readme-picture: $(TOP_PNR)/6_final.def
+	mkdir -p doc/images
+	PICTURE_LEFS="$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(SRAM_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_FILE=doc/images/tic_top.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/readme_picture.log; exit 1; }
