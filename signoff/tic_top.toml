@@ -19,6 +19,22 @@ sdc = ["constraints/tic_top/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/tic_top/shift.sdc"]
 
+# The functional modes define scan_clk too, with its gates closed by case
+# analysis, so it gets the bars of the mode that it stands in.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func_a"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func_b"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+optional = true
+
 # Shift budgets: a fifth of the scan_clk period on every data port.
 [[timing.port]]
 name = ["adc_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "scan_in"]
