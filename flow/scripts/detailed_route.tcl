@@ -10,8 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # setup within reach in the main modes.
 estimate_parasitics -global_routing
 set faults {}
-set overflow [route_overflow]
-if {$overflow > 0} {
+set in [open $reports/5_1_overflow.txt]
+set overflow [string trim [read $in]]
+close $in
+if {![string is integer -strict $overflow] || $overflow > 0} {
   lappend faults "$overflow congested gcells, see $reports/5_1_congestion.rpt"
 }
 foreach {scene least} $route_gate {

@@ -53,6 +53,12 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_clock_trees 5_1_grt
-puts "global route: [route_overflow] congested gcells"
+# The markers do not outlive the session, so the count goes to a file of its
+# own for the gate ahead of detailed routing.
+set overflow [route_overflow]
+puts "global route: $overflow congested gcells"
+set out [open $reports/5_1_overflow.txt w]
+puts $out $overflow
+close $out
 save_stage 5_1_grt
 

@@ -13,6 +13,8 @@ set channel 6.48
 set north_channel 8.64
 set capture_gap 25.92
 set stack_gap 2.16
+set store_gap 34.56
+set router_gcell 0.57
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]

@@ -10,9 +10,12 @@ proc macros_of {cell} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-proc place_on_grid {inst x y orientation} {
+proc place_on_grid {inst x y orientation {x_grid ""}} {
   global macro_grid
-  set x [expr {round($x / $macro_grid) * $macro_grid}]
+  if {$x_grid eq ""} {
+    set x_grid $macro_grid
+  }
+  set x [expr {round($x / $x_grid) * $x_grid}]
   set y [expr {round($y / $macro_grid) * $macro_grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   puts [format "macro: %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
@@ -49,13 +52,17 @@ place_on_grid $cap3 $capture_left [expr {$middle_y - $capture_gap / 2 - 2 * $cap
 
 # COEFFICIENT STORES
 # Both stores stand in the north band over the middle of the lanes, pins
-# facing each other across the calibration logic between them.
+# facing each other across the calibration logic between them. Their pins
+# are on M4 alone, so only their height needs the common grid. Each pin edge
+# lies on a boundary of the router's gcells, or the gcell that holds the
+# pins, half inside the macro, has fewer tracks than the pins need.
 lassign [master_size fakeram7_128x64] store_width store_height
 set store_y [expr {$core_top - $store_height - $macro_grid}]
 set centre [expr {$lane_left + $lane_width / 2}]
 lassign [macros_of fakeram7_128x64] store_a store_b
-place_on_grid $store_a [expr {$centre - 12.96 - $store_width}] $store_y MY
-place_on_grid $store_b [expr {$centre + 12.96}] $store_y R0
+set edge_a [expr {round(($centre - $store_gap / 2) / $router_gcell) * $router_gcell}]
+place_on_grid $store_a [expr {$edge_a - $store_width}] $store_y MY 0.001
+place_on_grid $store_b [expr {round(($centre + $store_gap / 2) / $router_gcell) * $router_gcell}] $store_y R0 0.001
 
 # REGIONS
 # The register port and the calibration engine are held to the north band

@@ -2,7 +2,7 @@
 set port_buffer BUFx2_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
-set place_density 0.50
+set place_density 0.40
 
 # NETLIST OUT
 set physical_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}

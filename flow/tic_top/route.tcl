@@ -1,7 +1,7 @@
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
+set layer_adjustments {M2 0.2 M3 0.3 M4 0.0 M5 0.2 M6 0.0 M7 0.2}
 
 # CONGESTION
 set congestion_iterations 100
@@ -10,7 +10,7 @@ set congestion_iterations 100
 set slew_margin 0
 set cap_margin 0
 set setup_margin 5
-set hold_margin 15
+set hold_margin 20
 
 # FILL
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
