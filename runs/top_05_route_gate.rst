@@ -36,7 +36,8 @@ capacity that the layer adjustments leave, not over the tracks.
    * - M2 adjustment 0.2
      - 1
      - 29.1
-   * - stores' pin edges on the router's 0.57 um gcells
+   * - stores' pin edges on the router's 0.57 um gcells (a trial with
+       routability-driven placement)
      - 2
      - 57.0
    * - M4 and M6 adjustments 0
