@@ -26,6 +26,7 @@ define pnr_stage
 	@DESIGN=$(1) RESULTS=$(abspath $(BUILD)/$(1)/pnr) FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	  SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_DIR=$(abspath constraints/$(1)) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) CORNER=$(4) \
+	  PNR_HOOKS=$(if $(PNR_HOOKS),$(abspath $(PNR_HOOKS))) \
 	  timeout $(PNR_TIME_LIMIT) $(PNR_RUN) $(FLOW_DIR)/scripts/$(3).tcl \
 	  > $(BUILD)/$(1)/pnr/logs/$(2).log 2>&1 \
 	  || { tail -n 25 $(BUILD)/$(1)/pnr/logs/$(2).log; echo "pnr: $(1) $(2) failed"; exit 1; }
@@ -36,7 +37,7 @@ endef
 # $(1) design, $(2) extra prerequisites of the floorplan, $(3) macro LEFs, $(4) macro GDS, $(5) empty cells
 define pnr_design
 $(1)_PNR = $(BUILD)/$(1)/pnr
-$(1)_DEPENDS = $(FLOW_SCRIPTS) $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints/$(1)/*.sdc)
+$(1)_DEPENDS = $(FLOW_SCRIPTS) $(PNR_HOOKS) $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints/$(1)/*.sdc)
 
 $$($(1)_PNR)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_DEPENDS) $(2)
 	$$(call pnr_stage,$(1),1_floorplan,floorplan)

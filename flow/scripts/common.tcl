@@ -11,6 +11,16 @@ set_thread_count $::env(PNR_THREADS)
 set stage_start [clock seconds]
 source $settings_dir/design.tcl
 
+# TOOL OPTIONS
+# Options that only the flow's own place and route tool knows come from its
+# hooks. Plain OpenROAD runs the same commands without them.
+proc tool_options {command} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # LIBRARIES
 proc cell_lefs {} {
   global platform vt_flavors

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # CLOCK TREE
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  {*}[tool_options clock_tree_synthesis]
 detailed_placement
 
 # Port delays count from the mean clock arrival, which the constraints take

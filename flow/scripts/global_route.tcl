@@ -28,7 +28,7 @@ report_stage 5_1_grt_first
 # The design rules are mended on the routes only where they fail, because a
 # full pass buffers thousands of nets that merely lie near their limits.
 if {[electrical_violations] > 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

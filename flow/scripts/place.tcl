@@ -12,10 +12,8 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 
 # REPAIR
-# Ports under case analysis, such as the scan enable, are buffered too, so
-# that their wide nets get a tree.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports \
-  -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length {*}[tool_options repair_design]
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -25,7 +25,9 @@ define_scene views_$corner -mode views -liberty [liberty_files $corner]
 source $platform/setRC.tcl
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/views_$corner.spef
+read_spef $results/views_$corner.spef
 
 # VIEW
 write_timing_model -scene views_$corner -library_name ${design}_$corner -cell_name $design \
