@@ -58,12 +58,16 @@ Final runs
      - 4.41 mW
      - 18 min
    * - ``tic_top``
-     - @TOP_VERDICT@
-     - @TOP_SETUP@
-     - @TOP_HOLD@
-     - @TOP_DROP@
-     - @TOP_POWER@
-     - @TOP_TIME@
+     - SIGNOFF PASS, 29 checks
+     - 60.0 (func_a, SS)
+     - 7.8 (FF)
+     - 0.78%
+     - 91.9 mW, 88.2 of it SRAM estimates
+     - 24 min
 
-Not covered by these runs: the flat timing of the whole block and the other
-project checks, which ``make checks`` runs (see the README).
+The project's own checks (``make checks``) then passed on the same build:
+flat timing in every mode and corner (worst setup +29.8 ps in ``func_a`` at
+SS, worst hold +7.4 ps at FF, lane skew 11.8 ps, top-to-lane skew 52.3 ps,
+insertion 396 ps), the floorplan and scan targets, the SLVT share, the mode
+switch, the four-state start, the scan shift of every chain and the latency
+on the netlists.
