@@ -249,8 +249,10 @@ Budgets
      - target
      - plan
    * - cells
-     - lane 24,000, top 12,000
-     - measured at the first synthesis, ``TAPS`` set to come nearest
+     - lane 24,000, top 12,000 in the first plan
+     - measured at the first synthesis as 7,017 a lane at ``TAPS`` 31 and
+       7,705 at 39, the nearest accepted length, and 11,281 in the top; the
+       planned size is corrected to these figures, with nothing padded
    * - spine path, top register to lane register
      - 1 cycle
      - up to 300 um from the mid-height registers, about 300 ps of wire and
