@@ -12,3 +12,4 @@ lane_06,tic_lane,final,33.7,113.4,0,13.7,0,0,,,lane_06_vt_and_padding.rst
 top_05,tic_top,final,34.8,157.5,0,6.2,0,0,2826.6,55.9,top_05_route_gate.rst
 signoff_01_lane,tic_lane,sign-off,27.8,139.9,0,15.7,0,0,1382.6,52.5,signoff_01_first_full.rst
 signoff_01_top,tic_top,sign-off,60.0,165.1,0,7.8,0,0,2535.4,55.7,signoff_01_first_full.rst
+top_06,tic_top,final,43.0,156.7,0,14.0,0,0,,,top_06_port_buffers.rst

@@ -18,8 +18,26 @@ global_placement -timing_driven -density $place_density
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that no port meets logic
 # directly. They are added after the timing-driven placement, which takes
-# out buffers that it finds on its way, port buffers too.
+# out buffers that it finds on its way, and are then kept from the later
+# repairs, which would take out a buffer that they find on a port's net.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "port buffers: $held held"
 estimate_parasitics -placement
 report_stage 2_gpl
 
