@@ -13,3 +13,7 @@ top_05,tic_top,final,34.8,157.5,0,6.2,0,0,2826.6,55.9,top_05_route_gate.rst
 signoff_01_lane,tic_lane,sign-off,27.8,139.9,0,15.7,0,0,1382.6,52.5,signoff_01_first_full.rst
 signoff_01_top,tic_top,sign-off,60.0,165.1,0,7.8,0,0,2535.4,55.7,signoff_01_first_full.rst
 top_06,tic_top,final,43.0,156.7,0,14.0,0,0,,,top_06_port_buffers.rst
+signoff_02_lane,tic_lane,sign-off,39.0,,0,12.4,0,0,1372.7,,signoff_02_port_buffer.rst
+signoff_02_top,tic_top,sign-off (electrical failed),,,,,0,,,,signoff_02_port_buffer.rst
+signoff_03_lane,tic_lane,sign-off,41.8,117.3,0,13.6,0,0,1372.2,52.1,signoff_02_port_buffer.rst
+signoff_03_top,tic_top,sign-off,43.0,157.9,0,14.0,0,0,2631.2,55.9,signoff_02_port_buffer.rst

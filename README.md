@@ -19,37 +19,37 @@ registers and every collision), the design review and the integration notes.
 
 ## Targets and results
 
-Figures are from the sign-off runs of commit 84c0ee2 on a clean checkout
+Figures are from the sign-off runs of commit c0537c4 on a clean checkout
 (`make signoff`), where both levels gave SIGNOFF PASS, and from the project's
 own checks on the same build (`make checks`). The runs and their records are
 in `runs/`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, 5% OCV, mode A (30 ps uncertainty) | slack >= 0 | lane +27.8 ps, top +60.0 ps, flat +29.8 ps | sign-off slack; flat timing |
-| setup, SS, mode B (38 ps) | slack >= 0 | lane +139.9 ps, top +165.1 ps, flat +165.3 ps | sign-off slack; flat timing |
-| setup, SS, shift | slack >= 0 | lane +141.0 ps, top +165.1 ps | sign-off slack |
-| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +15.7 ps, top +7.8 ps, flat +7.4 ps (FF) | sign-off slack; flat timing |
+| setup, SS, 5% OCV, mode A (30 ps uncertainty) | slack >= 0 | lane +41.8 ps, top +43.0 ps, flat +44.7 ps | sign-off slack; flat timing |
+| setup, SS, mode B (38 ps) | slack >= 0 | lane +117.3 ps, top +157.9 ps, flat +157.8 ps | sign-off slack; flat timing |
+| setup, SS, shift | slack >= 0 | lane +117.3 ps, top +157.9 ps | sign-off slack |
+| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +13.6 ps, top +14.0 ps, flat +15.0 ps (FF) | sign-off slack; flat timing |
 | latency, input port to output port | at most 17 cycles | 14 cycles in both modes, RTL and netlist | bench; latency check |
 | throughput | 8 samples a cycle | 8.0 | bench |
-| clock skew within a lane | 80 ps | 11.8 ps | flat timing |
-| skew between top and lane flops | 100 ps | 52.3 ps | flat timing |
-| insertion delay, clock port to any flop | 595 ps | 396.0 ps | flat timing |
-| lane utilization | 52% | 49.8% placed, 52.5% after tree and repair | floorplan check; sign-off placement |
+| clock skew within a lane | 80 ps | 11.4 ps | flat timing |
+| skew between top and lane flops | 100 ps | 26.7 ps | flat timing |
+| insertion delay, clock port to any flop | 595 ps | 454.7 ps | flat timing |
+| lane utilization | 52% | 49.7% placed, 52.1% after tree and repair | floorplan check; sign-off placement |
 | top channels | at most 12 um | 7.56 um | floorplan check |
-| SLVT share | at most 25% of cells | lane 3.3%, top 8.7% | SLVT check |
-| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.12%, top 0.78% | sign-off ir |
+| SLVT share | at most 25% of cells | lane 0.0%, top 0.0% | SLVT check |
+| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.11%, top 0.79% | sign-off ir |
 | mode switch under traffic | no pulse under 450 ps | narrowest 500 ps at all nine mux outputs, 22 runs | mode-switch check |
 | no unknown control output after reset | four-state run | every watched output known by cycle 100 | four-state check |
 | scan shift | every chain | lane 2 x 832, top 16 x 966 to 967 flops intact | scan shift check |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.2% branches, 100% and 95% of mutants | sign-off coverage, mutants |
-| lane cells (plan) | about 24,000 | 7,705 synthesized at TAPS 39, 8,970 placed | sign-off size, placement |
-| top cells (plan) | about 12,000 | 11,281 synthesized, 18,849 placed | sign-off size, placement |
-| all placed instances (plan) | about 204,000 | 90,609 (eight lanes and the top, taps and fill aside) | sign-off placement |
+| lane cells (plan) | about 24,000 | 7,705 synthesized at TAPS 39, 8,808 placed | sign-off size, placement |
+| top cells (plan) | about 12,000 | 11,281 synthesized, 19,744 placed | sign-off size, placement |
+| all placed instances (plan) | about 204,000 | 90,208 (eight lanes and the top, taps and fill aside) | sign-off placement |
 
 SRAM power, and the timing of every path into or out of an SRAM, rests on the
 kit's typical-only abstract models, so those figures are estimates; the top's
-power of 91.9 mW includes 88.2 mW of SRAM estimates.
+power of 91.3 mW includes 87.3 mW of SRAM estimates.
 
 ## Status
 
@@ -69,7 +69,7 @@ Open:
   differentiator (TAPS 39, chosen because it comes nearest the planned 24,000),
   against 6,541 at TAPS 23 and 7,017 at the planned 31. The planned sizes of
   the specification are corrected to the measured ones; nothing was padded,
-  so the whole block has about 91 thousand placed instances instead of
+  so the whole block has about 90 thousand placed instances instead of
   204,000. TAPS 39 needs a third future word, so the latency is 14 cycles
   rather than the plan's 13.
 * The locked limits plan 48,000 cells a lane and 24,000 for the top, twice the
