@@ -239,6 +239,13 @@ calibration engine and the two coefficient stores under the ``cfg_*`` pins.
 Lanes route M1 to M6 with their power on M6, the top routes up to M7, and M8 and
 M9 carry the top's power. The measured sizes are in the README.
 
+.. image:: images/tic_lane.png
+
+The picture shows the lane's die and core outlines, its placed logic cells,
+the pin groups on the west and east edges and the cells of ``u_clk_mux`` and
+``u_rst_sync``, drawn by ``make pictures`` from the final DEF of the lane's
+layout build.
+
 Budgets
 -------
 
