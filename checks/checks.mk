@@ -85,8 +85,10 @@ check-slvt-top:
 # FLAT TIMING
 # Each level's latest layout gives its netlist and parasitics: the routed one
 # is extracted with the kit's rules, a placed one estimated from placement.
-# Skew and insertion delay need both levels past the clock tree.
-FLAT_DIR = $(CHECKS_OUT)/flat
+# Skew and insertion delay need both levels past the clock tree. Every mode
+# is timed at the slow and the fast corner, one timer session each.
+FLAT_DIR ?= $(CHECKS_OUT)/flat
+FLAT_TIMER ?= sta -no_init -exit
 CHECKS_THREADS ?= 2
 latest_layout = $(firstword $(wildcard $(1)/6_final.def $(1)/4_cts.def $(1)/3_place.def) $(1)/2_gpl.def)
 LANE_LAYOUT = $(call latest_layout,$(LANE_PNR))
@@ -110,7 +112,8 @@ check-flat-timing:
 	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
 	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
-	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
+	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
+	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
 
 # SCAN SHIFT
 check-scan: check-scan-lane check-scan-top

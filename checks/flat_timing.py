@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import subprocess
 import sys
@@ -9,6 +10,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 CORNER_LETTER = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CORE_CLOCK = {"func_a": "clk_a", "func_b": "clk_b"}
+MUX_SIDE = {"func_a": "a", "func_b": "b"}
 
 
 def kit_liberty(corner, flavours):
@@ -37,7 +39,8 @@ def run_session(args, mode, corner, out_dir):
                FLAT_LANE_SPEF=args.lane_spef_fast if corner == "fast" and args.lane_spef_fast else args.lane_spef,
                FLAT_SDC=str(Path(args.sdc_dir) / f"{mode}.sdc"),
                FLAT_CLOCK_TREE="1" if args.clock_tree else "0",
-               FLAT_CORE_CLOCK=CORE_CLOCK.get(mode, ""),
+               FLAT_CORE_CLOCK=CORE_CLOCK.get(mode, ""), FLAT_MUX_SIDE=MUX_SIDE.get(mode, ""),
+               FLAT_PORT_CLOCK=args.port_clock, FLAT_MUX_SCOPE=args.mux_scope,
                FLAT_FIGURES=str(figures))
     if figures.exists():
         figures.unlink()
@@ -48,18 +51,172 @@ def run_session(args, mode, corner, out_dir):
                                     timeout=args.timeout, stdin=subprocess.DEVNULL)
         code = result.returncode
     except subprocess.TimeoutExpired:
-        code = "time-out"
+        code = f"a time-out after {args.timeout} s"
+    except OSError as error:
+        code = f"no timer ({error})"
     values = {}
+    unparsed = []
     if figures.exists():
         for line in figures.read_text().splitlines():
-            word, name, *rest = line.split(" ", 2) + [""]
-            if word == "FIGURE":
-                values.setdefault(name, []).append(rest[0])
-    return mode, corner, code, values, log
+            word, name, text = (line.split(" ", 2) + ["", ""])[:3]
+            if word != "FIGURE" or not name or not text:
+                unparsed.append(line)
+                continue
+            values.setdefault(name, []).append(text)
+    return Session(mode, corner, code, values, unparsed, log)
 
 
-def number(values, name):
-    return float(values[name][0])
+class Session:
+    def __init__(self, mode, corner, code, values, unparsed, log):
+        self.mode, self.corner, self.code, self.log = mode, corner, code, log
+        self.values = values
+        self.unparsed = unparsed + [f"FIGURE unparsed_line {v}" for v in values.get("unparsed_line", [])]
+        self.label = f"{mode}/{corner}"
+        self.failed = []
+        self.figures = {}
+
+    def fail(self, item, text):
+        print(f"FAIL flat_timing {self.label} {item}: {text}")
+        self.failed.append(f"{self.label} {item}")
+
+    def judge(self, item, value, limit, where):
+        verdict = "PASS" if value <= limit else "FAIL"
+        print(f"{verdict} flat_timing {self.label} {item}: {value:.1f} ps{where} (at most {limit:g})")
+        if verdict == "FAIL":
+            self.failed.append(f"{self.label} {item}")
+
+    def number(self, name):
+        text = self.values[name][0]
+        try:
+            value = float(text)
+        except ValueError:
+            raise Unmeasured(f"{name} is '{text}'")
+        if not math.isfinite(value):
+            raise Unmeasured(f"{name} is {text}")
+        return value
+
+
+class Unmeasured(Exception):
+    pass
+
+
+def parse_arrivals(session):
+    arrivals = {}
+    for text in session.values.get("arrival", []):
+        fields = text.split()
+        if len(fields) != 6 or "/" not in fields[0]:
+            raise Unmeasured(f"arrival line '{text}'")
+        role, group = fields[0].split("/", 1)
+        if (role, group) in arrivals:
+            raise Unmeasured(f"arrival of {fields[0]} given twice")
+        try:
+            arrivals[(role, group)] = (int(fields[1]), float(fields[2]), float(fields[3]), fields[4], fields[5])
+        except ValueError:
+            raise Unmeasured(f"arrival line '{text}'")
+    return arrivals
+
+
+def check_slack(session):
+    setup, setup_tns = session.number("setup_wns_ps"), session.number("setup_tns_ps")
+    hold, hold_tns = session.number("hold_wns_ps"), session.number("hold_tns_ps")
+    session.figures.update(setup=setup, hold=hold)
+    print(f"{session.label}: setup WNS {setup:+.1f} ps (TNS {setup_tns:.1f}), "
+          f"hold WNS {hold:+.1f} ps (TNS {hold_tns:.1f})")
+    for kind, slack in (("setup", setup), ("hold", hold)):
+        paths = []
+        for text in session.values.get(f"{kind}_worst_path", []):
+            value, _, path = text.partition(" ")
+            try:
+                paths.append((float(value), path))
+            except ValueError:
+                raise Unmeasured(f"{kind} path '{text}'")
+        if not paths:
+            raise Unmeasured(f"no {kind} path is named")
+        worst = min(paths)
+        print(f"{session.label} worst {kind} path: {worst[0]:+.1f} ps {worst[1]}")
+        if slack < 0:
+            session.fail(kind, f"worst slack {slack:.1f} ps, {worst[1]}")
+
+
+def check_clock(session, args):
+    lanes = [f"u_lane{k}" for k in range(args.lanes)]
+    clock = CORE_CLOCK[session.mode]
+    unclocked = session.values.get("unclocked_pin", [])
+    counts = {role: int(session.number(f"{role}_flops")) for role in ("core", "mux", "port", "other_side")}
+    print(f"{session.label} {clock}: {counts['core']} core flops, {counts['mux']} flops of the muxes' "
+          f"side {MUX_SIDE[session.mode].upper()}, {counts['port']} on {args.port_clock} "
+          f"(not judged), {counts['other_side']} on the muxes' other side (not judged)")
+    if unclocked:
+        session.fail("clock", f"{len(unclocked)} flops not reached by {clock} alone, such as {unclocked[0]}")
+    if counts["core"] == 0:
+        session.fail("clock", f"no flop is reached by {clock}")
+        return
+
+    arrivals = parse_arrivals(session)
+    core = {group: entry for (role, group), entry in arrivals.items() if role == "core"}
+    absent = [g for g in ["top"] + lanes if g not in core]
+    if absent:
+        session.fail("clock", f"no clocked flops in {', '.join(absent)}")
+        return
+
+    # Insertion delay over every flop the clock reaches
+    entries = list(arrivals.values())
+    latest = max(entries, key=lambda e: e[2])
+    earliest = min(entries, key=lambda e: e[1])
+    session.figures.update(insertion_max=latest[2], insertion_min=earliest[1])
+    session.judge("insertion", latest[2], args.insertion_ps, f" at {latest[4]}")
+    print(f"{session.label} smallest insertion: {earliest[1]:.1f} ps at {earliest[3]}")
+
+    # Skew per lane and across the boundary
+    _, top_low, top_high, _, _ = core["top"]
+    print(f"{'group':8} {'flops':>6} {'earliest':>9} {'latest':>9} {'skew':>7} {'to top':>7}  (ps)")
+    print(f"{'top':8} {core['top'][0]:6d} {top_low:9.1f} {top_high:9.1f} {top_high - top_low:7.1f}")
+    lane_skew, cross_skew = [], []
+    for lane in lanes:
+        count, low, high, _, _ = core[lane]
+        cross = max(top_high - low, high - top_low)
+        lane_skew.append((high - low, lane))
+        cross_skew.append((cross, lane))
+        print(f"{lane:8} {count:6d} {low:9.1f} {high:9.1f} {high - low:7.1f} {cross:7.1f}")
+    spread = max(e[2] for e in core.values()) - min(e[1] for e in core.values())
+    print(f"{session.label} spread over every core flop: {spread:.1f} ps")
+    worst_lane, worst_cross = max(lane_skew), max(cross_skew)
+    session.figures.update(lane_skew=worst_lane[0], cross_skew=worst_cross[0])
+    session.judge("lane skew", worst_lane[0], args.lane_skew_ps, f", worst in {worst_lane[1]}")
+    session.judge("top to lane skew", worst_cross[0], args.top_lane_skew_ps, f", worst in {worst_cross[1]}")
+
+
+def check_session(session, args):
+    core_mode = session.mode in CORE_CLOCK
+    sections = ["parasitics", "slack"] + (["clock"] if core_mode else []) + ["end"]
+    missing = [s for s in sections if s not in session.values.get("section", [])]
+    if session.code != 0 or missing:
+        part = f"without its {', '.join(missing)} figures" if missing else "after its figures"
+        session.fail("session", f"the timer ended with {session.code} {part}, see {session.log}")
+    if session.unparsed:
+        session.fail("figures", f"{len(session.unparsed)} unparsed lines, such as '{session.unparsed[0]}'")
+    if session.failed:
+        return
+
+    try:
+        loaded = session.values.get("unannotated_loaded", []) + session.values.get("partially_unannotated_loaded", [])
+        if loaded:
+            session.fail("parasitics", f"{len(loaded)} drivers with loads but no parasitics, such as {loaded[0]}")
+        check_slack(session)
+        if not core_mode:
+            return
+        if not args.clock_tree:
+            session.fail("clock", "skew and insertion delay need the clock trees")
+            return
+        check_clock(session, args)
+    except (Unmeasured, KeyError) as error:
+        session.fail("figures", f"cannot be measured, {error}")
+
+
+def show(value, signed=False):
+    if value is None:
+        return "-"
+    return f"{value:+.1f}" if signed else f"{value:.1f}"
 
 
 def main():
@@ -80,6 +237,8 @@ def main():
     parser.add_argument("--modes", nargs="*", default=["func_a", "func_b", "shift"])
     parser.add_argument("--corners", nargs="*", default=["slow", "fast"])
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--port-clock", default="cfg_clk", help="the register port's clock, whose flops are not judged")
+    parser.add_argument("--mux-scope", default="u_clk_mux", help="instance name of every core clock mux")
     parser.add_argument("--lane-skew-ps", type=float, default=80.0)
     parser.add_argument("--top-lane-skew-ps", type=float, default=100.0)
     parser.add_argument("--insertion-ps", type=float, default=595.0)
@@ -92,7 +251,9 @@ def main():
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
     inputs = [args.top_netlist, args.lane_netlist, args.top_spef, args.lane_spef] + args.macro_liberty
+    inputs += [p for p in (args.top_spef_fast, args.lane_spef_fast) if p]
     inputs += [str(Path(args.sdc_dir) / f"{m}.sdc") for m in args.modes]
+    inputs += [str(p) for c in args.corners for p in kit_liberty(c, args.flavours)]
     missing = [p for p in inputs if not Path(p).is_file()]
     if missing:
         print(f"FAIL flat_timing: missing inputs: {', '.join(missing)}")
@@ -101,81 +262,53 @@ def main():
     tree = "with clock trees" if args.clock_tree else "without clock trees (ideal clocks)"
     print(f"flat timing of {args.top} with {args.lanes} lanes linked in, {tree}")
     print(f"parasitics: {args.top}, {args.top_source}; lane, {args.lane_source}")
-    if len({args.top_spef_fast, args.lane_spef_fast} - {None}) == 0 and "fast" in args.corners:
-        print("note: one parasitics file per level serves both corners")
+    if not (args.top_spef_fast or args.lane_spef_fast) and "fast" in args.corners:
+        print("note: the kit has one set of RC rules, so both corners use the same parasitics")
+    if args.macro_liberty:
+        names = ", ".join(Path(p).name for p in args.macro_liberty)
+        print(f"note: the SRAMs have one Liberty view ({names}), which serves at every corner, "
+              f"so paths into and out of them are estimates")
+    print("note: clock figures are late arrivals of the rising edge with the 5% derate, "
+          "from the mode's clock port to each flop's clock pin")
 
     sessions = [(m, c) for m in args.modes for c in args.corners]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda s: run_session(args, s[0], s[1], out_dir), sessions))
 
     failed = []
-    print(f"{'mode':8} {'corner':6} {'setup WNS':>10} {'TNS':>12} {'hold WNS':>10} {'TNS':>12}  (ps)")
-    for mode, corner, code, values, log in results:
-        label = f"{mode}/{corner}"
-        needed = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
-        if mode in CORE_CLOCK:
-            needed += ["insertion_ps", "clock_flops"]
-        if code != 0 or any(n not in values for n in needed):
-            print(f"FAIL flat_timing {label}: the session ended with {code} before its figures, see {log}")
-            failed.append(label)
-            continue
-        setup, setup_tns = number(values, "setup_wns_ps"), number(values, "setup_tns_ps")
-        hold, hold_tns = number(values, "hold_wns_ps"), number(values, "hold_tns_ps")
-        print(f"{mode:8} {corner:6} {setup:10.1f} {setup_tns:12.1f} {hold:10.1f} {hold_tns:12.1f}")
-        for kind, slack in (("setup", setup), ("hold", hold)):
-            if slack < 0:
-                path = values.get(f"{kind}_worst_path", ["?"])[0]
-                print(f"FAIL flat_timing {label} {kind}: worst slack {slack:.1f} ps, {path}")
-                failed.append(f"{label} {kind}")
-        if mode not in CORE_CLOCK:
-            continue
-        if not args.clock_tree:
-            print(f"FAIL flat_timing {label} clock: skew and insertion delay need the clock trees")
-            failed.append(f"{label} clock")
-            continue
+    for session in results:
+        print()
+        check_session(session, args)
+        failed += session.failed
 
-        unclocked = values.get("unclocked_pin", [])
-        if unclocked or number(values, "clock_flops") == 0:
-            print(f"FAIL flat_timing {label} clock: {len(unclocked)} flops without a clock arrival, "
-                  f"such as {unclocked[0] if unclocked else 'none found'}")
-            failed.append(f"{label} clock")
-        insertion = number(values, "insertion_ps")
-        verdict = "PASS" if insertion <= args.insertion_ps else "FAIL"
-        print(f"{verdict} flat_timing {label} insertion: {insertion:.1f} ps at "
-              f"{values['insertion_pin'][0]} (at most {args.insertion_ps:g})")
-        if verdict == "FAIL":
-            failed.append(f"{label} insertion")
-
-        arrivals = {}
-        for name, text in values.items():
-            if name.startswith("arrival_") and name.endswith("_ps"):
-                low, high = (float(v) for v in text[0].split())
-                arrivals[name[len("arrival_"):-len("_ps")]] = (low, high)
-        lanes = [g for g in arrivals if g != "top"]
-        if "top" not in arrivals or len(lanes) != args.lanes:
-            print(f"FAIL flat_timing {label} skew: flops found in top and {len(lanes)} of {args.lanes} lanes")
-            failed.append(f"{label} skew")
-            continue
-        lane_skew = max((arrivals[g][1] - arrivals[g][0], g) for g in lanes)
-        top_low, top_high = arrivals["top"]
-        cross = max((max(top_high - arrivals[g][0], arrivals[g][1] - top_low), g) for g in lanes)
-        lane_low = min(arrivals[g][0] for g in lanes)
-        lane_high = max(arrivals[g][1] for g in lanes)
-        print(f"clock arrival at {values['clock_flops'][0]} flops: top {top_low:.1f} to {top_high:.1f} ps, "
-              f"lanes {lane_low:.1f} to {lane_high:.1f} ps")
-        for item, (skew, group), limit in (("lane skew", lane_skew, args.lane_skew_ps),
-                                           ("top to lane skew", cross, args.top_lane_skew_ps)):
-            verdict = "PASS" if skew <= limit else "FAIL"
-            print(f"{verdict} flat_timing {label} {item}: {skew:.1f} ps, worst in {group} (at most {limit:g})")
-            if verdict == "FAIL":
-                failed.append(f"{label} {item}")
+    # SUMMARY
+    print()
+    print(f"{'mode':8} {'corner':6} {'lane skew':>10} {'top-lane':>9} {'ins. max':>9} {'ins. min':>9} "
+          f"{'setup WNS':>10} {'hold WNS':>9}  (ps)")
+    for session in results:
+        f = session.figures
+        print(f"{session.mode:8} {session.corner:6} {show(f.get('lane_skew')):>10} {show(f.get('cross_skew')):>9} "
+              f"{show(f.get('insertion_max')):>9} {show(f.get('insertion_min')):>9} "
+              f"{show(f.get('setup'), True):>10} {show(f.get('hold'), True):>9}")
+    for mode in args.modes:
+        mine = [s.figures for s in results if s.mode == mode]
+        worst = []
+        for key, pick, name in (("lane_skew", max, "lane skew"), ("cross_skew", max, "top-lane skew"),
+                                ("insertion_max", max, "insertion"), ("setup", min, "setup WNS"),
+                                ("hold", min, "hold WNS")):
+            found = [f[key] for f in mine if key in f]
+            if found and len(found) == len(mine):
+                worst.append(f"{name} {show(pick(found), key in ('setup', 'hold'))}")
+        if worst:
+            print(f"worst of {mode} over {', '.join(args.corners)}: {', '.join(worst)} ps")
 
     estimated = "estimated" in args.top_source + args.lane_source
     note = " (parasitics partly estimated from placement)" if estimated else ""
     if failed:
         print(f"FAIL flat_timing{note}: {len(failed)} items failed: {', '.join(failed)}")
         return 1
-    print(f"PASS flat_timing{note}: {len(results)} sessions met every limit")
+    sessions = f"{len(results)} session" + ("s" if len(results) != 1 else "")
+    print(f"PASS flat_timing{note}: {sessions} met every limit")
     return 0
 
 

@@ -23,6 +23,48 @@ foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
+# Every driver with a load must be annotated. The adders' unused carry
+# outputs drive dangling nets that the extraction leaves out, so a driver
+# alone on its net is only counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set listing ""
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set indent [expr {[string length $line] - [string length [string trimleft $line]]}]
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  # A partly annotated driver is followed by its unreached loads, indented once more.
+  if {$indent > 1 && $listing eq "partially_unannotated"} {
+    continue
+  }
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+    set listing [expr {$partial eq "" ? "unannotated" : "partially_unannotated"}]
+    figure ${listing}_drivers $count
+    continue
+  }
+  set net ""
+  set driver [get_pins -quiet $line]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $line] ne ""} {
+    set driver [get_ports $line]
+    set net [get_nets -quiet $line]
+  }
+  if {$listing eq "" || $driver eq ""} {
+    figure unparsed_line "parasitic annotation: $line"
+    continue
+  }
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+    incr unloaded
+  } else {
+    figure ${listing}_loaded $line
+  }
+}
+figure unloaded_unannotated $unloaded
+figure section parasitics
+
 # CONSTRAINTS
 # The mode's constraints are read as at sign-off, after the clock tree.
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
@@ -34,7 +76,7 @@ source $::env(FLAT_SDC)
 set scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
 proc ps {value} {
   global scale
-  if {$value eq "INF" || abs($value) > 1e20} {
+  if {$value eq "INF" || $value eq "-INF" || abs($value) > 1e20} {
     return inf
   }
   format %.1f [expr {$value * $scale}]
@@ -47,35 +89,37 @@ figure hold_tns_ps [ps [total_negative_slack -min]]
 foreach {kind end} {max setup min hold} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 1]
   foreach path $paths {
-    figure ${end}_worst_path "from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    figure ${end}_worst_path "[ps [get_property $path slack]] from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   }
 }
+figure section slack
 
 # CLOCK ARRIVALS
-# Every flop on the mode's core clock counts, but those of the clock muxes,
-# which run on the raw input clocks. Macros are no flops.
-if {[info exists ::env(FLAT_CORE_CLOCK)] && $::env(FLAT_CORE_CLOCK) ne ""} {
-  set clock $::env(FLAT_CORE_CLOCK)
-  set latest -1e30
-  set latest_pin ""
-  set group_min [dict create]
-  set group_max [dict create]
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
-    set name [get_full_name $pin]
-    if {[string match *u_clk_mux* $name]} {
-      continue
-    }
+# Each flop's figure is the late arrival of the rising clock at its clock
+# pin, 5% derate included. A core flop must be reached by the mode's clock
+# alone, or by the register port's clock. The mode's side of every clock mux
+# counts for insertion delay only, because those flops sit ahead of the
+# mux on the raw clock, and the other side carries no clock in the lanes.
+# SRAM clock pins are not counted. Every flop of the design takes the rising
+# edge, so a falling-edge flop is reported rather than measured.
+if {$::env(FLAT_CORE_CLOCK) ne ""} {
+  set clock [get_clocks $::env(FLAT_CORE_CLOCK)]
+  set clock_name [get_name $clock]
+  set rise [expr {[sta::time_sta_ui [lindex [$clock waveform] 0]] * $scale}]
+  set port_clock $::env(FLAT_PORT_CLOCK)
+  set mux_scope $::env(FLAT_MUX_SCOPE)
+  set mode_side $::env(FLAT_MUX_SIDE)
+  set counts [dict create core 0 port 0 mux 0 other_side 0]
+  set arrivals [dict create]
+  set falling [lmap pin [all_registers -fall_clock $clock -clock_pins -edge_triggered] {get_full_name $pin}]
+
+  foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match *DFF* [get_property $cell ref_name]] && ![string match SDF* [get_property $cell ref_name]]} {
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    if {$late eq "" || abs($late) > 1e20} {
-      figure unclocked_pin $name
-      continue
-    }
-    set late [expr {$late * $scale}]
+    set name [get_full_name $pin]
+    set reached [lmap item [get_property $pin clocks] {get_name $item}]
     set group top
     foreach lane $lanes {
       if {[string match $lane/* $name]} {
@@ -83,28 +127,50 @@ if {[info exists ::env(FLAT_CORE_CLOCK)] && $::env(FLAT_CORE_CLOCK) ne ""} {
         break
       }
     }
-    if {![dict exists $group_min $group] || $late < [dict get $group_min $group]} {
-      dict set group_min $group $late
-      dict set group_min_pin $group $name
+
+    if {[string match *${mux_scope}.* $name]} {
+      if {![string match *${mux_scope}.${mode_side}\[0-9\]* $name]} {
+        dict incr counts other_side
+        continue
+      }
+      set role mux
+    } elseif {$reached eq $port_clock} {
+      dict incr counts port
+      continue
+    } else {
+      set role core
     }
-    if {![dict exists $group_max $group] || $late > [dict get $group_max $group]} {
-      dict set group_max $group $late
-      dict set group_max_pin $group $name
+    if {$name in $falling} {
+      figure unclocked_pin "$name (falling edge)"
+      continue
     }
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin $name
+    if {$reached ne $clock_name} {
+      figure unclocked_pin "$name ([expr {$reached eq "" ? "no clock" : [join $reached ", "]}])"
+      continue
     }
-    incr count
+
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF" || abs($late) > 1e20} {
+      figure unclocked_pin "$name (no arrival)"
+      continue
+    }
+    set late [expr {$late * $scale - $rise}]
+    dict incr counts $role
+    dict lappend arrivals $role/$group [list $late $name]
   }
-  figure clock_flops $count
-  figure insertion_ps [format %.1f $latest]
-  figure insertion_pin $latest_pin
-  foreach group [dict keys $group_min] {
-    set min [dict get $group_min $group]
-    set max [dict get $group_max $group]
-    figure arrival_${group}_ps "[format %.1f $min] [format %.1f $max]"
-    figure arrival_${group}_pins "[dict get $group_min_pin $group] [dict get $group_max_pin $group]"
+
+  # FIGURES
+  # One line per group: flop count, earliest and latest arrival, and their pins.
+  dict for {role count} $counts {
+    figure ${role}_flops $count
   }
+  dict for {key items} $arrivals {
+    set items [lsort -real -index 0 $items]
+    lassign [lindex $items 0] low low_pin
+    lassign [lindex $items end] high high_pin
+    figure arrival "$key [llength $items] [format %.1f $low] [format %.1f $high] $low_pin $high_pin"
+  }
+  figure section clock
 }
+figure section end
 close $figures

@@ -118,31 +118,101 @@ def test_floorplan_fails_on_bad_top(case, item):
 
 # FLAT TIMING
 
-def flat_timing(lane_netlist, tmp_path):
-    flat = CASES / "flat"
-    return run("flat_timing.py", "--top-netlist", flat / "top.v", "--lane-netlist", flat / lane_netlist,
-               "--top-spef", flat / "top.spef", "--lane-spef", flat / "lane.spef", "--sdc-dir", flat,
-               "--modes", "func_a", "--lanes", "2", "--clock-tree", "--flavours", "R", "--out", tmp_path)
+FLAT = CASES / "flat"
+
+
+def flat_timing(tmp_path, *extra, lane="lane.v", lane_spef=None, top_spef="top.spef", sdc_dir=FLAT):
+    lane_spef = lane_spef or lane.replace(".v", ".spef")
+    return run("flat_timing.py", "--top-netlist", FLAT / "top.v", "--lane-netlist", FLAT / lane,
+               "--top-spef", FLAT / top_spef, "--lane-spef", FLAT / lane_spef, "--sdc-dir", sdc_dir,
+               "--lanes", "2", "--flavours", "R", "--jobs", "4", "--out", tmp_path, *extra)
+
+
+def fake_timer(kind):
+    return f"{sys.executable} {FLAT / 'fake_timer.py'} {kind}"
 
 
 def test_flat_timing_passes_on_balanced_lanes(tmp_path):
-    code, out = flat_timing("lane.v", tmp_path)
+    code, out = flat_timing(tmp_path, "--clock-tree")
     assert code == 0, out
-    assert "PASS flat_timing func_a/slow lane skew: 0.0 ps" in out
+    for label in ("func_a/slow", "func_a/fast", "func_b/slow", "func_b/fast"):
+        assert f"PASS flat_timing {label} lane skew: 0.0 ps" in out
+        assert f"PASS flat_timing {label} top to lane skew" in out
+        assert f"PASS flat_timing {label} insertion" in out
+    assert "func_b/slow clk_b: 5 core flops, 3 flops of the muxes' side B, 1 on cfg_clk" in out
+    assert "worst of func_b over slow, fast: lane skew 0.0" in out
+    assert "both corners use the same parasitics" in out
+    assert "PASS flat_timing: 6 sessions met every limit" in out
 
 
 def test_flat_timing_fails_on_skewed_lane(tmp_path):
-    code, out = flat_timing("lane_skewed.v", tmp_path)
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "func_b", lane="lane_skewed.v")
     assert code == 1, out
-    assert "FAIL flat_timing func_a/slow lane skew" in out
+    for label in ("func_a/slow", "func_a/fast", "func_b/slow"):
+        assert f"FAIL flat_timing {label} lane skew" in out
+        assert f"FAIL flat_timing {label} top to lane skew" in out
     assert "FAIL flat_timing func_a/slow hold" in out
 
 
+def test_flat_timing_fails_on_late_insertion(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_b", "--corners", "slow",
+                            "--insertion-ps", "40")
+    assert code == 1, out
+    assert "FAIL flat_timing func_b/slow insertion" in out
+    assert "(at most 40)" in out
+
+
+def test_flat_timing_fails_on_unclocked_lane(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "func_b", "--corners", "slow",
+                            sdc_dir=FLAT / "unclocked")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow clock: 3 flops not reached by clk_a alone, such as u_lane1/" in out
+    assert "FAIL flat_timing func_b/slow clock: 2 flops not reached by clk_b alone, such as u_lane1/" in out
+    assert "(no clock)" in out
+
+
+def test_flat_timing_fails_on_falling_edge_flop(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            lane="lane_falling.v", lane_spef="lane.spef")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow clock: 2 flops not reached by clk_a alone, " \
+           "such as u_lane0/u_second/CLK (falling edge)" in out
+
+
 def test_flat_timing_fails_on_missing_parasitics(tmp_path):
-    flat = CASES / "flat"
-    code, out = run("flat_timing.py", "--top-netlist", flat / "top.v", "--lane-netlist", flat / "lane.v",
-                    "--top-spef", flat / "none.spef", "--lane-spef", flat / "lane.spef", "--sdc-dir", flat,
-                    "--out", tmp_path)
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            top_spef="top_partial.spef")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow parasitics: 1 drivers with loads but no parasitics, such as u_in_reg/QN" in out
+
+
+def test_flat_timing_fails_without_clock_trees(tmp_path):
+    code, out = flat_timing(tmp_path, "--modes", "func_a", "--corners", "slow")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow clock: skew and insertion delay need the clock trees" in out
+
+
+@pytest.mark.parametrize("kind, item", [
+    ("truncated", "FAIL flat_timing func_a/slow session: the timer ended with 0 without its clock, end figures"),
+    ("garbled", "FAIL flat_timing func_a/slow figures: 1 unparsed lines, such as 'Error: half a line'"),
+    ("bad_number", "FAIL flat_timing func_a/slow figures: cannot be measured, arrival line"),
+])
+def test_flat_timing_fails_on_bad_report(tmp_path, kind, item):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            "--timer", fake_timer(kind))
+    assert code == 1, out
+    assert item in out
+
+
+def test_flat_timing_fails_without_timer(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            "--timer", "no_such_timer")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow session: the timer ended with no timer" in out
+
+
+def test_flat_timing_fails_on_missing_inputs(tmp_path):
+    code, out = flat_timing(tmp_path, top_spef="none.spef")
     assert code == 2, out
     assert "FAIL flat_timing: missing inputs" in out
 
