@@ -204,55 +204,6 @@ proc remove_idle_ties {net} {
   }
 }
 
-# CLOCK SOURCES
-# The instance whose output starts the flop's clock: clock gates and buffers
-# on the way are passed, so this is the clock mux for every gated register.
-proc clock_source {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICG} $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [regsub {[./][^./]+$} [$inst getName] {}]
-    }
-  }
-  return ""
-}
-
-# A chain link between two trees that the constraints do not balance, such as
-# the register port's clock and the core clock, is a crossing in the
-# functional modes and needs a hold fix of the whole difference in insertion.
-# The flops of each source named in scan_clock_order therefore stay together,
-# in that order, ahead of the rest, so that a chain crosses at most once.
-proc group_by_clock_source {flops} {
-  global scan_clock_order
-  if {![info exists scan_clock_order] || $scan_clock_order eq ""} {
-    return $flops
-  }
-  set groups {}
-  foreach flop $flops {
-    set source [clock_source $flop]
-    set rank [lsearch -exact $scan_clock_order $source]
-    if {$rank < 0} {
-      set rank [llength $scan_clock_order]
-    }
-    dict lappend groups $rank $flop
-  }
-  set ordered {}
-  foreach rank [lsort -integer [dict keys $groups]] {
-    lappend ordered {*}[dict get $groups $rank]
-  }
-  return $ordered
-}
-
 # Chains split the placed scan flops into bands by height, one chain a band,
 # and run through each band in columns, down one and up the next, across the
 # die. A chain ends on its scan output port, or on the pin that the settings
@@ -308,7 +259,7 @@ proc scan_stitch {block file} {
       }
       lappend keyed [list $inst $index [expr {abs($index) % 2 ? -$y : $y}]]
     }
-    set flops [group_by_clock_source [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]]
+    set flops [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
     set first [expr {$chain * [llength $falling] / $scan_chains}]
     set last [expr {($chain + 1) * [llength $falling] / $scan_chains - 1}]
     foreach item [lsort -integer -index 1 [lrange $falling $first $last]] {
