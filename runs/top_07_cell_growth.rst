@@ -3,7 +3,7 @@ Top 07: where the top's added cells come from
 
 The top synthesizes to 11,281 cells and its final layout of run 06 held
 19,758 logic cells (taps, fill and the 14 macros aside), 75% more, where the
-lane grows by 14%. We counted the final DEF's instances by the name that each
+lane grows by 14%. Run 07 is a trial flow built on the same synthesized netlist and floorplan. We counted the final DEF's instances by the name that each
 step of the flow gives its cells, traced every hold cell to the endpoint it
 pads, and timed the top at the clock tree stage with its hold cells taken out
 (``remove_buffers`` in a scratch session on ``4_cts.odb``).
@@ -64,9 +64,9 @@ register-port flop. In the functional modes such a link is a path from
 (about 450 ps at the slow corner) while the port's tree is about 180 ps, so
 every link where the location-ordered chains stepped between the two trees
 needed the whole difference in delay cells. 28 such links took about 700
-buffers. The stitch now groups each chain's flops by the clock mux that their
-clock comes from, the register port's first, so a chain crosses once. One
-link remains and takes 12 cells.
+buffers. In run 07 the stitch grouped each chain's flops by the clock mux that their
+clock comes from, the register port's first, so a chain crossed once. One
+link remained and took 12 cells.
 
 The rest of the hold cells pad real paths that the budgets and the SRAMs
 require:
@@ -84,17 +84,17 @@ require:
 Two flow causes added to them. Setup repair on the tree and on the routes
 resized cells on paths that already met (1,862 and 1,971 instances in run
 06, 1,640 of them upsized on the routes), and the faster paths then took
-about 1,000 hold buffers on the routes. Setup repair there now changes only
-cells of failing paths. Hold repair used ``BUFx2`` cells of about 10 ps each,
-because the library's ``xp67`` cells are kept out of the layout; it may now
-use the four ``HB`` delay cells, which do the work of several buffers on
+about 1,000 hold buffers on the routes. In run 07, setup repair there changed only
+cells of failing paths (the router's ``-few_cells``). Hold repair used ``BUFx2`` cells of about 10 ps each,
+because the library's ``xp67`` cells are kept out of the layout; in run 07 it
+may use the four ``HB`` delay cells, which do the work of several buffers on
 these short paths.
 
 On the first trials with these changes, the routes showed four slew misses on
 one 17-pin net, and the repair pass that the flow runs on any electrical miss
 then buffered 8,300 nets, 9,200 cells, against crosstalk that no limit asks
-for. The flow now puts a buffer by the failing loads of each such net, and
-runs the full pass only if a miss remains. One net needed it.
+for. Run 07 put a buffer by the failing loads of each such net, and
+ran the full pass only if a miss remained. One net needed it.
 
 Placement buffers
 -----------------
@@ -132,6 +132,39 @@ report at the last stage:
      - 23.6
      - 18.7
 
-The sign-off figures of run 07 are in the record of sign-off 04. The flow's
-hold margin on the routes stays at 20 ps: a trial at 10 ps saved only 69 more
-cells.
+The hold margin on the routes stayed at 20 ps: a trial at 10 ps saved only 69
+more cells.
+
+Sign-off of the trial
+---------------------
+
+The sign-off command's electrical, slack, clocks and placement groups on run
+07 (a clean checkout of efd5dc9) passed slack, clocks and placement, and
+failed the slew limit at the slow corner in every mode:
+
+::
+
+   fail slew/func_a/SS: 14 pins over; worst rebuffer6996/A 0.4393 ns (at most 0.32), rebuffer7005/A 0.4376 ns (at most 0.32)
+
+All 14 pins are loads of one net of the scan enable's buffer tree, a
+``BUFx2`` that drives 13 buffers spread over about 100 x 170 um, with 6.5 kOhm
+and 48 fF of wire. The flow's own extraction of the same layout gives the same
+resistance and capacitance but reads 81 ps at that pin, so the repairs never
+see the miss. The net is a constant in the functional modes and untimed in
+shift, so only the slew limit shapes it. The new scan order changed the
+placement, and with it this tree; the flow of run 06 happened to build a tree
+that passes.
+
+Two trials on the same placement did not cure it. A length limit of 60 um in
+the placement's repair left the net as it was, and splitting the net's loads
+into 30 um tiles with a buffer each (18 buffers) moved the miss to the new
+buffers' inputs (566 ps).
+
+Decision
+--------
+
+The layout that is signed off keeps the flow of run 06, which passed every
+sign-off check. The causes above stand, with the measured gain of each change
+(about 800 hold cells and 875 cells in all), and stay open until the scan
+enable's tree is built for sign-off's slew, for example as its own buffered
+tree with strong drivers by location, ahead of the scan order change.
