@@ -88,6 +88,40 @@ on M6. The chip must feed the M9 straps. Static IR drop is budgeted at 2% in
 the top and 1% in each lane, so that the two together stay within 3% of the
 supply.
 
+The table gives the whole block's power at the sustained workload (the
+bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from the
+RTL simulation without cell delays), from sign-off 04 on a clean checkout of
+733c491. The SRAM figures are estimates: the abstracts have typical views
+only, and sign-off adds the specification's allowance per macro (8 mW a
+256x128, 2 mW a 128x64, 36 mW in all) to what their Liberty states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - source
+   * - eight lanes
+     - 34.43
+     - 8 x 4.304 mW, the lane's own power run on its routed parasitics
+   * - the top's own logic and clock tree
+     - 3.95
+     - the top's power run
+   * - six SRAMs, from their Liberty (estimate)
+     - 16.91
+     - the top's power run
+   * - six SRAMs, the specification's allowance (estimate)
+     - 36.00
+     - power.macro_mw of the top's limits
+   * - whole block
+     - 91.29
+     - the top's power run
+
+The lane's IR analysis used its own 4.30 mW, fed over its 12 M6 pin shapes,
+and read 0.11% of drop. The top's IR analysis used the whole 91.29 mW, the
+lanes and both SRAM terms included, fed over its 7 M9 pin shapes, and read
+0.79%. Both analyses are static, with ideal supplies at the pins.
+
 Test
 ----
 
