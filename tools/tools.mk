@@ -87,3 +87,9 @@ $(eval $(call eq_rule,tic_top,$(EQ_TOP),$(EQ_TOP_NETLIST),$(TOP_RTL),$(TOP_MACRO
 # random start, as command templates for the project's own checks.
 export NETLIST_SIM = poppy sim -nospecify --threads 1 --build-threads 1 --top {top} -f {files}
 export NETLIST_SIM_RANDOM = poppy sim -nospecify --threads 4 --build-threads 4 --two-state=random:1 --two-state-module tic_top --top {top} -f {files}
+
+# Timed four-state runs from SDF, where {annotations} stands for the SDF
+# arguments that tools/sdf_annotation.py writes for each scope. Timing checks
+# are off, because the clock muxes' synchronizers violate them by design, and
+# wires into a scope's output ports are annotated too.
+export NETLIST_SIM_TIMED = poppy sim -notimingchecks -sdf_port_wires --threads 1 --build-threads 1 {annotations} --top {top} -f {files}
