@@ -130,11 +130,69 @@ check-scan-top:
 	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan/tic_top
 
 # MODE SWITCH
-# The synthesized netlists of both levels, every lane linked in.
-check-mode-switch:
+# The routed netlists of both levels, every lane linked in, timed from SDF at
+# the slow corner with its max delays and at the fast one with its min. Each
+# level's SDF is written from its own extracted parasitics, and the lane's is
+# applied to all eight lanes. The zero-delay runs on the synthesized netlists
+# stay as a quicker check of the switching sequence.
+#
+# The timed runs are 14 of the 22, to stay near 15 minutes at four jobs: five
+# clk_b phases of the plain switches, and four and five reset delays of the
+# two reset scenarios.
+NETLIST_SIM_TIMED ?=
+MODE_SWITCH_RUNS ?= 0 2 4 6 8 10 12 13 15 16 17 18 19 21
+MODE_SWITCH_DIR = $(CHECKS_OUT)/mode_switch_timed
+MODE_SWITCH_SDF = $(MODE_SWITCH_DIR)/sdf
+MODE_SWITCH_SDFS = $(foreach level,tic_lane tic_top,$(foreach corner,slow fast,$(MODE_SWITCH_SDF)/$(level)_$(corner).sdf))
+
+.PHONY: check-mode-switch-zero-delay
+
+check-mode-switch: $(MODE_SWITCH_SDFS)
+	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_PNR)/6_final.v $(LANE_PNR)/6_final.v \
+	  --models $(RAM_MODELS) --simulator '$(NETLIST_SIM_TIMED)' \
+	  --corner slow max $(MODE_SWITCH_SDF)/tic_top_slow.sdf $(MODE_SWITCH_SDF)/tic_lane_slow.sdf \
+	  --corner fast min $(MODE_SWITCH_SDF)/tic_top_fast.sdf $(MODE_SWITCH_SDF)/tic_lane_fast.sdf \
+	  --runs $(MODE_SWITCH_RUNS) --jobs $(CHECKS_SIM_JOBS) $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(MODE_SWITCH_DIR)
+
+check-mode-switch-zero-delay:
 	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
 	  --rtl $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) \
 	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/mode_switch
+
+# $(call switch_parasitics,level,layout,LEFs,more Liberty)
+define switch_parasitics
+	LEFS="$(3)" EXTRA_LIBS="$(4)" DEF=$(2) ROUTED=1 OUT=$(basename $@) \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/level_parasitics.tcl > $(basename $@).log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(basename $@).log; echo "FAIL mode_switch: no parasitics for $(1)"; exit 2; }
+endef
+
+# $(call switch_sdf,level,netlist,LEFs,more Liberty)
+define switch_sdf
+	LEFS="$(3)" EXTRA_LIBS="$(4)" NETLIST=$(2) TOP=$(1) SPEF=$< CORNER=$* OUT=$@ \
+	  openroad -no_init -exit -threads 1 checks/level_sdf.tcl > $(basename $@).log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(basename $@).log; echo "FAIL mode_switch: no $* SDF for $(1)"; exit 2; }
+endef
+
+# The layouts are read through content stamps, not as prerequisites, so that
+# this check never starts the layout flow.
+$(MODE_SWITCH_SDF)/tic_lane.sha: FORCE
+	$(call content_stamp,$@,$(addprefix $(LANE_PNR)/,6_final.def 6_final.v),)
+
+$(MODE_SWITCH_SDF)/tic_top.sha: FORCE
+	$(call content_stamp,$@,$(addprefix $(TOP_PNR)/,6_final.def 6_final.v) \
+	  $(addprefix $(LANE_PNR)/,tic_lane.lef tic_lane_slow.lib tic_lane_fast.lib),)
+
+$(MODE_SWITCH_SDF)/tic_lane.spef: $(MODE_SWITCH_SDF)/tic_lane.sha checks/level_parasitics.tcl
+	$(call switch_parasitics,tic_lane,$(LANE_PNR)/6_final.def,$(KIT_LEFS),)
+
+$(MODE_SWITCH_SDF)/tic_top.spef: $(MODE_SWITCH_SDF)/tic_top.sha checks/level_parasitics.tcl
+	$(call switch_parasitics,tic_top,$(TOP_PNR)/6_final.def,$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
+
+$(MODE_SWITCH_SDF)/tic_lane_%.sdf: $(MODE_SWITCH_SDF)/tic_lane.spef checks/level_sdf.tcl
+	$(call switch_sdf,tic_lane,$(LANE_PNR)/6_final.v,$(KIT_LEFS),)
+
+$(MODE_SWITCH_SDF)/tic_top_%.sdf: $(MODE_SWITCH_SDF)/tic_top.spef checks/level_sdf.tcl
+	$(call switch_sdf,tic_top,$(TOP_PNR)/6_final.v,$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_$*.lib $(RAM_LIBS))
 
 # FOUR-STATE START
 check-xprop:

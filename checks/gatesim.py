@@ -19,14 +19,15 @@ class SimError(Exception):
     pass
 
 
-def cell_models(out_dir, flavours=("R", "L", "SL")):
+def cell_models(out_dir, flavours=("R", "L", "SL"), register_delay=CLOCK_TO_OUTPUT):
     """Run-time copies of the kit's cell models, one set per threshold flavour.
 
     The kit ships models of the RVT cells only, so the other flavours are the
     same models under their own names. With timing checks and paths off, every
     cell would switch in zero time and a flop behind a deeper clock tree would
     take its neighbour's new value, so each register output gets a small
-    delay.
+    delay. Runs timed from SDF pass register_delay=None and keep the kit's
+    outputs as they are, since the SDF gives every register its own delay.
     """
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -50,7 +51,8 @@ def cell_models(out_dir, flavours=("R", "L", "SL")):
             if flavour != "R":
                 text = text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ")
                 text = text.replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}(")
-            text = REGISTER_OUTPUT.sub(rf"\1buf #({CLOCK_TO_OUTPUT}) (\2, ", text)
+            if register_delay is not None:
+                text = REGISTER_OUTPUT.sub(rf"\1buf #({register_delay}) (\2, ", text)
             target = out_dir / name.replace("_RVT_", f"_{flavour}VT_")
             if not target.exists() or target.read_text() != text:
                 target.write_text(text)
@@ -69,19 +71,27 @@ def cpu_list(text):
     return cpus
 
 
-def simulate(command, top, files, log, timeout, cpus=None, plusargs=(), cwd=None):
+def simulate(command, top, files, log, timeout, cpus=None, plusargs=(), cwd=None, word_lists=None):
     """Compile and run one simulation; returns the exit code and the printed text.
 
     command is a template with {top} and {files}, the latter a file list.
     cpus, where given, pins the simulator to those CPUs. Plusargs follow the
-    command.
+    command. A word of the template that is just {name}, for a name in
+    word_lists, is replaced by that list of words.
     """
     if not command.strip():
         raise SimError("no simulator command is set")
     log = Path(log)
     file_list = log.with_suffix(".f")
     file_list.write_text("\n".join(str(Path(f).resolve()) for f in files) + "\n")
-    words = [w.format(top=top, files=file_list.resolve()) for w in shlex.split(command)] + list(plusargs)
+    words = []
+    for word in shlex.split(command):
+        name = word[1:-1] if word.startswith("{") and word.endswith("}") else None
+        if word_lists and name in word_lists:
+            words += [str(w) for w in word_lists[name]]
+        else:
+            words.append(word.format(top=top, files=file_list.resolve()))
+    words += list(plusargs)
     try:
         with open(log, "w") as handle:
             handle.write("# " + " ".join(words) + "\n")

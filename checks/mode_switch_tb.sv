@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 // Clock mode switches of tic_top under traffic, with every mux output watched.
 module mode_switch_tb #(
@@ -11,6 +11,7 @@ module mode_switch_tb #(
 
   localparam int  MUXES     = 9;
   localparam real MIN_PULSE = 0.450;
+  localparam real MIN_GAP   = 0.8;    // a low longer than either clock's low phase
   localparam real PERIOD_A  = 1.0;
   localparam real PERIOD_B  = 1.25;
 
@@ -102,6 +103,7 @@ module mode_switch_tb #(
   realtime last_edge [MUXES];
   realtime min_high [MUXES];
   realtime min_low [MUXES];
+  realtime min_gap [MUXES];
   realtime last_period [MUXES];
   realtime last_rise [MUXES];
   int      edges [MUXES];
@@ -113,6 +115,7 @@ module mode_switch_tb #(
       last_rise[m] = -1.0;
       min_high[m] = 1.0e9;
       min_low[m] = 1.0e9;
+      min_gap[m] = 1.0e9;
       last_period[m] = 0.0;
       edges[m] = 0;
       short_pulses[m] = 0;
@@ -130,9 +133,10 @@ module mode_switch_tb #(
           // The level that just ended is the opposite of the new one.
           if (mux_out[m] === 1'b0 && width < min_high[m]) min_high[m] = width;
           if (mux_out[m] === 1'b1 && width < min_low[m]) min_low[m] = width;
+          if (mux_out[m] === 1'b1 && width > MIN_GAP && width < min_gap[m]) min_gap[m] = width;
           if (width < MIN_PULSE) begin
             short_pulses[m]++;
-            fail($sformatf("mux %0d output %s for %0.3f ns", m, mux_out[m] ? "low" : "high", width));
+            fail($sformatf("mux %0d output %s for %0.4f ns", m, mux_out[m] ? "low" : "high", width));
           end
         end
         if (mux_out[m] === 1'b1) begin
@@ -294,8 +298,8 @@ module mode_switch_tb #(
       end
     endcase
     for (int m = 0; m < MUXES; m++) begin
-      $display("PULSE mux %0d edges %0d min_high %0.3f min_low %0.3f short %0d period %0.3f",
-               m, edges[m], min_high[m], min_low[m], short_pulses[m], last_period[m]);
+      $display("PULSE mux %0d edges %0d min_high %0.4f min_low %0.4f short %0d period %0.3f min_gap %0.4f",
+               m, edges[m], min_high[m], min_low[m], short_pulses[m], last_period[m], min_gap[m]);
     end
     $display("SWITCH done, %0d failures", failures);
     $finish;

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -282,6 +283,123 @@ def test_mode_switch_fails_on_plain_mux(tmp_path):
     assert code == 1, out
     assert "pulses under 450 ps" in out
     assert "FAIL mode_switch" in out
+
+
+# MODE SWITCH, TIMED
+# These run on the routed build of both levels and are skipped, with a
+# printed reason, where it is absent. Each test makes one simulation of about
+# two minutes at the slow corner.
+LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
+TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
+ROUTED = [LANE_PNR / "6_final.def", LANE_PNR / "6_final.v", LANE_PNR / "tic_lane_slow.lib",
+          TOP_PNR / "6_final.def", TOP_PNR / "6_final.v"]
+SWITCH_CASES = CASES / "mode_switch"
+
+
+@pytest.fixture(scope="module")
+def slow_sdf(tmp_path_factory):
+    missing = [str(p.relative_to(ROOT)) for p in ROUTED if not p.exists()]
+    if missing:
+        pytest.skip(f"no routed build ({', '.join(missing)} missing), timed mode-switch tests not run")
+    out = tmp_path_factory.mktemp("checks")
+    sdf = out / "mode_switch_timed" / "sdf"
+    targets = [sdf / "tic_lane_slow.sdf", sdf / "tic_top_slow.sdf"]
+    result = subprocess.run(["make", "-s", "-j2", *map(str, targets), f"CHECKS_OUT={out}"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=900)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return {"top": targets[1], "lane": targets[0]}
+
+
+def timed_switch(tmp_path, top_sdf, lane_sdf, lane_netlist=LANE_PNR / "6_final.v", runs=("0",)):
+    command = os.environ.get("NETLIST_SIM_TIMED", "")
+    assert command, "NETLIST_SIM_TIMED, the timed netlist simulator's command, is not set"
+    return run("mode_switch.py", "--netlist", TOP_PNR / "6_final.v", lane_netlist,
+               "--models", ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv",
+               "--simulator", command, "--corner", "slow", "max", top_sdf, lane_sdf, "--runs", *runs,
+               "--jobs", "4", "--out", tmp_path / "mode_switch")
+
+
+def sdf_without(path, instance, out):
+    lines = path.read_text().splitlines(keepends=True)
+    start = next(n for n, line in enumerate(lines) if line.strip() == f"(INSTANCE {instance})") - 2
+    end = next(n for n in range(start + 1, len(lines)) if lines[n] == " )\n")
+    out.write_text("".join(lines[:start] + lines[end + 1:]))
+    return out
+
+
+def sdf_with(path, fragment, out):
+    text = path.read_text().rstrip()
+    assert text.endswith(")")
+    out.write_text(text[:-1] + fragment.read_text() + ")\n")
+    return out
+
+
+def test_mode_switch_timed_passes_on_routed_netlists(slow_sdf, tmp_path):
+    code, out = timed_switch(tmp_path, slow_sdf["top"], slow_sdf["lane"])
+    assert code == 0, out
+    assert "kit cell models timed from SDF" in out
+    assert "every cell with timing paths annotated" in out
+    assert "PASS mode_switch: 1 corners x 1 runs" in out
+    assert min(lane_gaps(out)) > 1800.0, out
+
+
+def test_mode_switch_timed_fails_on_missing_sdf_cell(slow_sdf, tmp_path):
+    lane_sdf = sdf_without(slow_sdf["lane"], "u_clk_mux\\.u_join", tmp_path / "lane.sdf")
+    code, out = timed_switch(tmp_path, slow_sdf["top"], lane_sdf)
+    assert code == 1, out
+    assert "annotation incomplete" in out
+    assert "1 cells without delays" in out
+    assert "FAIL mode_switch" in out
+
+
+def test_mode_switch_timed_fails_on_late_join_fall(slow_sdf, tmp_path):
+    lane_sdf = sdf_with(slow_sdf["lane"], SWITCH_CASES / "late_join_fall.sdf", tmp_path / "lane.sdf")
+    code, out = timed_switch(tmp_path, slow_sdf["top"], lane_sdf)
+    assert code == 1, out
+    assert "annotation incomplete" not in out
+    assert "pulses under 450 ps" in out
+    assert "FAIL mode_switch" in out
+
+
+def without_a2_term(netlist, out):
+    """The lane netlist with side B's first flop no longer waiting for side A's second.
+
+    The flop's D comes, through buffers, from an AND of the inverted flop
+    outputs and the select, so the input from a2 is tied high.
+    """
+    text = netlist.read_text()
+    flop = re.search(r"\\u_clk_mux\.a2\$_DFF_P_\s*\((.*?)\);", text, re.S)
+    a2 = re.search(r"\.QN\((\w+)\)", flop.group(1)).group(1)
+    b1 = re.search(r"\\u_clk_mux\.b1\$_DFF_P_\s*\((.*?)\);", text, re.S)
+    net = re.search(r"\.D\((\w+)\)", b1.group(1)).group(1)
+    while True:
+        gate = re.search(rf"^\s*(\w+) (\S+)\s*\(([^;]*?)\.Y\({net}\)\);", text, re.M | re.S)
+        assert gate, f"no gate drives {net}"
+        if not gate.group(1).startswith("BUF"):
+            break
+        net = re.search(r"\.A\((\w+)\)", gate.group(3)).group(1)
+    assert gate.group(1).startswith("AND"), f"side B's first flop is fed by a {gate.group(1)}"
+    assert f"({a2})" in gate.group(3), f"{gate.group(2)} does not take a2"
+    mutant = gate.group(0).replace(f"({a2})", "(1'b1)")
+    out.write_text(text.replace(gate.group(0), mutant))
+    return out, gate.group(2)
+
+
+def lane_gaps(out):
+    rows = re.findall(r"^  \d u_lane\d\s+[\d.]+\s+[\d.]+\s+([\d.]+)$", out, re.M)
+    assert len(rows) == 8, out
+    return [float(gap) for gap in rows]
+
+
+# The mutant survives the sign-off mutation run and this check as well: no
+# pulse gets shorter, only the dead time at the lanes' switches shrinks, from
+# about 1.95 ns to 1.07 ns in run 0 at the slow corner.
+def test_mode_switch_timed_misses_lane_without_a2_term(slow_sdf, tmp_path):
+    lane, _ = without_a2_term(LANE_PNR / "6_final.v", tmp_path / "lane.v")
+    code, out = timed_switch(tmp_path, slow_sdf["top"], slow_sdf["lane"], lane_netlist=lane)
+    assert code == 0, out
+    assert "PASS mode_switch: 1 corners x 1 runs" in out
+    assert min(lane_gaps(out)) < 1200.0, out
 
 
 # FOUR-STATE START

@@ -16,4 +16,15 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latched;
 
+  // TIMING PATHS
+  // Zero here, so that SDF annotation has a path to fill for every arc that
+  // the Liberty view has, its conditional falling ones included.
+  // verilator lint_off SPECIFYIGN
+  specify
+    if (ENA | SE) (negedge CLK => (GCLK +: 1'b0)) = 0;
+    if (!ENA & !SE) (negedge CLK => (GCLK +: 1'b0)) = 0;
+    ifnone (CLK => GCLK) = 0;
+  endspecify
+  // verilator lint_on SPECIFYIGN
+
 endmodule

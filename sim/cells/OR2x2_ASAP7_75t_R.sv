@@ -7,4 +7,12 @@ module OR2x2_ASAP7_75t_R (
 
   assign Y = A | B;
 
+  // TIMING PATHS
+  // verilator lint_off SPECIFYIGN
+  specify
+    (A => Y) = 0;
+    (B => Y) = 0;
+  endspecify
+  // verilator lint_on SPECIFYIGN
+
 endmodule

@@ -8,4 +8,13 @@ module OR3x1_ASAP7_75t_R (
 
   assign Y = A | B | C;
 
+  // TIMING PATHS
+  // verilator lint_off SPECIFYIGN
+  specify
+    (A => Y) = 0;
+    (B => Y) = 0;
+    (C => Y) = 0;
+  endspecify
+  // verilator lint_on SPECIFYIGN
+
 endmodule
