@@ -137,3 +137,46 @@ specification, in the same way.
      - ``rst_n`` lasts at least 100 ns, five ``cfg_clk`` cycles, so the port
        always sees it and refuses the access.
      - Bench run ``resets`` at the minimum length.
+
+Rows C1 to C3 come from the review of the signed-off layout (the closure
+work after sign-off 03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - C1
+     - The mode-switch pulse widths came from a zero-delay simulation
+     - serious
+     - The 450 ps bound is on real pulses, and the gate and join cells of
+       the clock mux rise and fall at different speeds.
+     - The check simulates the routed netlists of both levels from SDF at the
+       slow and the fast corner. The narrowest pulse is the steady low phase
+       of ``clk_a`` behind the join, 454.4 ps at the slow corner, so the
+       margin is 4.4 ps.
+     - Mode-switch check, and its tests on a missing SDF cell and a late join
+       edge.
+   * - C2
+     - Skew and insertion were measured in mode A only
+     - moderate
+     - Mode B reaches every flop through the other side of each mux.
+     - Flat timing gives both modes at both corners. The worst insertion is at
+       the mux flops themselves (463.1 ps in A, 458.6 ps in B).
+     - Flat-timing check and its tests.
+   * - C3
+     - Scan links between the port's and the core's trees need hold cells
+     - moderate
+     - Location-ordered chains step between the register port's tree
+       (about 180 ps) and the core tree (about 450 ps), and each such link is
+       a cfg_clk to core crossing in the functional modes that takes about 25
+       hold cells (about 700 in all).
+     - Open. Grouping each chain's flops by clock source removed them, but
+       that trial's placement gave the scan enable's tree a net that fails
+       sign-off's slew limit, so the signed-off layout keeps the old order.
+     - Run record top 07.

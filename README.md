@@ -12,44 +12,59 @@ two levels: `tic_lane`, hardened once and placed eight times, and `tic_top`,
 with the sample spine, a 1,024-word capture buffer, the calibration engine,
 the register port and six SRAMs.
 
-<img src="doc/images/tic_top.png" alt="tic_top layout" width="180">
+<img src="doc/images/tic_top.png" alt="tic_top floorplan" width="420">
+
+Floorplan of `tic_top`, drawn from its final DEF by `make pictures`: the eight
+lanes `u_lane0` to `u_lane7` stacked north to south, the four capture SRAMs on
+the east spine, the two coefficient SRAMs in the north band, and the pin
+groups on each edge (`adc_*` west, `cor_*` east, `cfg_*` north, `scan_*`
+south). The die is 155.5 x 379.6 um.
 
 The documents are in `doc/`: the specification, the interface note (ports,
 registers and every collision), the design review and the integration notes.
 
 ## Targets and results
 
-Figures are from the sign-off runs of commit c0537c4 on a clean checkout
-(`make signoff`), where both levels gave SIGNOFF PASS, and from the project's
-own checks on the same build (`make checks`). The runs and their records are
-in `runs/`.
+Figures are from sign-off 04, the sign-off runs of commit 733c491 on a clean
+checkout (`make lane`, `make top`, then the sign-off command at each level),
+where both levels gave SIGNOFF PASS on the current locked limits, and from
+the project's own checks (`make checks`) on the same build. Its layouts are
+byte for byte those of sign-off 03 (c0537c4). The timed mode-switch check
+came later (26ede49) and ran on layouts identical to these. The runs and
+their records are in `runs/`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, 5% OCV, mode A (30 ps uncertainty) | slack >= 0 | lane +41.8 ps, top +43.0 ps, flat +44.7 ps | sign-off slack; flat timing |
-| setup, SS, mode B (38 ps) | slack >= 0 | lane +117.3 ps, top +157.9 ps, flat +157.8 ps | sign-off slack; flat timing |
-| setup, SS, shift | slack >= 0 | lane +117.3 ps, top +157.9 ps | sign-off slack |
+| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +41.8 ps (`u_coef.skew` to `u_corr.skew_high`), top +43.0 ps (`adc_valid` to `u_in.word`), flat +44.7 ps | sign-off slack; flat timing |
+| setup, SS, func_b (38 ps) | slack >= 0 | lane +117.30 ps (`clk_sel` to `u_clk_mux.a1`), top +157.9 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +157.8 ps | sign-off slack; flat timing |
+| setup, SS, shift (38 ps) | slack >= 0 | lane +117.31 ps (`clk_sel` to `u_clk_mux.a1`), top +157.9 ps (`u_clk_mux.b2` to `u_clk_mux.a1`) | sign-off slack |
 | hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +13.6 ps, top +14.0 ps, flat +15.0 ps (FF) | sign-off slack; flat timing |
 | latency, input port to output port | at most 17 cycles | 14 cycles in both modes, RTL and netlist | bench; latency check |
 | throughput | 8 samples a cycle | 8.0 | bench |
-| clock skew within a lane | 80 ps | 11.4 ps | flat timing |
-| skew between top and lane flops | 100 ps | 26.7 ps | flat timing |
-| insertion delay, clock port to any flop | 595 ps | 454.7 ps | flat timing |
+| clock skew within a lane | 80 ps | func_a 11.4 ps, func_b 11.4 ps (worst of SS and FF) | flat timing |
+| skew between top and lane flops | 100 ps | func_a 26.7 ps, func_b 22.6 ps | flat timing |
+| insertion delay, mode's clock port to any flop | 595 ps | func_a 463.1 ps, func_b 458.6 ps (SS, at the lanes' mux flops) | flat timing |
 | lane utilization | 52% | 49.7% placed, 52.1% after tree and repair | floorplan check; sign-off placement |
+| outline (goal) | lane 2,821 um2, top 59,039 um2 | 2,820.4 um2, 59,038.5 um2 | sign-off goals |
 | top channels | at most 12 um | 7.56 um | floorplan check |
 | SLVT share | at most 25% of cells | lane 0.0%, top 0.0% | SLVT check |
 | static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.11%, top 0.79% | sign-off ir |
-| mode switch under traffic | no pulse under 450 ps | narrowest 500 ps at all nine mux outputs, 22 runs | mode-switch check |
+| mode switch under traffic | no pulse under 450 ps | 454.4 ps at SS and 480.2 ps at FF (routed netlists, SDF, 14 scenarios a corner) | timed mode-switch check |
 | no unknown control output after reset | four-state run | every watched output known by cycle 100 | four-state check |
 | scan shift | every chain | lane 2 x 832, top 16 x 966 to 967 flops intact | scan shift check |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.2% branches, 100% and 95% of mutants | sign-off coverage, mutants |
-| lane cells (plan) | about 24,000 | 7,705 synthesized at TAPS 39, 8,808 placed | sign-off size, placement |
-| top cells (plan) | about 12,000 | 11,281 synthesized, 19,744 placed | sign-off size, placement |
-| all placed instances (plan) | about 204,000 | 90,208 (eight lanes and the top, taps and fill aside) | sign-off placement |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.2% branches, 100% and 95% of mutants; lane 100%, 100%, 100% and 90% | sign-off coverage, mutants |
+| lane cells | about 8,000 planned, at most 16,000 | 7,705 synthesized at TAPS 39, 8,808 placed | sign-off size, placement |
+| top cells | about 12,000 planned, at most 24,000 | 11,281 synthesized, 19,744 placed | sign-off size, placement |
+| whole-block power at the workload (TT) | | 91.3 mW: lanes 34.4, top logic 4.0, SRAMs 52.9 (estimates) | sign-off power; integration notes |
 
-SRAM power, and the timing of every path into or out of an SRAM, rests on the
-kit's typical-only abstract models, so those figures are estimates; the top's
-power of 91.3 mW includes 87.3 mW of SRAM estimates.
+In func_b and shift the worst setup path of each level is the same path, into
+the first flop of side A of the clock mux, which runs on `clk_a` in every
+mode, so the two modes read alike. The worst `clk_b` path in flat timing has
++182.3 ps. SRAM power, and the timing of every path into or out of an SRAM,
+rests on the kit's typical-only abstract models, so those figures are
+estimates. The top's 91.3 mW counts each lane with its own run's 4.30 mW, and
+the SRAMs with their Liberty figures (16.9 mW) plus the specification's
+allowance (36 mW); the integration notes give the table.
 
 ## Status
 
@@ -57,31 +72,41 @@ Closed:
 
 * Both levels pass the sign-off command in every mode (`func_a`, `func_b`,
   `shift`) at the slow and fast corners, with extracted parasitics and 5% OCV,
-  and every project check passes on the same build.
+  on the current locked limits, and every project check passes on the same
+  build.
 * RTL freeze is declared at commit eda6eed (the last change to `rtl/`).
   The outlines are: lane die 84.24 x 33.48 um (2,820 um2), core 82.08 x 32.40
   um; top die 155.52 x 379.62 um (59,039 um2), core 151.20 x 375.30 um. Later RTL
   changes need a reason from a report, a review or a failing test.
+* The mode switch is simulated on the routed netlists with SDF at both
+  corners; skew and insertion are given for both modes at both corners.
 
 Open:
 
-* The lane is far smaller than planned: 7,705 cells at the longest accepted
-  differentiator (TAPS 39, chosen because it comes nearest the planned 24,000),
-  against 6,541 at TAPS 23 and 7,017 at the planned 31. The planned sizes of
-  the specification are corrected to the measured ones; nothing was padded,
-  so the whole block has about 90 thousand placed instances instead of
-  204,000. TAPS 39 needs a third future word, so the latency is 14 cycles
-  rather than the plan's 13.
-* The locked limits plan 48,000 cells a lane and 24,000 for the top, twice the
-  specification's figures; this stands in `signoff/pending`.
-* The bench's nine runs take about 40 s together, at the sign-off bench's
-  limit of 40 s, so a loaded machine prints a note that mutants and gate-level
-  runs slow down.
+* The lane is far smaller than first planned: 7,705 cells at the longest
+  accepted differentiator (TAPS 39). The specification's planned counts are
+  the measured ones, so the whole block has about 90 thousand placed
+  instances. TAPS 39 needs a third future word, so the latency is 14 cycles.
+* The top grows from 11,281 synthesized to 19,744 placed cells. The classes
+  and their causes are in run record top 07: about 700 hold cells pad scan
+  links between the register port's and the core's clock trees. A trial that
+  grouped the chains by clock source, limited setup repair to failing paths
+  and used delay cells for hold cut the top to 18,883 cells, but its
+  placement gave the scan enable's tree a net that fails sign-off's slew
+  limit (439 ps against 320, which the router's own estimate reads as 81 ps),
+  so the signed-off layout keeps the old flow.
+* The mode switch's margin is 4.4 ps at the slow corner: the narrowest pulse
+  is the steady low phase of `clk_a`, shortened by the rise and fall
+  imbalance of the clock gate and the join cell.
+* The bench's runs take about 38 to 39 s in the sign-off runs and 49 s on a
+  loaded machine, at or over the bench's 40 s note. The faster bench and its
+  `test_mode` check were not finished.
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`:
-  a reset synchronizer's first stage in one lane, and two clock mux terms
-  (one needs a timed netlist simulation, the other a functional rule for
-  `test_mode`, which the interface note now gives but the bench does not yet
-  check).
+  a reset synchronizer's first stage in one lane, and two lane clock mux
+  terms. The `a2` term of side B is not caught by the timed mode-switch check
+  either: it shortens the dead time of a switch from 1.69 to 1.07 ns and
+  leaves every pulse unchanged. The `test_mode` term needs the bench check
+  that is still open.
 
 ## Building and testing
 
@@ -93,6 +118,8 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) at both levels, the model's and the project checks' own tests, the
 lane's flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
+`.ci/run` on a clean checkout of 733c491 with an empty HOME took 11.2 minutes
+on this machine while the project checks ran beside it.
 
     make signoff
 
