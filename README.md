@@ -98,15 +98,18 @@ Open:
 * The mode switch's margin is 4.4 ps at the slow corner: the narrowest pulse
   is the steady low phase of `clk_a`, shortened by the rise and fall
   imbalance of the clock gate and the join cell.
-* The bench's runs take about 38 to 39 s in the sign-off runs and 49 s on a
-  loaded machine, at or over the bench's 40 s note. The faster bench and its
-  `test_mode` check were not finished.
+* The bench now checks the `test_mode` rule (at the end of the `switch`
+  run) and reads the input words once for all lanes. Its nine runs took
+  30.7 s in a sign-off bench item on a busy machine, against 38 to 39 s in
+  sign-off 04, whose figures come from the bench before this change. The
+  new bench was run by the sign-off's bench and mutants items (CI) only, not
+  by a whole sign-off run with coverage and netlist simulation.
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`:
-  a reset synchronizer's first stage in one lane, and two lane clock mux
-  terms. The `a2` term of side B is not caught by the timed mode-switch check
+  a reset synchronizer's first stage in one lane, and the `a2` term of side B
+  of the lane clock mux. The timed mode-switch check does not catch that term
   either: it shortens the dead time of a switch from 1.69 to 1.07 ns and
-  leaves every pulse unchanged. The `test_mode` term needs the bench check
-  that is still open.
+  leaves every pulse unchanged. The `test_mode` term is caught by the new
+  bench check.
 
 ## Building and testing
 
