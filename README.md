@@ -121,8 +121,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) at both levels, the model's and the project checks' own tests, the
 lane's flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
-`.ci/run` on a clean checkout of 733c491 with an empty HOME took 11.2 minutes
-on this machine while the project checks ran beside it.
+`.ci/run` on a clean checkout of 9cbf6b8 with an empty HOME passed in 11.5
+minutes on this machine (11.2 minutes for 733c491, with the project checks
+running beside it).
 
     make signoff
 
