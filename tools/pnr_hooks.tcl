@@ -6,6 +6,13 @@ proc tool_options {command} {
       # The tree builder spends skew on timing unless a limit bounds it.
       return [list -max_skew $::cts_max_skew]
     }
+    {repair_timing -setup} {
+      # Without -few_cells the repair resizes cells on paths that already
+      # meet, and the faster paths then need hold buffers.
+      if {[info exists ::setup_repair_failing_only] && $::setup_repair_failing_only} {
+        return {-few_cells}
+      }
+    }
     repair_design {
       # Ports under case analysis, such as the scan enable, are buffered too.
       return {-case_ports}
