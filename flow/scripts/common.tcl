@@ -134,6 +134,22 @@ proc set_cell_limits {} {
   set_dont_use $dont_use_cells
 }
 
+# HOLD REPAIR
+# Delay cells that the settings free for hold repair alone, since they are
+# too weak to drive anything but a short net to the next register.
+proc repair_hold {} {
+  global hold_margin hold_cells
+  set freed {}
+  if {[info exists hold_cells] && $hold_cells ne ""} {
+    set freed [get_lib_cells $hold_cells]
+    unset_dont_use $freed
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $freed]} {
+    set_dont_use $freed
+  }
+}
+
 # CHECKPOINTS
 proc load_stage {stage {corners {slow fast}}} {
   global results

@@ -24,8 +24,8 @@ estimate_parasitics -placement
 report_clock_trees 4_cts_tree
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

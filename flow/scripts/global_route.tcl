@@ -26,12 +26,48 @@ report_stage 5_1_grt_first
 
 # REPAIR
 # The design rules are mended on the routes only where they fail, because a
-# full pass buffers thousands of nets that merely lie near their limits.
+# full pass buffers thousands of nets that merely lie near their limits. The
+# failing pins of each net get a buffer of their own, placed by them, and a
+# full pass runs only if that leaves a violation.
+proc violating_pins {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins {*}[get_pins -quiet $name]
+    }
+  }
+  return $pins
+}
+
+proc buffer_failing_loads {buffer} {
+  set loads {}
+  foreach pin [violating_pins] {
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name slew_buffer -net_name slew_net
+    incr count
+  }
+  puts "electrical repair: $count failing nets buffered at their loads"
+}
+
+if {[electrical_violations] > 0} {
+  buffer_failing_loads $slew_buffer
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
 if {[electrical_violations] > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $flow_dir/scripts/scan.tcl
 source $flow_dir/scripts/checks.tcl
 source $settings_dir/place.tcl
 
@@ -8,6 +9,11 @@ set block [ord::get_db_block]
 # Regions only steer the global placement.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# SCAN ENABLE
+if {[info exists scan_enable_port]} {
+  build_scan_enable_tree $block
 }
 estimate_parasitics -placement
 

@@ -204,6 +204,55 @@ proc remove_idle_ties {net} {
   }
 }
 
+# CLOCK SOURCES
+# The instance whose output starts the flop's clock: clock gates and buffers
+# on the way are passed, so this is the clock mux for every gated register.
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [regsub {[./][^./]+$} [$inst getName] {}]
+    }
+  }
+  return ""
+}
+
+# A chain link between two trees that the constraints do not balance, such as
+# the register port's clock and the core clock, is a crossing in the
+# functional modes and needs a hold fix of the whole difference in insertion.
+# The flops of each source named in scan_clock_order therefore stay together,
+# in that order, ahead of the rest, so that a chain crosses at most once.
+proc group_by_clock_source {flops} {
+  global scan_clock_order
+  if {![info exists scan_clock_order] || $scan_clock_order eq ""} {
+    return $flops
+  }
+  set groups {}
+  foreach flop $flops {
+    set source [clock_source $flop]
+    set rank [lsearch -exact $scan_clock_order $source]
+    if {$rank < 0} {
+      set rank [llength $scan_clock_order]
+    }
+    dict lappend groups $rank $flop
+  }
+  set ordered {}
+  foreach rank [lsort -integer [dict keys $groups]] {
+    lappend ordered {*}[dict get $groups $rank]
+  }
+  return $ordered
+}
+
 # Chains split the placed scan flops into bands by height, one chain a band,
 # and run through each band in columns, down one and up the next, across the
 # die. A chain ends on its scan output port, or on the pin that the settings
@@ -259,7 +308,7 @@ proc scan_stitch {block file} {
       }
       lappend keyed [list $inst $index [expr {abs($index) % 2 ? -$y : $y}]]
     }
-    set flops [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+    set flops [group_by_clock_source [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]]
     set first [expr {$chain * [llength $falling] / $scan_chains}]
     set last [expr {($chain + 1) * [llength $falling] / $scan_chains - 1}]
     foreach item [lsort -integer -index 1 [lrange $falling $first $last]] {
@@ -313,4 +362,177 @@ proc scan_stitch {block file} {
     puts "scan: chain $chain has [llength $flops] flops, inverted [expr {[llength $flops] % 2}] times"
   }
   close $out
+}
+
+# SCAN ENABLE TREE
+# The scan enable is a constant in every timed mode, so only the slew limit
+# shapes its tree, and the timer's own slew reads low on long resistive
+# wires. The tree is therefore built by location so that no net of it is
+# long: a leaf buffer in each small tile drives the loads there, and a chain
+# of trunk buffers, one per large tile in a snake from the port, drives the
+# leaves of its tile and the next trunk buffer. Its delay is not timed.
+proc pin_object {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [inst_center [$iterm getInst]] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    lappend buffers $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend buffers {*}[tree_buffers [$output getNet]]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set n [llength $points]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Loads as {iterm x y}, grouped by tile. A tile with more than fanout loads
+# is halved across its longer side until each part is small enough, so that
+# the parts' wires do not overlap.
+proc split_group {members fanout} {
+  if {[llength $members] <= $fanout} {
+    return [list $members]
+  }
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set members [lsort -real -index [expr {$wide ? 1 : 2}] $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [split_group [lrange $members 0 [expr {$half - 1}]] $fanout] \
+    [split_group [lrange $members $half end] $fanout]]
+}
+
+proc tile_groups {loads size fanout} {
+  set tiles {}
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend tiles [list [expr {int($x / $size)}] [expr {int($y / $size)}]] $load
+  }
+  set groups {}
+  dict for {tile members} $tiles {
+    foreach part [split_group $members $fanout] {
+      lappend groups [list $tile $part]
+    }
+  }
+  return $groups
+}
+
+proc insert_tree_buffer {cell members name} {
+  set pins [lmap member $members { pin_object [lindex $member 0] }]
+  set location [centroid [lmap member $members { lrange $member 1 2 }]]
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+    -buffer_name $name -net_name $name]
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  return [list $db_inst {*}$location]
+}
+
+# The port's own buffer, held since global placement, stays as the root.
+proc scan_enable_root {block} {
+  global scan_enable_port
+  set net [[$block findBTerm $scan_enable_port] getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] isDoNotTouch]} {
+    foreach iterm [[[lindex $iterms 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc build_scan_enable_tree {block} {
+  global scan_enable_port scan_enable_leaf_um scan_enable_trunk_um
+  global scan_enable_leaf_cell scan_enable_trunk_cell scan_enable_fanout
+  set net [scan_enable_root $block]
+
+  # Old tree
+  set old [tree_buffers $net]
+  if {[llength $old]} {
+    remove_buffers {*}[lmap inst $old { get_cells [string map {\[ \\\[ \] \\\]} [$inst getName]] }]
+  }
+  set net [scan_enable_root $block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_location $iterm]]
+    }
+  }
+
+  # Leaves
+  set leaves {}
+  foreach group [tile_groups $loads $scan_enable_leaf_um $scan_enable_fanout] {
+    lassign [insert_tree_buffer $scan_enable_leaf_cell [lindex $group 1] scan_en_leaf] inst x y
+    lappend leaves [list [$inst findITerm A] $x $y]
+  }
+
+  # Trunk, in a snake of large tiles from the port
+  lassign [[$block findBTerm $scan_enable_port] getFirstPinLocation] found px py
+  set dbu [$block getDbUnitsPerMicron]
+  set from_top [expr {$py > [[$block getDieArea] yCenter]}]
+  set trunk {}
+  foreach group [tile_groups $leaves $scan_enable_trunk_um 1000] {
+    lassign [lindex $group 0] column row
+    if {$from_top} {
+      set row [expr {-$row}]
+    }
+    set column [expr {$row % 2 ? -$column : $column}]
+    lappend trunk [list $row $column [lindex $group 1]]
+  }
+  set trunk [lsort -integer -index 0 [lsort -integer -index 1 $trunk]]
+  set next {}
+  set count [llength $leaves]
+  foreach item [lreverse $trunk] {
+    set members [lindex $item 2]
+    if {$next ne ""} {
+      lappend members $next
+    }
+    lassign [insert_tree_buffer $scan_enable_trunk_cell $members scan_en_trunk] inst x y
+    set next [list [$inst findITerm A] $x $y]
+    incr count
+  }
+
+  # Held from later repairs
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_(leaf|trunk)} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+  puts "scan enable tree: [llength $old] buffers removed, [llength $leaves] leaves, [llength $trunk] trunk buffers, [llength $loads] loads"
 }

@@ -7,6 +7,7 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set congestion_iterations 100
 
 # REPAIR
+set slew_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 5

@@ -8,3 +8,9 @@ set cts_max_skew 50
 # REPAIR
 set setup_margin 10
 set hold_margin 10
+# Setup repair changes only cells of failing paths, so that the resizing of
+# paths that meet creates no hold misses.
+set setup_repair_failing_only 1
+# Hold repair may use the delay cells, one of which does the work of several
+# buffers on the short paths into the input spine and the SRAMs.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

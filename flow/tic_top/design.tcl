@@ -41,6 +41,8 @@ set scan_column_um 20
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_no_chain_end {(sync|release)_meta}
 set scan_bands_from north
+# The register port's flops lead each chain that holds them.
+set scan_clock_order {u_cfg_clk_mux}
 set scan_columns_from east
 
 # CHECKS
