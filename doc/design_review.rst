@@ -176,7 +176,8 @@ work after sign-off 03).
        (about 180 ps) and the core tree (about 450 ps), and each such link is
        a cfg_clk to core crossing in the functional modes that takes about 25
        hold cells (about 700 in all).
-     - Open. Grouping each chain's flops by clock source removed them, but
-       that trial's placement gave the scan enable's tree a net that fails
-       sign-off's slew limit, so the signed-off layout keeps the old order.
-     - Run record top 07.
+     - Fixed. Each chain's flops are grouped by clock source, so a chain
+       crosses once. The scan enable, whose timing-driven tree then failed
+       sign-off's slew limit on one net, gets a tree built by location. Hold
+       cells went from 2,156 to 1,265 and logic cells from 19,744 to 18,780.
+     - Run records top 07 and top 08.

@@ -20,3 +20,4 @@ signoff_03_top,tic_top,sign-off,43.0,157.9,0,14.0,0,0,2631.2,55.9,signoff_02_por
 top_07,tic_top,final (sign-off slew failed),23.6,144.8,0,18.7,0,0,2645.3,55.6,top_07_cell_growth.rst
 signoff_04_lane,tic_lane,sign-off,41.8,117.3,0,13.6,0,0,1372.2,52.1,signoff_04_limits_update.rst
 signoff_04_top,tic_top,sign-off,43.0,157.9,0,14.0,0,0,2631.2,55.9,signoff_04_limits_update.rst
+top_08,tic_top,final,57.0,154.9,0,14.8,0,0,2647.7,55.6,top_08_scan_enable_tree.rst
