@@ -78,13 +78,10 @@ Top ports
      - ``scan_clk``
      - scan chains (chain ``2k+c`` passes lane ``k``'s chain ``c``)
 
-In functional use ``test_mode`` and ``scan_en`` are held at 0. With
-``test_mode`` high every core clock (the top's and each lane's) and the register
-port's clock are ``scan_clk``, and ``clk_a`` and ``clk_b`` reach only the clock
-muxes' own flops. The design then works on ``scan_clk`` as it does on the core
-clock, with the same latency in cycles, and ``scan_en`` high shifts the chains. Both ``clk_a``
-and ``clk_b`` must run whenever ``rst_n`` is high, because a glitch-free clock
-mux cannot finish a switch to a stopped clock.
+In functional use ``test_mode`` and ``scan_en`` are held at 0. Test mode is
+described in its own section below. Both ``clk_a`` and ``clk_b`` must run
+whenever ``rst_n`` is high, in functional use and in test mode, because a
+glitch-free clock mux cannot finish a switch to a stopped clock.
 
 Sample stream and latency
 -------------------------
@@ -335,7 +332,8 @@ clock, two cycles after ``rst_n`` rises. A mux that is switching when ``rst_n``
 falls first finishes that switch and then switches back to ``clk_a``; 100 ns
 covers two whole switches (each at most 10 ns), the synchronizers and the
 register port's view of the reset. The capture buffers keep their contents
-through any reset.
+through any reset. With ``test_mode`` high the lengths and the conditions of
+Test mode below apply.
 
 Register port
 -------------
@@ -513,8 +511,10 @@ Where requests meet
   drain ends.
 * ``CAL_EN`` is taken at each block's marker, so a change applies from the next
   round on, and the steps, dead zones and threshold are taken when a round
-  starts, 24 cycles after its marker. ``BAND`` is taken at each write-back and each ``LOAD``. The active
-  store is the one of the clock that the muxes select.
+  starts, 24 cycles after its marker. ``BAND`` is taken at each write-back
+  and each ``LOAD``. The active store is that of the current mode
+  (``STATE[0]``): store A in mode A and store B in mode B, also in test mode,
+  where the core runs on ``scan_clk``.
 * ``EST`` reads wait while the sequencer is in ``SWITCH``, and for a round
   that is reading the estimates.
 * Words that arrive outside ``RUN`` enter the filter window as they are (only
@@ -538,6 +538,92 @@ the core. Word bits [14k+13:14k] hold lane ``k``'s capture data and bits
 reset, taken when the word leaves on ``cor_data``. Consecutive words of an
 unbroken stream differ by 1 in this field. The buffer's contents are undefined
 after power-up until a capture has written them.
+
+Test mode
+---------
+
+``test_mode`` is static: it is held at 0 in functional use and at 1 for the
+whole of a test, and changes only as described below. With ``test_mode``
+high:
+
+* Every core clock (the top's and each lane's) and the register port's clock
+  is ``scan_clk``. ``cfg_clk`` is gated off and may stop.
+* The clock muxes' own flops still run on ``clk_a`` and ``clk_b`` and follow
+  the select: the clock of ``STATE[0]`` while ``rst_n`` is high, and
+  ``clk_a`` while it is low. Only their outputs are replaced by
+  ``scan_clk``.
+* With ``scan_en`` low the block works on ``scan_clk`` as it does on the core
+  clock. Cycle numbers in this note then count rising edges of ``scan_clk``,
+  the latency is 14 of them, and the register port's handshake is
+  synchronous to ``scan_clk``.
+* A mode switch runs as in functional use. The sequencer still waits for the
+  top's mux to report the new clock, so it stays in ``SWITCH`` if the clock
+  to be selected is stopped.
+* The active coefficient store is that of ``STATE[0]``. With mode B selected,
+  store B is active: ``LOAD``, the load that ends a switch and the
+  calibration's write-backs all use store B.
+* With ``scan_en`` high every scan flop takes its scan input at each rising
+  edge of ``scan_clk``. The enables of the SRAMs come from scan flops, so a
+  shift writes arbitrary words into both coefficient stores and the capture
+  buffer. After a shift the capture buffer is undefined until a capture has
+  written it, and the coefficient stores until the next core reset, whose
+  ``INIT`` writes them with nominal entries.
+* The resets act on the scan flops through their data inputs, so ``rst_n``
+  and ``cfg_rst_n`` reset the registers only while ``scan_en`` is low. In test
+  mode each must last at least 100 ns and at least five ``scan_clk`` cycles
+  (the second bound matters only below 50 MHz), because the register port
+  and the core both run on ``scan_clk``, and the port must see the reset as
+  it sees it in five ``cfg_clk`` cycles in functional use.
+
+Port timing with ``test_mode`` high. Every budget counts from the mean
+arrival of ``scan_clk`` at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``adc_data``, ``adc_valid``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_in``
+     - may change from 0 ps after a rising edge of ``scan_clk`` and are stable
+       from 2,000 ps after it
+   * - ``cor_data``, ``cor_valid``, ``cfg_ack``, ``cfg_rdata``, ``scan_out``
+     - change no earlier than 0 ps after a rising edge of ``scan_clk`` and are
+       stable from 2,000 ps before the next one
+
+These budgets apply with ``scan_en`` high or low.
+
+Changing ``test_mode``. ``test_mode`` reaches the clock gates of the nine
+clock muxes and of the register port's clock select without a synchronizer,
+and nothing orders the last pulse of the old clock against the first pulse
+of ``scan_clk`` (or the reverse). A change while the block runs can therefore
+put a pulse of any width on every core clock and on the port's clock. It
+must change only inside a reset of both clock domains:
+
+1. Lower ``rst_n`` and ``cfg_rst_n`` with ``scan_en`` low, and keep
+   ``scan_en`` low until both resets have ended.
+2. After both have been low for at least a reset's minimum length (100 ns,
+   and in test mode also five ``scan_clk`` cycles), change ``test_mode``.
+3. Hold both low for at least that minimum again, counted in the use that
+   the change has entered.
+4. Release them. The block starts as after any core reset, in ``INIT`` with
+   mode A selected, and waits in ``HOLD`` for ``CONFIRM``.
+
+The first part of the reset lets every mux finish its switch to ``clk_a``
+and every register take its reset on a running clock, so the outputs are
+already at their reset values when ``test_mode`` changes. ``clk_a``,
+``clk_b``, ``cfg_clk`` and ``scan_clk`` must all run from the fall of the
+resets to their release. While ``test_mode`` changes:
+
+* every mux's own flops select ``clk_a``, since the select is low during
+  ``rst_n``, and a mux left on ``clk_b`` in test mode has switched back
+  within the first part of the reset;
+* ``cor_valid``, ``cor_data``, ``cfg_ack`` and ``cfg_rdata`` stay at 0,
+  because their registers take 0 at every clock edge of the reset;
+* the coefficient stores are written with nominal entries by ``INIT`` after
+  the reset, as after every reset;
+* the capture buffer's contents are not kept, since its SRAMs' clock can see
+  a short pulse at the change.
 
 Lane ports
 ----------
