@@ -1,92 +1,490 @@
 Browallia-TIC integration notes
 ===============================
 
-Browallia-TIC is delivered as one hardened top, ``tic_top``, that contains
+Browallia-TIC is delivered as one hardened block, ``tic_top``, which contains
 eight placed copies of the hardened lane ``tic_lane`` and six SRAM macros. The
 receiver places four copies of ``tic_top``, one behind each converter. These
-notes list what the chip must provide and what it receives. The ports and
-registers are given in the Browallia-TIC interface note.
+notes give what the chip must provide to each copy and what it receives. The
+ports, registers and their timing in cycles are in the Browallia-TIC
+interface note, and the structure behind them in the Browallia-TIC
+specification.
 
-Views
------
+Every figure here comes from sign-off 04, the sign-off runs of both levels on
+a clean checkout of commit 733c491 (``make lane``, ``make top``, then the
+sign-off command at each level), or from the project's own checks
+(``make checks``) on that same build, unless another run is named.
 
-``make handoff`` collects the views under ``build/handoff``:
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``tic_lane``
-     - ``tic_top``
-   * - GDS
-     - ``tic_lane.gds``
-     - ``tic_top.gds`` (lanes included, SRAMs as the kit's abstracts)
-   * - abstract
-     - ``tic_lane.lef``
-     - ``tic_top.lef``
-   * - timing views
-     - ``tic_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timed flat by the project's own check
-   * - pin order
-     - ``tic_lane_pins.csv``
-     - pins on their edges as the specification places them
-   * - netlist and parasitics
-     - ``tic_lane.v``, ``tic_lane.spef``
-     - ``tic_top.v``, ``tic_top.spef``
-   * - constraints
-     - ``constraints/`` of the three modes
-     - ``constraints/`` of the three modes
+   * - level
+     - die (um)
+     - core (um)
+     - signal layers
+     - supply pins
+   * - ``tic_top``
+     - 155.52 x 379.62 (59,038.5 um2)
+     - 151.20 x 375.30
+     - M2 to M7
+     - M9
+   * - ``tic_lane``
+     - 84.24 x 33.48 (2,820.4 um2)
+     - 82.08 x 32.40
+     - M2 to M6
+     - M6
 
-The lane's timing views carry ``clk_a``, ``clk_b`` and ``scan_clk`` arcs and
-are written one corner a session, from constraints without a driving cell.
-The SRAM macros have only typical timing views, and their power figures (8 mW
-for a 256x128 and 2 mW for a 128x64) are estimates.
+The lanes stack north to south in one column, ``u_lane0`` at the north, 7.56
+um apart. The four capture SRAMs stand in two stacks of two against the east
+edge, and the two coefficient stores in the north band. Every macro has a
+keep-out of 2.16 um east and west and 3.78 um north and south, in which no
+row is placed.
 
-Clocks and resets
------------------
+Pins of ``tic_top``, with positions measured from the south-west corner of
+the die:
 
-* ``clk_a`` (1,000 MHz) and ``clk_b`` (800 MHz) must both run whenever
-  ``rst_n`` is high. A glitch-free mux cannot finish a switch to a stopped
-  clock, and every mux starts on ``clk_a`` after reset.
-* ``cfg_clk`` (50 MHz) is asynchronous to both. ``scan_clk`` (10 MHz) is used
-  only with ``test_mode`` high.
-* ``rst_n`` and ``cfg_rst_n`` must be held low for at least 100 ns.
-* In functional use ``test_mode`` and ``scan_en`` are tied low.
+.. list-table::
+   :header-rows: 1
 
-Bring-up and mode changes
--------------------------
+   * - edge
+     - layer
+     - pins
+     - position (um)
+   * - west
+     - M4
+     - ``adc_data[0:47]``, ``clk_a``, ``clk_b``, ``rst_n``, ``adc_valid``,
+       ``adc_data[48:95]``, in this order from the south
+     - y 126.78 to 215.96 (``clk_a`` 170.03, ``clk_b`` 170.94)
+   * - east
+     - M4
+     - ``cor_data[0:111]``, ``cor_valid``
+     - y 174.35 to 196.62
+   * - north
+     - M5
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``, in this order from the west
+     - x 32.94 to 122.56
+   * - south
+     - M5
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x 19.02 to 136.52
 
-After ``rst_n`` the block writes nominal coefficients into both stores and
-waits in ``HOLD`` with mode A selected. Software then:
+The sample and clock pins sit at the middle of the lane column, so the
+spines reach every lane alike. The lane's pins are all on M4: inputs on the
+west edge with the clocks, ``clk_sel`` and ``rst_n`` at mid-height (y 14.65
+to 15.47 um), and outputs on the east edge. ``tic_lane_pins.csv`` gives each
+lane pin's edge, position, direction and layer.
+
+Layers over the block
+---------------------
+
+The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
+and M8 and M9 carry only the top's supply grid (sign-off 04 routing check: no
+net above M7 in the top, none above M6 in the lane). The abstract
+``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
+no wire across the block on any of those layers. Only the Pad layer above M9
+is left free. The lane abstract obstructs M1 to M6, and the top routes M7
+and its M7 straps over the lanes.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - ``tic_lane``
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * -
+     - M5
+     - 0.12
+     - 2.7
+     - over the whole core
+   * -
+     - M6
+     - 0.288
+     - 2.7
+     - over the whole core; 12 VDD and 12 VSS straps are the lane's pins
+   * - ``tic_top``
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * -
+     - M5, M6
+     - 0.12, 0.288
+     - 2.7
+     - wherever there are rows
+   * -
+     - M5
+     - 0.12
+     - 2.16
+     - over each SRAM, onto its M4 supply pins
+   * -
+     - M7
+     - 0.544
+     - 10.8
+     - over the whole die, lanes included, onto each lane's M6 pins
+   * -
+     - M8
+     - 1.6
+     - 21.6
+     - over the whole die
+   * -
+     - M9
+     - 1.6
+     - 21.6
+     - over the whole die; these straps are the block's supply pins
+
+The pitch is that of one net, and the VSS strap of each pair lies beside its
+VDD strap. The chip's grid must connect to the top's M9 straps: seven VDD
+straps at x 14.76, 36.36, 57.96, 79.56, 101.16, 122.76 and 144.36 um and seven
+VSS straps 2.6 um west of each (x 12.16 to 141.76 um), each 1.6 um wide and
+running from y 2.151 to 377.469 um. They end inside the outline, so they are
+reached from above, through V9 from the Pad layer, which is the only layer
+that the abstract leaves free.
+
+IR drop
+-------
+
+The specification shares the 3% static drop of each rail between the levels,
+whose drops add: 1% in the lane, from its M6 pins to its cells, and 2% in the
+top, from its M9 pins to the lanes' M6 pins and to its own cells and SRAMs.
+Both analyses are static and take ideal supplies at the level's own pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - power drawn
+   * - ``tic_lane``
+     - 1%
+     - 0.113% (0.792 mV)
+     - 0.093% (0.653 mV)
+     - 4.30 mW, its own workload run, over its 12 M6 pin shapes of each net
+   * - ``tic_top``
+     - 2%
+     - 0.780% (5.46 mV)
+     - 0.790% (5.53 mV)
+     - 91.29 mW, lanes and SRAMs included, over its 7 M9 pin shapes of each net
+   * - sum
+     - 3%
+     - 0.89%
+     - 0.88%
+     -
+
+The figures are those of the sign-off command's IR check in sign-off 04. The
+worst point of the top is at the supply pins of coefficient store A
+(``u_cal.u_coef_a.u_ram``). The drop in the chip's own grid up to the M9
+straps is not in these analyses. No file of the project gives the chip a
+share of the 3%, so the chip's grid needs a budget of its own. Dynamic drop
+was not analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - use
+   * - ``clk_a``
+     - 1,000 MHz
+     - converter clock divider
+     - core clock in mode A
+   * - ``clk_b``
+     - 800 MHz
+     - second divider output, asynchronous to ``clk_a``
+     - core clock in mode B
+   * - ``cfg_clk``
+     - 50 MHz
+     - control processor, asynchronous to all
+     - register port
+   * - ``scan_clk``
+     - 100 MHz
+     - tester
+     - every clock with ``test_mode`` high
+
+Nine glitch-free muxes, one in the top and one in each lane, choose between
+``clk_a`` and ``clk_b``. Their own flops run on both clocks in every mode, so
+both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
+stopped clock. In flat timing of the sign-off 04 build at the slow corner
+(late arrivals, with the 5% derate), the clock reaches the flops of the top
+and the lanes 418.0 to 454.7 ps after its port, and the mux flops at most
+463.1 ps (mode A) and 458.6 ps (mode B) after it. Taking the worse of the
+slow and the fast corner, the skew within a lane is 11.4 ps in both modes,
+and between the top's and the lanes' flops 26.7 ps (mode A) and 22.6 ps
+(mode B).
+
+Resets
+------
+
+* ``rst_n`` resets the core of the top and of every lane. ``cfg_rst_n``
+  resets only the register port's handshake.
+* Both are active low and asynchronous. Each must be held low for at least
+  100 ns, which covers two mux switches, the synchronizers and the register
+  port's view of the reset. The release needs no timing relation to any
+  clock, since every level synchronizes it on its own clock. Inside the
+  block the raw reset reaches the nine core synchronizers within 1 ns.
+* A core reset returns every mux to ``clk_a`` and the sequencer to mode A.
+  The interface note gives what each reset clears, and the rules for a
+  reset in test mode.
+* ``test_mode`` and ``scan_en`` are tied low in functional use.
+
+Bring-up and mode switch
+------------------------
+
+After ``rst_n`` the block writes nominal entries into both coefficient
+stores (128 cycles) and waits in ``HOLD`` with mode A selected. Software
+then:
 
 1. writes the coefficient stores and ``LOAD`` if calibrated values are kept,
-2. checks that the converter runs on the clock that ``STATE.mode`` shows,
-3. writes ``CONFIRM``, after which valid words leave with a fixed latency of
-   14 core cycles.
+2. checks that the converter runs at the rate that ``STATE.mode`` (bit 0 of
+   ``STATE``, address 0x0002) shows,
+3. writes 1 to ``CONFIRM`` (address 0x0003), after which valid words leave
+   with ``cor_valid`` high.
 
-A mode change is a write of ``MODE``. The block drains, switches all nine
-clock muxes, loads the new mode's coefficients and waits in ``HOLD`` again, so
-software must confirm once the converter runs at the new rate. The same holds
-after every core reset, because the block returns to mode A while the
-converter may still run at the mode B rate.
+A mode switch is a write of ``MODE`` (address 0x0001, bit 0, 1 for mode B).
+The block stops marking words valid, finishes any calibration round, drains
+the pipeline for 17 cycles, switches all nine muxes, waits 8 cycles of the
+new clock after its own mux reports, loads the active band's coefficients
+from the new mode's store and waits in ``HOLD`` again. Software must then
+confirm once the converter runs at the new rate. ``CONFIRM`` outside
+``HOLD`` is ignored. The same confirmation is needed after every core reset,
+because the block returns to mode A while the converter may still run at the
+mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
+``RUN``.
 
-Interfaces
-----------
+Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
+The timed mode-switch check (commit 26ede49, on routed netlists identical to
+those of sign-off 04, with SDF) found no pulse under 450 ps at any mux
+output in 14 scenarios at each corner. The narrowest pulse is 454.4 ps at the
+slow corner and 480.2 ps at the fast corner.
 
-* Samples enter on the west edge, corrected samples leave on the east edge,
-  the register port is on the north edge and scan on the south edge.
-* Input budgets are 450 ps (mode A) and 560 ps (mode B) after the clock at the
-  block's registers, and output budgets 400 ps and 500 ps before it.
-* The register port allows 10 ns on every input and output against
-  ``cfg_clk``.
+Latency
+-------
+
+A word sampled with ``adc_valid`` high at rising edge ``n`` of the core clock
+is sampled by the down-converter at edge ``n + 14``, in both modes and after
+every reset, since the pipeline never stalls. The bound is 17 cycles. Every
+copy of ``tic_top`` runs the same netlist, so the four converters see the
+same latency. The testbench measures 14 cycles in its streaming runs of
+both modes, on the RTL and on the netlists, and the project's latency check
+measures 14 cycles on the routed netlist.
+
+Constraints
+-----------
+
+The constraints of each level are kept by mode in ``constraints/`` and
+delivered as one self-contained file a mode (see Views). Every mode defines
+``clk_a`` (1,000 ps), ``clk_b`` (1,250 ps) and ``scan_clk`` (10,000 ps), and
+the top also ``cfg_clk`` (20,000 ps), because the mux flops run on the
+converter clocks and the port's clock select on ``cfg_clk`` whatever the
+core clock is. Setup uncertainty is 30 ps in ``func_a`` and 38 ps in
+``func_b`` and ``shift``, and hold uncertainty 8 ps. Cell and net delays are
+derated by 5% each way, and the SRAMs' own delays by 10% each way, since the
+kit gives them one view for every corner. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF.
+
+Case analysis picks the mode's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - gates closed by case analysis 0 on their enable
+     - lane clock pins held at 0
+   * - ``func_a``
+     - 0, 0
+     - ``clk_b`` and ``scan_clk`` gates of the core mux, ``scan_clk`` gate
+       of the port's clock select
+     - ``clk_b``, ``scan_clk``
+   * - ``func_b``
+     - 0, 0
+     - ``clk_a`` and ``scan_clk`` gates of the core mux, ``scan_clk`` gate
+       of the port's clock select
+     - ``clk_a``, ``scan_clk``
+   * - ``shift``
+     - 1, 1
+     - ``clk_a`` and ``clk_b`` gates of the core mux, ``cfg_clk`` gate of
+       the port's clock select
+     - ``clk_a``, ``clk_b``
+
+The lane's constraints close the same gates of its own mux. The timer does
+not take a constant enable as a closed gate, so each closed
+gate's clock arc is disabled as well. No clock groups are set between
+``clk_a`` and ``clk_b``, because they would remove the bound on the crossings
+into each mux.
+
+Port budgets of ``tic_top`` count from the mean arrival of the clock at the
+block's registers, not from the clock port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func_a``
+     - ``func_b``
+     - ``shift``
+   * - ``adc_data``, ``adc_valid`` (input delay)
+     - 450 ps after ``clk_a``
+     - 560 ps after ``clk_b``
+     - 2,000 ps after ``scan_clk``
+   * - ``cor_data``, ``cor_valid`` (output delay)
+     - 400 ps before ``clk_a``
+     - 500 ps before ``clk_b``
+     - 2,000 ps before ``scan_clk``
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - 10,000 ps after ``cfg_clk``
+     - 10,000 ps after ``cfg_clk``
+     - 2,000 ps after ``scan_clk``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 10,000 ps before ``cfg_clk``
+     - 10,000 ps before ``cfg_clk``
+     - 2,000 ps before ``scan_clk``
+   * - ``scan_in``, ``scan_out``
+     - bounded at 5,000 ps, no hold
+     - bounded at 5,000 ps, no hold
+     - 2,000 ps after and before ``scan_clk``
+
+Every budget has a minimum of 0 ps. The lane's own constraints set 500 ps
+of input delay and 450 ps of output delay on every port against the mode's
+clock (``scan_clk`` in ``shift``). These are the top's share of each path:
+its register, up to 300 um of spine and up to 100 ps of skew between top and
+lane, estimated at 490 ps and 430 ps.
+
+The exceptions are listed below. Each has its reason beside it in the
+constraint files, and in sign-off 04 the sign-off command found none of the
+60 in the top and the 30 in the lane without a reason or without a path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - bound
+     - modes
+     - reason
+   * - ``rst_n``, ``cfg_rst_n`` to their synchronizers, and ``rst_n`` to the
+       lanes' pins
+     - 1,000 ps, no hold
+     - all
+     - asynchronous resets, resolved by the synchronizers; the bound keeps
+       the nine core synchronizers within a cycle of each other
+   * - each mux side's flops to the other side's first flop
+     - 300 ps, no hold
+     - all
+     - the first flop is a synchronizer; 300 ps, under the shorter phase of
+       500 ps, lets it see a change at its next or second edge
+   * - ``u_mode.clk_sel`` (top) or ``clk_sel`` (lane) to the first flop of
+       the side that is not the mode's clock
+     - 1,000 ps, no hold
+     - all (both sides in ``shift``)
+     - the select crosses into a synchronizer; one ``clk_a`` cycle keeps the
+       nine muxes within a cycle of each other
+   * - top mux's ``b2`` to the sequencer's status synchronizer
+     - 1,000 ps, no hold
+     - ``func_a``, ``shift``
+     - status on ``clk_b`` read through a synchronizer
+   * - register port: ``go`` and the held request words into the core, and
+       ``done``, the held read data and the core's reset into the port side
+     - 1,000 ps, no hold
+     - ``func_a``, ``func_b``
+     - ``go`` and ``done`` cross through synchronizers, and the held words
+       settle within one ``clk_a`` cycle, before the two synchronizer stages
+       that follow each change
+   * - ``scan_in`` and ``scan_out`` ports
+     - 5,000 ps, no hold
+     - ``func_a``, ``func_b``
+     - the chains carry nothing in the functional modes
+
+In ``shift`` the register port and the core share ``scan_clk``, so the
+port's crossings are timed as ordinary paths. No mode is constrained for
+``test_mode`` high with ``scan_en`` low. The scan flops keep their data-pin
+checks with ``scan_en`` at 1, so the ``shift`` constraints also time the
+functional paths and ports on ``scan_clk``.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/tic_lane`` and
+``build/handoff/tic_top``. ``build/handoff/MANIFEST.txt`` lists every
+delivered file with the run that made it. ``<level>`` stands for
+``tic_lane`` or ``tic_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.gds``
+     - layout; that of ``tic_top`` contains the lanes' layout, and its SRAM
+       cells are empty because the kit has no layout for them
+   * - ``<level>.lef``
+     - abstract with pins, supply pins and obstructions
+   * - ``<level>.v``
+     - routed netlist without taps, fillers and decaps; ``tic_top.v``
+       instantiates ``tic_lane`` and the SRAMs as cells
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - timing views, one corner a file
+   * - ``<level>_slow.spef``, ``<level>_typical.spef``,
+       ``<level>_fast.spef``
+     - parasitics of the final layout; the kit has one set of extraction
+       rules, so the three files are copies of one extraction
+   * - ``<level>_func_a.sdc``, ``<level>_func_b.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode, written by the timer from the project's
+       constraints on the final layout at the slow corner, each port budget
+       with the register that the extracted clock tree puts nearest the mean
+       arrival as its reference pin; they source no other file, and ``make
+       handoff`` reads each back against the delivered netlist at the slow
+       and the fast corner
+   * - ``tic_lane_pins.csv`` (``tic_lane`` only)
+     - the lane's pin order: edge, position, pin, direction, layer
+
+The SRAM macros' own views are the kit's (``fakeram_256x128``,
+``fakeram7_128x64``) and are not part of the hand-off.
+
+What the views leave out
+------------------------
+
+* The SRAMs have only typical timing views. Every path into or out of an
+  SRAM is timed on them, derated by 10%, so its slack is an estimate. Their
+  power is an estimate as well (see Power).
+* A timing view holds only the block's boundary: checks from each input to
+  its first register, arcs from a clock to each output, and port-to-port
+  arcs. The paths inside the block, the clock muxes' crossings and their
+  exceptions are not in it; they are signed off by the project at both
+  corners in every mode.
+* The timing views are written with every clock defined and propagated and
+  no case analysis, so they carry the arcs of all modes at once. To time one
+  mode, the chip's constraints must leave out the arcs of the other
+  converter clock, for example by defining only that mode's clock at the
+  block's pins. The arcs include the 5% derate of the block's sign-off (10%
+  on the SRAMs), and the views were written without a driving cell and with
+  no output load.
+* The top's sign-off times the lanes through the lane's timing views, and
+  the project's flat timing check times the whole block flat (both on the
+  sign-off 04 build). The top's timing views were added after sign-off 04,
+  and no sign-off run has read them.
+* The hand-off holds no test patterns. The chains were checked by shift
+  simulation only (see Test).
 
 Power
 -----
-
-The top's grid runs on M8 and M9 over the lanes, which bring their supplies up
-on M6. The chip must feed the M9 straps. Static IR drop is budgeted at 2% in
-the top and 1% in each lane, so that the two together stay within 3% of the
-supply.
 
 The table gives the whole block's power at the sustained workload (the
 bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from the
@@ -117,18 +515,24 @@ only, and sign-off adds the specification's allowance per macro (8 mW a
      - 91.29
      - the top's power run
 
-The lane's IR analysis used its own 4.30 mW, fed over its 12 M6 pin shapes,
-and read 0.11% of drop. The top's IR analysis used the whole 91.29 mW, the
-lanes and both SRAM terms included, fed over its 7 M9 pin shapes, and read
-0.79%. Both analyses are static, with ideal supplies at the pins.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays. Power in mode B and in test mode was not measured.
 
 Test
 ----
 
-The block has 16 scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain
-``2k + c`` runs through a share of the top's own flops and then through lane
-``k``'s chain ``c``. Every scan flop drives the chain from its inverting
-output, so a bit is inverted once for every flop that it passes; the chain
-order files in the build (``scan_chains.txt`` of each level) give each chain's
-flops in order with their inversion count. The clock muxes' own flops and
-the reset synchronizers are not in the chains.
+The block has 16 scan chains, ``scan_in[j]`` to ``scan_out[j]``, shifted on
+``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``2k + c`` runs
+through 134 or 135 of the top's own flops and then through lane ``k``'s chain
+``c`` of 832 flops, 966 or 967 flops in all. Every scan flop drives the chain
+from its inverting output, so a bit is inverted once for every flop that it
+passes. The chain order files in the build (``scan_chains.txt`` of each
+level) give each chain's flops in order with their inversion count. The
+clock muxes' flops and the reset synchronizers are not in the chains. The
+project's scan shift check shifted every chain of the sign-off 04 netlists
+at 10 ns without cell delays, with no wrong or unknown bit.
+
+With ``test_mode`` high every core clock and the register port's clock is
+``scan_clk``, and the block works on it as on the core clock. The interface
+note gives what holds in test mode and the rule for changing ``test_mode``,
+which may change only while ``rst_n`` and ``cfg_rst_n`` are low.
