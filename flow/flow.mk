@@ -51,7 +51,9 @@ $$($(1)_PNR)/5_1_grt.odb: $$($(1)_PNR)/4_cts.odb
 	$$(call pnr_stage,$(1),5_1_grt,global_route)
 $$($(1)_PNR)/5_2_route.odb: $$($(1)_PNR)/5_1_grt.odb
 	$$(call pnr_stage,$(1),5_2_route,detailed_route)
-$$($(1)_PNR)/6_final.odb: $$($(1)_PNR)/5_2_route.odb
+$$($(1)_PNR)/5_3_eco.odb: $$($(1)_PNR)/5_2_route.odb
+	$$(call pnr_stage,$(1),5_3_eco,eco)
+$$($(1)_PNR)/6_final.odb: $$($(1)_PNR)/5_3_eco.odb
 	$$(call pnr_stage,$(1),6_final,finish)
 $$($(1)_PNR)/6_final.def $$($(1)_PNR)/6_final.v $$($(1)_PNR)/$(1).lef: $$($(1)_PNR)/6_final.odb
 	@test -s $$@
@@ -78,7 +80,8 @@ $(eval $(call pnr_design,tic_top,$(LANE_VIEWS),$(LANE_PNR)/tic_lane.lef $(SRAM_L
 
 # TARGETS
 PNR_STAGES = floorplan:1_floorplan.odb gpl:2_gpl.odb place:3_place.odb cts:4_cts.odb \
-  grt:5_1_grt.odb route:5_2_route.odb final:6_final.odb gds:6_final.gds
+  grt:5_1_grt.odb route:5_2_route.odb eco:5_3_eco.odb final:6_final.odb \
+  gds:6_final.gds
 $(foreach stage,$(PNR_STAGES),$(eval lane-$(word 1,$(subst :, ,$(stage))): $(LANE_PNR)/$(word 2,$(subst :, ,$(stage)))))
 $(foreach stage,$(PNR_STAGES),$(eval top-$(word 1,$(subst :, ,$(stage))): $(TOP_PNR)/$(word 2,$(subst :, ,$(stage)))))
 

@@ -21,3 +21,8 @@ top_07,tic_top,final (sign-off slew failed),23.6,144.8,0,18.7,0,0,2645.3,55.6,to
 signoff_04_lane,tic_lane,sign-off,41.8,117.3,0,13.6,0,0,1372.2,52.1,signoff_04_limits_update.rst
 signoff_04_top,tic_top,sign-off,43.0,157.9,0,14.0,0,0,2631.2,55.9,signoff_04_limits_update.rst
 top_08,tic_top,final,57.0,154.9,0,14.8,0,0,2647.7,55.6,top_08_scan_enable_tree.rst
+lane_07_trial_route,tic_lane,route (trial: hold margin -25 ps and 4 cells to RVT),-25.8,156.6,-53.4,-18.8,0,0,1339.3,50.4,lane_07_eco_stage.rst
+lane_07_trial_eco,tic_lane,eco,19.5,86.9,0,20.2,0,0,1398.3,52.6,lane_07_eco_stage.rst
+lane_07_trial_route_signoff,tic_lane,sign-off slack and electrical (slack failed),-18.8,157.4,,-20.4,,,,,lane_07_eco_stage.rst
+lane_07_trial_eco_signoff,tic_lane,sign-off slack and electrical,26.3,87.7,,20.3,,,,,lane_07_eco_stage.rst
+lane_07_eco,tic_lane,eco (nothing to fix),34.6,114.7,0,14.6,0,0,1384.5,52.1,lane_07_eco_stage.rst

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/checks.tcl
 source $settings_dir/finish.tcl
 
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
