@@ -48,16 +48,23 @@ clean:
 # the project's own checks.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-lane signoff-top ci ci-function ci-lane ci-top ci-early
+.PHONY: signoff signoff-lane signoff-top release ci ci-function ci-lane ci-top ci-early
 signoff: signoff-lane signoff-top
 	$(MAKE) checks
 
 signoff-lane: lane
-	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane
+	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_lane
 
 signoff-top: top signoff-lane
-	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top
+	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top
+
+# RELEASE
+# The release bars at each level, on the build that `make signoff` left.
+release:
+	signoff run signoff/tic_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane_release
+	signoff run signoff/tic_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_release
 
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the model's and the checks' own tests,
@@ -86,26 +93,102 @@ ci-early: pnr-ci synth-top
 	signoff run signoff/tic_top.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_early
 
 # HAND-OFF
-# The views that chip integration takes: GDS, abstract, timing views, pin
-# order, netlists, parasitics and the constraints of every mode.
+# The views that chip integration takes, from the final layout of each level:
+# GDS, abstract, netlist, Liberty and parasitics at each corner, the
+# constraints of every mode and the lane's pin order, with a manifest.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func_a func_b shift
+HANDOFF_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# $(call handoff_names,level)
+handoff_names = $(addprefix $(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_NAMES := $(call handoff_names,tic_lane) tic_lane/tic_lane_pins.csv $(call handoff_names,tic_top)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
+
+# The run that made each file: the log of its stage in the layout folder.
+# $(call handoff_sources,level,layout folder)
+handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_final.log \
+  $(1)/$(1).v=$(2)/logs/6_final.log \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(2)/logs/views_$(corner).log) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/logs/6_final.log) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=$(2)/logs/handoff_$(mode).log)
+HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
+  tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log $(call handoff_sources,tic_top,$(TOP_PNR))
+
+# The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
+handoff_cell_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
+
+HANDOFF_NOTES := \
+  --note "Times are in ps and capacitances in fF, as in the ASAP7 libraries." \
+  --note "The three SPEF files of a level are one extraction with the kit's single rule set, copied once for each corner, so their checksums are equal." \
+  --note "Each Liberty view was written in a session of its own corner, from constraints that define every clock with no case analysis and no driving cell." \
+  --note "Each SDC was written by OpenSTA's write_sdc in openroad, which runs the same branch of the port budget helper as sign-off, from the final DEF and SPEF at the slow corner. It names no file, and it was read back in a fresh sta session against the delivered netlist at the slow and the fast corner with no warning." \
+  --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
+  --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates."
+
+define handoff_copy
+@mkdir -p $(@D)
+cp $< $@
+endef
+
+# $(1) level, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	$$(handoff_copy)
+
+# The final stage writes the SPEF beside its database.
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb
+	@mkdir -p $$(@D)
+	test -s $(2)/6_final.spef
+	cp $(2)/6_final.spef $$@
+
+# Each mode's constraints, written out from a session that read them and
+# then read back in a fresh one. A copy stays in the layout folder when the
+# check fails.
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
+  $(subst CORNER,fast,$(3)) $(wildcard constraints/$(1)/*.sdc) flow/scripts/export_sdc.tcl flow/scripts/check_sdc.py
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) $$* constraints"
+	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath constraints/$(1)) \
+	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* SDC_OUT=$(abspath $(2))/handoff_$$*.sdc \
+	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit $(FLOW_DIR)/scripts/export_sdc.tcl \
+	  > $(2)/logs/handoff_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$$*.log; exit 1; }
+	python3 flow/scripts/check_sdc.py $(2)/handoff_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	  --liberty slow $$(call handoff_cell_libs,SS) $(subst CORNER,slow,$(3)) \
+	  --liberty fast $$(call handoff_cell_libs,FF) $(subst CORNER,fast,$(3)) \
+	  --work $(2)/logs/handoff_$$* | tee -a $(2)/logs/handoff_$$*.log
+	cp $(2)/handoff_$$*.sdc $$@
+endef
+
+$(eval $(call handoff_level,tic_lane,$(LANE_PNR),))
+$(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS)))
+
+$(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/pin_order.py $< --out $@
+
+# Files left from an earlier hand-off are removed, and the manifest fails on
+# any view that is missing or empty.
 .PHONY: handoff
-handoff: lane top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tic_lane $(HANDOFF)/tic_top
-	cp $(LANE_PNR)/6_final.gds $(HANDOFF)/tic_lane/tic_lane.gds
-	cp $(LANE_PNR)/6_final.v $(HANDOFF)/tic_lane/tic_lane.v
-	cp $(LANE_PNR)/6_final.spef $(HANDOFF)/tic_lane/tic_lane.spef
-	cp $(LANE_VIEWS) $(HANDOFF)/tic_lane/
-	python3 flow/scripts/pin_order.py $(LANE_PNR)/tic_lane.lef --out $(HANDOFF)/tic_lane/tic_lane_pins.csv
-	cp -r constraints/tic_lane $(HANDOFF)/tic_lane/constraints
-	cp $(TOP_PNR)/6_final.gds $(HANDOFF)/tic_top/tic_top.gds
-	cp $(TOP_PNR)/6_final.v $(HANDOFF)/tic_top/tic_top.v
-	cp $(TOP_PNR)/6_final.spef $(HANDOFF)/tic_top/tic_top.spef
-	cp $(TOP_PNR)/tic_top.lef $(HANDOFF)/tic_top/
-	cp -r constraints/tic_top $(HANDOFF)/tic_top/constraints
-	@ls -R $(HANDOFF)
+handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
+	find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES),-not -path '$(file)') -delete
+	find $(HANDOFF) -mindepth 1 -type d -empty -delete
+	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
+	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
+	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top \
+	  $(HANDOFF_NOTES)
+	@cat $(HANDOFF)/MANIFEST.txt
 
 # FLOORPLAN PICTURES
 # doc/images/tic_lane.png and tic_top.png are generated by this target from

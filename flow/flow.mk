@@ -6,7 +6,10 @@ PNR_THREADS ?= 4
 PNR_TIME_LIMIT ?= 3h
 PYTHON_EXE ?= python3
 FLOW_DIR := flow
-FLOW_SCRIPTS := $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+# The timing views and the exported constraints are written from the final
+# database alone, so their scripts are no input of the layout stages.
+VIEW_SCRIPTS := $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/export_sdc.tcl
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -15,6 +18,7 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 LANE_PNR = $(BUILD)/tic_lane/pnr
 TOP_PNR = $(BUILD)/tic_top/pnr
 LANE_VIEWS = $(LANE_PNR)/tic_lane.lef $(foreach corner,slow typical fast,$(LANE_PNR)/tic_lane_$(corner).lib)
+TOP_VIEWS = $(TOP_PNR)/tic_top.lef $(foreach corner,slow typical fast,$(TOP_PNR)/tic_top_$(corner).lib)
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # A stage runs in a session of its own, from the checkpoint of the stage
@@ -37,7 +41,8 @@ endef
 # $(1) design, $(2) extra prerequisites of the floorplan, $(3) macro LEFs, $(4) macro GDS, $(5) empty cells
 define pnr_design
 $(1)_PNR = $(BUILD)/$(1)/pnr
-$(1)_DEPENDS = $(FLOW_SCRIPTS) $(PNR_HOOKS) $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints/$(1)/*.sdc)
+$(1)_DEPENDS = $(FLOW_SCRIPTS) $(PNR_HOOKS) $(filter-out %/views.tcl,$(wildcard $(FLOW_DIR)/$(1)/*.tcl)) \
+  $(wildcard constraints/$(1)/*.sdc)
 
 $$($(1)_PNR)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_DEPENDS) $(2)
 	$$(call pnr_stage,$(1),1_floorplan,floorplan)
@@ -58,7 +63,7 @@ $$($(1)_PNR)/6_final.odb: $$($(1)_PNR)/5_3_eco.odb
 $$($(1)_PNR)/6_final.def $$($(1)_PNR)/6_final.v $$($(1)_PNR)/$(1).lef: $$($(1)_PNR)/6_final.odb
 	@test -s $$@
 
-$$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl
+$$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/$(1)/views.tcl
 	$$(call pnr_stage,$(1),views_$$*,views,$$*)
 
 $$($(1)_PNR)/6_final.gds: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/merge_gds.py $(4)
@@ -86,6 +91,7 @@ $(foreach stage,$(PNR_STAGES),$(eval lane-$(word 1,$(subst :, ,$(stage))): $(LAN
 $(foreach stage,$(PNR_STAGES),$(eval top-$(word 1,$(subst :, ,$(stage))): $(TOP_PNR)/$(word 2,$(subst :, ,$(stage)))))
 
 lane-views: $(LANE_VIEWS)
+top-views: $(TOP_VIEWS)
 lane-picture: $(BUILD)/tic_lane/tic_lane.png
 top-picture: $(BUILD)/tic_top/tic_top.png
 lane: lane-gds lane-views lane-picture
@@ -96,4 +102,4 @@ pnr: lane top
 pnr-ci: lane-gpl
 
 .PHONY: $(foreach stage,$(PNR_STAGES),lane-$(word 1,$(subst :, ,$(stage))) top-$(word 1,$(subst :, ,$(stage)))) \
-  lane-views lane-picture top-picture lane top pnr pnr-ci
+  lane-views top-views lane-picture top-picture lane top pnr pnr-ci

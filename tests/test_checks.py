@@ -439,3 +439,108 @@ def test_latency_fails_at_14_cycles(tmp_path):
     code, out = latency("pipe14.v", tmp_path)
     assert code == 1, out
     assert "FAIL latency: 14 cycles" in out
+
+
+# HAND-OFF CONSTRAINTS AND MANIFEST
+
+HANDOFF = CASES / "handoff"
+KIT_LIB = PLATFORM / "lib" / "NLDM"
+
+
+def check_sdc(tmp_path, sdc, netlist="mini.v", timer="sta"):
+    script = ROOT / "flow" / "scripts" / "check_sdc.py"
+    result = subprocess.run([sys.executable, str(script), str(HANDOFF / sdc), "--top", "handoff_mini",
+                             "--netlist", str(HANDOFF / netlist),
+                             "--liberty", "slow", str(KIT_LIB / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"),
+                             str(KIT_LIB / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"),
+                             "--liberty", "fast", str(KIT_LIB / "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"),
+                             str(KIT_LIB / "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"),
+                             "--timer", timer, "--work", str(tmp_path / "sdc")],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_check_sdc_passes_on_plain_constraints(tmp_path):
+    code, out = check_sdc(tmp_path, "good.sdc")
+    assert code == 0, out
+    assert "PASS check_sdc good.sdc read back at slow: 1 clocks" in out
+    assert "PASS check_sdc good.sdc read back at fast: 1 clocks" in out
+
+
+@pytest.mark.parametrize("sdc, item", [
+    ("unmatched.sdc", "pin 'u_core.gate/ENA' not found"),
+    ("machine_path.sdc", "line 5 names a path: /opt/tools/port_budgets.tcl"),
+    ("library_comment.sdc", "line 1 names a file name: asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"),
+    ("no_clock.sdc", "the file defines no clock"),
+])
+def test_check_sdc_fails_on_bad_constraints(tmp_path, sdc, item):
+    code, out = check_sdc(tmp_path, sdc)
+    assert code == 1, out
+    assert item in out
+    assert f"FAIL check_sdc {sdc}:" in out
+
+
+def test_check_sdc_fails_on_unlinked_netlist(tmp_path):
+    code, out = check_sdc(tmp_path, "good.sdc", netlist="mini_unknown_cell.v")
+    assert code == 1, out
+    assert "link: Warning" in out or "the netlist did not link" in out
+
+
+def test_check_sdc_fails_on_stopped_timer(tmp_path):
+    code, out = check_sdc(tmp_path, "good.sdc", timer=f"{sys.executable} {HANDOFF / 'stopping_timer.py'}")
+    assert code == 1, out
+    assert "the timer ended (0) before the end of the file" in out
+
+
+def test_check_sdc_fails_without_timer(tmp_path):
+    code, out = check_sdc(tmp_path, "good.sdc", timer="no_such_timer")
+    assert code == 1, out
+    assert "no timer 'no_such_timer' on this machine" in out
+
+
+def manifest(tmp_path, *extra):
+    script = ROOT / "flow" / "scripts" / "manifest.py"
+    log = tmp_path / "stage.log"
+    log.write_text("time 6_final: 1 s\n")
+    result = subprocess.run([sys.executable, str(script), "--root", str(tmp_path / "handoff"),
+                             "--out", str(tmp_path / "handoff" / "MANIFEST.txt"), "--repo", str(ROOT),
+                             "--file", "lane/lane.v", str(log), "--file", "lane/lane.lef", str(log),
+                             "--signoff", "lane", str(tmp_path / "no_signoff"), *extra],
+                            capture_output=True, text=True, cwd=ROOT, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def handoff_folder(tmp_path, lef="MACRO lane\n"):
+    folder = tmp_path / "handoff" / "lane"
+    folder.mkdir(parents=True)
+    (folder / "lane.v").write_text("module lane;\nendmodule\n")
+    (folder / "lane.lef").write_text(lef)
+    return folder
+
+
+def test_manifest_lists_every_view(tmp_path):
+    handoff_folder(tmp_path)
+    code, out = manifest(tmp_path, "--note", "One extraction for every corner.")
+    assert code == 0, out
+    text = (tmp_path / "handoff" / "MANIFEST.txt").read_text()
+    assert "lane/lane.v" in text and "lane/lane.lef" in text
+    assert "lane: no sign-off run in this build" in text
+    assert "- One extraction for every corner." in text
+
+
+def test_manifest_fails_on_empty_view(tmp_path):
+    handoff_folder(tmp_path, lef="")
+    code, out = manifest(tmp_path)
+    assert code == 1, out
+    assert "FAIL manifest: lane/lane.lef is empty" in out
+    assert not (tmp_path / "handoff" / "MANIFEST.txt").exists()
+
+
+def test_manifest_fails_on_missing_and_unlisted_views(tmp_path):
+    folder = handoff_folder(tmp_path)
+    (folder / "lane.v").unlink()
+    (folder / "lane_old.lib").write_text("library (old) {}\n")
+    code, out = manifest(tmp_path)
+    assert code == 1, out
+    assert "FAIL manifest: lane/lane.v is missing" in out
+    assert "FAIL manifest: lane/lane_old.lib is not a listed view" in out

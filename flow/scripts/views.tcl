@@ -7,10 +7,10 @@ read_liberty_corners $corner
 read_db $results/6_final.odb
 
 # CONSTRAINTS
-# Every clock of the lane is defined and propagated with no case analysis, so
+# Every clock of the level is defined and propagated with no case analysis, so
 # the view carries arcs of each. No driving cell is set, or its delay would
 # be counted into every arc.
-set file $results/views.sdc
+set file $results/views_$corner.sdc
 set out [open $file w]
 foreach {clock period} $view_clocks {
   puts $out "create_clock -name $clock -period $period \[get_ports $clock\]"
@@ -18,6 +18,12 @@ foreach {clock period} $view_clocks {
 puts $out "set_propagated_clock \[all_clocks\]"
 puts $out "set_timing_derate -early [expr {1 - $view_derate}]"
 puts $out "set_timing_derate -late [expr {1 + $view_derate}]"
+if {[info exists view_cell_derates]} {
+  foreach {cells derate} $view_cell_derates {
+    puts $out "set_timing_derate -early [expr {1 - $derate}] -cell_delay \[get_lib_cells {$cells}\]"
+    puts $out "set_timing_derate -late [expr {1 + $derate}] -cell_delay \[get_lib_cells {$cells}\]"
+  }
+}
 puts $out "set_load $view_output_load \[all_outputs\]"
 close $out
 read_sdc -mode views $file

@@ -1,0 +1,9 @@
+# CLOCKS
+set view_clocks {clk_a 1000 clk_b 1250 cfg_clk 20000 scan_clk 10000}
+set view_output_load 0
+
+# DERATES
+# The top's arcs carry the same on-chip variation as its sign-off, and the
+# SRAMs, which have one view for every corner, take 10% each way.
+set view_derate 0.05
+set view_cell_derates {{*/fakeram_256x128 */fakeram7_128x64} 0.10}
