@@ -480,6 +480,15 @@ What the views leave out
   the project's flat timing check times the whole block flat (both on the
   sign-off 04 build). The top's timing views were added after sign-off 04,
   and no sign-off run has read them.
+* The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
+  so OpenSTA passes no clock through a gate whose enable is held at 1 (the
+  port's clock select in ``func_a`` and ``func_b``, the scan clock gates in
+  ``shift``). The delivered SDC files were written from a session that read
+  the gate without that condition, so those registers' ports have reference
+  pins. A timer that reads the stock Liberty leaves the registers behind such
+  a gate unclocked: on the top's ``func_a`` constraints, ``sta`` found 202
+  unconstrained endpoints with it and 24 without it. The sign-off command
+  times these registers.
 * The hand-off holds no test patterns. The chains were checked by shift
   simulation only (see Test).
 
