@@ -18,16 +18,16 @@ tic_lane,wire_length_um,32364.3
 tic_top,bench_cycles,4096
 tic_top,bench_latency_cycles,14
 tic_top,bench_samples_per_cycle,8
-tic_top,cell_area_um2,2631.24
+tic_top,cell_area_um2,2457.33
 tic_top,core_area_um2,56745.4
 tic_top,die_area_um2,59038.5
 tic_top,excepted_endpoints,620
 tic_top,exceptions,60
-tic_top,hold_slack_ns,0.013965
+tic_top,hold_slack_ns,0.013494
 tic_top,max_delays_ns,6.3
 tic_top,period_ns,1
-tic_top,power_mw,91.2927
-tic_top,setup_slack_ns,0.04296
+tic_top,power_mw,91.0721
+tic_top,setup_slack_ns,0.06888
 tic_top,synth_cells,11281
 tic_top,timed_endpoints,18987
-tic_top,wire_length_um,466719
+tic_top,wire_length_um,464458
