@@ -158,8 +158,8 @@ work after sign-off 03).
        the clock mux rise and fall at different speeds.
      - The check simulates the routed netlists of both levels from SDF at the
        slow and the fast corner. The narrowest pulse is the steady low phase
-       of ``clk_a`` behind the join, 454.4 ps at the slow corner, so the
-       margin is 4.4 ps.
+       of ``clk_a`` behind the join, 450.6 ps at the slow corner in sign-off
+       05 (454.4 ps in sign-off 04), so the margin is 0.6 ps.
      - Mode-switch check, and its tests on a missing SDF cell and a late join
        edge.
    * - C2
@@ -167,7 +167,7 @@ work after sign-off 03).
      - moderate
      - Mode B reaches every flop through the other side of each mux.
      - Flat timing gives both modes at both corners. The worst insertion is at
-       the mux flops themselves (463.1 ps in A, 458.6 ps in B).
+       the mux flops themselves (479.6 ps in A, 518.2 ps in B, sign-off 05).
      - Flat-timing check and its tests.
    * - C3
      - Scan links between the port's and the core's trees need hold cells

@@ -9,9 +9,9 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-Every figure here comes from sign-off 04, the sign-off runs of both levels on
-a clean checkout of commit 733c491 (``make lane``, ``make top``, then the
-sign-off command at each level), or from the project's own checks
+Every figure here comes from sign-off 05, the release build of release 1.0
+(``make signoff`` on a clean checkout of bd22d7f, whose recorded figures are
+commit a84ff20), or from the project's own checks
 (``make checks``) on that same build, unless another run is named.
 
 Outline and pins
@@ -81,7 +81,7 @@ Layers over the block
 ---------------------
 
 The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
-and M8 and M9 carry only the top's supply grid (sign-off 04 routing check: no
+and M8 and M9 carry only the top's supply grid (sign-off 05 routing check: no
 net above M7 in the top, none above M6 in the lane). The abstract
 ``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
 no wire across the block on any of those layers. Only the Pad layer above M9
@@ -176,16 +176,16 @@ Both analyses are static and take ideal supplies at the level's own pins.
      - 4.30 mW, its own workload run, over its 12 M6 pin shapes of each net
    * - ``tic_top``
      - 2%
-     - 0.780% (5.46 mV)
-     - 0.790% (5.53 mV)
-     - 91.29 mW, lanes and SRAMs included, over its 7 M9 pin shapes of each net
+     - 0.78% (5.45 mV)
+     - 0.79% (5.52 mV)
+     - 91.07 mW, lanes and SRAMs included, over its 7 M9 pin shapes of each net
    * - sum
      - 3%
      - 0.89%
      - 0.88%
      -
 
-The figures are those of the sign-off command's IR check in sign-off 04. The
+The figures are those of the sign-off command's IR check in sign-off 05. The
 worst point of the top is at the supply pins of coefficient store A
 (``u_cal.u_coef_a.u_ram``). The drop in the chip's own grid up to the M9
 straps is not in these analyses. No file of the project gives the chip a
@@ -222,13 +222,13 @@ Clocks
 Nine glitch-free muxes, one in the top and one in each lane, choose between
 ``clk_a`` and ``clk_b``. Their own flops run on both clocks in every mode, so
 both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
-stopped clock. In flat timing of the sign-off 04 build at the slow corner
+stopped clock. In flat timing of the sign-off 05 build at the slow corner
 (late arrivals, with the 5% derate), the clock reaches the flops of the top
-and the lanes 418.0 to 454.7 ps after its port, and the mux flops at most
-463.1 ps (mode A) and 458.6 ps (mode B) after it. Taking the worse of the
-slow and the fast corner, the skew within a lane is 11.4 ps in both modes,
-and between the top's and the lanes' flops 26.7 ps (mode A) and 22.6 ps
-(mode B).
+and the lanes 428.6 to 479.6 ps after its port in mode A and 474.0 to
+518.2 ps in mode B, the latest at the lanes' mux flops. Taking the worse of
+the slow and the fast corner, the skew within a lane is 11.4 ps in both
+modes, and between the top's and the lanes' flops 42.6 ps (mode A) and
+27.5 ps (mode B).
 
 Resets
 ------
@@ -270,10 +270,10 @@ mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
 ``RUN``.
 
 Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
-The timed mode-switch check (commit 26ede49, on routed netlists identical to
-those of sign-off 04, with SDF) found no pulse under 450 ps at any mux
-output in 14 scenarios at each corner. The narrowest pulse is 454.4 ps at the
-slow corner and 480.2 ps at the fast corner.
+The timed mode-switch check on the routed netlists of sign-off 05, with SDF,
+found no pulse under 450 ps at any mux output in 14 scenarios at each
+corner. The narrowest pulse is 450.6 ps at the slow corner (the low phase
+of ``clk_a`` at lane 5's mux) and 477.8 ps at the fast corner.
 
 Latency
 -------
@@ -369,7 +369,7 @@ its register, up to 300 um of spine and up to 100 ps of skew between top and
 lane, estimated at 490 ps and 430 ps.
 
 The exceptions are listed below. Each has its reason beside it in the
-constraint files, and in sign-off 04 the sign-off command found none of the
+constraint files, and in sign-off 05 the sign-off command found none of the
 60 in the top and the 30 in the lane without a reason or without a path.
 
 .. list-table::
@@ -478,8 +478,8 @@ What the views leave out
   no output load.
 * The top's sign-off times the lanes through the lane's timing views, and
   the project's flat timing check times the whole block flat (both on the
-  sign-off 04 build). The top's timing views were added after sign-off 04,
-  and no sign-off run has read them.
+  sign-off 05 build). The top's timing views are written by ``make
+  handoff`` from the same build, and no sign-off run has read them.
 * The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
   so OpenSTA passes no clock through a gate whose enable is held at 1 (the
   port's clock select in ``func_a`` and ``func_b``, the scan clock gates in
@@ -497,8 +497,7 @@ Power
 
 The table gives the whole block's power at the sustained workload (the
 bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from the
-RTL simulation without cell delays), from sign-off 04 on a clean checkout of
-733c491. The SRAM figures are estimates: the abstracts have typical views
+RTL simulation without cell delays), from sign-off 05. The SRAM figures are estimates: the abstracts have typical views
 only, and sign-off adds the specification's allowance per macro (8 mW a
 256x128, 2 mW a 128x64, 36 mW in all) to what their Liberty states.
 
@@ -512,7 +511,7 @@ only, and sign-off adds the specification's allowance per macro (8 mW a
      - 34.43
      - 8 x 4.304 mW, the lane's own power run on its routed parasitics
    * - the top's own logic and clock tree
-     - 3.95
+     - 3.73
      - the top's power run
    * - six SRAMs, from their Liberty (estimate)
      - 16.91
@@ -521,7 +520,7 @@ only, and sign-off adds the specification's allowance per macro (8 mW a
      - 36.00
      - power.macro_mw of the top's limits
    * - whole block
-     - 91.29
+     - 91.07
      - the top's power run
 
 Glitch power is left out, because the activity comes from a simulation
@@ -538,7 +537,7 @@ from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops and the reset synchronizers are not in the chains. The
-project's scan shift check shifted every chain of the sign-off 04 netlists
+project's scan shift check shifted every chain of the sign-off 05 netlists
 at 10 ns without cell delays, with no wrong or unknown bit.
 
 With ``test_mode`` high every core clock and the register port's clock is

@@ -26,3 +26,5 @@ lane_07_trial_eco,tic_lane,eco,19.5,86.9,0,20.2,0,0,1398.3,52.6,lane_07_eco_stag
 lane_07_trial_route_signoff,tic_lane,sign-off slack and electrical (slack failed),-18.8,157.4,,-20.4,,,,,lane_07_eco_stage.rst
 lane_07_trial_eco_signoff,tic_lane,sign-off slack and electrical,26.3,87.7,,20.3,,,,,lane_07_eco_stage.rst
 lane_07_eco,tic_lane,eco (nothing to fix),34.6,114.7,0,14.6,0,0,1384.5,52.1,lane_07_eco_stage.rst
+signoff_05_lane,tic_lane,sign-off (release 1.0),41.8,117.3,0,13.6,0,0,1372.2,52.1,signoff_05_release.rst
+signoff_05_top,tic_top,sign-off (release 1.0),68.9,156.0,0,13.5,0,0,2457.3,55.6,signoff_05_release.rst

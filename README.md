@@ -25,91 +25,95 @@ registers and every collision), the design review and the integration notes.
 
 ## Targets and results
 
-Figures are from sign-off 04, the sign-off runs of commit 733c491 on a clean
-checkout (`make lane`, `make top`, then the sign-off command at each level),
-where both levels gave SIGNOFF PASS on the current locked limits, and from
-the project's own checks (`make checks`) on the same build. Its layouts are
-byte for byte those of sign-off 03 (c0537c4). The timed mode-switch check
-came later (26ede49) and ran on layouts identical to these. The runs and
-their records are in `runs/`.
+Figures are from sign-off 05, the release build: `make signoff` on a clean
+checkout of bd22d7f, whose recorded figures make up release 1.0 (a84ff20),
+then `make release` and `make handoff` on the same build. Both levels gave
+SIGNOFF PASS and passed the release bars, and every project check passed.
+The runs and their records are in `runs/` (sign-off 05).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +41.8 ps (`u_coef.skew` to `u_corr.skew_high`), top +43.0 ps (`adc_valid` to `u_in.word`), flat +44.7 ps | sign-off slack; flat timing |
-| setup, SS, func_b (38 ps) | slack >= 0 | lane +117.30 ps (`clk_sel` to `u_clk_mux.a1`), top +157.9 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +157.8 ps | sign-off slack; flat timing |
-| setup, SS, shift (38 ps) | slack >= 0 | lane +117.31 ps (`clk_sel` to `u_clk_mux.a1`), top +157.9 ps (`u_clk_mux.b2` to `u_clk_mux.a1`) | sign-off slack |
-| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +13.6 ps, top +14.0 ps, flat +15.0 ps (FF) | sign-off slack; flat timing |
+| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +41.8 ps (`u_coef.skew` to `u_corr.skew_high`), top +68.9 ps (`u_cal.gen_unit[1].negate` to `u_cal.est_q[58]`), flat +44.7 ps | sign-off slack; flat timing |
+| setup, SS, func_b (38 ps) | slack >= 0 | lane +117.30 ps (`clk_sel` to `u_clk_mux.a1`), top +156.0 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +156.1 ps | sign-off slack; flat timing |
+| setup, SS, shift (38 ps) | slack >= 0 | lane +117.31 ps (`clk_sel` to `u_clk_mux.a1`), top +156.0 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +156.1 ps | sign-off slack; flat timing |
+| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +13.6 ps, top +13.5 ps, flat +13.4 ps (FF) | sign-off slack; flat timing |
 | latency, input port to output port | at most 17 cycles | 14 cycles in both modes, RTL and netlist | bench; latency check |
 | throughput | 8 samples a cycle | 8.0 | bench |
 | clock skew within a lane | 80 ps | func_a 11.4 ps, func_b 11.4 ps (worst of SS and FF) | flat timing |
-| skew between top and lane flops | 100 ps | func_a 26.7 ps, func_b 22.6 ps | flat timing |
-| insertion delay, mode's clock port to any flop | 595 ps | func_a 463.1 ps, func_b 458.6 ps (SS, at the lanes' mux flops) | flat timing |
+| skew between top and lane flops | 100 ps | func_a 42.6 ps, func_b 27.5 ps | flat timing |
+| insertion delay, mode's clock port to any flop | 595 ps | func_a 479.6 ps, func_b 518.2 ps (SS, at the lanes' mux flops) | flat timing |
 | lane utilization | 52% | 49.7% placed, 52.1% after tree and repair | floorplan check; sign-off placement |
 | outline (goal) | lane 2,821 um2, top 59,039 um2 | 2,820.4 um2, 59,038.5 um2 | sign-off goals |
 | top channels | at most 12 um | 7.56 um | floorplan check |
 | SLVT share | at most 25% of cells | lane 0.0%, top 0.0% | SLVT check |
 | static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.11%, top 0.79% | sign-off ir |
-| mode switch under traffic | no pulse under 450 ps | 454.4 ps at SS and 480.2 ps at FF (routed netlists, SDF, 14 scenarios a corner) | timed mode-switch check |
+| mode switch under traffic | no pulse under 450 ps | 450.6 ps at SS (lane 5) and 477.8 ps at FF (routed netlists, SDF, 14 scenarios a corner) | timed mode-switch check |
 | no unknown control output after reset | four-state run | every watched output known by cycle 100 | four-state check |
 | scan shift | every chain | lane 2 x 832, top 16 x 966 to 967 flops intact | scan shift check |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.2% branches, 100% and 95% of mutants; lane 100%, 100%, 100% and 90% | sign-off coverage, mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.5% branches, 100% and 95% of mutants; lane 100%, 100%, 100% and 95% | sign-off coverage, mutants |
 | lane cells | about 8,000 planned, at most 16,000 | 7,705 synthesized at TAPS 39, 8,808 placed | sign-off size, placement |
-| top cells | about 12,000 planned, at most 24,000 | 11,281 synthesized, 19,744 placed | sign-off size, placement |
-| whole-block power at the workload (TT) | | 91.3 mW: lanes 34.4, top logic 4.0, SRAMs 52.9 (estimates) | sign-off power; integration notes |
+| top cells | about 12,000 planned, at most 24,000 | 11,281 synthesized, 18,780 placed (1,265 hold cells) | sign-off size, placement; run record top 08 |
+| whole-block power at the workload (TT) | | 91.1 mW: lanes 34.4, top logic 3.7, SRAMs 52.9 (estimates) | sign-off power; integration notes |
 
 In func_b and shift the worst setup path of each level is the same path, into
 the first flop of side A of the clock mux, which runs on `clk_a` in every
-mode, so the two modes read alike. The worst `clk_b` path in flat timing has
-+182.3 ps. SRAM power, and the timing of every path into or out of an SRAM,
-rests on the kit's typical-only abstract models, so those figures are
-estimates. The top's 91.3 mW counts each lane with its own run's 4.30 mW, and
-the SRAMs with their Liberty figures (16.9 mW) plus the specification's
-allowance (36 mW); the integration notes give the table.
+mode, so the two modes read alike. SRAM power, and the timing of every path
+into or out of an SRAM, rests on the kit's typical-only abstract models, so
+those figures are estimates. The top's 91.1 mW counts each lane with its own
+run's 4.30 mW, and the SRAMs with their Liberty figures (16.9 mW) plus the
+specification's allowance (36 mW); the integration notes give the table.
 
 ## Status
 
+Release 1.0 is commit a84ff20 (tag `v1.0`): the tree of the release build,
+signed off at both levels with nothing open. `signoff/pending` has no row.
+
 Closed:
 
-* Both levels pass the sign-off command in every mode (`func_a`, `func_b`,
-  `shift`) at the slow and fast corners, with extracted parasitics and 5% OCV,
-  on the current locked limits, and every project check passes on the same
-  build.
+* Both levels pass the sign-off command and its release bars in every mode
+  (`func_a`, `func_b`, `shift`) at the slow and fast corners, with extracted
+  parasitics and 5% OCV, on the locked limits, and every project check passes
+  on the same build.
+* The flow has an ECO stage between detailed routing and the final stage. It
+  mended a lane routed with a -25 ps hold margin (setup -25.8 to +19.5 ps,
+  hold -18.8 to +20.2 ps, run record lane 07). On the release build it found
+  nothing to fix at either level.
+* `make handoff` builds every view for chip integration at both levels, with
+  a manifest. The integration notes describe them and how to use them.
+* The top's added cells are cut at their causes: the scan chains cross from
+  the register port's clock tree to the core's once, setup repair touches
+  only failing paths, hold repair may use delay cells, and the scan enable
+  gets its own tree built by location, since the router's timer reads far
+  too little slew on long resistive nets (run records top 07 and 08).
 * RTL freeze is declared at commit eda6eed (the last change to `rtl/`).
   The outlines are: lane die 84.24 x 33.48 um (2,820 um2), core 82.08 x 32.40
-  um; top die 155.52 x 379.62 um (59,039 um2), core 151.20 x 375.30 um. Later RTL
-  changes need a reason from a report, a review or a failing test.
-* The mode switch is simulated on the routed netlists with SDF at both
-  corners; skew and insertion are given for both modes at both corners.
+  um; top die 155.52 x 379.62 um (59,039 um2), core 151.20 x 375.30 um.
 
-Open:
+Open or noted:
 
+* The mode switch has 0.6 ps of margin at the slow corner (454.4 ps in
+  sign-off 04). The narrowest pulse is the low phase of `clk_a` at a lane's
+  mux, shortened by the rise and fall imbalance of the clock gate and the
+  join cell. The lane is unchanged, so the loss comes from the top's new
+  clock tree into the lanes, which was not traced further.
+* The bench's nine runs took 42.6 and 43.2 s in the release run and 35.5 and
+  37.9 s in CI, both with other runs beside them. That is not well under the
+  40 s at which the sign-off command notes a slow bench.
 * The lane is far smaller than first planned: 7,705 cells at the longest
   accepted differentiator (TAPS 39). The specification's planned counts are
   the measured ones, so the whole block has about 90 thousand placed
   instances. TAPS 39 needs a third future word, so the latency is 14 cycles.
-* The top grows from 11,281 synthesized to 19,744 placed cells. The classes
-  and their causes are in run record top 07: about 700 hold cells pad scan
-  links between the register port's and the core's clock trees. A trial that
-  grouped the chains by clock source, limited setup repair to failing paths
-  and used delay cells for hold cut the top to 18,883 cells, but its
-  placement gave the scan enable's tree a net that fails sign-off's slew
-  limit (439 ps against 320, which the router's own estimate reads as 81 ps),
-  so the signed-off layout keeps the old flow.
-* The mode switch's margin is 4.4 ps at the slow corner: the narrowest pulse
-  is the steady low phase of `clk_a`, shortened by the rise and fall
-  imbalance of the clock gate and the join cell.
-* The bench now checks the `test_mode` rule (at the end of the `switch`
-  run) and reads the input words once for all lanes. Its nine runs took
-  30.7 s in a sign-off bench item on a busy machine, against 38 to 39 s in
-  sign-off 04, whose figures come from the bench before this change. The
-  new bench was run by the sign-off's bench and mutants items (CI) only, not
-  by a whole sign-off run with coverage and netlist simulation.
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`:
   a reset synchronizer's first stage in one lane, and the `a2` term of side B
-  of the lane clock mux. The timed mode-switch check does not catch that term
-  either: it shortens the dead time of a switch from 1.69 to 1.07 ns and
-  leaves every pulse unchanged. The `test_mode` term is caught by the new
-  bench check.
+  of the lane clock mux, which the timed mode-switch check does not catch
+  either (it shortens the switch's dead time from 1.69 to 1.07 ns).
+* The router's timer misses slew on long resistive nets. Only sign-off shows
+  such a miss, and the ECO stage cannot see one.
+* The bench changes `test_mode` sooner after the resets fall than the
+  interface note's procedure allows, so it checks a harsher case than the
+  procedure itself.
+* In flat timing the reset bound to the lanes' `rst_n` pins is not a valid
+  endpoint and does not apply; the block-level sign-off times it.
 
 ## Building and testing
 
@@ -121,16 +125,19 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) at both levels, the model's and the project checks' own tests, the
 lane's flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
-`.ci/run` on a clean checkout of 9cbf6b8 with an empty HOME passed in 11.5
-minutes on this machine (11.2 minutes for 733c491, with the project checks
-running beside it).
+`.ci/run` on a clean checkout of e81c3dc with an empty HOME passed in 21.7
+minutes on this machine, with the release build's sign-off running beside
+it (11.5 minutes for 9cbf6b8 with less beside it).
 
     make signoff
 
-rebuilds both levels from a clean checkout to GDS, runs the sign-off command
-at each level and then the project's own checks (`checks/`). `make handoff`
-collects the views for chip integration, and `make lane`, `make top` or a
-single stage (`make lane-cts`, `make top-route`) build parts of the layout.
+rebuilds both levels from a clean checkout to GDS, the ECO stage included,
+runs the sign-off command at each level and then the project's own checks
+(`checks/`). `SIGNOFF_FLAGS=--record` records the figures in
+`runs/signoff.csv`. `make release` then runs the release bars at both levels
+on that build, and `make handoff` writes the views for chip integration to
+`build/handoff` with a manifest. `make lane`, `make top` or a single stage
+(`make lane-cts`, `make top-eco`) build parts of the layout.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the tools that `tools/README.rst` lists for synthesis, layout,
