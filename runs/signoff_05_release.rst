@@ -101,3 +101,19 @@ into the lanes. It was not traced further.
 The bench times are the sign-off command's totals of the nine runs, with the
 top's layout flow and the lane's sign-off running beside them. CI's bench
 items took 35.5 and 37.9 s with this run beside them.
+
+Release bars and hand-off
+-------------------------
+
+``make release`` on the same build, then ``make handoff``:
+
+::
+
+   SIGNOFF PASS tic_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs took 12.5 minutes and 19.5 minutes at 12 jobs, with the
+record check passing against the figures just recorded. ``make handoff``
+wrote the 25 views of both levels and the manifest in 4.4 minutes, and every
+exported SDC read back against the delivered netlist at both corners without
+a warning.
