@@ -112,7 +112,7 @@ Release bars and hand-off
    SIGNOFF PASS tic_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS tic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release runs took 12.5 minutes and 19.5 minutes at 12 jobs, with the
+The release runs took about 13 and 19 minutes at 12 jobs, with the
 record check passing against the figures just recorded. ``make handoff``
 wrote the 25 views of both levels and the manifest in 4.4 minutes, and every
 exported SDC read back against the delivered netlist at both corners without
