@@ -66,7 +66,10 @@ specification's allowance (36 mW); the integration notes give the table.
 ## Status
 
 Release 1.0 is commit a84ff20 (tag `v1.0`): the tree of the release build,
-signed off at both levels with nothing open. `signoff/pending` has no row.
+signed off at both levels with nothing open. `signoff/pending` was empty
+there. After the release it gained one row of the project's own,
+`bench_time`, which the sign-off command does not judge: the bench's time
+is not yet well under 40 s (below).
 
 Closed:
 
@@ -96,9 +99,10 @@ Open or noted:
   mux, shortened by the rise and fall imbalance of the clock gate and the
   join cell. The lane is unchanged, so the loss comes from the top's new
   clock tree into the lanes, which was not traced further.
-* The bench's nine runs took 42.6 and 43.2 s in the release run and 35.5 and
-  37.9 s in CI, both with other runs beside them. That is not well under the
-  40 s at which the sign-off command notes a slow bench.
+* The bench's nine runs took 42.6 and 43.2 s in the release run and 38.5
+  and 46.4 s in CI on c6e5cb2, with the sign-off call's other items beside
+  them. That is not well under the 40 s at which the sign-off command notes
+  a slow bench (row `bench_time` in `signoff/pending`).
 * The lane is far smaller than first planned: 7,705 cells at the longest
   accepted differentiator (TAPS 39). The specification's planned counts are
   the measured ones, so the whole block has about 90 thousand placed
@@ -125,9 +129,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) at both levels, the model's and the project checks' own tests, the
 lane's flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
-`.ci/run` on a clean checkout of e81c3dc with an empty HOME passed in 21.7
-minutes on this machine, with the release build's sign-off running beside
-it (11.5 minutes for 9cbf6b8 with less beside it).
+`.ci/run` on a clean checkout of c6e5cb2 with an empty HOME passed in 13.2
+minutes on this machine with nothing else running (21.7 minutes for e81c3dc
+with the release build's sign-off beside it).
 
     make signoff
 
