@@ -38,7 +38,8 @@ RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing \
-  check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-latency check-tests
+  check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-latency check-tests \
+  duty-cycle
 
 checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop \
   check-latency
@@ -71,6 +72,11 @@ check-floorplan-top:
 	  --nonscan-scope u_clk_mux u_rst_sync u_cfg_clk_mux u_cfg_rst_sync \
 	  --macro-pins fakeram_256x128 west \
 	  --channel-max 12 --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
+	  $(foreach k,1 2 3 4 5 6 7,--channel-required u_lane$(k) u_lane$(word $(k),0 1 2 3 4 5 6)) \
+	  --channel-required 'u_cap.u_cap*.u_ram' 'u_lane*' \
+	  $(foreach k,1 2 3,--channel-required u_cap.u_cap$(k).u_ram u_cap.u_cap$(word $(k),0 1 2).u_ram) \
+	  --channel-required 'u_cal.u_coef_*.u_ram' u_lane0 \
+	  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram \
 	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta'
 
 # SLVT SHARE
@@ -114,6 +120,24 @@ check-flat-timing:
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
 	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
 	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
+
+# DUTY CYCLE
+# Rise and fall arrivals of clk_a and clk_b from their ports to each of the
+# nine muxes, on the layouts and parasitics of the flat timing check, one
+# timer session per corner. It shows which stages narrow the phases that the
+# timed mode-switch check measures, and is not part of the checks.
+DUTY_DIR ?= $(CHECKS_OUT)/duty_cycle
+
+duty-cycle:
+	mkdir -p $(FLAT_DIR)
+	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),)
+	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
+	$(CHECKS_PYTHON) checks/duty_cycle.py \
+	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
+	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
+	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
+	  --sdc checks/duty_cycle.sdc --macro-liberty $(RAM_LIBS) --mux-scope u_clk_mux \
+	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(DUTY_DIR)
 
 # SCAN SHIFT
 check-scan: check-scan-lane check-scan-top

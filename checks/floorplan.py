@@ -263,6 +263,105 @@ def check_channels(report, design, library, args):
         report.line(order == args.block_order, "block_order", ", ".join(order))
 
 
+def facing_pairs(blocks):
+    """Channels as (gap, first, relation, second) and overlaps, in DEF units."""
+    channels = []
+    overlaps = []
+    for index, (name_a, a) in enumerate(blocks):
+        for name_b, b in blocks[index + 1:]:
+            x_low, x_high = max(a[0], b[0]), min(a[2], b[2])
+            y_low, y_high = max(a[1], b[1]), min(a[3], b[3])
+            if x_high > x_low and y_high > y_low:
+                overlaps.append(f"{name_a} and {name_b}")
+                continue
+            if x_high > x_low:
+                (north, upper), (south, lower) = sorted([(name_a, a), (name_b, b)], key=lambda p: -p[1][1])
+                space = (x_low, lower[3], x_high, upper[1])
+                gap = upper[1] - lower[3]
+                pair = (north, "north of", south)
+            elif y_high > y_low:
+                (west, left), (east, right) = sorted([(name_a, a), (name_b, b)], key=lambda p: p[1][0])
+                space = (left[2], y_low, right[0], y_high)
+                gap = right[0] - left[2]
+                pair = (west, "west of", east)
+            else:
+                continue
+
+            # Another block anywhere in the space ends the pair's channel, even with part
+            # of the facing edges still open, because a sight line through the gap between
+            # two other blocks would be measured along its length instead of across it.
+            hidden = any(box[0] < space[2] and box[2] > space[0] and box[1] < space[3] and box[3] > space[1]
+                         for name, box in blocks if name not in (name_a, name_b))
+            if not hidden:
+                channels.append((gap, *pair))
+    return channels, overlaps
+
+
+def check_block_channels(report, design, library, args):
+    missing = sorted({c.cell for c in design.components.values() if c.cell not in library.macros})
+    if missing:
+        report.cannot("block_channels", f"no LEF for {', '.join(missing[:5])}, so the hard blocks are unknown")
+        return
+    blocks = []
+    unplaced = []
+    for component in sorted(design.components.values(), key=lambda c: c.name):
+        macro = library.macros[component.cell]
+        if not macro.kind.startswith("BLOCK"):
+            continue
+        if component.status not in ("PLACED", "FIXED", "COVER"):
+            unplaced.append(component.name)
+            continue
+        blocks.append((component.name, footprint(component, macro, design.dbu)))
+    if unplaced or not blocks:
+        report.line(False, "block_channels",
+                    f"{len(unplaced)} blocks are not placed: {', '.join(unplaced[:5])}" if unplaced
+                    else "no hard block is placed")
+        return
+
+    channels, overlaps = facing_pairs(blocks)
+    limit = int(round(args.channel_max * design.dbu)) if args.channel_max is not None else None
+    for gap, first, relation, second in sorted(channels, key=lambda c: (c[1], c[3])):
+        over = f", over {args.channel_max:g} um" if limit is not None and gap > limit else ""
+        print(f"channel {first} {relation} {second}: {design.um(gap):.2f} um{over}")
+    report.line(not overlaps, "block_overlap",
+                f"{'; '.join(overlaps)} overlap" if overlaps
+                else f"no two of the {len(blocks)} blocks overlap")
+
+    if limit is not None:
+        wide = sorted((c for c in channels if c[0] > limit), reverse=True)
+        widths = [gap for gap, *_ in channels]
+        text = f"{len(channels)} channels between {len(blocks)} blocks"
+        if wide:
+            text = (f"{len(wide)} of the {text} are over {args.channel_max:g} um: "
+                    + "; ".join(f"{first} {relation} {second} {design.um(gap):.2f}"
+                                for gap, first, relation, second in wide))
+        elif channels:
+            text += (f", {design.um(min(widths)):.2f} to {design.um(max(widths)):.2f} um"
+                     f" (at most {args.channel_max:g})")
+        report.line(bool(channels) and not wide, "block_channels", text)
+
+    neighbours = {name: [] for name, _ in blocks}
+    for _, first, _, second in channels:
+        neighbours[first].append(second)
+        neighbours[second].append(first)
+    for pattern, partner in args.channel_required:
+        label = f"channel_required {pattern} to {partner}"
+        found = [name for name in neighbours if fnmatch.fnmatchcase(name, pattern)]
+        if not found:
+            report.line(False, label, "no placed block matches the first pattern")
+            continue
+        faced = []
+        lonely = []
+        for name in found:
+            partners = [other for other in neighbours[name] if fnmatch.fnmatchcase(other, partner)]
+            if partners:
+                faced.append(f"{name} faces {', '.join(partners)}")
+            else:
+                others = ", ".join(neighbours[name])
+                lonely.append(f"{name} faces no {partner}" + (f", only {others}" if others else " nor any block"))
+        report.line(not lonely, label, "; ".join(lonely or faced))
+
+
 # SCAN CHAINS
 
 class Connectivity:
@@ -470,6 +569,8 @@ def main():
     parser.add_argument("--block", default="tic_lane")
     parser.add_argument("--block-order", nargs="*")
     parser.add_argument("--channel-max", type=float)
+    parser.add_argument("--channel-required", nargs=2, action="append", default=[], metavar=("BLOCK", "PARTNER"),
+                        help="every placed block matching BLOCK must face one matching PARTNER across a channel")
     parser.add_argument("--chains", type=int)
     parser.add_argument("--scan-in", default="scan_in*")
     parser.add_argument("--scan-out", default="scan_out*")
@@ -509,6 +610,8 @@ def main():
         steps.append(("macro_pins", lambda: check_macro_pins(report, design, library, args)))
     if args.channel_max is not None:
         steps.append(("channels", lambda: check_channels(report, design, library, args)))
+    if args.channel_max is not None or args.channel_required:
+        steps.append(("block_channels", lambda: check_block_channels(report, design, library, args)))
     if args.chains is not None:
         steps.append(("scan", lambda: check_scan(report, design, library, args)))
     for step, run in steps:

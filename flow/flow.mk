@@ -83,6 +83,24 @@ endef
 $(eval $(call pnr_design,tic_lane,,,,))
 $(eval $(call pnr_design,tic_top,$(LANE_VIEWS),$(LANE_PNR)/tic_lane.lef $(SRAM_LEFS),$(LANE_PNR)/6_final.gds,fakeram.*))
 
+# CONGESTION PICTURE
+# Drawn from the guide of the last global route in the build, which it never
+# starts. The regions (um) are the channels of the top's floorplan.
+TOP_CONGESTION_PICTURE = $(BUILD)/tic_top/tic_top_congestion.png
+TOP_CONGESTION_REGIONS ?= --region west_spine 0 10.8 17.28 331.56 \
+  --region east_channel 101.52 2.16 113.42 331.56 --region north_band 0 331.56 132.30 381.24 \
+  --region lane_gaps 17.28 44.28 101.52 51.84 --region lane_gaps 17.28 85.32 101.52 92.88 \
+  --region lane_gaps 17.28 126.36 101.52 133.92 --region lane_gaps 17.28 167.40 101.52 174.96 \
+  --region lane_gaps 17.28 208.44 101.52 216.00 --region lane_gaps 17.28 249.48 101.52 257.04 \
+  --region lane_gaps 17.28 290.52 101.52 298.08
+
+.PHONY: top-congestion
+top-congestion:
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/congestion_picture.py --guide $(TOP_PNR)/reports/5_1_grt.guide \
+	  --def $(TOP_PNR)/4_cts.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(addprefix --lef ,$(LANE_PNR)/tic_lane.lef $(SRAM_LEFS)) --settings $(FLOW_DIR)/tic_top/route.tcl \
+	  $(TOP_CONGESTION_REGIONS) --out $(TOP_CONGESTION_PICTURE)
+
 # TARGETS
 PNR_STAGES = floorplan:1_floorplan.odb gpl:2_gpl.odb place:3_place.odb cts:4_cts.odb \
   grt:5_1_grt.odb route:5_2_route.odb eco:5_3_eco.odb final:6_final.odb \

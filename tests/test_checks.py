@@ -117,6 +117,74 @@ def test_floorplan_fails_on_bad_top(case, item):
     assert item in out
 
 
+# The full top's fourteen blocks, with the channel rules of make check-floorplan-top.
+BLOCK_LEF = [PLATFORM / "lef" / "fakeram_256x128.lef", PLATFORM / "lef" / "fakeram7_128x64.lef",
+             CASES / "tic_lane_outline.lef"]
+LANES = [f"u_lane{k}" for k in range(8)]
+CAPTURE = [f"u_cap.u_cap{k}.u_ram" for k in range(4)]
+CHANNEL_ARGS = ["--channel-max", "12", "--block-order", *LANES]
+for upper, lower in [*zip(LANES, LANES[1:]), *zip(CAPTURE, CAPTURE[1:])]:
+    CHANNEL_ARGS += ["--channel-required", lower, upper]
+CHANNEL_ARGS += ["--channel-required", "u_cap.u_cap*.u_ram", "u_lane*",
+                 "--channel-required", "u_cal.u_coef_*.u_ram", "u_lane0",
+                 "--channel-required", "u_cal.u_coef_a.u_ram", "u_cal.u_coef_b.u_ram"]
+
+
+def top_blocks(case):
+    return run("floorplan.py", "--def", CASES / case, "--lef", *BLOCK_LEF,
+               "--settings", CASES / "top_settings.tcl", *CHANNEL_ARGS)
+
+
+def test_floorplan_passes_on_planned_top_blocks():
+    code, out = top_blocks("top_planned.def")
+    assert code == 0, out
+    assert "PASS block_channels: 23 channels between 14 blocks, 2.16 to 10.80 um (at most 12)" in out
+    assert "channel u_cal.u_coef_b.u_ram north of u_lane0: 7.56 um\n" in out
+    assert "PASS channel_required u_cal.u_coef_*.u_ram to u_lane0: " \
+           "u_cal.u_coef_a.u_ram faces u_lane0; u_cal.u_coef_b.u_ram faces u_lane0" in out
+
+
+# Release 1.0's block placement, taken from its 1_floorplan.def.
+def test_floorplan_fails_on_release_1_0_top_blocks():
+    code, out = top_blocks("top_release_1_0.def")
+    assert code == 1, out
+    assert "PASS channels: 8 tic_lane north to south" in out
+    for line in ["channel u_lane0 west of u_cap.u_cap0.u_ram: 34.56 um, over 12 um",
+                 "channel u_lane7 west of u_cap.u_cap3.u_ram: 34.56 um, over 12 um",
+                 "channel u_cal.u_coef_a.u_ram west of u_cal.u_coef_b.u_ram: 34.77 um, over 12 um",
+                 "channel u_cap.u_cap1.u_ram north of u_cap.u_cap2.u_ram: 26.16 um, over 12 um",
+                 "channel u_cal.u_coef_a.u_ram north of u_lane0: 22.68 um, over 12 um",
+                 "channel u_cal.u_coef_b.u_ram north of u_lane0: 22.68 um, over 12 um",
+                 "channel u_cal.u_coef_b.u_ram west of u_cap.u_cap0.u_ram: 42.41 um, over 12 um",
+                 "channel u_cap.u_cap0.u_ram north of u_cap.u_cap1.u_ram: 2.40 um\n"]:
+        assert line in out
+    assert "FAIL block_channels: 14 of the 23 channels between 14 blocks are over 12 um" in out
+    assert "FAIL floorplan tic_top: 1 items failed (block_channels)" in out
+
+
+def test_floorplan_fails_on_store_away_from_lane_0():
+    code, out = top_blocks("top_store_west.def")
+    assert code == 1, out
+    assert "PASS block_channels" in out
+    assert "FAIL channel_required u_cal.u_coef_*.u_ram to u_lane0: " \
+           "u_cal.u_coef_a.u_ram faces no u_lane0, only u_lane4" in out
+    assert "FAIL channel_required u_cal.u_coef_a.u_ram to u_cal.u_coef_b.u_ram: " \
+           "u_cal.u_coef_a.u_ram faces no u_cal.u_coef_b.u_ram, only u_lane4" in out
+
+
+def test_floorplan_fails_on_overlapping_rams():
+    code, out = top_blocks("top_ram_overlap.def")
+    assert code == 1, out
+    assert "FAIL block_overlap: u_cap.u_cap0.u_ram and u_cap.u_cap1.u_ram overlap" in out
+
+
+def test_floorplan_fails_on_block_without_lef():
+    code, out = run("floorplan.py", "--def", CASES / "top_planned.def", "--lef", *BLOCK_LEF[:2],
+                    "--settings", CASES / "top_settings.tcl", *CHANNEL_ARGS)
+    assert code == 2, out
+    assert "FAIL block_channels: cannot check, no LEF for tic_lane" in out
+
+
 # FLAT TIMING
 
 FLAT = CASES / "flat"
@@ -216,6 +284,60 @@ def test_flat_timing_fails_on_missing_inputs(tmp_path):
     code, out = flat_timing(tmp_path, top_spef="none.spef")
     assert code == 2, out
     assert "FAIL flat_timing: missing inputs" in out
+
+
+# DUTY CYCLE
+
+DUTY = CASES / "duty_cycle"
+
+
+def duty_cycle(tmp_path, *extra, lane="lane.v", top_spef="top.spef"):
+    return run("duty_cycle.py", "--top-netlist", DUTY / "top.v", "--lane-netlist", DUTY / lane,
+               "--top-spef", DUTY / top_spef, "--lane-spef", DUTY / lane.replace(".v", ".spef"),
+               "--lanes", "2", "--flavours", "R", "--out", tmp_path, *extra)
+
+
+def test_duty_cycle_measures_every_stage(tmp_path):
+    code, out = duty_cycle(tmp_path)
+    assert code == 0, out
+    assert "ENA is left free at all 6 gates, SE is held low at 6 of them" in out
+    for clock in ("clk_a", "clk_b"):
+        for corner in ("slow (SS)", "fast (FF)"):
+            rows = re.findall(rf"^{clock}\s+u_lane1\s+([+-][\d.]+|-)\s+([+-][\d.]+)\s+([+-][\d.]+)\s+([+-][\d.]+)\s+"
+                              rf"([+-][\d.]+)\s+[\d.]+ (?:low|high)$", out[out.index(f"{corner}: distortion"):], re.M)
+            assert rows, out
+            top_tree, feed, gate, join, total = map(float, rows[0])
+            assert abs(top_tree + feed + gate + join - total) < 0.25, rows[0]
+    assert "clock paths to each gate, both edges" in out
+
+
+def test_duty_cycle_fails_on_missing_gate(tmp_path):
+    code, out = duty_cycle(tmp_path, "--corners", "slow", lane="lane_renamed.v")
+    assert code == 1, out
+    assert "FAIL duty_cycle slow: no pin: clk_b u_lane0 gate_clk u_lane0/u_clk_mux.u_gate_b/CLK" in out
+    assert "FAIL duty_cycle: slow could not be measured" in out
+    assert "narrowest phase" not in out
+
+
+def test_duty_cycle_fails_without_arrival(tmp_path):
+    code, out = duty_cycle(tmp_path, "--corners", "slow", lane="lane_crossed.v")
+    assert code == 1, out
+    assert "FAIL duty_cycle slow: no arrival of clk_b at u_lane0/u_clk_mux.u_gate_b/GCLK" in out
+    assert "narrowest phase" not in out
+
+
+def test_duty_cycle_fails_on_unparsed_arrival(tmp_path):
+    timer = f"{sys.executable} {DUTY / 'garbling_timer.py'} sta -no_init -exit"
+    code, out = duty_cycle(tmp_path, "--corners", "slow", "--timer", timer)
+    assert code == 1, out
+    assert "FAIL duty_cycle slow: unparsed arrival at u_clk_mux.u_gate_a/GCLK: '(clk_a ^) rise" in out
+
+
+def test_duty_cycle_fails_without_parasitics(tmp_path):
+    code, out = duty_cycle(tmp_path, top_spef="none.spef")
+    assert code == 2, out
+    assert "FAIL duty_cycle: missing inputs" in out
+    assert "none.spef" in out
 
 
 # SCAN SHIFT
@@ -544,3 +666,43 @@ def test_manifest_fails_on_missing_and_unlisted_views(tmp_path):
     assert code == 1, out
     assert "FAIL manifest: lane/lane.v is missing" in out
     assert "FAIL manifest: lane/lane_old.lib is not a listed view" in out
+
+
+# CONGESTION PICTURE
+
+CONGESTION = CASES / "congestion"
+
+
+def congestion_picture(tmp_path, guide, *extra):
+    script = ROOT / "flow" / "scripts" / "congestion_picture.py"
+    result = subprocess.run([sys.executable, str(script), "--guide", str(guide), "--def", str(CONGESTION / "top.def"),
+                             "--tech-lef", str(KIT_LEF[0]), "--lef", str(CONGESTION / "ram_small.lef"),
+                             "--settings", str(CONGESTION / "route.tcl"), "--out", str(tmp_path / "congestion.png"),
+                             *extra],
+                            capture_output=True, text=True, cwd=ROOT, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_congestion_picture_draws_good_guide(tmp_path):
+    code, out = congestion_picture(tmp_path, CONGESTION / "good.guide", "--region", "block", "2.28", "2.28",
+                                   "3.42", "3.42")
+    assert code == 0, out
+    assert "4 nets, 13 boxes, 1 of them on layers outside M2-M7" in out
+    assert re.search(r"0\.00\s+0\.00\s+0\.57\s+0\.57\s+H\s+4\s+33\.8\s+11\.8%", out), out
+    assert re.search(r"block\s+1\s+4\s+5\.6%\s+11\.1%\s+0\.0%\s+0\.0%", out), out
+    assert (tmp_path / "congestion.png").read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
+
+
+def test_congestion_picture_fails_on_unreadable_guide_line(tmp_path):
+    code, out = congestion_picture(tmp_path, CONGESTION / "bad_line.guide")
+    assert code == 1, out
+    assert "bad_line.guide line 7 is not understood: 1140 0 1710 M3" in out
+    assert not (tmp_path / "congestion.png").exists()
+
+
+def test_congestion_picture_fails_on_guide_without_boxes(tmp_path):
+    guide = tmp_path / "empty.guide"
+    guide.write_text("net_a\n(\n)\n")
+    code, out = congestion_picture(tmp_path, guide)
+    assert code == 1, out
+    assert "empty.guide has no guide boxes" in out

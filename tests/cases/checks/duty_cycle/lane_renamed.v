@@ -1,0 +1,23 @@
+module tic_lane (clk_a, clk_b, d, q);
+  input clk_a;
+  input clk_b;
+  input d;
+  output q;
+  wire clk_a_buf;
+  wire clk_b_buf;
+  wire enable_a;
+  wire enable_b;
+  wire gclk_a;
+  wire gclk_b;
+  wire low;
+  wire clk_core;
+  BUFx4_ASAP7_75t_R clkbuf_0_clk_a (.A(clk_a), .Y(clk_a_buf));
+  BUFx4_ASAP7_75t_R clkbuf_0_clk_b (.A(clk_b), .Y(clk_b_buf));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.a2_reg  (.CLK(clk_a_buf), .D(d), .QN(enable_a));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.b2_reg  (.CLK(clk_b_buf), .D(enable_a), .QN(enable_b));
+  TIELOx1_ASAP7_75t_R u_tie (.L(low));
+  ICGx1_ASAP7_75t_R \u_clk_mux.u_gate_a  (.CLK(clk_a_buf), .ENA(enable_a), .SE(low), .GCLK(gclk_a));
+  ICGx1_ASAP7_75t_R \u_clk_mux.u_gate_b_1  (.CLK(clk_b_buf), .ENA(enable_b), .SE(low), .GCLK(gclk_b));
+  OR3x1_ASAP7_75t_R \u_clk_mux.u_join  (.A(gclk_a), .B(gclk_b), .C(low), .Y(clk_core));
+  DFFHQNx1_ASAP7_75t_R u_out_reg (.CLK(clk_core), .D(enable_b), .QN(q));
+endmodule
