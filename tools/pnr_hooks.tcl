@@ -20,3 +20,9 @@ proc tool_options {command} {
   }
   return {}
 }
+
+# laypnr's routability check routes a copy of the placed design and changes
+# nothing, so the layer adjustments in force give the capacity it routes to.
+proc demand_fits_tracks {report} {
+  check_routability -report_file $report
+}
