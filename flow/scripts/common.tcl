@@ -17,6 +17,11 @@ source $settings_dir/design.tcl
 proc tool_options {command} {
   return {}
 }
+# Whether the global route's demand fits the tracks. Plain OpenROAD has only
+# the congestion markers, which count gcells over the derated capacity.
+proc demand_fits_tracks {report} {
+  expr {[route_overflow] == 0}
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

@@ -9,6 +9,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}[tool_options clock_tree_synthesis]
+if {[info exists cts_feed_nets]} {
+  clock_tree_synthesis -clk_nets [get_nets $cts_feed_nets] -root_buf $cts_feed_root -buf_list $cts_feed_cells \
+    {*}[tool_options clock_tree_synthesis]
+}
 detailed_placement
 
 # Port delays count from the mean clock arrival, which the constraints take

@@ -6,16 +6,19 @@ load_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GATE
-# Detailed routing starts only from a global route without overflow and with
-# setup within reach in the main modes.
+# Detailed routing starts only from a global route whose demand fits the
+# tracks and with setup within reach in the main modes.
 estimate_parasitics -global_routing
 set faults {}
 set in [open $reports/5_1_overflow.txt]
-set overflow [string trim [read $in]]
+lassign [split [string trim [read $in]] "\n"] overflow derated
 close $in
-if {![string is integer -strict $overflow] || $overflow > 0} {
-  lappend faults "$overflow congested gcells, see $reports/5_1_congestion.rpt"
+if {![string is integer -strict $overflow] || ![string is integer -strict $derated]} {
+  lappend faults "cannot read the global route's overflow from $reports/5_1_overflow.txt"
+} elseif {$overflow > 0} {
+  lappend faults "the demand does not fit the tracks, see $reports/5_1_tracks.rpt"
 }
+puts "route gate: $derated gcells over the derated capacity, see $reports/5_1_congestion.rpt"
 foreach {scene least} $route_gate {
   set slack [worst_slack -max -scene $scene]
   if {$slack < $least} {

@@ -39,6 +39,21 @@ set die_box [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $co
 initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
+# HELD CELLS
+# The clock muxes keep the cells of the RTL. Upsized by the tree builder, the
+# join fell far slower than it rose and narrowed the clock's low phase.
+set held 0
+foreach inst [$block getInsts] {
+  foreach pattern $held_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+      break
+    }
+  }
+}
+puts "held cells: $held"
+
 # SCAN FLOPS
 scan_swap $block
 

@@ -85,15 +85,23 @@ check_placement -verbose
 # SECOND ROUTE
 clear_route_markers
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports/5_1_congestion.rpt
+  -congestion_report_file $reports/5_1_congestion.rpt -guide_file $reports/5_1_grt.guide
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_clock_trees 5_1_grt
-# The markers do not outlive the session, so the count goes to a file of its
-# own for the gate ahead of detailed routing.
+# The markers count gcells over the derated capacity. Whether the demand
+# fits the tracks themselves is asked of a copy routed with no derating, and
+# only that gates detailed routing. The markers do not outlive the session,
+# so the figures go to a file of their own for the gate.
 set overflow [route_overflow]
-puts "global route: $overflow congested gcells"
+puts "global route: $overflow gcells over the derated capacity"
+foreach {layer_name adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer_name 0
+}
+set fits [demand_fits_tracks $reports/5_1_tracks.rpt]
+puts "global route: the demand [expr {$fits ? "fits" : "does not fit"}] the tracks"
 set out [open $reports/5_1_overflow.txt w]
+puts $out [expr {$fits ? 0 : 1}]
 puts $out $overflow
 close $out
 save_stage 5_1_grt

@@ -11,6 +11,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # drop peaks. A site of padding on each side of them spreads the patch.
 set placement_padding {{FAx1_ASAP7_75t_R FAx1_ASAP7_75t_L} 1}
 
+# CLOCK MUXES
+set held_cells {u_clk_mux.u_gate_* u_clk_mux.u_join}
+
 # CONSTRAINTS
 set sdc_dir $::env(SDC_DIR)
 set modes {func_a func_b shift}

@@ -23,6 +23,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # PLACEMENT
 set placement_padding {}
 
+# CLOCK MUXES
+set held_cells {u_clk_mux.u_gate_* u_clk_mux.u_join u_cfg_clk_mux.u_gate_* u_cfg_clk_mux.u_join}
+
 # CONSTRAINTS
 set sdc_dir $::env(SDC_DIR)
 set modes {func_a func_b shift}

@@ -1,19 +1,19 @@
 # OUTLINE
 # The die follows the data: sample pins and input registers in the west
-# spine, the column of lanes, output registers and capture SRAMs in the east
-# spine, and the register port over a north band.
+# spine, the column of lanes, the east channel with the output registers and
+# capture logic, the capture SRAMs against the east edge, and the register
+# port and calibration engine in a north band over the coefficient stores.
+# Every gap between two hard blocks is a channel of at most 12 um.
 set site_name asap7sc7p5t
 set core_margin {2.16 2.16 2.16 2.16}
 set macro_grid 2.16
 set west_spine 15.12
-set east_spine 51.84
-set north_band 36.72
+set east_channel 11.88
 set south_band 8.64
 set channel 6.48
-set north_channel 8.64
-set capture_gap 25.92
 set stack_gap 2.16
-set store_gap 34.56
+set store_channel 8.64
+set store_gap 10.8
 set router_gcell 0.57
 
 proc master_size {name} {
@@ -24,6 +24,7 @@ proc master_size {name} {
 
 lassign [master_size tic_lane] lane_width lane_height
 lassign [master_size fakeram_256x128] capture_width capture_height
+lassign [master_size fakeram7_128x64] store_width store_height
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tic_lane"} {
@@ -32,28 +33,113 @@ foreach inst [$block getInsts] {
 }
 set lane_pitch [expr {ceil(($lane_height + $channel) / $macro_grid - 1e-6) * $macro_grid}]
 set column_height [expr {$lanes * $lane_pitch - ($lane_pitch - $lane_height)}]
-set stacks_height [expr {4 * $capture_height + 2 * $stack_gap + $capture_gap}]
-set core_width [expr {$west_spine + $lane_width + $east_spine}]
-set core_height [expr {$south_band + max($column_height + $north_band, $stacks_height)}]
+set stacks_height [expr {4 * $capture_height + 3 * $stack_gap}]
+set core_width [expr {$west_spine + $lane_width + $east_channel + $capture_width}]
 
-# The output pins and the gap between the capture stacks share one height,
-# the middle of the column unless the stacks would leave the core.
-set column_middle [expr {$south_band + $column_height / 2}]
-set output_middle [expr {max($stacks_height / 2, min($column_middle, $core_height - $stacks_height / 2))}]
+# NORTH BAND
+# The band is sized from the measured area of the register port and the
+# calibration engine, scan flops included, at a density that routes. Its rows
+# lie beside and above the coefficient stores, which stand a channel above
+# lane 0, and beside the top capture SRAM, which reaches into the band.
+# The netlist is flat and only registers keep their module's name, so a unit
+# is taken as its registers and then every cell whose loads all lie in it.
+proc region_members {prefixes} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match "$prefix.*" [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        break
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $members $name] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$loads && $inside} {
+        dict set members $name $inst
+        set grown 1
+      }
+    }
+  }
+  dict values $members
+}
+
+proc band_cell_area {prefixes} {
+  set block [ord::get_db_block]
+  set members [region_members $prefixes]
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  foreach candidate [scan_candidates $block] {
+    lassign $candidate inst twin inverted
+    if {$inst in $members} {
+      set area [expr {$area - [master_area [$inst getMaster]] + [master_area [[ord::get_db] findMaster $twin]]}]
+    }
+  }
+  return $area
+}
+
+set band_units {u_cal u_regs}
+set band_density 0.40
+set macro_halo {2.16 3.78}
+lassign $macro_halo halo_x halo_y
+set band_cells [band_cell_area $band_units]
+set store_block [expr {(2 * $store_width + $store_gap + 2 * $halo_x) * ($store_channel + $store_height)}]
+set capture_block [expr {($capture_width + $halo_x) * max(0.0, $stacks_height - $south_band - $column_height)}]
+set north_band [expr {($band_cells / $band_density + $store_block + $capture_block) / $core_width + $halo_y}]
+set north_band [expr {max($north_band, $store_channel + $store_height + $halo_y + 4.32)}]
+set north_band [expr {ceil($north_band / $macro_grid - 1e-6) * $macro_grid}]
+puts [format "floorplan: north band %.2f um for %.1f um2 of band cells at %.0f%%" \
+  $north_band $band_cells [expr {100 * $band_density}]]
+set core_height [expr {$south_band + $column_height + $north_band}]
+if {$stacks_height > $core_height} {
+  error "the capture SRAMs need $stacks_height um of the core's $core_height"
+}
 
 # MACROS
 set macro_script $settings_dir/macros.tcl
-set macro_halo {2.16 3.78}
 
 # PINS
 # Samples and clocks enter at the middle of the lane column and corrected
-# samples leave there, so the spines reach every lane alike.
+# samples leave there. The outputs are on M6, so their wires pass over the
+# capture SRAMs, which block M4 and below.
+set column_middle [expr {$south_band + $column_height / 2}]
 set middle [expr {$column_middle / $core_height}]
-set output [expr {$output_middle / $core_height}]
 set pin_plan [list \
   west M4 [list [expr {$middle - 0.12}] [expr {$middle + 0.12}]] \
     {adc_data[0:47] clk_a clk_b rst_n adc_valid adc_data[48:95]} \
-  east M4 [list [expr {$output - 0.03}] [expr {$output + 0.03}]] \
+  east M6 [list [expr {$middle - 0.04}] [expr {$middle + 0.04}]] \
     {cor_data cor_valid} \
   north M5 {0.2 0.8} \
     {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr cfg_wdata cfg_ack cfg_rdata} \

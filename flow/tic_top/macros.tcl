@@ -40,29 +40,30 @@ foreach lane [macros_of tic_lane] {
 }
 
 # CAPTURE BUFFERS
-# Two stacks of two against the east edge, their pins facing west, north and
-# south of the output pins at the middle of the column.
-set middle_y [expr {$core_bottom + $output_middle}]
-set capture_left [expr {floor(($core_right - $capture_width) / $macro_grid) * $macro_grid}]
-lassign [macros_of fakeram_256x128] cap0 cap1 cap2 cap3
-place_on_grid $cap1 $capture_left [expr {$middle_y + $capture_gap / 2}] R0
-place_on_grid $cap0 $capture_left [expr {$middle_y + $capture_gap / 2 + $capture_height + $stack_gap}] R0
-place_on_grid $cap2 $capture_left [expr {$middle_y - $capture_gap / 2 - $capture_height}] R0
-place_on_grid $cap3 $capture_left [expr {$middle_y - $capture_gap / 2 - 2 * $capture_height - $stack_gap}] R0
+# One column against the east edge from the south end, cap0 at the north,
+# pins facing west into the east channel. The corrected samples pass over
+# them to the east pins. Their pins are on M4 alone, so only their height
+# needs the common grid.
+set capture_left [expr {$core_right - $capture_width}]
+set index 0
+foreach capture [lreverse [macros_of fakeram_256x128]] {
+  place_on_grid $capture $capture_left [expr {$core_bottom + $index * ($capture_height + $stack_gap)}] R0 0.001
+  incr index
+}
 
 # COEFFICIENT STORES
-# Both stores stand in the north band over the middle of the lanes, pins
-# facing each other across the calibration logic between them. Their pins
-# are on M4 alone, so only their height needs the common grid. Each pin edge
-# lies on a boundary of the router's gcells, or the gcell that holds the
+# Both stores stand a channel above the east end of lane 0, so that the
+# second faces the top capture SRAM across the east channel. Both face west,
+# the first into the band and the second into the gap between them. Their
+# pins are on M4 alone, so only their height needs the common grid. Each pin
+# edge lies on a boundary of the router's gcells, or the gcell that holds the
 # pins, half inside the macro, has fewer tracks than the pins need.
-lassign [master_size fakeram7_128x64] store_width store_height
-set store_y [expr {$core_top - $store_height - $macro_grid}]
-set centre [expr {$lane_left + $lane_width / 2}]
+set store_y [expr {$lane_top + $store_channel}]
 lassign [macros_of fakeram7_128x64] store_a store_b
-set edge_a [expr {round(($centre - $store_gap / 2) / $router_gcell) * $router_gcell}]
-place_on_grid $store_a [expr {$edge_a - $store_width}] $store_y MY 0.001
-place_on_grid $store_b [expr {round(($centre + $store_gap / 2) / $router_gcell) * $router_gcell}] $store_y R0 0.001
+set edge_b [expr {round(($lane_left + $lane_width - $store_width) / $router_gcell) * $router_gcell}]
+set edge_a [expr {round(($edge_b - $store_gap - $store_width) / $router_gcell) * $router_gcell}]
+place_on_grid $store_a $edge_a $store_y R0 0.001
+place_on_grid $store_b $edge_b $store_y R0 0.001
 
 # REGIONS
 # The register port and the calibration engine are held to the north band
@@ -73,71 +74,18 @@ place_on_grid $store_b [expr {round(($centre + $store_gap / 2) / $router_gcell) 
 # cfg port buffers, and stands off the lanes by a channel in which the
 # spines' wires turn into the band. The region is released before legalization, so that
 # clock and repair buffers may go anywhere.
-proc region_members {prefixes} {
-  set block [ord::get_db_block]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach prefix $prefixes {
-      if {[string match "$prefix.*" [$inst getName]]} {
-        dict set members [$inst getName] $inst
-        break
-      }
-    }
-  }
-  set grown 1
-  while {$grown} {
-    set grown 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $members $name] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set loads 0
-      set inside 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {[llength [$net getBTerms]]} {
-          set inside 0
-        }
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          incr loads
-          if {![dict exists $members [[$load getInst] getName]]} {
-            set inside 0
-          }
-        }
-      }
-      if {$loads && $inside} {
-        dict set members $name $inst
-        set grown 1
-      }
-    }
-  }
-  dict values $members
-}
-
-proc place_region {name prefixes box} {
+proc place_region {name members box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
   odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set members [region_members $prefixes]
   foreach inst $members {
     $region addInst $inst
   }
   puts [format "region: %s holds %d cells in %.2f %.2f %.2f %.2f" $name [llength $members] {*}$box]
 }
 
-lassign $macro_halo halo_x halo_y
-place_region north_band {u_cal u_regs} \
-  [list $core_left [expr {$lane_top + $north_channel}] [expr {$capture_left - $halo_x}] [expr {$core_top - 4.32}]]
+place_region north_band [region_members $band_units] \
+  [list $core_left [expr {$lane_top + $halo_y}] $core_right [expr {$core_top - 4.32}]]

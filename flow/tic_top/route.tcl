@@ -10,7 +10,7 @@ set congestion_iterations 100
 set slew_buffer BUFx4_ASAP7_75t_R
 set slew_margin 0
 set cap_margin 0
-set setup_margin 5
+set setup_margin 25
 set hold_margin 20
 # As at the clock tree, setup repair changes only cells of failing paths.
 set setup_repair_failing_only 1
