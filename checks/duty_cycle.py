@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import re
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from flat_timing import kit_liberty
+from flat_timing import add_session_arguments, kit_liberty, run_timer
 
 HERE = Path(__file__).resolve().parent
 CLOCKS = ("clk_a", "clk_b")
@@ -52,19 +50,7 @@ def run_session(args, corner, out_dir):
            "DUTY_TOP_NETLIST": args.top_netlist, "DUTY_LANE_NETLIST": args.lane_netlist,
            "DUTY_TOP_SPEF": args.top_spef, "DUTY_LANE_SPEF": args.lane_spef, "DUTY_SDC": args.sdc,
            "DUTY_FIGURES": str(figures), "DUTY_PATHS": str(paths)}
-    if figures.exists():
-        figures.unlink()
-    command = args.timer.split() + [str(HERE / "duty_cycle.tcl")]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env={**os.environ, **env}, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout, stdin=subprocess.DEVNULL)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        code = f"a time-out after {args.timeout} s"
-    except OSError as error:
-        code = f"no timer ({error})"
-    lines = figures.read_text().splitlines() if figures.exists() else []
+    code, lines = run_timer(args, "duty_cycle.tcl", env, figures, log)
     return Session(corner, code, lines, log, paths)
 
 
@@ -246,23 +232,8 @@ def report(session, muxes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="tic_top")
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--lane-spef", required=True)
-    parser.add_argument("--top-source", default="extracted parasitics", help="where the top's parasitics come from")
-    parser.add_argument("--lane-source", default="extracted parasitics", help="where the lane's parasitics come from")
+    add_session_arguments(parser, "build/checks/duty_cycle")
     parser.add_argument("--sdc", default=str(HERE / "duty_cycle.sdc"))
-    parser.add_argument("--macro-liberty", nargs="*", default=[])
-    parser.add_argument("--flavours", nargs="*", default=["R", "L", "SL"])
-    parser.add_argument("--corners", nargs="*", default=["slow", "fast"])
-    parser.add_argument("--lanes", type=int, default=8)
-    parser.add_argument("--mux-scope", default="u_clk_mux", help="instance name of every core clock mux")
-    parser.add_argument("--timer", default="sta -no_init -exit")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--out", default="build/checks/duty_cycle")
     args = parser.parse_args()
 
     out_dir = Path(args.out)

@@ -1,30 +1,11 @@
 # INPUTS
-set lanes $::env(DUTY_LANES)
+set env_prefix DUTY
+source [file join [file dirname [info script]] flat_read.tcl]
 set mux_scope $::env(DUTY_MUX_SCOPE)
-set figures [open $::env(DUTY_FIGURES) w]
 
-proc figure {name value} {
-  global figures
-  puts $figures "FIGURE $name $value"
-  flush $figures
-}
-
-foreach library $::env(DUTY_LIBERTY) {
-  read_liberty $library
-}
-read_verilog $::env(DUTY_LANE_NETLIST)
-read_verilog $::env(DUTY_TOP_NETLIST)
-link_design $::env(DUTY_TOP)
-
-# PARASITICS
-read_spef $::env(DUTY_TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path $lane $::env(DUTY_LANE_SPEF)
-}
-
-# Every pin that the report names is kept, drivers and the unreached loads
-# of partly annotated nets alike, and checked later against the clock paths.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+# Every pin in the annotation listing is kept, drivers and the unreached
+# loads of partly annotated nets alike, and checked later against the
+# clock paths.
 set unannotated [dict create]
 foreach line [split $annotation "\n"] {
   set line [string trim $line]

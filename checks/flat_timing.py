@@ -26,12 +26,48 @@ def kit_liberty(corner, flavours):
     return files
 
 
+def add_session_arguments(parser, out):
+    """Arguments of a timer session on both levels, shared with the duty-cycle report."""
+    parser.add_argument("--top", default="tic_top")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--lane-spef", required=True)
+    parser.add_argument("--top-source", default="extracted parasitics", help="where the top's parasitics come from")
+    parser.add_argument("--lane-source", default="extracted parasitics", help="where the lane's parasitics come from")
+    parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--flavours", nargs="*", default=["R", "L", "SL"])
+    parser.add_argument("--corners", nargs="*", default=["slow", "fast"])
+    parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--mux-scope", default="u_clk_mux", help="instance name of every core clock mux")
+    parser.add_argument("--timer", default="sta -no_init -exit")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--out", default=out)
+
+
+def run_timer(args, script, env, figures, log):
+    """Exit code of the timer on the script, or why it did not run, and the figure lines it wrote."""
+    if figures.exists():
+        figures.unlink()
+    command = args.timer.split() + [str(HERE / script)]
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, env={**os.environ, **env}, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout, stdin=subprocess.DEVNULL)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = f"a time-out after {args.timeout} s"
+    except OSError as error:
+        code = f"no timer ({error})"
+    return code, figures.read_text().splitlines() if figures.exists() else []
+
+
 def run_session(args, mode, corner, out_dir):
     figures = out_dir / f"{mode}_{corner}.figures"
     log = out_dir / f"{mode}_{corner}.log"
     liberty = kit_liberty(corner, args.flavours) + [Path(p) for p in args.macro_liberty]
-    env = dict(os.environ,
-               FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=args.top,
+    env = dict(FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=args.top,
                FLAT_LANES=" ".join(f"u_lane{k}" for k in range(args.lanes)),
                FLAT_LIBERTY=" ".join(str(p) for p in liberty),
                FLAT_TOP_NETLIST=args.top_netlist, FLAT_LANE_NETLIST=args.lane_netlist,
@@ -42,27 +78,15 @@ def run_session(args, mode, corner, out_dir):
                FLAT_CORE_CLOCK=CORE_CLOCK.get(mode, ""), FLAT_MUX_SIDE=MUX_SIDE.get(mode, ""),
                FLAT_PORT_CLOCK=args.port_clock, FLAT_MUX_SCOPE=args.mux_scope,
                FLAT_FIGURES=str(figures))
-    if figures.exists():
-        figures.unlink()
-    command = args.timer.split() + [str(HERE / "flat_timing.tcl")]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout, stdin=subprocess.DEVNULL)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        code = f"a time-out after {args.timeout} s"
-    except OSError as error:
-        code = f"no timer ({error})"
+    code, lines = run_timer(args, "flat_timing.tcl", env, figures, log)
     values = {}
     unparsed = []
-    if figures.exists():
-        for line in figures.read_text().splitlines():
-            word, name, text = (line.split(" ", 2) + ["", ""])[:3]
-            if word != "FIGURE" or not name or not text:
-                unparsed.append(line)
-                continue
-            values.setdefault(name, []).append(text)
+    for line in lines:
+        word, name, text = (line.split(" ", 2) + ["", ""])[:3]
+        if word != "FIGURE" or not name or not text:
+            unparsed.append(line)
+            continue
+        values.setdefault(name, []).append(text)
     return Session(mode, corner, code, values, unparsed, log)
 
 
@@ -221,31 +245,16 @@ def show(value, signed=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="tic_top")
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--lane-spef", required=True)
+    add_session_arguments(parser, "build/checks/flat_timing")
     parser.add_argument("--top-spef-fast")
     parser.add_argument("--lane-spef-fast")
-    parser.add_argument("--top-source", default="extracted parasitics", help="where the top's parasitics come from")
-    parser.add_argument("--lane-source", default="extracted parasitics", help="where the lane's parasitics come from")
     parser.add_argument("--clock-tree", action="store_true", help="the layouts have their clock trees")
     parser.add_argument("--sdc-dir", required=True)
-    parser.add_argument("--macro-liberty", nargs="*", default=[])
-    parser.add_argument("--flavours", nargs="*", default=["R", "L", "SL"])
     parser.add_argument("--modes", nargs="*", default=["func_a", "func_b", "shift"])
-    parser.add_argument("--corners", nargs="*", default=["slow", "fast"])
-    parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--port-clock", default="cfg_clk", help="the register port's clock, whose flops are not judged")
-    parser.add_argument("--mux-scope", default="u_clk_mux", help="instance name of every core clock mux")
     parser.add_argument("--lane-skew-ps", type=float, default=80.0)
     parser.add_argument("--top-lane-skew-ps", type=float, default=100.0)
     parser.add_argument("--insertion-ps", type=float, default=595.0)
-    parser.add_argument("--timer", default="sta -no_init -exit")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--out", default="build/checks/flat_timing")
     args = parser.parse_args()
 
     out_dir = Path(args.out)

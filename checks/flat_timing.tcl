@@ -1,32 +1,12 @@
 # INPUTS
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set lanes $::env(FLAT_LANES)
-set figures [open $::env(FLAT_FIGURES) w]
-
-proc figure {name value} {
-  global figures
-  puts $figures "FIGURE $name $value"
-  flush $figures
-}
-
-foreach library $::env(FLAT_LIBERTY) {
-  read_liberty $library
-}
-read_verilog $::env(FLAT_LANE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design $::env(FLAT_TOP)
-
-# PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path $lane $::env(FLAT_LANE_SPEF)
-}
+set env_prefix FLAT
+source [file join [file dirname [info script]] flat_read.tcl]
 
 # Every driver with a load must be annotated. The adders' unused carry
 # outputs drive dangling nets that the extraction leaves out, so a driver
 # alone on its net is only counted.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set listing ""
 set unloaded 0
 foreach line [split $annotation "\n"] {

@@ -7,10 +7,9 @@ from pathlib import Path
 import numpy as np
 
 import klayout.db as db
-import klayout.lay as lay
 
-FONT = 2                                 # stroke font
-CHAR_WIDTH = 0.88                        # advance of that font, in text heights
+from canvas import Canvas
+
 COOL_TO_HOT = [(0.00, (0xe4, 0xee, 0xf8)), (0.25, (0x8c, 0xc4, 0xe6)), (0.50, (0x7c, 0xc8, 0x7c)),
                (0.70, (0xf2, 0xd8, 0x4a)), (0.85, (0xf0, 0x8c, 0x2c)), (1.00, (0xd4, 0x24, 0x1c))]
 OVER_COLOR = 0x6a0040
@@ -402,27 +401,9 @@ def draw(path, height, use, x_edges, y_edges, die, units, placed, layers, direct
     picture = db.DBox(die.left - side_px * px, die.bottom - bottom_px * px,
                       die.right + offset + legend_px * px, die.top + top_px * px)
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("CONGESTION")
-    styles = []
-
-    def layer(color, fill=None, dither=0, width=1):
-        index = layout.layer(len(styles) + 1, 0)
-        styles.append((f"{len(styles) + 1}/0", color, color if fill is None else fill, dither, width))
-        return top.shapes(index)
-
-    # The renderer marks the origin of a text with a dot, so each origin sits
-    # on a drawn line or in the middle of its string.
-    def label(shapes, string, point, rotate=False, halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignCenter,
-              size=1.0):
-        if halign == db.HAlign.HAlignLeft:
-            string = " " + string
-        text = db.DText(string, db.DTrans(db.DTrans.R90 if rotate else db.DTrans.R0, point.to_v()),
-                        size * text_size, FONT)
-        text.halign = halign
-        text.valign = valign
-        shapes.insert(text)
+    canvas = Canvas("CONGESTION", scale, text_size)
+    layer = canvas.layer
+    label = canvas.label
 
     # HEAT MAPS
     # Each row is cut into runs of one colour bin, which keeps the shape count
@@ -456,13 +437,7 @@ def draw(path, height, use, x_edges, y_edges, die, units, placed, layers, direct
             box = db.DBox(outline.left * um, outline.bottom * um, outline.right * um, outline.top * um).moved(shift)
             outlines.insert(box)
             name = short_name(instance)
-            length = (len(name) + 1) * CHAR_WIDTH * text_size
-            if length < box.width():
-                label(names, name, box.center())
-            elif length < box.height():
-                label(names, name, box.center(), rotate=True)
-            else:
-                label(names, name, db.DPoint(box.center().x, box.bottom), valign=db.VAlign.VAlignTop, size=0.85)
+            canvas.block_label(names, name, box, name, 0.85)
         members = " ".join(name for name in layers if directions[name] == direction)
         heading = f"{'horizontal' if direction == 'H' else 'vertical'} ({members})"
         label(names, heading, db.DPoint(die.center().x + shift.x, die.top + 1.1 * text_size))
@@ -494,36 +469,13 @@ def draw(path, height, use, x_edges, y_edges, die, units, placed, layers, direct
         label(legend, words, db.DPoint(box.right, box.center().y), halign=db.HAlign.HAlignLeft, size=0.9)
 
     # SCALE BAR
-    span = die.width() / 3
-    magnitude = 10 ** math.floor(math.log10(span))
-    length = max(value * magnitude for value in (1, 2, 5) if value * magnitude <= span)
-    corner = db.DPoint(die.left, die.bottom - 2.2 * text_size)
-    legend.insert(db.DBox(corner, corner + db.DVector(length, 3 * px)))
-    label(legend, f"{length:g} um", corner + db.DVector(length, 1.5 * px), halign=db.HAlign.HAlignLeft)
+    canvas.scale_bar(legend, db.DPoint(die.left, die.bottom - 2.2 * text_size), die.width() / 3)
 
     # RENDER
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-lazy-rendering", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
-    for source, frame_color, fill_color, dither, width in styles:
-        properties = lay.LayerPropertiesNode()
-        properties.source = source
-        properties.frame_color = frame_color
-        properties.fill_color = fill_color
-        properties.dither_pattern = dither
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-    width = round(picture.width() * scale)
-    height = round(picture.height() * scale)
     try:
-        view.save_image_with_options(path, width, height, 0, 0, 0, picture, False)
+        return canvas.save(path, picture, 0)
     except RuntimeError as error:
         fail(f"cannot write {path}: {error}")
-    return width, height
 
 
 def main():

@@ -3,15 +3,14 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from canvas import CHAR_WIDTH, Canvas
 
 PALETTE = [0x1f5fa8, 0x2e8b3a, 0xc06000, 0x7a3fa0, 0x008b8b, 0x8b5a2b,
            0xb8860b, 0x4b6b8a, 0x2f7f5f, 0x9c4f8f, 0x5a5a5a, 0x3c8dbc]
 MARKS = [0xd01010, 0xd0108c]
 MACRO_FILLS = [0xdce8f5, 0xfbe3c8, 0xd8efd3, 0xeadcf2]
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
-FONT = 2                                 # stroke font, the only one that rotates
-CHAR_WIDTH = 0.88                        # advance of that font, in text heights
 
 
 def fail(message):
@@ -176,28 +175,9 @@ def main():
     picture = db.DBox(die.left - margin_px["W"] * px, die.bottom - margin_px["S"] * px,
                       die.right + margin_px["E"] * px, die.top + margin_px["N"] * px)
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("FLOORPLAN")
-    styles = []
-
-    def layer(color, fill=None, dither=0, width=1, line_style=0):
-        index = layout.layer(len(styles) + 1, 0)
-        styles.append((f"{len(styles) + 1}/0", color, color if fill is None else fill, dither, width, line_style))
-        return top.shapes(index)
-
-    # The renderer marks the origin of a text with a dot, so the origin is put
-    # on a line end or frame and the string is padded on that side.
-    def label(shapes, string, point, rotate=False, halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignCenter,
-              size=1.0):
-        if halign == db.HAlign.HAlignLeft:
-            string = " " + string
-        elif halign == db.HAlign.HAlignRight:
-            string = string + " "
-        text = db.DText(string, db.DTrans(db.DTrans.R90 if rotate else db.DTrans.R0, point.to_v()), size * text_size, FONT)
-        text.halign = halign
-        text.valign = valign
-        shapes.insert(text)
+    canvas = Canvas("FLOORPLAN", scale, text_size)
+    layer = canvas.layer
+    label = canvas.label
 
     def line(shapes, points, width_pixels=1.5):
         shapes.insert(db.DPath(points, width_pixels * px))
@@ -208,7 +188,7 @@ def main():
     cells = db.Region()
     for name, master, kind, box in components:
         if kind.startswith("CORE") and kind not in PHYSICAL_CLASSES:
-            cells.insert(box.to_itype(layout.dbu))
+            cells.insert(box.to_itype(canvas.layout.dbu))
     layer(0xc4ccd6, dither=0, width=0).insert(cells.merged())
 
     # DIE AND CORE
@@ -226,14 +206,8 @@ def main():
         if master not in macro_layers:
             continue
         macro_layers[master].insert(box)
-        length = (len(name) + 1) * CHAR_WIDTH * text_size
-        if length < box.width():
-            label(names, name, box.center())
-        elif length < box.height():
-            label(names, name, box.center(), rotate=True)
-        else:
-            lines = "\n".join(re.findall(r"[^.]+\.?", name))        # one hierarchy level a line
-            label(names, lines, db.DPoint(box.center().x, box.bottom), valign=db.VAlign.VAlignTop, size=0.8)
+        lines = "\n".join(re.findall(r"[^.]+\.?", name))            # one hierarchy level a line
+        canvas.block_label(names, name, box, lines, 0.8)
 
     # MARKED INSTANCES
     for offset, instance in enumerate(args.mark):
@@ -299,34 +273,11 @@ def main():
             label(shapes, groups[index][0], text_point, halign=halign, valign=valign)
 
     # SCALE BAR
-    span = die.width() / 4
-    step = 10 ** int(f"{span:e}".split("e")[1])
-    length = max(value * step for value in (1, 2, 5) if value * step <= span)
     bar = layer(0x202020, dither=0, width=2)
-    corner = db.DPoint(picture.left + 12 * px, picture.bottom + 12 * px)
-    bar.insert(db.DBox(corner, corner + db.DVector(length, 3 * px)))
-    label(bar, f"{length:g} um", corner + db.DVector(length, 1.5 * px), halign=db.HAlign.HAlignLeft)
+    canvas.scale_bar(bar, db.DPoint(picture.left + 12 * px, picture.bottom + 12 * px), die.width() / 4)
 
     # RENDER
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-lazy-rendering", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
-    for source, frame, fill, dither, width, line_style in styles:
-        properties = lay.LayerPropertiesNode()
-        properties.source = source
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = dither
-        properties.width = width
-        properties.line_style = line_style
-        view.insert_layer(view.end_layers(), properties)
-    width = round(picture.width() * scale)
-    height = round(picture.height() * scale)
-    view.save_image_with_options(args.out, width, height, 0, 3, 0, picture, False)
+    width, height = canvas.save(args.out, picture, 3)
     print(f"floorplan_picture: {args.out} {width}x{height} px, {scale:.2f} px/um, "
           f"{len(components)} components, {len(pins)} signal pins")
 
