@@ -214,3 +214,4 @@ pictures:
 	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(TOP_PNR)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(SRAM_LEFS)) \
 	  $(TOP_PICTURE_GROUPS) --size 1300 --out doc/images/tic_top.png
+	$(MAKE) top-congestion TOP_CONGESTION_PICTURE=doc/images/tic_top_congestion.png
