@@ -181,3 +181,71 @@ work after sign-off 03).
        sign-off's slew limit on one net, gets a tree built by location. Hold
        cells went from 2,156 to 1,265 and logic cells from 19,744 to 18,780.
      - Run records top 07 and top 08.
+
+Rows C4 and C5 come from the review of release 1.0, and rows F1 and F2 are
+the plan review's findings on the revised floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - C4
+     - Only the gaps between lanes were held to 12 um
+     - serious
+     - Every gap between two hard blocks is a channel. Release 1.0 had the
+       lane column 34.56 um from the capture SRAMs, the stores 34.77 um
+       apart, the capture stacks 26.16 um apart at the output pins, lane 0
+       22.68 um from the stores and store B 42.41 um from cap0, with most of
+       the spines empty, and the floorplan check measured the lanes alone.
+     - One column of capture SRAMs 11.9 um from the lanes, outputs on M6
+       over them, the stores 9.7 um above lane 0 and 10.6 um apart. Every
+       channel is 2.4 to 11.9 um and the die went from 59,039 to 50,438 um2.
+       The floorplan check measures each facing pair by name and requires
+       the named pairs to face.
+     - Floorplan check (fails on release 1.0's placement), its tests, run
+       record top 09 and sign-off 06.
+   * - C5
+     - The mode switch had 0.6 ps of margin at SS
+     - serious
+     - The narrowest pulse was 450.6 ps, the low phase of ``clk_a`` at lane
+       5. The tree builder had upsized each join to OR3x4 (+32.2 ps of
+       distortion) and eight buffer levels to each lane added 11 to 13 ps.
+     - The mux cells are held at the RTL's, and the feeds from the ports to
+       the nine muxes are rebuilt from inverters. The narrowest phase by
+       timing rose to 480.7 ps at SS and 491.7 ps at FF, and the timed
+       mode-switch check's to 476.1 ps and 492.5 ps (sign-off 06).
+     - ``make duty-cycle``, timed mode-switch check, run records top 10 and
+       sign-off 06.
+   * - F1
+     - The north band was too small for the calibration engine and register
+       file
+     - serious
+     - With the stores at the north edge and the top capture SRAM in the
+       band's east end, about 1,500 um2 of rows remained for about 1,200 um2
+       of cells, over 80% full beside the stores.
+     - The stores stand above lane 0 and the band's height comes from the
+       measured area of the two units with scan flops (1,474 um2) at 40%,
+       plus the rows of the stores and cap0: 47.52 um.
+     - Global route of the new floorplan (run record top 09: the demand fits
+       the tracks, north band horizontal use 44.9% mean), calibration
+       paths in sign-off slack.
+   * - F2
+     - A short clock feed breaks the top-to-lane skew, and the duty-cycle
+       budget had no split
+     - serious
+     - A feed of a few sharp stages puts the lanes' flops far ahead of the
+       top's, and the mux alone spends about 15 ps of distortion.
+     - The feeds take the delay that the tree builder's balance against the
+       core tree gives them and are built from inverters for duty cycle. The
+       split at SS is about 19 ps in the mux (its join) and -3.9 to +0.4 ps
+       in the feed (sign-off 06).
+     - Duty-cycle table by stage at SS and FF (run record top 10), flat
+       timing's skew and insertion in both modes, timed mode-switch check at
+       both corners (sign-off 06).
+

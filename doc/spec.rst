@@ -184,6 +184,20 @@ synchronizers, so they finish within one old and one new cycle of each other
 2 cycles, and it then waits 8 more, which covers the spread and the difference
 in insertion delay between top and lanes with margin.
 
+Every phase of ``clk_a`` and ``clk_b`` shrinks on its way from the port to a
+mux output, because cells rise and fall at different speeds. The 450 ps bound
+on the narrowest pulse leaves 50 ps of this at SS, and we keep at least 20 ps
+of it unused (narrowest phase at least 470 ps at SS):
+
+* The mux keeps the cells that its RTL instantiates (``ICGx1_ASAP7_75t_R`` and
+  ``OR3x1_ASAP7_75t_R``), held from resizing in layout. The join falls about
+  19 ps slower than it rises at SS; an ``OR3x4`` falls 32 ps slower.
+* The feeds from the clock ports to the nine muxes are built from inverters,
+  so rise and fall alternate at every stage. Their delay is set by the
+  balance against the top's core tree.
+* ``make duty-cycle`` reports each stage's share for both clocks at SS and
+  FF (run record top 10).
+
 In timing analysis each mode keeps ``clk_a`` and ``clk_b`` defined at their own
 periods, since every mux's flops run on them. Case analysis 0 on the enable of
 the unselected clock gate picks the mode's clock inside a level. At the top,
@@ -229,15 +243,38 @@ Floorplan
 
 The lane core is sized from the cell area after scan, as
 ``area x 1.08 / 0.52``, at an aspect of 1:2.5 (height to width), with inputs on
-the west edge and outputs on the east. The lanes stack north to south in one
-column, ``u_lane0`` at the north, with channels of at most 12 um between them.
-The west spine holds the input registers by the ``adc_*`` pins at mid-height and
-the clock trunks. The east spine holds the output registers by the ``cor_*``
-pins, the neighbour feed and the capture logic, with the four capture SRAMs in
-two stacks of two, pins facing west. A north band holds the register file, the
-calibration engine and the two coefficient stores under the ``cfg_*`` pins.
-Lanes route M1 to M6 with their power on M6, the top routes up to M7, and M8 and
-M9 carry the top's power. The measured sizes are in the README.
+the west edge and outputs on the east. Lanes route M1 to M6 with their power on
+M6, the top routes up to M7, and M8 and M9 carry the top's power.
+
+Every gap between two hard blocks of the top is a channel of at most 12 um:
+lane and lane, the lane column and each capture SRAM, two SRAMs, and lane 0
+and each coefficient store. The floorplan check measures each of them by
+name.
+
+* The lanes stack north to south in one column, ``u_lane0`` at the north,
+  7.56 um apart. The inter-lane channels carry ``nbr_data`` back to the next
+  lane's west edge.
+* The west spine (15.1 um) holds the input registers by the ``adc_*`` pins at
+  mid-height and the clock feeds.
+* The east channel (11.9 um) holds the output registers, the neighbour feed
+  and the capture logic. The four capture SRAMs stand in one column against
+  the east edge, 2.4 um apart, pins facing west. The ``cor_*`` pins are on M6
+  at mid-height, so the corrected samples pass over the SRAMs, which block M4
+  and below.
+* The two coefficient stores stand 9.7 um above the east end of lane 0 and
+  10.6 um apart, both facing west, so that store B faces the top capture SRAM
+  across the east channel. The register file and the calibration engine fill
+  the north band beside and above them under the ``cfg_*`` pins.
+* The north band's height comes from the measured cell area of the register
+  file and the calibration engine, scan flops included, at 40%, plus the rows
+  that the stores and the top capture SRAM take (47.5 um for 1,474 um2).
+
+The top's die is 132.30 x 381.24 um (50,438 um2). The readback multiplexer of
+the capture buffer is placed with the register port, so the SRAMs' read
+ports, the lanes' estimates and the capture write data share the east
+channel. Its global route exceeds the derated capacity in rows at the SRAM
+and lane edges, but its demand fits the tracks and it routes clean (run
+record top 09).
 
 .. image:: images/tic_lane.png
 
