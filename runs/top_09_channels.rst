@@ -123,6 +123,35 @@ is ``doc/images/tic_top_congestion.png``.
 Slack
 -----
 
+Worst setup slack at global route in func_a at SS, by the router's timer, for
+the paths that the floorplan moves (release 1.0's build and the release
+floorplan, both rebuilt today):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - 1.0 (ps)
+     - 1.1 (ps)
+     - worst path in 1.1
+   * - output registers to ``cor_*``
+     - +209.2
+     - +160.2
+     - ``u_out.cor_data[0]`` to ``cor_data[0]``
+   * - lanes to the capture SRAMs
+     - +51.1
+     - +58.1
+     - ``u_lane2/cap_data[2]`` to cap3's ``wd_in[30]``
+   * - neighbour feed into the lanes
+     - +280.3
+     - +163.0
+     - ``u_out.lane7_previous[11]`` to ``u_lane0/nbr_data[11]``
+   * - calibration engine
+     - +25.8
+     - +43.7
+     - ``u_cal.est_q[226]`` to ``u_cal.sign_neg[7]``
+
+
 Sign-off slack on run b's floorplan with top 10's clock changes was +29.1 ps
 (``u_cal.apply`` to ``u_cal.est_q[27]``). Setup margins of 30 ps at the clock
 tree and 25 ps at global route took it to +52.0 ps (``u_lane4`` to cap3's
