@@ -28,3 +28,5 @@ lane_07_trial_eco_signoff,tic_lane,sign-off slack and electrical,26.3,87.7,,20.3
 lane_07_eco,tic_lane,eco (nothing to fix),34.6,114.7,0,14.6,0,0,1384.5,52.1,lane_07_eco_stage.rst
 signoff_05_lane,tic_lane,sign-off (release 1.0),41.8,117.3,0,13.6,0,0,1372.2,52.1,signoff_05_release.rst
 signoff_05_top,tic_top,sign-off (release 1.0),68.9,156.0,0,13.5,0,0,2457.3,55.6,signoff_05_release.rst
+top_09,tic_top,final (channels at most 12 um),46.7,119.0,0,11.2,0,0,2783.3,65.7,top_09_channels.rst
+top_10,tic_top,clock tree (held mux cells and inverter feeds),51.3,130.0,0,10.2,,,2650.2,65.4,top_10_duty_cycle.rst
