@@ -213,5 +213,6 @@ pictures:
 	  $(LANE_PICTURE_GROUPS) --mark u_clk_mux --mark u_rst_sync --size 1400 --out doc/images/tic_lane.png
 	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(TOP_PNR)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(SRAM_LEFS)) \
-	  $(TOP_PICTURE_GROUPS) --size 1300 --out doc/images/tic_top.png
+	  $(TOP_PICTURE_GROUPS) --alias 'u_cal.u_coef_a.u_ram=coef A' --alias 'u_cal.u_coef_b.u_ram=coef B' \
+	  --size 1300 --out doc/images/tic_top.png
 	$(MAKE) top-congestion TOP_CONGESTION_PICTURE=doc/images/tic_top_congestion.png

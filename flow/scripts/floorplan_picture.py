@@ -127,6 +127,8 @@ def main():
                         help="pin group, first match wins")
     parser.add_argument("--mark", action="append", default=[], metavar="INSTANCE",
                         help="hierarchical instance whose cells are drawn and outlined")
+    parser.add_argument("--alias", action="append", default=[], metavar="INSTANCE=TEXT",
+                        help="short label of a block whose name does not fit beside its neighbours")
     parser.add_argument("--size", type=int, default=1400, help="long side in pixels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -140,6 +142,12 @@ def main():
         if not separator or not pattern:
             fail(f"group {entry} is not LABEL=REGEX")
         groups.append((label, re.compile(pattern)))
+    aliases = {}
+    for entry in args.alias:
+        instance, separator, text = entry.partition("=")
+        if not separator or not text:
+            fail(f"alias {entry} is not INSTANCE=TEXT")
+        aliases[instance] = text
     group_pins = [[] for _ in groups]
     for name, point in pins:
         index = next((index for index, (_, pattern) in enumerate(groups) if pattern.search(name)), None)
@@ -206,6 +214,9 @@ def main():
         if master not in macro_layers:
             continue
         macro_layers[master].insert(box)
+        if name in aliases:
+            canvas.block_label(names, aliases[name], box, aliases[name], 0.8)
+            continue
         lines = "\n".join(re.findall(r"[^.]+\.?", name))            # one hierarchy level a line
         canvas.block_label(names, name, box, lines, 0.8)
 
