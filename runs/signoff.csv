@@ -2,32 +2,32 @@ name,figure,value
 tic_lane,bench_cycles,4096
 tic_lane,bench_latency_cycles,14
 tic_lane,bench_samples_per_cycle,8
-tic_lane,cell_area_um2,1372.15
+tic_lane,cell_area_um2,1375.61
 tic_lane,core_area_um2,2659.39
 tic_lane,die_area_um2,2820.36
 tic_lane,excepted_endpoints,44
 tic_lane,exceptions,30
-tic_lane,hold_slack_ns,0.01364
+tic_lane,hold_slack_ns,0.014952
 tic_lane,max_delays_ns,1.3
 tic_lane,period_ns,1
-tic_lane,power_mw,4.30416
-tic_lane,setup_slack_ns,0.041822
+tic_lane,power_mw,4.31405
+tic_lane,setup_slack_ns,0.036876
 tic_lane,synth_cells,7705
 tic_lane,timed_endpoints,10202
-tic_lane,wire_length_um,32364.3
+tic_lane,wire_length_um,32791.5
 tic_top,bench_cycles,4096
 tic_top,bench_latency_cycles,14
 tic_top,bench_samples_per_cycle,8
-tic_top,cell_area_um2,2457.33
-tic_top,core_area_um2,56745.4
-tic_top,die_area_um2,59038.5
+tic_top,cell_area_um2,2609.03
+tic_top,core_area_um2,48238.2
+tic_top,die_area_um2,50438.1
 tic_top,excepted_endpoints,620
 tic_top,exceptions,60
-tic_top,hold_slack_ns,0.013494
+tic_top,hold_slack_ns,0.010754
 tic_top,max_delays_ns,6.3
 tic_top,period_ns,1
-tic_top,power_mw,91.0721
-tic_top,setup_slack_ns,0.06888
+tic_top,power_mw,91.5888
+tic_top,setup_slack_ns,0.051985
 tic_top,synth_cells,11281
 tic_top,timed_endpoints,18987
-tic_top,wire_length_um,464458
+tic_top,wire_length_um,528836
