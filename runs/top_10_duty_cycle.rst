@@ -160,4 +160,6 @@ to 305 ps before, and flat timing gives a top-to-lane skew of 43.9 ps and an
 insertion of 427.6 ps in func_a (42.6 and 479.6 ps at release 1.0). The
 earlier lane clocks cost hold cells on the paths from the lanes into the
 output registers (170) and the capture SRAMs' write ports (152), and the
-top's hold cells rose from 1,265 to 1,936.
+top's hold cells rose from 1,265 to 1,936 (2,012 in the release build, with
+the higher setup margins of top 09). The same earlier clocks give the capture
+paths from the lanes to the SRAMs, the top's worst setup paths, their margin.
