@@ -9,10 +9,12 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-Every figure here comes from sign-off 05, the release build of release 1.0
-(``make signoff`` on a clean checkout of bd22d7f, whose recorded figures are
-commit a84ff20), or from the project's own checks
-(``make checks``) on that same build, unless another run is named.
+Every figure here comes from sign-off 06, the release build of release 1.1
+(``make signoff`` on a clean checkout of 22442ff, recorded as 23218fc), or
+from the project's own checks (``make checks``) on that same build, unless
+another run is named. The figures were read from the first round of sign-off
+06 (70bd9c0), whose layouts, recorded figures and check results are the
+release round's byte for byte.
 
 Outline and pins
 ----------------
@@ -26,8 +28,8 @@ Outline and pins
      - signal layers
      - supply pins
    * - ``tic_top``
-     - 155.52 x 379.62 (59,038.5 um2)
-     - 151.20 x 375.30
+     - 132.30 x 381.24 (50,438.1 um2)
+     - 127.98 x 376.92
      - M2 to M7
      - M9
    * - ``tic_lane``
@@ -36,11 +38,17 @@ Outline and pins
      - M2 to M6
      - M6
 
-The lanes stack north to south in one column, ``u_lane0`` at the north, 7.56
-um apart. The four capture SRAMs stand in two stacks of two against the east
-edge, and the two coefficient stores in the north band. Every macro has a
-keep-out of 2.16 um east and west and 3.78 um north and south, in which no
-row is placed.
+The lanes stack north to south in one column with their west edges at x
+17.28 um, ``u_lane0`` at the north, 7.56 um apart. The four capture SRAMs
+stand in one column against the east edge with their west edges at x 113.42
+um, 2.4 um apart, from ``u_cap.u_cap0.u_ram`` at the north to
+``u_cap.u_cap3.u_ram`` on the south edge of the core. Their pins face west
+into the 11.9 um channel between them and the lanes. The two coefficient
+stores stand 9.72 um above the east end of ``u_lane0``, with their south
+edges at y 341.28 um and their west edges at x 57.57 um (store A,
+``u_cal.u_coef_a.u_ram``) and 84.93 um (store B), and their pins also face
+west. Every macro has a keep-out of 2.16 um east and west and 3.78 um north
+and south, in which no row is placed.
 
 Pins of ``tic_top``, with positions measured from the south-west corner of
 the die:
@@ -56,32 +64,34 @@ the die:
      - M4
      - ``adc_data[0:47]``, ``clk_a``, ``clk_b``, ``rst_n``, ``adc_valid``,
        ``adc_data[48:95]``, in this order from the south
-     - y 126.78 to 215.96 (``clk_a`` 170.03, ``clk_b`` 170.94)
+     - y 126.40 to 215.96 (``clk_a`` 169.84, ``clk_b`` 170.75)
    * - east
-     - M4
-     - ``cor_data[0:111]``, ``cor_valid``
-     - y 174.35 to 196.62
+     - M6
+     - ``cor_data[0:111]``, ``cor_valid``, in this order from the south
+     - y 156.24 to 186.13
    * - north
      - M5
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
        ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``, in this order from the west
-     - x 32.94 to 122.56
+     - x 28.19 to 104.08
    * - south
      - M5
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - x 19.02 to 136.52
+     - x 16.43 to 115.88
 
-The sample and clock pins sit at the middle of the lane column, so the
-spines reach every lane alike. The lane's pins are all on M4: inputs on the
-west edge with the clocks, ``clk_sel`` and ``rst_n`` at mid-height (y 14.65
-to 15.47 um), and outputs on the east edge. ``tic_lane_pins.csv`` gives each
-lane pin's edge, position, direction and layer.
+The sample and clock pins sit at the middle of the lane column, so the spines
+reach every lane alike. The output pins are on M6, because their wires run
+east over the capture SRAMs, which block M1 to M4. The lane's pins are all on
+M4: inputs on the west edge with the clocks, ``clk_sel`` and ``rst_n`` at
+mid-height (y 14.65 to 15.47 um), and outputs on the east edge.
+``tic_lane_pins.csv`` gives each lane pin's edge, position, direction and
+layer.
 
 Layers over the block
 ---------------------
 
 The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
-and M8 and M9 carry only the top's supply grid (sign-off 05 routing check: no
+and M8 and M9 carry only the top's supply grid (sign-off 06 routing check: no
 net above M7 in the top, none above M6 in the lane). The abstract
 ``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
 no wire across the block on any of those layers. Only the Pad layer above M9
@@ -146,12 +156,12 @@ Supply grid
      - over the whole die; these straps are the block's supply pins
 
 The pitch is that of one net, and the VSS strap of each pair lies beside its
-VDD strap. The chip's grid must connect to the top's M9 straps: seven VDD
-straps at x 14.76, 36.36, 57.96, 79.56, 101.16, 122.76 and 144.36 um and seven
-VSS straps 2.6 um west of each (x 12.16 to 141.76 um), each 1.6 um wide and
-running from y 2.151 to 377.469 um. They end inside the outline, so they are
-reached from above, through V9 from the Pad layer, which is the only layer
-that the abstract leaves free.
+VDD strap. The chip's grid must connect to the top's M9 straps: six VDD
+straps with their west edges at x 14.76, 36.36, 57.96, 79.56, 101.16 and
+122.76 um and six VSS straps 2.6 um west of each (x 12.16 to 120.16 um), each
+1.6 um wide and running from y 2.151 to 379.089 um. They end inside the
+outline, so they are reached from above, through V9 from the Pad layer, which
+is the only layer that the abstract leaves free.
 
 IR drop
 -------
@@ -171,26 +181,26 @@ Both analyses are static and take ideal supplies at the level's own pins.
      - power drawn
    * - ``tic_lane``
      - 1%
-     - 0.113% (0.792 mV)
-     - 0.093% (0.653 mV)
-     - 4.30 mW, its own workload run, over its 12 M6 pin shapes of each net
+     - 0.103% (0.724 mV)
+     - 0.134% (0.938 mV)
+     - 4.31 mW, its own workload run, over its 12 M6 pin shapes of each net
    * - ``tic_top``
      - 2%
-     - 0.78% (5.45 mV)
-     - 0.79% (5.52 mV)
-     - 91.07 mW, lanes and SRAMs included, over its 7 M9 pin shapes of each net
+     - 0.802% (5.61 mV)
+     - 0.823% (5.76 mV)
+     - 91.59 mW, lanes and SRAMs included, over its 6 M9 pin shapes of each net
    * - sum
      - 3%
-     - 0.89%
-     - 0.88%
+     - 0.91%
+     - 0.96%
      -
 
-The figures are those of the sign-off command's IR check in sign-off 05. The
-worst point of the top is at the supply pins of coefficient store A
-(``u_cal.u_coef_a.u_ram``). The drop in the chip's own grid up to the M9
-straps is not in these analyses. No file of the project gives the chip a
-share of the 3%, so the chip's grid needs a budget of its own. Dynamic drop
-was not analysed.
+The figures are those of the sign-off command's IR check in sign-off 06. The
+worst points of the top are at coefficient store B (``u_cal.u_coef_b.u_ram``)
+for VDD and at store A (``u_cal.u_coef_a.u_ram``) for VSS. The drop in the
+chip's own grid up to the M9 straps is not in these analyses. No file of the
+project gives the chip a share of the 3%, so the chip's grid needs a budget
+of its own. Dynamic drop was not analysed.
 
 Clocks
 ------
@@ -222,13 +232,17 @@ Clocks
 Nine glitch-free muxes, one in the top and one in each lane, choose between
 ``clk_a`` and ``clk_b``. Their own flops run on both clocks in every mode, so
 both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
-stopped clock. In flat timing of the sign-off 05 build at the slow corner
+stopped clock. Each mux keeps the cells of its RTL (``ICGx1_ASAP7_75t_R``
+gates and an ``OR3x1_ASAP7_75t_R`` join), and the feeds from the ``clk_a``
+and ``clk_b`` ports to the nine muxes are built from inverters only. In
+the project's flat timing check of the sign-off 06 build at the slow corner
 (late arrivals, with the 5% derate), the clock reaches the flops of the top
-and the lanes 428.6 to 479.6 ps after its port in mode A and 474.0 to
-518.2 ps in mode B, the latest at the lanes' mux flops. Taking the worse of
-the slow and the fast corner, the skew within a lane is 11.4 ps in both
-modes, and between the top's and the lanes' flops 42.6 ps (mode A) and
-27.5 ps (mode B).
+and the lanes 387.6 to 427.3 ps after its port in mode A and 385.9 to
+425.6 ps in mode B. Both extremes are registers of the top's output stage
+(``u_out``), and the muxes' own flops lie between 399.3 and 424.1 ps.
+Taking the worse of the slow and the fast corner, the skew within a lane is
+14.3 ps (mode A) and 14.4 ps (mode B), and between the top's and the lanes'
+flops 42.8 ps (mode A) and 38.1 ps (mode B).
 
 Resets
 ------
@@ -270,10 +284,11 @@ mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
 ``RUN``.
 
 Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
-The timed mode-switch check on the routed netlists of sign-off 05, with SDF,
+The timed mode-switch check on the routed netlists of sign-off 06, with SDF,
 found no pulse under 450 ps at any mux output in 14 scenarios at each
-corner. The narrowest pulse is 450.6 ps at the slow corner (the low phase
-of ``clk_a`` at lane 5's mux) and 477.8 ps at the fast corner.
+corner. The narrowest pulse is 476.1 ps at the slow corner (the low phase
+of ``clk_a`` at the muxes of lanes 0 and 1) and 492.5 ps at the fast corner
+(the low phase of ``clk_a`` at the muxes of lanes 6 and 7).
 
 Latency
 -------
@@ -283,8 +298,8 @@ is sampled by the down-converter at edge ``n + 14``, in both modes and after
 every reset, since the pipeline never stalls. The bound is 17 cycles. Every
 copy of ``tic_top`` runs the same netlist, so the four converters see the
 same latency. The testbench measures 14 cycles in its streaming runs of
-both modes, on the RTL and on the netlists, and the project's latency check
-measures 14 cycles on the routed netlist.
+both modes, on the RTL and on the synthesized and routed netlists, and the
+project's latency check measures 14 cycles on the synthesized netlists.
 
 Constraints
 -----------
@@ -369,7 +384,7 @@ its register, up to 300 um of spine and up to 100 ps of skew between top and
 lane, estimated at 490 ps and 430 ps.
 
 The exceptions are listed below. Each has its reason beside it in the
-constraint files, and in sign-off 05 the sign-off command found none of the
+constraint files, and in sign-off 06 the sign-off command found none of the
 60 in the top and the 30 in the lane without a reason or without a path.
 
 .. list-table::
@@ -478,7 +493,7 @@ What the views leave out
   no output load.
 * The top's sign-off times the lanes through the lane's timing views, and
   the project's flat timing check times the whole block flat (both on the
-  sign-off 05 build). The top's timing views are written by ``make
+  sign-off 06 build). The top's timing views are written by ``make
   handoff`` from the same build, and no sign-off run has read them.
 * The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
   so OpenSTA passes no clock through a gate whose enable is held at 1 (the
@@ -486,9 +501,9 @@ What the views leave out
   ``shift``). The delivered SDC files were written from a session that read
   the gate without that condition, so those registers' ports have reference
   pins. A timer that reads the stock Liberty leaves the registers behind such
-  a gate unclocked: on the top's ``func_a`` constraints, ``sta`` found 202
-  unconstrained endpoints with it and 24 without it. The sign-off command
-  times these registers.
+  a gate unclocked. How many endpoints that leaves unconstrained was not
+  counted on the sign-off 06 views. The sign-off command times these
+  registers.
 * The hand-off holds no test patterns. The chains were checked by shift
   simulation only (see Test).
 
@@ -496,10 +511,11 @@ Power
 -----
 
 The table gives the whole block's power at the sustained workload (the
-bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from the
-RTL simulation without cell delays), from sign-off 05. The SRAM figures are estimates: the abstracts have typical views
-only, and sign-off adds the specification's allowance per macro (8 mW a
-256x128, 2 mW a 128x64, 36 mW in all) to what their Liberty states.
+bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from
+the RTL simulation without cell delays), from sign-off 06. The SRAM figures
+are estimates: the abstracts have typical views only, and sign-off adds the
+specification's allowance per macro (8 mW a 256x128, 2 mW a 128x64, 36 mW in
+all) to what their Liberty states.
 
 .. list-table::
    :header-rows: 1
@@ -508,19 +524,20 @@ only, and sign-off adds the specification's allowance per macro (8 mW a
      - power (mW)
      - source
    * - eight lanes
-     - 34.43
-     - 8 x 4.304 mW, the lane's own power run on its routed parasitics
+     - 34.51
+     - 8 x 4.314 mW, the lane's own power run on its routed parasitics
    * - the top's own logic and clock tree
-     - 3.73
-     - the top's power run
+     - 4.17
+     - computed: the whole block less the macro power of the top's power
+       run (87.42 mW, which holds the lanes, the SRAMs and the allowance)
    * - six SRAMs, from their Liberty (estimate)
      - 16.91
-     - the top's power run
+     - the top's power run, 2.818 mW each
    * - six SRAMs, the specification's allowance (estimate)
      - 36.00
      - power.macro_mw of the top's limits
    * - whole block
-     - 91.07
+     - 91.59
      - the top's power run
 
 Glitch power is left out, because the activity comes from a simulation
@@ -537,7 +554,7 @@ from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops and the reset synchronizers are not in the chains. The
-project's scan shift check shifted every chain of the sign-off 05 netlists
+project's scan shift check shifted every chain of the sign-off 06 netlists
 at 10 ns without cell delays, with no wrong or unknown bit.
 
 With ``test_mode`` high every core clock and the register port's clock is

@@ -30,3 +30,5 @@ signoff_05_lane,tic_lane,sign-off (release 1.0),41.8,117.3,0,13.6,0,0,1372.2,52.
 signoff_05_top,tic_top,sign-off (release 1.0),68.9,156.0,0,13.5,0,0,2457.3,55.6,signoff_05_release.rst
 top_09,tic_top,final (channels at most 12 um),46.7,119.0,0,11.2,0,0,2783.3,65.7,top_09_channels.rst
 top_10,tic_top,clock tree (held mux cells and inverter feeds),51.3,130.0,0,10.2,,,2650.2,65.4,top_10_duty_cycle.rst
+signoff_06_lane,tic_lane,sign-off (release 1.1),41.7,36.9,0,15.0,0,0,1375.6,52.2,signoff_06_release.rst
+signoff_06_top,tic_top,sign-off (release 1.1),52.0,120.5,0,10.8,0,0,2609.0,65.7,signoff_06_release.rst

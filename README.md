@@ -12,64 +12,87 @@ two levels: `tic_lane`, hardened once and placed eight times, and `tic_top`,
 with the sample spine, a 1,024-word capture buffer, the calibration engine,
 the register port and six SRAMs.
 
-<img src="doc/images/tic_top.png" alt="tic_top floorplan" width="420">
+<img src="doc/images/tic_top.png" alt="tic_top floorplan" width="380">
 
 Floorplan of `tic_top`, drawn from its final DEF by `make pictures`: the eight
-lanes `u_lane0` to `u_lane7` stacked north to south, the four capture SRAMs on
-the east spine, the two coefficient SRAMs in the north band, and the pin
-groups on each edge (`adc_*` west, `cor_*` east, `cfg_*` north, `scan_*`
-south). The die is 155.5 x 379.6 um.
+lanes `u_lane0` to `u_lane7` stacked north to south, the four capture SRAMs
+in one column against the east edge, the two coefficient SRAMs above lane 0,
+and the pin groups on each edge (`adc_*` west, `cor_*` east on M6 over the
+SRAMs, `cfg_*` north, `scan_*` south). The die is 132.3 x 381.2 um, and every
+channel between hard blocks is 2.4 to 11.9 um wide.
 
 The documents are in `doc/`: the specification, the interface note (ports,
 registers and every collision), the design review and the integration notes.
 
+## Releases
+
+| release | commit | what changed | sign-off run |
+|---|---|---|---|
+| 1.0 | a84ff20 | first signed-off design at both levels, ECO stage, hand-off views | sign-off 05 (build of bd22d7f) |
+| 1.1 | 23218fc | top floorplan with every channel at most 12 um (die 59,039 to 50,438 um2); clock mux cells held and feeds built from inverters (narrowest mode-switch pulse 450.6 to 476.1 ps at SS) | sign-off 06 (build of 22442ff) |
+
+Each release builds from its own commit with `make signoff`.
+
 ## Targets and results
 
-Figures are from sign-off 05, the release build: `make signoff` on a clean
-checkout of bd22d7f, whose recorded figures make up release 1.0 (a84ff20),
-then `make release` and `make handoff` on the same build. Both levels gave
-SIGNOFF PASS and passed the release bars, and every project check passed.
-The runs and their records are in `runs/` (sign-off 05).
+Figures are from sign-off 06, the release build of release 1.1: `make
+signoff` on a clean checkout of 22442ff, whose recorded figures make up
+23218fc, then `make release` and `make handoff` on the same build.
+Both levels gave SIGNOFF PASS and passed the release bars, and every project
+check passed. The runs and their records are in `runs/` (sign-off 06).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +41.8 ps (`u_coef.skew` to `u_corr.skew_high`), top +68.9 ps (`u_cal.gen_unit[1].negate` to `u_cal.est_q[58]`), flat +44.7 ps | sign-off slack; flat timing |
-| setup, SS, func_b (38 ps) | slack >= 0 | lane +117.30 ps (`clk_sel` to `u_clk_mux.a1`), top +156.0 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +156.1 ps | sign-off slack; flat timing |
-| setup, SS, shift (38 ps) | slack >= 0 | lane +117.31 ps (`clk_sel` to `u_clk_mux.a1`), top +156.0 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +156.1 ps | sign-off slack; flat timing |
-| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +13.6 ps, top +13.5 ps, flat +13.4 ps (FF) | sign-off slack; flat timing |
+| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +41.7 ps (`u_diff.d` to `u_corr.skew_high`), top +52.0 ps (`u_lane4` to cap3's write port), flat +44.2 ps | sign-off slack; flat timing |
+| setup, SS, func_b (38 ps) | slack >= 0 | lane +36.9 ps (`clk_sel` to `u_clk_mux.a1`), top +120.5 ps (`u_clk_mux.b2` to `u_clk_mux.a1`), flat +121.1 ps | sign-off slack; flat timing |
+| setup, SS, shift (38 ps) | slack >= 0 | lane +37.7 ps, top +120.5 ps, flat +121.1 ps | sign-off slack; flat timing |
+| hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +15.0 ps, top +10.8 ps, flat +13.1 ps (FF) | sign-off slack; flat timing |
 | latency, input port to output port | at most 17 cycles | 14 cycles in both modes, RTL and netlist | bench; latency check |
 | throughput | 8 samples a cycle | 8.0 | bench |
-| clock skew within a lane | 80 ps | func_a 11.4 ps, func_b 11.4 ps (worst of SS and FF) | flat timing |
-| skew between top and lane flops | 100 ps | func_a 42.6 ps, func_b 27.5 ps | flat timing |
-| insertion delay, mode's clock port to any flop | 595 ps | func_a 479.6 ps, func_b 518.2 ps (SS, at the lanes' mux flops) | flat timing |
-| lane utilization | 52% | 49.7% placed, 52.1% after tree and repair | floorplan check; sign-off placement |
-| outline (goal) | lane 2,821 um2, top 59,039 um2 | 2,820.4 um2, 59,038.5 um2 | sign-off goals |
-| top channels | at most 12 um | 7.56 um | floorplan check |
+| clock skew within a lane | 80 ps | func_a 14.3 ps, func_b 14.4 ps (worst of SS and FF) | flat timing |
+| skew between top and lane flops | 100 ps | func_a 42.8 ps, func_b 38.1 ps | flat timing |
+| insertion delay, mode's clock port to any flop | 595 ps | func_a 427.3 ps, func_b 425.6 ps (SS) | flat timing |
+| lane utilization | 52% | 49.8% placed, 52.2% after tree and repair | floorplan check; sign-off placement |
+| outline (goal) | lane 2,821 um2, top 52,000 um2 | 2,820.4 um2, 50,438.1 um2 | sign-off goals |
+| top channels | every gap between hard blocks at most 12 um | 23 channels, 2.40 to 11.90 um | floorplan check |
 | SLVT share | at most 25% of cells | lane 0.0%, top 0.0% | SLVT check |
-| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.11%, top 0.79% | sign-off ir |
-| mode switch under traffic | no pulse under 450 ps | 450.6 ps at SS (lane 5) and 477.8 ps at FF (routed netlists, SDF, 14 scenarios a corner) | timed mode-switch check |
+| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | lane 0.13%, top 0.82% | sign-off ir |
+| mode switch under traffic | no pulse under 450 ps (470 ps our own goal at SS) | 476.1 ps at SS (lane 0) and 492.5 ps at FF (routed netlists, SDF, 14 scenarios a corner) | timed mode-switch check |
 | no unknown control output after reset | four-state run | every watched output known by cycle 100 | four-state check |
 | scan shift | every chain | lane 2 x 832, top 16 x 966 to 967 flops intact | scan shift check |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.5% branches, 100% and 95% of mutants; lane 100%, 100%, 100% and 95% | sign-off coverage, mutants |
-| lane cells | about 8,000 planned, at most 16,000 | 7,705 synthesized at TAPS 39, 8,808 placed | sign-off size, placement |
-| top cells | about 12,000 planned, at most 24,000 | 11,281 synthesized, 18,780 placed (1,265 hold cells) | sign-off size, placement; run record top 08 |
-| whole-block power at the workload (TT) | | 91.1 mW: lanes 34.4, top logic 3.7, SRAMs 52.9 (estimates) | sign-off power; integration notes |
+| lane cells | about 8,000 planned, at most 16,000 | 7,705 synthesized at TAPS 39, 8,854 placed | sign-off size, placement |
+| top cells | about 12,000 planned, at most 24,000 | 11,281 synthesized, 19,760 placed | sign-off size, placement; run record top 10 |
+| whole-block power at the workload (TT) | | 91.6 mW: lanes 34.5, top logic 4.2, SRAMs 52.9 (estimates) | sign-off power; integration notes |
 
-In func_b and shift the worst setup path of each level is the same path, into
-the first flop of side A of the clock mux, which runs on `clk_a` in every
-mode, so the two modes read alike. SRAM power, and the timing of every path
-into or out of an SRAM, rests on the kit's typical-only abstract models, so
-those figures are estimates. The top's 91.1 mW counts each lane with its own
-run's 4.30 mW, and the SRAMs with their Liberty figures (16.9 mW) plus the
+In func_b and shift the worst setup path of each level is a path into the
+first flop of side A of the clock mux, which runs on `clk_a` in every mode,
+so the two modes read alike. SRAM power, and the timing of every path into or
+out of an SRAM, rests on the kit's typical-only abstract models, so those
+figures are estimates. The top's 91.6 mW counts each lane with its own run's
+4.31 mW, and the SRAMs with their Liberty figures (16.9 mW) plus the
 specification's allowance (36 mW); the integration notes give the table.
+
+Against release 1.0, these figures moved for the reasons given:
+
+| figure | 1.0 | 1.1 | reason |
+|---|---|---|---|
+| top die | 59,039 um2 | 50,438 um2 | channels at most 12 um (run record top 09) |
+| narrowest mode-switch pulse, SS / FF | 450.6 / 477.8 ps | 476.1 / 492.5 ps | mux cells held, feeds of inverters (run record top 10) |
+| insertion, func_a / func_b | 479.6 / 518.2 ps | 427.3 / 425.6 ps | smaller die; the feeds' balance |
+| top setup, func_a | +68.9 ps | +52.0 ps | the capture paths from the lanes run along one SRAM column beside an 11.9 um channel (top 09) |
+| top setup, func_b and shift | +156.0 ps | +120.5 ps | the mux status `b2` now drives 53 um of wire to the sequencer's synchronizer in the north band (5 um before), since the top's mux sits in the west spine |
+| lane setup, func_b and shift | +117.3 ps | +36.9 ps | the 1 ns bound of the `clk_sel` input, which carries one more hold buffer now that the lane's tree starts from the RTL's mux cells |
+| top hold | +13.5 ps | +10.8 ps | still above the 8 ps uncertainty; the hold-critical paths now run from the lanes, whose clocks arrive earlier |
+| lane skew | 11.4 ps | 14.4 ps | the lane's tree starts from the held `OR3x1` join instead of an upsized one |
+| top placed cells | 18,780 | 19,760 | hold cells 1,265 to 2,012 on the paths from the lanes into the output registers and the capture SRAMs, because the lanes' clocks arrive about 30 ps earlier against the top's flops; feed inverters; setup repair at higher margins (top 10) |
+| top power | 91.07 mW | 91.59 mW | the added hold cells and feed |
+| IR drop, lane / top | 0.11 / 0.79% | 0.13 / 0.82% | not traced; both stay far under their budgets of 1% and 2% |
 
 ## Status
 
-Release 1.0 is commit a84ff20 (tag `v1.0`): the tree of the release build,
-signed off at both levels with nothing open. `signoff/pending` was empty
-there. After the release it gained one row of the project's own,
-`bench_time`, which the sign-off command does not judge: the bench's time
-is not yet well under 40 s (below).
+Release 1.1 is commit 23218fc, signed off at both levels with nothing
+open (`signoff/pending` is empty). Release 1.0 is commit a84ff20.
 
 Closed:
 
@@ -77,32 +100,35 @@ Closed:
   (`func_a`, `func_b`, `shift`) at the slow and fast corners, with extracted
   parasitics and 5% OCV, on the locked limits, and every project check passes
   on the same build.
-* The flow has an ECO stage between detailed routing and the final stage. It
-  mended a lane routed with a -25 ps hold margin (setup -25.8 to +19.5 ps,
-  hold -18.8 to +20.2 ps, run record lane 07). On the release build it found
-  nothing to fix at either level.
+* Every gap between two hard blocks of the top is at most 12 um, and the
+  floorplan check measures each one by name (it fails on release 1.0's
+  placement). The die is 50,438 um2 against the goal of 52,000 um2.
+* The narrowest pulse at the nine clock muxes is 476.1 ps at SS and 492.5 ps
+  at FF, against our goal of 470 ps and the limit of 450 ps. `make
+  duty-cycle` gives each stage's share for both clocks (run record top 10).
+* Detailed routing starts only when the global route's demand fits the
+  tracks. The top's global route has gcells over the derated capacity (88 in
+  the release build) and routes clean. Its congestion picture is
+  `doc/images/tic_top_congestion.png` (run record top 09).
 * `make handoff` builds every view for chip integration at both levels, with
   a manifest. The integration notes describe them and how to use them.
-* The top's added cells are cut at their causes: the scan chains cross from
-  the register port's clock tree to the core's once, setup repair touches
-  only failing paths, hold repair may use delay cells, and the scan enable
-  gets its own tree built by location, since the router's timer reads far
-  too little slew on long resistive nets (run records top 07 and 08).
-* RTL freeze is declared at commit eda6eed (the last change to `rtl/`).
-  The outlines are: lane die 84.24 x 33.48 um (2,820 um2), core 82.08 x 32.40
-  um; top die 155.52 x 379.62 um (59,039 um2), core 151.20 x 375.30 um.
+* RTL freeze is declared at commit eda6eed (the last change to `rtl/`). The
+  outlines are: lane die 84.24 x 33.48 um (2,820 um2), core 82.08 x 32.40 um;
+  top die 132.30 x 381.24 um (50,438 um2), core 127.98 x 376.92 um.
 
 Open or noted:
 
-* The mode switch has 0.6 ps of margin at the slow corner (454.4 ps in
-  sign-off 04). The narrowest pulse is the low phase of `clk_a` at a lane's
-  mux, shortened by the rise and fall imbalance of the clock gate and the
-  join cell. The lane is unchanged, so the loss comes from the top's new
-  clock tree into the lanes, which was not traced further.
-* The bench's nine runs took 42.6 and 43.2 s in the release run and 38.5
-  and 46.4 s in CI on c6e5cb2, with the sign-off call's other items beside
-  them. That is not well under the 40 s at which the sign-off command notes
-  a slow bench (row `bench_time` in `signoff/pending`).
+* The bench's nine runs took 21.7 s (lane) and 19.7 s (top) in sign-off 06,
+  but 42.6 and 43.2 s in the release run of 1.0 and 38.5 and 46.4 s in CI on
+  c6e5cb2, with other runs sharing the cores. The sign-off command notes a
+  bench slower than 40 s. The bench is locked in this release, so its time
+  is taken up when it next changes. Where the time goes was not profiled.
+* The narrowest pulse is set by the join cell, which falls about 19 ps slower
+  than it rises at SS. The feeds now take -3.9 to +0.4 ps of the budget.
+* The top's global route exceeds the derated capacity in rows of the east
+  channel at the SRAM and lane edges, where the SRAMs' read ports, the lanes'
+  estimates and the capture write data share 11.9 um. It routes clean, but
+  it has the least routing margin of the die (run record top 09).
 * The lane is far smaller than first planned: 7,705 cells at the longest
   accepted differentiator (TAPS 39). The specification's planned counts are
   the measured ones, so the whole block has about 90 thousand placed
@@ -110,7 +136,7 @@ Open or noted:
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`:
   a reset synchronizer's first stage in one lane, and the `a2` term of side B
   of the lane clock mux, which the timed mode-switch check does not catch
-  either (it shortens the switch's dead time from 1.69 to 1.07 ns).
+  either.
 * The router's timer misses slew on long resistive nets. Only sign-off shows
   such a miss, and the ECO stage cannot see one.
 * The bench changes `test_mode` sooner after the resets fall than the
@@ -141,7 +167,10 @@ runs the sign-off command at each level and then the project's own checks
 `runs/signoff.csv`. `make release` then runs the release bars at both levels
 on that build, and `make handoff` writes the views for chip integration to
 `build/handoff` with a manifest. `make lane`, `make top` or a single stage
-(`make lane-cts`, `make top-eco`) build parts of the layout.
+(`make lane-cts`, `make top-eco`) build parts of the layout. On a built
+layout, `make duty-cycle` reports the rise and fall arrivals of both core
+clocks at the nine clock muxes by stage, and `make pictures` redraws the
+floorplan and congestion pictures in `doc/images`.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design, and the tools that `tools/README.rst` lists for synthesis, layout,
