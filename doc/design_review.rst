@@ -233,7 +233,7 @@ the plan review's findings on the revised floorplan.
        measured area of the two units with scan flops (1,474 um2) at 40%,
        plus the rows of the stores and cap0: 47.52 um.
      - Global route of the new floorplan (run record top 09: the demand fits
-       the tracks, north band horizontal use 44.9% mean), calibration
+       the tracks, north band horizontal use 45.0% mean), calibration
        paths in sign-off slack.
    * - F2
      - A short clock feed breaks the top-to-lane skew, and the duty-cycle

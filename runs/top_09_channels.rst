@@ -114,11 +114,10 @@ Congestion picture
 ``make top-congestion`` draws the use of each gcell from the route guides,
 counting a net's boxes on one layer once per gcell against the tracks less
 the layer adjustments and the blocks' obstructions. It counts pin access
-too, so its figures run higher than the router's. On the release build it
-gives, for vertical use in the east channel, a mean of 73.1% and a 95th
-percentile of 110.7%, and for horizontal use in the north band 44.9% and
-88.9% (build of 2ee1795, layouts equal to the release build's). The picture
-is ``doc/images/tic_top_congestion.png``.
+too, so its figures run higher than the router's. On the release build
+(sign-off 06) it gives, for vertical use in the east channel, a mean of
+73.0% and a 95th percentile of 110.7%, and for horizontal use in the north
+band 45.0% and 88.9%. The picture is ``doc/images/tic_top_congestion.png``.
 
 Slack
 -----
