@@ -155,9 +155,10 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) at both levels, the model's and the project checks' own tests, the
 lane's flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
-`.ci/run` on a clean checkout of c6e5cb2 with an empty HOME passed in 13.2
-minutes on this machine with nothing else running (21.7 minutes for e81c3dc
-with the release build's sign-off beside it).
+`.ci/run` on a clean checkout of 721bc24 with an empty HOME passed in 7.3
+minutes on this machine with nothing else running (13.2 minutes for c6e5cb2
+at release 1.0). Four tests of the timed mode-switch check are skipped there,
+as they need a routed build, and say so.
 
     make signoff
 
