@@ -42,17 +42,24 @@ clean:
 # PROJECT CHECKS
 -include checks/checks.mk
 
+# ECO 1
+-include eco/eco1.mk
+
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command at each
-# level, the lane first because the top's run needs the lane's verdict, then
-# the project's own checks.
+# Every level from a clean checkout to GDS, release 1.1's top and the ECO on
+# its database included, then the sign-off command on the lane and on the
+# ECO's top, the lane first because the top's run needs the lane's verdict,
+# then the check that the ECO started from release 1.1's top, and the
+# project's own checks on the ECO's database. Release 1.1's top is signed off
+# by `make signoff-top`, which its release record shows passing.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-lane signoff-top release ci ci-function ci-lane ci-top ci-early
-signoff: signoff-lane signoff-top
-	$(MAKE) checks
+.PHONY: signoff signoff-lane signoff-top signoff-eco1 release ci ci-function ci-lane ci-top ci-early
+signoff: signoff-lane signoff-eco1
+	$(MAKE) eco1-start
+	$(MAKE) checks-eco1
 
 signoff-lane: lane
 	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_lane
@@ -60,11 +67,15 @@ signoff-lane: lane
 signoff-top: top signoff-lane
 	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top
 
+signoff-eco1: eco1 eco1-views synth-eco1 signoff-lane
+	signoff run signoff/tic_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top_eco1
+
 # RELEASE
-# The release bars at each level, on the build that `make signoff` left.
+# The release bars on the lane and the ECO's top, on the build that
+# `make signoff` left.
 release:
 	signoff run signoff/tic_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane_release
-	signoff run signoff/tic_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_release
+	signoff run signoff/tic_top_eco1.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_eco1_release
 
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the model's and the checks' own tests,
@@ -75,10 +86,11 @@ CI_FUNCTION := lock,design,bench,mutants
 
 ci: ci-function ci-lane ci-top ci-early
 
-ci-function:
+ci-function: eco1-src
 	signoff lock
 	signoff run signoff/tic_lane.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_function
 	signoff run signoff/tic_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_function
+	signoff run signoff/tic_top_eco1.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_eco1_function
 	python3 -m pytest -q model tests
 
 ci-lane: pnr-ci
@@ -115,7 +127,7 @@ handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_fi
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/logs/6_final.log) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=$(2)/logs/handoff_$(mode).log)
 HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
-  tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log $(call handoff_sources,tic_top,$(TOP_PNR))
+  tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log $(call handoff_sources,tic_top,$(ECO1_PNR))
 
 # The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
 handoff_cell_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -128,14 +140,15 @@ HANDOFF_NOTES := \
   --note "Each Liberty view was written in a session of its own corner, from constraints that define every clock with no case analysis and no driving cell." \
   --note "Each SDC was written by OpenSTA's write_sdc in openroad, which runs the same branch of the port budget helper as sign-off, from the final DEF and SPEF at the slow corner. It names no file, and it was read back in a fresh sta session against the delivered netlist at the slow and the fast corner with no warning." \
   --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
-  --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates."
+  --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates." \
+  --note "tic_top is release 1.2: ECO 1 on release 1.1's final top database. The tic_lane views are release 1.1's, each equal to its entry in release 1.1's manifest, the GDS but for its time fields."
 
 define handoff_copy
 @mkdir -p $(@D)
 cp $< $@
 endef
 
-# $(1) level, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER
+# $(1) level, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER, $(4) constraints
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 	$$(handoff_copy)
@@ -156,10 +169,10 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb
 # then read back in a fresh one. A copy stays in the layout folder when the
 # check fails.
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
-  $(subst CORNER,fast,$(3)) $(wildcard constraints/$(1)/*.sdc) flow/scripts/export_sdc.tcl flow/scripts/check_sdc.py
+  $(subst CORNER,fast,$(3)) $(wildcard $(4)/*.sdc) flow/scripts/export_sdc.tcl flow/scripts/check_sdc.py
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $$* constraints"
-	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath constraints/$(1)) \
+	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* SDC_OUT=$(abspath $(2))/handoff_$$*.sdc \
 	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit $(FLOW_DIR)/scripts/export_sdc.tcl \
 	  > $(2)/logs/handoff_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$$*.log; exit 1; }
@@ -170,8 +183,8 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(
 	cp $(2)/handoff_$$*.sdc $$@
 endef
 
-$(eval $(call handoff_level,tic_lane,$(LANE_PNR),))
-$(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS)))
+$(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
+$(eval $(call handoff_level,tic_top,$(ECO1_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),$(ECO1_SDC)))
 
 $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -180,20 +193,23 @@ $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin
 # Files left from an earlier hand-off are removed, and the manifest fails on
 # any view that is missing or empty.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
+handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(ECO1_VIEWS)
 	find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES),-not -path '$(file)') -delete
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
-	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
-	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(ECO1_PNR) \
+	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top_eco1 \
 	  $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/MANIFEST.txt
+	python3 eco/start_check.py --manifest eco/release_1_1_manifest.txt --content eco/release_1_1_gds.txt \
+	  $(foreach file,$(filter tic_lane/%,$(HANDOFF_NAMES)),--file $(file) $(HANDOFF)/$(file))
 
 # FLOORPLAN PICTURES
 # doc/images/tic_lane.png and tic_top.png are generated by this target from
-# the final DEFs and committed with it. It draws from the DEFs that the last
-# layout run left and never starts one, so run `make lane top` first.
+# the final DEFs of the lane and of the ECO's top, and committed with it. It
+# draws from the DEFs that the last layout run left and never starts one, so
+# run `make lane eco1` first.
 PICTURE_SCRIPT := flow/scripts/floorplan_picture.py
 LANE_PICTURE_GROUPS := --group 'smp_*=^smp_' --group 'nbr_data=^nbr_' \
   --group 'clocks, rst_n=^(clk_|scan_clk|rst_n)' --group 'cal_*=^cal_' \
@@ -206,12 +222,12 @@ TOP_PICTURE_GROUPS := --group 'adc_*=^adc_' --group 'clocks, rst_n=^(clk_|rst_n)
 .PHONY: pictures readme-picture
 readme-picture: pictures
 pictures:
-	@test -s $(LANE_PNR)/6_final.def -a -s $(TOP_PNR)/6_final.def \
-	  || { echo "pictures: no final DEF in $(LANE_PNR) or $(TOP_PNR)"; exit 1; }
+	@test -s $(LANE_PNR)/6_final.def -a -s $(ECO1_PNR)/6_final.def \
+	  || { echo "pictures: no final DEF in $(LANE_PNR) or $(ECO1_PNR)"; exit 1; }
 	mkdir -p doc/images
 	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(LANE_PNR)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  $(LANE_PICTURE_GROUPS) --mark u_clk_mux --mark u_rst_sync --size 1400 --out doc/images/tic_lane.png
-	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(TOP_PNR)/6_final.def \
+	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(ECO1_PNR)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(SRAM_LEFS)) \
 	  $(TOP_PICTURE_GROUPS) --alias 'u_cal.u_coef_a.u_ram=coef A' --alias 'u_cal.u_coef_b.u_ram=coef B' \
 	  --size 1300 --out doc/images/tic_top.png

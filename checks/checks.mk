@@ -16,6 +16,8 @@ LANE_PLACED_DEF ?= $(firstword $(wildcard $(LANE_PNR)/3_place.def) $(LANE_PNR)/2
 TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_PNR)/3_place.def) $(TOP_PNR)/2_gpl.def)
 LANE_SETTINGS ?= $(addprefix flow/tic_lane/,design.tcl floorplan.tcl route.tcl)
 TOP_SETTINGS ?= $(addprefix flow/tic_top/,design.tcl floorplan.tcl route.tcl)
+TOP_SDC_DIR ?= constraints/tic_top
+LATENCY_DESIGN ?= designs/tic_top.json
 
 # The final netlist where the layout is done, else the synthesized one.
 lane_netlist = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_SYNTH_NETLIST))
@@ -118,7 +120,7 @@ check-flat-timing:
 	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
 	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
-	  --sdc-dir constraints/tic_top --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
+	  --sdc-dir $(TOP_SDC_DIR) --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
 	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
 
 # DUTY CYCLE
@@ -227,7 +229,7 @@ check-xprop:
 # LATENCY
 # The testbench's workload run on the synthesized netlists of both levels.
 check-latency:
-	$(CHECKS_PYTHON) checks/latency.py --design designs/tic_top.json --expect 14 \
+	$(CHECKS_PYTHON) checks/latency.py --design $(LATENCY_DESIGN) --expect 14 \
 	  --files $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM_RANDOM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/latency
 
