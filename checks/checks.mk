@@ -155,6 +155,34 @@ check-scan-top:
 	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan/tic_top
 
+# SCAN DUMP
+# Every chain shifted out and back in during a capture and a calibration
+# write-back in test mode, against the same run without the shift, on the
+# final netlists. Both runs go at once, one thread each.
+SCAN_DUMP_CHAINS ?= $(TOP_PNR)/scan_chains.txt
+
+# $(call scan_dump,top folder,lane folder,top chains,output folder)
+scan_dump = $(CHECKS_PYTHON) checks/scan_dump.py --top tic_top --netlist $(1)/6_final.v $(2)/6_final.v \
+  --chains $(3) --block tic_lane --block-chains $(2)/scan_chains.txt --block-of-chain 'u_lane{n//2}:{n%2}' \
+  --models $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs 2 $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(4)
+
+.PHONY: check-scan-dump check-scan-dump-release11
+
+check-scan-dump:
+	$(call scan_dump,$(TOP_PNR),$(LANE_PNR),$(SCAN_DUMP_CHAINS),$(CHECKS_OUT)/scan_dump/tic_top)
+
+# Release 1.1 decodes the SRAM enables from scan flops, so the same dump must
+# change the stores or the capture buffer there. This target passes only when
+# the comparison fails (exit 1); a run that cannot be judged fails it too.
+RELEASE11_TOP_PNR ?= build/tic_top/pnr
+RELEASE11_LANE_PNR ?= build/tic_lane/pnr
+
+check-scan-dump-release11:
+	status=0; $(call scan_dump,$(RELEASE11_TOP_PNR),$(RELEASE11_LANE_PNR),$(RELEASE11_TOP_PNR)/scan_chains.txt,$(CHECKS_OUT)/scan_dump/release11) \
+	  || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "PASS scan_dump release 1.1: the dump changes the run, as expected there"; \
+	else echo "FAIL scan_dump release 1.1: the comparison was expected to fail, and the check exited with $$status"; exit 1; fi
+
 # MODE SWITCH
 # The routed netlists of both levels, every lane linked in, timed from SDF at
 # the slow corner with its max delays and at the fast one with its min. Each

@@ -92,5 +92,8 @@ ECO1_CHECK_VARS := TOP_PNR=$(ECO1_PNR) TOP_PLACED_DEF=$(ECO1_PNR)/6_final.def \
   TOP_SYNTH_NETLIST=$(ECO1_SYNTH)/tic_top.v TOP_SDC_DIR=$(ECO1_SDC) \
   LATENCY_DESIGN=designs/tic_top_eco1.json CHECKS_OUT=$(ECO1_CHECKS)
 
+# The scan dump must resume exactly on the ECO and change the SRAMs on
+# release 1.1.
 checks-eco1: eco1 eco1-views synth-eco1
-	$(MAKE) checks $(ECO1_CHECK_VARS)
+	$(MAKE) checks check-scan-dump $(ECO1_CHECK_VARS)
+	$(MAKE) check-scan-dump-release11 CHECKS_OUT=$(ECO1_CHECKS)

@@ -1,0 +1,186 @@
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CHECKS = ROOT / "checks"
+sys.path.insert(0, str(CHECKS))
+
+from scan_dump import PlanError, shift_plan  # noqa: E402
+
+
+def run(*args):
+    result = subprocess.run([sys.executable, str(CHECKS / "scan_dump.py"), *map(str, args)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+# SHIFT PLAN
+# The plan is replayed on a chain of the library's scan flops, each taking
+# the previous flop's QN at its own clock edge, from a random state.
+
+def replay(kinds, first, sources, edges, state):
+    bits = list(state)
+    invert = len(kinds) % 2
+    read = []
+    for edge in range(edges):
+        read.append(1 - bits[-1])
+        source = sources[edge]
+        scan_in = 0 if source is None else read[source] ^ invert
+        kind = first if edge % 2 == 0 else ("F" if first == "R" else "R")
+        inputs = [scan_in] + [1 - bit for bit in bits[:-1]]
+        bits = [new if own == kind else old for new, old, own in zip(inputs, bits, kinds)]
+    return bits
+
+
+@pytest.mark.parametrize("chains, first", [
+    ({0: "RRRRR", 1: "RRR"}, "R"),
+    ({0: "FFRRR", 1: "FR"}, "R"),
+    ({0: "RRRRFF", 1: "RRFF", 2: "RRRRRRR"}, "F"),
+])
+def test_shift_plan_restores_every_chain(chains, first):
+    kinds = {chain: list(text) for chain, text in chains.items()}
+    start, edges, sources = shift_plan(kinds)
+    assert start == first
+    assert edges % 2 == 0
+    generator = random.Random(7)
+    for chain, text in chains.items():
+        for _ in range(20):
+            state = [generator.randint(0, 1) for _ in text]
+            assert replay(text, first, sources[chain], edges, state) == state, (chain, state)
+
+
+def test_shift_plan_pads_shorter_chain_first():
+    _, edges, sources = shift_plan({0: list("RRRRR"), 1: list("RRR")})
+    assert edges == 10
+    assert sources[1][:4] == [None] * 4
+    assert sources[0][0] == 0 and sources[1][4] == 0
+
+
+# Falling-edge flops that close both the top's part of a chain and the
+# lane's lose a bit whichever edge the shift starts with.
+@pytest.mark.parametrize("chains", [{0: "RFRF"}, {0: "RRF", 1: "FRR"}])
+def test_shift_plan_refuses_chains_that_lose_a_bit(chains):
+    with pytest.raises(PlanError, match="no shift restores the state"):
+        shift_plan({chain: list(text) for chain, text in chains.items()})
+
+
+# INPUTS
+MINI = """
+module tic_lane (scan_clk, scan_en, scan_in, scan_out);
+  input scan_clk;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  SDFHx1_ASAP7_75t_R f0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R f1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(scan_out[1]));
+endmodule
+
+module tic_top (scan_clk, scan_en, test_mode, scan_in, scan_out);
+  input scan_clk;
+  input scan_en;
+  input test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire [1:0] link;
+  wire [63:0] store_data;
+  wire [127:0] capture_data;
+  SDFHx1_ASAP7_75t_R t0 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(link[0]));
+  SDFHx1_ASAP7_75t_R t1 (.CLK(scan_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(link[1]));
+  fakeram7_128x64 u_store (.rd_out(store_data), .addr_in(7'd0), .we_in(1'b0), .wd_in(64'd0),
+    .clk(scan_clk), .ce_in(test_mode));
+  fakeram_256x128 u_capture (.rd_out(capture_data), .addr_in(8'd0), .we_in(1'b0), .wd_in(128'd0),
+    .clk(scan_clk), .ce_in(test_mode));
+  tic_lane u_lane0 (.scan_clk(scan_clk), .scan_en(scan_en), .scan_in(link), .scan_out(scan_out));
+endmodule
+"""
+
+
+def mini_inputs(tmp_path, top_chains="0 0 t0 0\n1 0 t1 0\n"):
+    netlist = tmp_path / "mini.v"
+    netlist.write_text(MINI)
+    chains = tmp_path / "top_chains.txt"
+    chains.write_text(top_chains)
+    lane_chains = tmp_path / "lane_chains.txt"
+    lane_chains.write_text("0 0 f0 0\n1 0 f1 0\n")
+    return ["--netlist", netlist, "--chains", chains, "--block-chains", lane_chains, "--out", tmp_path / "dump"]
+
+
+def test_scan_dump_fails_without_simulator(tmp_path):
+    code, out = run(*mini_inputs(tmp_path), "--simulator", "")
+    assert code == 2, out
+    assert "FAIL scan_dump tic_top: no simulator command is set" in out
+
+
+def test_scan_dump_fails_on_flop_missing_from_netlist(tmp_path):
+    code, out = run(*mini_inputs(tmp_path, "0 0 t0 0\n1 0 t9 0\n"), "--simulator", "")
+    assert code == 2, out
+    assert "FAIL scan_dump tic_top: cannot read the inputs (tic_top chain 1: t9 is not in the netlist)" in out
+
+
+def test_scan_dump_fails_on_chain_through_missing_lane(tmp_path):
+    code, out = run(*mini_inputs(tmp_path), "--block-of-chain", "u_lane1:{n}", "--simulator", "")
+    assert code == 2, out
+    assert "chain 0 passes u_lane1, which is not a tic_lane in tic_top" in out
+
+
+def test_scan_dump_fails_on_missing_netlist(tmp_path):
+    args = mini_inputs(tmp_path)
+    args[1] = tmp_path / "none.v"
+    code, out = run(*args, "--simulator", "")
+    assert code == 2, out
+    assert "cannot read the inputs" in out
+
+
+# FINAL NETLISTS
+# These run on the layout builds and are skipped, with a printed reason,
+# where they are absent. Each makes two simulations of about 20 s at once.
+LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
+TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
+ECO1_PNR = ROOT / "build" / "tic_top_eco1" / "pnr"
+RAM_MODELS = [ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv"]
+
+
+def final_dump(tmp_path, top_netlist, top_chains=TOP_PNR / "scan_chains.txt"):
+    needed = [top_netlist, top_chains, LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
+    missing = [str(p.relative_to(ROOT)) for p in needed if not p.exists()]
+    if missing:
+        pytest.skip(f"no final build ({', '.join(missing)} missing), scan dump not run")
+    command = os.environ.get("NETLIST_SIM", "")
+    assert command, "NETLIST_SIM, the netlist simulator's command, is not set"
+    return run("--netlist", top_netlist, LANE_PNR / "6_final.v", "--chains", top_chains,
+               "--block-chains", LANE_PNR / "scan_chains.txt", "--models", *RAM_MODELS,
+               "--simulator", command, "--out", tmp_path / "dump")
+
+
+def test_scan_dump_fails_on_release_1_1(tmp_path):
+    code, out = final_dump(tmp_path, TOP_PNR / "6_final.v")
+    assert code == 1, out
+    assert "FAIL coefficient stores" in out
+    assert "FAIL scan_dump tic_top" in out
+
+
+def test_scan_dump_passes_on_eco1(tmp_path):
+    code, out = final_dump(tmp_path, ECO1_PNR / "6_final.v")
+    assert code == 0, out
+    assert "shift: SRAM enables high at rising shift edges: none" in out
+    assert "PASS scan_dump tic_top" in out
+
+
+# A chain order one flop short gives every chain of that length the wrong
+# shift, so the state comes back wrong even where no SRAM is touched.
+def test_scan_dump_fails_on_short_chain_order(tmp_path):
+    chains = TOP_PNR / "scan_chains.txt"
+    if not chains.exists():
+        pytest.skip(f"no final build ({chains.relative_to(ROOT)} missing), scan dump not run")
+    lines = chains.read_text().splitlines()
+    last = max(n for n, line in enumerate(lines) if line.startswith("3 "))
+    short = tmp_path / "short_chains.txt"
+    short.write_text("\n".join(lines[:last] + lines[last + 1:]) + "\n")
+    code, out = final_dump(tmp_path, ECO1_PNR / "6_final.v", short)
+    assert code == 1, out
+    assert "FAIL corrected samples" in out
