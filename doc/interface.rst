@@ -3,6 +3,8 @@ Browallia-TIC interface
 
 This note gives what is seen at the ports and registers of ``tic_top`` and of
 the lane partition ``tic_lane``. It is the contract that the testbench checks.
+It describes release 1.2, which differs from release 1.1 only in test mode
+(see Test mode).
 Cycle numbers count rising edges of the core clock, which is ``clk_a`` in mode A
 and ``clk_b`` in mode B.
 
@@ -563,11 +565,23 @@ high:
   store B is active: ``LOAD``, the load that ends a switch and the
   calibration's write-backs all use store B.
 * With ``scan_en`` high every scan flop takes its scan input at each rising
-  edge of ``scan_clk``. The enables of the SRAMs come from scan flops, so a
-  shift writes arbitrary words into both coefficient stores and the capture
-  buffer. After a shift the capture buffer is undefined until a capture has
-  written it, and the coefficient stores until the next core reset, whose
-  ``INIT`` writes them with nominal entries.
+  edge of ``scan_clk``, and no SRAM is read or written: each SRAM's chip
+  enable is its functional enable AND NOT ``scan_en``. A shift therefore
+  leaves both coefficient stores and the capture buffer as they were, and
+  their read data outputs hold the word of their last read.
+* A scan dump that shifts the state out and the same state back in, and then
+  lowers ``scan_en``, resumes exactly. The access that was due at the first
+  shift edge is made at the first rising edge after ``scan_en`` falls, and
+  its read data arrive one cycle later, as they would have without the dump.
+* The first rising edge with ``scan_en`` low uses the SRAM enables that the
+  last shift loaded. After a shift of any other state (a test pattern or a
+  chain test) that edge can write one arbitrary word into each SRAM, even
+  with ``rst_n`` low, because the resets act through the flops' data inputs
+  at that same edge. The contents survive a shift only if its last load has
+  every enable low, as a restored dump has.
+* ``INIT`` still writes both coefficient stores with nominal entries after
+  every core reset, and a ``test_mode`` change still loses the capture
+  buffer (see below). A shift keeps neither across those.
 * The resets act on the scan flops through their data inputs, so ``rst_n``
   and ``cfg_rst_n`` reset the registers only while ``scan_en`` is low. In test
   mode each must last at least 100 ns and at least five ``scan_clk`` cycles
@@ -584,14 +598,26 @@ arrival of ``scan_clk`` at the block's registers:
    * - ports
      - budget
    * - ``adc_data``, ``adc_valid``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
-       ``cfg_wdata``, ``scan_in``
+       ``cfg_wdata``, ``scan_in``, ``scan_en``
      - may change from 0 ps after a rising edge of ``scan_clk`` and are stable
        from 2,000 ps after it
    * - ``cor_data``, ``cor_valid``, ``cfg_ack``, ``cfg_rdata``, ``scan_out``
      - change no earlier than 0 ps after a rising edge of ``scan_clk`` and are
        stable from 2,000 ps before the next one
 
-These budgets apply with ``scan_en`` high or low.
+These budgets apply with ``scan_en`` high or low. Both edges of ``scan_en``
+are timed to the SRAM enable gates, so that it closes every enable before the
+first shift edge and opens none before the last shift edge's hold time at the
+SRAMs has passed.
+
+Release 1.1 differs in the SRAM enables alone. Its enables are decoded from
+scan flops with no gate, so a shift writes arbitrary words into both
+coefficient stores and the capture buffer at arbitrary addresses, and the
+SRAMs draw access power at every shift edge. After a shift of release 1.1 the
+capture buffer is undefined until a capture has written it, and the
+coefficient stores until the next core reset, whose ``INIT`` writes them with
+nominal entries. A scan dump of release 1.1 does not resume: the flops come
+back and the SRAMs do not. Release 1.1 gives ``scan_en`` no timing budget.
 
 Changing ``test_mode``. ``test_mode`` reaches the clock gates of the nine
 clock muxes and of the register port's clock select without a synchronizer,

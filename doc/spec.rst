@@ -316,3 +316,67 @@ Budgets
    * - SRAM power
      - 8 mW a 256x128, 2 mW a 128x64
      - estimates
+
+ECO 1: no SRAM access during shift
+----------------------------------
+
+Release 1.2 is release 1.1 with one change, made as an ECO on release 1.1's
+routed top database. At release 1.1 the enables of the six SRAMs are decoded
+from scan flops (``macro_en`` in the capture unit and ``store_ce`` in the
+calibration engine), so a shift enables the SRAMs at random. It writes random
+words at random addresses, a scan dump in test mode cannot resume because the
+stores and the capture buffer do not come back with the flops, and the SRAMs
+add their access power to every shift edge.
+
+Each SRAM's chip enable becomes its release 1.1 enable AND NOT ``scan_en``, at
+all four capture SRAMs and both coefficient stores. Write enable, address and
+data are unchanged, since a macro does nothing with its chip enable low. With
+``scan_en`` low the SRAMs work as before, in functional use and in the capture
+cycles of a scan test. The RTL change gates the ``en`` input of each SRAM
+wrapper instance in ``top_cap`` and ``top_cal``, and the capture unit gains a
+``scan_en`` input. Release 1.1's sources stay as they are. The change is a
+patch that the build applies to a copy, as are the bench's and the shift
+constraints'.
+
+Cells. The library has no AND with an inverted input, so the inverted
+``scan_en`` is a cell of its own. A single inverter would drive a net along the
+340 um capture column and across the north band, so each macro gets its own
+``INVx1`` beside its ``AND2x2``. The inverters take ``scan_en`` from the trunk
+of the shift enable tree: a chain of ``BUFx8`` buffers, one for each 60 um tile
+in a snake from the port, which passes within 40 um of every ``ce_in`` pin
+(5.8 to 37.4 um in the ECO stage's report). One inverter input and at most
+40 um of wire are a small load on a ``BUFx8`` net, so the tree needs no new
+buffer. The bound on cells added is therefore 12 (six gates and six
+inverters, fill aside), and sign-off holds the ECO to it.
+
+The inverters hang on the trunk and not on the leaves, because the leaf
+buffers' outputs carry the shift mode's case analysis. In the ECO's shift
+constraints the constant 1 sits on those outputs, which drive every scan
+flop, clock gate and lane, and ``scan_en`` itself is an input on ``scan_clk``
+with the scan ports' budget of 0 to 2,000 ps. Both of its edges are then timed
+through the trunk to the six gates, setup and hold at both corners: rising,
+it must close every enable before the first shift edge at its SRAM, and
+falling, it must open none before that edge's hold time at the SRAM has
+passed. In ``func_a`` and ``func_b`` ``scan_en`` is 0 by case analysis, so
+each enable path gains one gate.
+
+Layout. The ECO stage opens release 1.1's final top database as the build
+makes it, finds the six SRAMs and their ``ce_in`` nets by query, and walks the
+shift enable tree from its port to find the trunk nets. Every start cell is
+held (dont_touch) and none is resized or moved. A routed and filled design
+has no free site, so each new cell takes the run of fill nearest its pin, the
+fill under it is removed, and the rows are filled again afterwards. Only the
+nets whose pins changed are routed again, and antennas on them are cured in
+metal, since a repeater would be a cell beyond the bound. The stage saves its
+database, and the final stage and the timing views then run on it as they do
+for release 1.1. The lane is not touched: release 1.2's lane is release
+1.1's, views and all.
+
+Verification. Equivalence holds ``scan_en`` at 0, where the change cannot be
+seen, so it proves only that functional use is unchanged. The shift
+behaviour rests on simulation, which must fail on release 1.1 and pass on the
+ECO: an assertion in the SRAM models, in RTL and netlist runs, that no chip
+enable is high at its clock edge while ``scan_en`` is high, with a bench run
+that raises ``scan_en`` while the capture unit and the calibration engine
+would access all six SRAMs; and a scan dump of the final netlist in test
+mode, compared with the same run without the dump.
