@@ -44,6 +44,7 @@ clean:
 
 # ECO 1
 -include eco/eco1.mk
+-include eco/eco1_tests.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, release 1.1's top and the ECO on

@@ -46,8 +46,14 @@ define eco1_stage
 	  $(ECO1_PNR)/logs/$(1).log || true
 endef
 
+# The stage reads the ECO's constraints through a content stamp, so that a
+# change of the bench or the RTL patch alone does not run it again.
+ECO1_SDC_FILES := $(patsubst constraints/tic_top/%,$(ECO1_SDC)/%,$(TOP_SDC))
+$(ECO1_PNR)/constraints.sha: $(ECO1_SRC)/patched FORCE
+	$(call content_stamp,$@,$(ECO1_SDC_FILES),)
+
 $(ECO1_PNR)/5_3_eco.odb: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.spef eco/eco1.tcl eco/settings.tcl \
-  $(ECO1_HOOKS) $(ECO1_SRC)/patched $(FLOW_SCRIPTS) $(PNR_HOOKS) $(LANE_VIEWS)
+  $(ECO1_HOOKS) $(ECO1_PNR)/constraints.sha $(FLOW_SCRIPTS) $(PNR_HOOKS) $(LANE_VIEWS)
 	$(call eco1_stage,eco1,eco/eco1.tcl,)
 	cp $(TOP_PNR)/scan_chains.txt $(ECO1_PNR)/scan_chains.txt
 $(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/5_3_eco.odb
@@ -92,8 +98,10 @@ ECO1_CHECK_VARS := TOP_PNR=$(ECO1_PNR) TOP_PLACED_DEF=$(ECO1_PNR)/6_final.def \
   TOP_SYNTH_NETLIST=$(ECO1_SYNTH)/tic_top.v TOP_SDC_DIR=$(ECO1_SDC) \
   LATENCY_DESIGN=designs/tic_top_eco1.json CHECKS_OUT=$(ECO1_CHECKS)
 
-# The scan dump must resume exactly on the ECO and change the SRAMs on
-# release 1.1.
+# The duty-cycle report runs with them. The scan dump must resume exactly on
+# the ECO and change the SRAMs on release 1.1, and the bench's shift_access
+# run must pass on the ECO and fail at all six macros on release 1.1.
 checks-eco1: eco1 eco1-views synth-eco1
-	$(MAKE) checks check-scan-dump $(ECO1_CHECK_VARS)
+	$(MAKE) checks check-scan-dump duty-cycle $(ECO1_CHECK_VARS)
 	$(MAKE) check-scan-dump-release11 CHECKS_OUT=$(ECO1_CHECKS)
+	$(MAKE) eco1-assert-eco eco1-assert-release11

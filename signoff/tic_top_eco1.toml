@@ -135,3 +135,31 @@ hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each chain runs through the top's own flops into a lane's scan_in, which the lane reads only with scan_en high, so the lanes' scan_in pins are held in the functional compare and the chains are flushed by the scan shift simulation"
+
+# FAULTS
+# Each drops the gate at one macro in the ECO's RTL, and the bench's
+# shift_access run must then fail on that macro's enable.
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_cap0.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_cap1.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_cap2.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_cap3.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_coef_a.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/eco1_drop_gate_coef_b.patch"
+fails = "bench:run/test=shift_access"
