@@ -6,7 +6,9 @@ the requirements and the plan, and a second review of the plan brought three
 more cases (S1 to S3). Each finding below was worked as a concrete case. The
 table gives the fix that the specification carries and the test or run that
 covers it. Rows P1 to P5 are faults that we found ourselves while writing the
-specification, in the same way.
+specification, in the same way. Rows E1 to E4 come from the review of ECO 1
+(release 1.2), which had the requirements, the plan with its ECO section and
+the released specification and interface note.
 
 .. list-table::
    :header-rows: 1
@@ -248,4 +250,58 @@ the plan review's findings on the revised floorplan.
      - Duty-cycle table by stage at SS and FF (run record top 10), flat
        timing's skew and insertion in both modes, timed mode-switch check at
        both corners (sign-off 06).
-
+   * - E1
+     - The claimed benefit for the coefficient stores could not be seen, and
+       a planned read-back test could not pass
+     - serious
+     - Test mode is entered only inside a reset and ``INIT`` writes both
+       stores after every core reset, so stores read after a shift hold
+       nominal entries on release 1.1 too. A capture taken in functional use
+       is lost at the ``test_mode`` change before any shift.
+     - The benefit is stated as a scan dump that restores its state and
+       resumes exactly with every SRAM intact, and as SRAM power left out of
+       shift. The test is that dump on the final netlist in test mode,
+       against the same run without it.
+     - Scan dump check (``make check-scan-dump``): the corrected samples, the
+       1,024 capture words, the stores and the coefficients equal on the
+       ECO's final netlist, and the stores and capture buffer differ on
+       release 1.1's (``check-scan-dump-release11``); run record sign-off 07.
+   * - E2
+     - The first edge after a shift uses the shifted-in enables, even during
+       a reset
+     - serious
+     - After a chain test or a pattern, ``scan_en`` falls with ``rst_n`` low.
+       At the next ``scan_clk`` edge each chip enable is the pattern's bit
+       AND NOT 0, while the synchronous resets clear the enable flops only
+       at that same edge, so each SRAM can take one random write.
+     - The interface note says that the contents survive a shift only if its
+       last load has every enable low, as a restored dump does, and that
+       ``INIT`` and a ``test_mode`` change still rewrite or lose the stores
+       and the capture buffer.
+     - Interface note, Test mode; the scan dump check loads the state that it
+       shifted out.
+   * - E3
+     - The ECO stage as first planned could not meet its own frozen targets
+     - serious
+     - A routed, filled database has no free sites, and timing repair over
+       the whole design resizes start cells whose legalization moves
+       neighbours, in an 11.9 um channel already over its derated capacity.
+     - Start cells are held and never resized. Fill is removed only under
+       the new cells and the rows are filled again. Sizing is limited to the
+       new cells, and none was needed: every enable path met timing with
+       ``AND2x2`` and ``INVx1``.
+     - Sign-off's frozen check (placement, clock tree, pins, pin order,
+       outline): 12 cells added, none removed, resized or moved; the goal
+       holds the cells added to 12 (run record sign-off 07).
+   * - E4
+     - Neither edge of ``scan_en`` at the six gates was timed
+     - serious
+     - ``scan_en`` is held at 0 in ``func_a`` and ``func_b`` and at 1 in
+       ``shift``, so its settle time is measured nowhere. Falling at 0 ps
+       after the last shift edge, it could reach a chip enable before that
+       edge's hold time at the SRAM has passed.
+     - The ECO's shift constraints hold the shift enable tree's leaf outputs
+       at 1 and time ``scan_en`` as an input on ``scan_clk`` with the scan
+       ports' budget of 0 to 2,000 ps, through the trunk to the six gates.
+     - Sign-off slack in ``shift`` at SS and FF: setup +6,454 ps and hold
+       +26.0 ps at the worst gate, both edges (run record sign-off 07).
