@@ -9,12 +9,13 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-Every figure here comes from sign-off 06, the release build of release 1.1
-(``make signoff`` on a clean checkout of 22442ff, recorded as 23218fc), or
-from the project's own checks (``make checks``) on that same build, unless
-another run is named. The figures were read from the first round of sign-off
-06 (70bd9c0), whose layouts, recorded figures and check results are the
-release round's byte for byte.
+The views describe release 1.2: ``tic_top`` is ECO 1 on release 1.1's final
+top database, which gates every SRAM's chip enable with NOT ``scan_en``, and
+``tic_lane`` is release 1.1's lane, each view equal to release 1.1's. Every
+figure here comes from sign-off 07, the release build of release 1.2 (``make
+signoff`` on a clean checkout, with the commits named in the README), or from
+the project's own checks on that same build, unless another run is named.
+Figures that the ECO did not move are release 1.1's (sign-off 06) as well.
 
 Outline and pins
 ----------------
@@ -335,10 +336,16 @@ Case analysis picks the mode's clock:
        of the port's clock select
      - ``clk_a``, ``scan_clk``
    * - ``shift``
-     - 1, 1
+     - 1, 1 (see below)
      - ``clk_a`` and ``clk_b`` gates of the core mux, ``cfg_clk`` gate of
        the port's clock select
      - ``clk_a``, ``clk_b``
+
+In ``shift`` the constant 1 of ``scan_en`` sits on the outputs of the leaf
+buffers of its tree, which drive every scan flop, clock gate and lane, and
+not on the port. ``scan_en`` itself is then an input on ``scan_clk`` with
+the scan ports' budget, timed through the tree's trunk to the six SRAM enable
+gates, so that both of its edges are checked against the SRAMs' clock.
 
 The lane's constraints close the same gates of its own mux. The timer does
 not take a constant enable as a closed gate, so each closed
@@ -367,6 +374,10 @@ block's registers, not from the clock port:
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - 10,000 ps after ``cfg_clk``
      - 10,000 ps after ``cfg_clk``
+     - 2,000 ps after ``scan_clk``
+   * - ``scan_en``
+     - 0 by case analysis
+     - 0 by case analysis
      - 2,000 ps after ``scan_clk``
    * - ``cfg_ack``, ``cfg_rdata``
      - 10,000 ps before ``cfg_clk``
@@ -556,6 +567,13 @@ level) give each chain's flops in order with their inversion count. The
 clock muxes' flops and the reset synchronizers are not in the chains. The
 project's scan shift check shifted every chain of the sign-off 06 netlists
 at 10 ns without cell delays, with no wrong or unknown bit.
+
+With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no
+access power during shift, and a scan dump that shifts the state out and the
+same state back in resumes exactly. The project's scan dump check showed this
+on the release 1.2 netlists, and showed release 1.1's stores and capture
+buffer changed by the same dump. The first edge after a shift of any other
+state can write one word into each SRAM, as the interface note says.
 
 With ``test_mode`` high every core clock and the register port's clock is
 ``scan_clk``, and the block works on it as on the core clock. The interface

@@ -7,13 +7,15 @@ synth = "build/tic_top_eco1/synth/tic_top.v"
 def = "build/tic_top_eco1/pnr/6_final.def"
 gds = "build/tic_top_eco1/pnr/6_final.gds"
 
+# The ECO's constraints are a copy of release 1.1's with its shift patch, and
+# every mode reads that copy.
 [[mode]]
 name = "func_a"
-sdc = ["constraints/tic_top/func_a.sdc"]
+sdc = ["build/tic_top_eco1/src/constraints/tic_top/func_a.sdc"]
 
 [[mode]]
 name = "func_b"
-sdc = ["constraints/tic_top/func_b.sdc"]
+sdc = ["build/tic_top_eco1/src/constraints/tic_top/func_b.sdc"]
 
 [[mode]]
 name = "shift"
