@@ -52,6 +52,10 @@ ECO1_SDC_FILES := $(patsubst constraints/tic_top/%,$(ECO1_SDC)/%,$(TOP_SDC))
 $(ECO1_PNR)/constraints.sha: $(ECO1_SRC)/patched FORCE
 	$(call content_stamp,$@,$(ECO1_SDC_FILES),)
 
+# The start's parasitics are written by release 1.1's final stage.
+$(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb
+	@test -s $@
+
 $(ECO1_PNR)/5_3_eco.odb: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.spef eco/eco1.tcl eco/settings.tcl \
   $(ECO1_HOOKS) $(ECO1_PNR)/constraints.sha $(FLOW_SCRIPTS) $(PNR_HOOKS) $(LANE_VIEWS)
 	$(call eco1_stage,eco1,eco/eco1.tcl,)
