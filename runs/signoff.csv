@@ -31,3 +31,19 @@ tic_top,setup_slack_ns,0.051985
 tic_top,synth_cells,11281
 tic_top,timed_endpoints,18987
 tic_top,wire_length_um,528836
+tic_top_eco1,bench_cycles,4096
+tic_top_eco1,bench_latency_cycles,14
+tic_top_eco1,bench_samples_per_cycle,8
+tic_top_eco1,cell_area_um2,2609.82
+tic_top_eco1,core_area_um2,48238.2
+tic_top_eco1,die_area_um2,50438.1
+tic_top_eco1,excepted_endpoints,620
+tic_top_eco1,exceptions,60
+tic_top_eco1,hold_slack_ns,0.010763
+tic_top_eco1,max_delays_ns,6.3
+tic_top_eco1,period_ns,1
+tic_top_eco1,power_mw,91.5889
+tic_top_eco1,setup_slack_ns,0.051988
+tic_top_eco1,synth_cells,11169
+tic_top_eco1,timed_endpoints,18987
+tic_top_eco1,wire_length_um,528844
