@@ -15,7 +15,8 @@ top database, which gates every SRAM's chip enable with NOT ``scan_en``, and
 figure here comes from sign-off 07, the release build of release 1.2 (``make
 signoff`` on a clean checkout, with the commits named in the README), or from
 the project's own checks on that same build, unless another run is named.
-Figures that the ECO did not move are release 1.1's (sign-off 06) as well.
+Each figure below that sign-off 07 measured again is the same as in sign-off
+06, the release build of release 1.1, to the digits given.
 
 Outline and pins
 ----------------
@@ -92,7 +93,7 @@ Layers over the block
 ---------------------
 
 The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
-and M8 and M9 carry only the top's supply grid (sign-off 06 routing check: no
+and M8 and M9 carry only the top's supply grid (sign-off 07 routing check: no
 net above M7 in the top, none above M6 in the lane). The abstract
 ``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
 no wire across the block on any of those layers. Only the Pad layer above M9
@@ -196,7 +197,7 @@ Both analyses are static and take ideal supplies at the level's own pins.
      - 0.96%
      -
 
-The figures are those of the sign-off command's IR check in sign-off 06. The
+The figures are those of the sign-off command's IR check in sign-off 07. The
 worst points of the top are at coefficient store B (``u_cal.u_coef_b.u_ram``)
 for VDD and at store A (``u_cal.u_coef_a.u_ram``) for VSS. The drop in the
 chip's own grid up to the M9 straps is not in these analyses. No file of the
@@ -236,7 +237,7 @@ both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
 stopped clock. Each mux keeps the cells of its RTL (``ICGx1_ASAP7_75t_R``
 gates and an ``OR3x1_ASAP7_75t_R`` join), and the feeds from the ``clk_a``
 and ``clk_b`` ports to the nine muxes are built from inverters only. In
-the project's flat timing check of the sign-off 06 build at the slow corner
+the project's flat timing check of the sign-off 07 build at the slow corner
 (late arrivals, with the 5% derate), the clock reaches the flops of the top
 and the lanes 387.6 to 427.3 ps after its port in mode A and 385.9 to
 425.6 ps in mode B. Both extremes are registers of the top's output stage
@@ -285,7 +286,7 @@ mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
 ``RUN``.
 
 Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
-The timed mode-switch check on the routed netlists of sign-off 06, with SDF,
+The timed mode-switch check on the routed netlists of sign-off 07, with SDF,
 found no pulse under 450 ps at any mux output in 14 scenarios at each
 corner. The narrowest pulse is 476.1 ps at the slow corner (the low phase
 of ``clk_a`` at the muxes of lanes 0 and 1) and 492.5 ps at the fast corner
@@ -395,7 +396,7 @@ its register, up to 300 um of spine and up to 100 ps of skew between top and
 lane, estimated at 490 ps and 430 ps.
 
 The exceptions are listed below. Each has its reason beside it in the
-constraint files, and in sign-off 06 the sign-off command found none of the
+constraint files, and in sign-off 07 the sign-off command found none of the
 60 in the top and the 30 in the lane without a reason or without a path.
 
 .. list-table::
@@ -504,7 +505,7 @@ What the views leave out
   no output load.
 * The top's sign-off times the lanes through the lane's timing views, and
   the project's flat timing check times the whole block flat (both on the
-  sign-off 06 build). The top's timing views are written by ``make
+  sign-off 07 build). The top's timing views are written by ``make
   handoff`` from the same build, and no sign-off run has read them.
 * The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
   so OpenSTA passes no clock through a gate whose enable is held at 1 (the
@@ -513,7 +514,7 @@ What the views leave out
   the gate without that condition, so those registers' ports have reference
   pins. A timer that reads the stock Liberty leaves the registers behind such
   a gate unclocked. How many endpoints that leaves unconstrained was not
-  counted on the sign-off 06 views. The sign-off command times these
+  counted on the views of sign-off 06 or 07. The sign-off command times these
   registers.
 * The hand-off holds no test patterns. The chains were checked by shift
   simulation only (see Test).
@@ -523,7 +524,7 @@ Power
 
 The table gives the whole block's power at the sustained workload (the
 bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from
-the RTL simulation without cell delays), from sign-off 06. The SRAM figures
+the RTL simulation without cell delays), from sign-off 07. The SRAM figures
 are estimates: the abstracts have typical views only, and sign-off adds the
 specification's allowance per macro (8 mW a 256x128, 2 mW a 128x64, 36 mW in
 all) to what their Liberty states.
@@ -565,7 +566,7 @@ from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops and the reset synchronizers are not in the chains. The
-project's scan shift check shifted every chain of the sign-off 06 netlists
+project's scan shift check shifted every chain of the sign-off 07 netlists
 at 10 ns without cell delays, with no wrong or unknown bit.
 
 With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no

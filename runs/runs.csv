@@ -32,3 +32,6 @@ top_09,tic_top,final (channels at most 12 um),46.7,119.0,0,11.2,0,0,2783.3,65.7,
 top_10,tic_top,clock tree (held mux cells and inverter feeds),51.3,130.0,0,10.2,,,2650.2,65.4,top_10_duty_cycle.rst
 signoff_06_lane,tic_lane,sign-off (release 1.1),41.7,36.9,0,15.0,0,0,1375.6,52.2,signoff_06_release.rst
 signoff_06_top,tic_top,sign-off (release 1.1),52.0,120.5,0,10.8,0,0,2609.0,65.7,signoff_06_release.rst
+eco1_top,tic_top,ECO 1 on release 1.1's final top,46.7,119.0,0,11.1,,0,2784.1,65.7,signoff_07_release_1_2.rst
+signoff_07_lane,tic_lane,sign-off (release 1.2; release 1.1's lane),41.7,36.9,0,15.0,0,0,1375.6,52.2,signoff_07_release_1_2.rst
+signoff_07_top,tic_top_eco1,sign-off (release 1.2),52.0,120.5,0,10.8,0,0,2609.8,65.7,signoff_07_release_1_2.rst
