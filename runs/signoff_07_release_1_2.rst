@@ -52,8 +52,10 @@ trunk nets by walking the tree from the port. Each macro got an ``AND2x2``
 beside its ``ce_in`` pin, 2.5 to 3.0 um away, and an ``INVx1`` beside the
 gate, fed from the nearest trunk net (5.8 to 37.4 um away). Sixteen fill
 cells came out under the new cells and eight went back into the rows' gaps.
-No start cell was resized or moved, no cell needed sizing, and the router
-added no cell. Its report::
+No start cell was resized or moved, and the router added no cell. The
+stage has no sizing step of its own: after routing it times every enable
+pin and stops with a fault on any miss, and none missed, so the gates kept
+the smallest sizes that the settings name. Its report::
 
    cells added 12, resized 0, moved 0, removed 0; fill cells removed 16, added 8
    nets rerouted 12, new nets 12
