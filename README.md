@@ -194,11 +194,11 @@ mutants) on the lane, release 1.1's top and the ECO's top (its patches
 applied to a copy), the model's and the project checks' own tests, the lane's
 flow through global placement with the floorplan and scan check and an
 equivalence proof of that netlist, and the early sign-off of both levels.
-`.ci/run` on a clean checkout of c112fa5 with an empty HOME passed in 14.8
-minutes on this machine, with a release build running beside it (7.3
-minutes for 721bc24 at release 1.1, with nothing else running). Four tests of
-the timed mode-switch check and three of the scan dump check are skipped
-there, as they need a routed build, and say so.
+`.ci/run` on a clean checkout of 678a10b with an empty HOME passed in 13.5
+minutes on this machine with nothing else running (7.3 minutes for 721bc24 at
+release 1.1, before the ECO's function checks joined it). Four tests of the
+timed mode-switch check and three of the scan dump check are skipped there,
+as they need a routed build, and say so.
 
     make signoff
 
