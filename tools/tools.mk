@@ -93,22 +93,3 @@ export NETLIST_SIM_RANDOM = poppy sim -nospecify --threads 4 --build-threads 4 -
 # are off, because the clock muxes' synchronizers violate them by design, and
 # wires into a scope's output ports are annotated too.
 export NETLIST_SIM_TIMED = poppy sim -notimingchecks -sdf_port_wires --threads 1 --build-threads 1 {annotations} --top {top} -f {files}
-
-# ECO 1
-# The ECO's patched RTL, synthesized as the top is, for the equivalence of
-# the ECO's layout.
-ECO1_SYNTH := $(BUILD)/tic_top_eco1/synth
-ECO1_RTL := $(call design_files,designs/tic_top_eco1.json)
-synth-eco1: $(ECO1_SYNTH)/tic_top.v
-
-$(ECO1_SYNTH)/inputs.sha: $(BUILD)/tic_top_eco1/src/patched FORCE
-	$(call content_stamp,$@,$(ECO1_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
-
-$(ECO1_SYNTH)/tic_top.v: $(ECO1_SYNTH)/inputs.sha
-	rm -rf $(ECO1_SYNTH)/stages
-	SYNTH_TOP=tic_top SYNTH_DIR=$(ECO1_SYNTH) SYNTH_THREADS=$(THREADS) \
-	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
-	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(ECO1_RTL)' \
-	gatesyn tools/synth.tcl > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO1_SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO1_SYNTH)/synth.log || true
-	@cat $(ECO1_SYNTH)/cell_count.txt
