@@ -42,41 +42,53 @@ clean:
 # PROJECT CHECKS
 -include checks/checks.mk
 
-# ECO 1
--include eco/eco1.mk
--include eco/eco1_tests.mk
+# SPARE CELLS AND SCAN ENABLE TIMING
+-include checks/spares.mk
+-include checks/scan_en.mk
+
+# FROZEN START
+# Each level keeps the interface of its last release: release 1.1's lane and
+# release 1.2's top. Their final DEFs are committed compressed, and are
+# unpacked and checked against the checksums of the files that those
+# releases' builds wrote.
+FROZEN_START := $(BUILD)/start
+
+$(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
+	@mkdir -p $(@D)
+	xz -dc $< > $@.part
+	cd $(@D) && grep ' $*.def$$' $(abspath signoff/start/SHA256SUMS) | sed 's/$*.def$$/$*.def.part/' | sha256sum --check --quiet
+	mv $@.part $@
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, release 1.1's top and the ECO on
-# its database included, then the sign-off command on the lane and on the
-# ECO's top, the lane first because the top's run needs the lane's verdict,
-# then the check that the ECO started from release 1.1's top, and the
-# project's own checks on the ECO's database. Release 1.1's top is signed off
-# by `make signoff-top`, which its release record shows passing.
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# lane and on the top, the lane first because the top's run needs the lane's
+# verdict, then the project's own checks on the final layouts.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco1 release ci ci-function ci-lane ci-top ci-early
-signoff: signoff-lane signoff-eco1
-	$(MAKE) eco1-start
-	$(MAKE) checks-eco1
+.PHONY: signoff signoff-lane signoff-top release checks-release ci ci-function ci-lane ci-top ci-early
+signoff: signoff-lane signoff-top
+	$(MAKE) checks-release
 
-signoff-lane: lane
+signoff-lane: lane $(FROZEN_START)/tic_lane.def
 	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_lane
 
-signoff-top: top signoff-lane
+signoff-top: top top-views signoff-lane $(FROZEN_START)/tic_top.def
 	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top
 
-signoff-eco1: eco1 eco1-views synth-eco1 signoff-lane
-	signoff run signoff/tic_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top_eco1
+# Every project check on the final layouts: the list of `checks`, the scan
+# dump, the spare check, the timing of scan_en to the SRAM enables (and that
+# check failing with the constant on the tree's leaves), and the duty-cycle
+# report.
+checks-release: lane top top-views
+	$(MAKE) checks check-scan-dump check-spares check-scan-en check-scan-en-leaves duty-cycle
 
 # RELEASE
-# The release bars on the lane and the ECO's top, on the build that
-# `make signoff` left.
+# The release bars on both levels, on the build that `make signoff` left.
 release:
 	signoff run signoff/tic_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane_release
-	signoff run signoff/tic_top_eco1.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_eco1_release
+	signoff run signoff/tic_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_release
 
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the model's and the checks' own tests,
@@ -87,11 +99,10 @@ CI_FUNCTION := lock,design,bench,mutants
 
 ci: ci-function ci-lane ci-top ci-early
 
-ci-function: eco1-src
+ci-function:
 	signoff lock
 	signoff run signoff/tic_lane.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_function
 	signoff run signoff/tic_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_function
-	signoff run signoff/tic_top_eco1.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_eco1_function
 	python3 -m pytest -q model tests
 
 ci-lane: pnr-ci
@@ -117,7 +128,8 @@ HANDOFF_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)
 # $(call handoff_names,level)
 handoff_names = $(addprefix $(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_NAMES := $(call handoff_names,tic_lane) tic_lane/tic_lane_pins.csv $(call handoff_names,tic_top)
+HANDOFF_NAMES := $(call handoff_names,tic_lane) tic_lane/tic_lane_pins.csv tic_lane/tic_lane_spares.csv \
+  $(call handoff_names,tic_top) tic_top/tic_top_spares.csv
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 # The run that made each file: the log of its stage in the layout folder.
@@ -128,7 +140,8 @@ handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_fi
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/logs/6_final.log) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=$(2)/logs/handoff_$(mode).log)
 HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
-  tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log $(call handoff_sources,tic_top,$(ECO1_PNR))
+  tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log tic_lane/tic_lane_spares.csv=$(LANE_PNR)/logs/3_spares.log \
+  $(call handoff_sources,tic_top,$(TOP_PNR)) tic_top/tic_top_spares.csv=$(TOP_PNR)/logs/3_spares.log
 
 # The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
 handoff_cell_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -142,7 +155,7 @@ HANDOFF_NOTES := \
   --note "Each SDC was written by OpenSTA's write_sdc in openroad, which runs the same branch of the port budget helper as sign-off, from the final DEF and SPEF at the slow corner. It names no file, and it was read back in a fresh sta session against the delivered netlist at the slow and the fast corner with no warning." \
   --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
   --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates." \
-  --note "tic_top is release 1.2: ECO 1 on release 1.1's final top database. The tic_lane views are release 1.1's, each equal to its entry in release 1.1's manifest, the GDS but for its time fields."
+  --note "Release 1.3: both levels rebuilt from the RTL, which holds ECO 1, with spare groups. Each level's spare list gives every spare cell's instance, cell, group, region and origin in um."
 
 define handoff_copy
 @mkdir -p $(@D)
@@ -185,7 +198,13 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(
 endef
 
 $(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
-$(eval $(call handoff_level,tic_top,$(ECO1_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),$(ECO1_SDC)))
+$(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
+
+# The spare list that the spare stage wrote at insertion.
+$(HANDOFF)/%_spares.csv: FORCE
+	@mkdir -p $(@D)
+	test -s $(BUILD)/$(notdir $*)/pnr/spares.csv
+	cp $(BUILD)/$(notdir $*)/pnr/spares.csv $@
 
 $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -194,17 +213,15 @@ $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin
 # Files left from an earlier hand-off are removed, and the manifest fails on
 # any view that is missing or empty.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(ECO1_VIEWS)
+handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
 	find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES),-not -path '$(file)') -delete
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
-	  --layout tic_lane $(LANE_PNR) --layout tic_top $(ECO1_PNR) \
-	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top_eco1 \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
+	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top \
 	  $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/MANIFEST.txt
-	python3 eco/start_check.py --manifest eco/release_1_1_manifest.txt --content eco/release_1_1_gds.txt \
-	  $(foreach file,$(filter tic_lane/%,$(HANDOFF_NAMES)),--file $(file) $(HANDOFF)/$(file))
 
 # FLOORPLAN PICTURES
 # doc/images/tic_lane.png and tic_top.png are generated by this target from

@@ -57,3 +57,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# INTERFACE
+# The lane keeps release 1.1's ports, pins, pin order and outline, so the
+# top's lane column and the receiver's four copies integrate as before. The
+# start is that release's final DEF, which make unpacks from signoff/start.
+[frozen]
+start = "build/start/tic_lane.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 rebuilds the lane from the RTL with spare groups; only the interface is held"

@@ -37,7 +37,7 @@ optional = true
 
 # Shift budgets: a fifth of the scan_clk period on every data port.
 [[timing.port]]
-name = ["adc_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "scan_in"]
+name = ["adc_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "scan_in", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
@@ -122,3 +122,39 @@ hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each chain runs through the top's own flops into a lane's scan_in, which the lane reads only with scan_en high, so the lanes' scan_in pins are held in the functional compare and the chains are flushed by the scan shift simulation"
+
+# INTERFACE
+# The top keeps release 1.2's ports, pins, pin order and outline. The start
+# is that release's final DEF, which make unpacks from signoff/start.
+[frozen]
+start = "build/start/tic_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 rebuilds the top from the RTL with spare groups; only the interface is held"
+
+# FAULTS
+# Each drops the shift gate at one macro, and the bench's shift_access run
+# must then fail on that macro's enable.
+
+[[fault]]
+patch = "tests/faults/drop_gate_cap0.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/drop_gate_cap1.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/drop_gate_cap2.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/drop_gate_cap3.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/drop_gate_coef_a.patch"
+fails = "bench:run/test=shift_access"
+
+[[fault]]
+patch = "tests/faults/drop_gate_coef_b.patch"
+fails = "bench:run/test=shift_access"

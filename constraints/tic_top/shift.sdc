@@ -18,8 +18,24 @@ set_case_analysis 0 [get_pins u_lane*/clk_a]
 set_case_analysis 0 [get_pins u_lane*/clk_b]
 # Shift mode selects scan_clk.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop, clock gate and lane takes its scan input. The constant
+# sits on those scan enable pins themselves, not on scan_en, so that scan_en
+# stays timed to the six SRAM enables (the specification's ECO 1 section).
+# They are found as the pins on scan_en's fan-out that are a cell's SE or a
+# lane's scan_en, which matches the clock gates and lanes from synthesis on,
+# and the scan flops once scan is inserted, wherever the shift enable's tree
+# or synthesis puts buffers and gates between them.
+set shift_sinks {}
+foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only -trace_arcs all] {
+  set name [get_full_name $pin]
+  if {[string match */SE $name] || [string match u_lane*/scan_en $name]} {
+    lappend shift_sinks $pin
+  }
+}
+if {[llength $shift_sinks] == 0} {
+  error "shift: no scan enable pin on scan_en's fan-out"
+}
+set_case_analysis 1 $shift_sinks
 
 # The timers take no closed gate from a constant enable and would still pass
 # clk_a through it, so the gate's clock arc is disabled as well.
@@ -37,7 +53,7 @@ source [file join [file dirname [info script]] ports.sdc]
 # the tester's timing allows.
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
-set inputs [get_ports {adc_data* adc_valid cfg_req cfg_we cfg_addr* cfg_wdata* scan_in*}]
+set inputs [get_ports {adc_data* adc_valid cfg_req cfg_we cfg_addr* cfg_wdata* scan_in* scan_en}]
 set outputs [get_ports {cor_data* cor_valid cfg_ack cfg_rdata* scan_out*}]
 set_input_delay {*}$shift -max 2000 $inputs
 set_input_delay {*}$shift -min 0 $inputs

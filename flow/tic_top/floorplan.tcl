@@ -37,10 +37,11 @@ set stacks_height [expr {4 * $capture_height + 3 * $stack_gap}]
 set core_width [expr {$west_spine + $lane_width + $east_channel + $capture_width}]
 
 # NORTH BAND
-# The band is sized from the measured area of the register port and the
-# calibration engine, scan flops included, at a density that routes. Its rows
-# lie beside and above the coefficient stores, which stand a channel above
-# lane 0, and beside the top capture SRAM, which reaches into the band.
+# The band's rows lie beside and above the coefficient stores, which stand a
+# channel above lane 0, and beside the top capture SRAM, which reaches into
+# the band. It keeps release 1.2's height, so that the die, the core and every
+# pin stay where they were; release 1.1 sized it from the register port's and
+# the calibration engine's area, which ECO 1's gates move.
 # The netlist is flat and only registers keep their module's name, so a unit
 # is taken as its registers and then every cell whose loads all lie in it.
 proc region_members {prefixes} {
@@ -94,34 +95,11 @@ proc region_members {prefixes} {
   dict values $members
 }
 
-proc band_cell_area {prefixes} {
-  set block [ord::get_db_block]
-  set members [region_members $prefixes]
-  set area 0.0
-  foreach inst $members {
-    set area [expr {$area + [master_area [$inst getMaster]]}]
-  }
-  foreach candidate [scan_candidates $block] {
-    lassign $candidate inst twin inverted
-    if {$inst in $members} {
-      set area [expr {$area - [master_area [$inst getMaster]] + [master_area [[ord::get_db] findMaster $twin]]}]
-    }
-  }
-  return $area
-}
-
 set band_units {u_cal u_regs}
-set band_density 0.40
 set macro_halo {2.16 3.78}
 lassign $macro_halo halo_x halo_y
-set band_cells [band_cell_area $band_units]
-set store_block [expr {(2 * $store_width + $store_gap + 2 * $halo_x) * ($store_channel + $store_height)}]
-set capture_block [expr {($capture_width + $halo_x) * max(0.0, $stacks_height - $south_band - $column_height)}]
-set north_band [expr {($band_cells / $band_density + $store_block + $capture_block) / $core_width + $halo_y}]
-set north_band [expr {max($north_band, $store_channel + $store_height + $halo_y + 4.32)}]
-set north_band [expr {ceil($north_band / $macro_grid - 1e-6) * $macro_grid}]
-puts [format "floorplan: north band %.2f um for %.1f um2 of band cells at %.0f%%" \
-  $north_band $band_cells [expr {100 * $band_density}]]
+set north_band 47.52
+puts [format "floorplan: north band %.2f um" $north_band]
 set core_height [expr {$south_band + $column_height + $north_band}]
 if {$stacks_height > $core_height} {
   error "the capture SRAMs need $stacks_height um of the core's $core_height"
