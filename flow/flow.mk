@@ -6,9 +6,9 @@ PNR_THREADS ?= 4
 PNR_TIME_LIMIT ?= 3h
 PYTHON_EXE ?= python3
 FLOW_DIR := flow
-# The timing views and the exported constraints are written from the final
-# database alone, so their scripts are no input of the layout stages.
-VIEW_SCRIPTS := $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/export_sdc.tcl
+# The timing views, the exported constraints and the spare trial start from
+# the final database, so their scripts are no input of the layout stages.
+VIEW_SCRIPTS := $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/export_sdc.tcl $(FLOW_DIR)/scripts/spare_trial.tcl
 FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -34,7 +34,7 @@ define pnr_stage
 	  timeout $(PNR_TIME_LIMIT) $(PNR_RUN) $(FLOW_DIR)/scripts/$(3).tcl \
 	  > $(BUILD)/$(1)/pnr/logs/$(2).log 2>&1 \
 	  || { tail -n 25 $(BUILD)/$(1)/pnr/logs/$(2).log; echo "pnr: $(1) $(2) failed"; exit 1; }
-	@grep -h -e "^check " -e "^scene " -e "^core " -e "^cell area" -e "^time " \
+	@grep -h -e "^check " -e "^scene " -e "^core " -e "^cell area" -e "^spare groups " -e "^time " \
 	  $(BUILD)/$(1)/pnr/logs/$(2).log || true
 endef
 
@@ -50,7 +50,11 @@ $$($(1)_PNR)/2_gpl.odb: $$($(1)_PNR)/1_floorplan.odb
 	$$(call pnr_stage,$(1),2_gpl,global_place)
 $$($(1)_PNR)/3_place.odb: $$($(1)_PNR)/2_gpl.odb
 	$$(call pnr_stage,$(1),3_place,place)
-$$($(1)_PNR)/4_cts.odb: $$($(1)_PNR)/3_place.odb
+$$($(1)_PNR)/3_spares.odb: $$($(1)_PNR)/3_place.odb $(FLOW_DIR)/$(1)/spares.txt
+	$$(call pnr_stage,$(1),3_spares,spares)
+$$($(1)_PNR)/3_spares.def $$($(1)_PNR)/spares.csv: $$($(1)_PNR)/3_spares.odb
+	@test -s $$@
+$$($(1)_PNR)/4_cts.odb: $$($(1)_PNR)/3_spares.odb
 	$$(call pnr_stage,$(1),4_cts,cts)
 $$($(1)_PNR)/5_1_grt.odb: $$($(1)_PNR)/4_cts.odb
 	$$(call pnr_stage,$(1),5_1_grt,global_route)
@@ -102,7 +106,7 @@ top-congestion:
 	  $(TOP_CONGESTION_REGIONS) --out $(TOP_CONGESTION_PICTURE)
 
 # TARGETS
-PNR_STAGES = floorplan:1_floorplan.odb gpl:2_gpl.odb place:3_place.odb cts:4_cts.odb \
+PNR_STAGES = floorplan:1_floorplan.odb gpl:2_gpl.odb place:3_place.odb spares:3_spares.odb cts:4_cts.odb \
   grt:5_1_grt.odb route:5_2_route.odb eco:5_3_eco.odb final:6_final.odb \
   gds:6_final.gds
 $(foreach stage,$(PNR_STAGES),$(eval lane-$(word 1,$(subst :, ,$(stage))): $(LANE_PNR)/$(word 2,$(subst :, ,$(stage)))))

@@ -158,7 +158,7 @@ proc repair_hold {} {
 # CHECKPOINTS
 proc load_stage {stage {corners {slow fast}}} {
   global results
-  set ::clock_tree_built [expr {$stage ni {1_floorplan 2_gpl 3_place}}]
+  set ::clock_tree_built [expr {$stage ni {1_floorplan 2_gpl 3_place 3_spares}}]
   read_liberty_corners $corners
   read_db $results/$stage.odb
   read_modes $corners

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/checks.tcl
 source $settings_dir/cts.tcl
 
-load_stage 3_place
+load_stage 3_spares
 estimate_parasitics -placement
 
 # CLOCK TREE

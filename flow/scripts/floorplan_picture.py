@@ -1,4 +1,5 @@
 import argparse
+import csv
 import re
 import sys
 
@@ -10,6 +11,8 @@ PALETTE = [0x1f5fa8, 0x2e8b3a, 0xc06000, 0x7a3fa0, 0x008b8b, 0x8b5a2b,
            0xb8860b, 0x4b6b8a, 0x2f7f5f, 0x9c4f8f, 0x5a5a5a, 0x3c8dbc]
 MARKS = [0xd01010, 0xd0108c]
 MACRO_FILLS = [0xdce8f5, 0xfbe3c8, 0xd8efd3, 0xeadcf2]
+SPARE_COLOR = 0x0a7d2c
+SPARE_COLUMNS = ["instance", "cell", "group", "region", "x_um", "y_um", "orient"]
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 
 
@@ -92,6 +95,22 @@ def read_def(path, macros, sites):
     return die_box, core, components, pins
 
 
+# SPARE LIST
+def read_spares(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        fail(f"{path} does not start with the header {','.join(SPARE_COLUMNS)}")
+    groups = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(SPARE_COLUMNS):
+            fail(f"{path}:{number}: {len(row)} fields")
+        groups.setdefault(row[2], []).append(row[0])
+    if not groups:
+        fail(f"no spare cells in {path}")
+    return groups
+
+
 def pin_side(point, die):
     distances = {"W": point.x - die.left, "E": die.right - point.x,
                  "S": point.y - die.bottom, "N": die.top - point.y}
@@ -129,6 +148,7 @@ def main():
                         help="hierarchical instance whose cells are drawn and outlined")
     parser.add_argument("--alias", action="append", default=[], metavar="INSTANCE=TEXT",
                         help="short label of a block whose name does not fit beside its neighbours")
+    parser.add_argument("--spares", metavar="CSV", help="spare list, whose groups are outlined and named")
     parser.add_argument("--size", type=int, default=1400, help="long side in pixels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -237,6 +257,68 @@ def main():
             label(shapes, instance, db.DPoint(outline.right, outline.center().y), halign=db.HAlign.HAlignLeft)
         else:
             label(shapes, instance, db.DPoint(outline.left, outline.center().y), halign=db.HAlign.HAlignRight)
+
+    # SPARE GROUPS
+    # Each group gets an outline around its cells and its name nearby. A name
+    # takes the nearest place beside its outline that is inside the die and
+    # clear of every outline and name drawn before, and is joined to its
+    # outline by a leader where it had to move away.
+    if args.spares:
+        places = {name: box for name, _, _, box in components}
+        outline_shapes = layer(SPARE_COLOR, dither=1, width=2)
+        spare_cells = layer(SPARE_COLOR, dither=0, width=1)
+        spare_names = layer(SPARE_COLOR, width=2)
+        outlines = {}
+        for group, instances in sorted(read_spares(args.spares).items()):
+            outline = db.DBox()
+            for instance in instances:
+                if instance not in places:
+                    fail(f"spare cell {instance} of group {group} is not in {args.def_file}")
+                spare_cells.insert(places[instance])
+                outline += places[instance]
+            outlines[group] = outline.enlarged(3 * px, 3 * px)
+            outline_shapes.insert(outlines[group])
+        # Names may lie over a block, but not over the block's own name.
+        taken = list(outlines.values())
+        for name, master, _, box in components:
+            if master not in macro_layers:
+                continue
+            text = aliases.get(name, name)
+            length = (len(text) + 1) * CHAR_WIDTH * text_size
+            centre = box.center()
+            if length < box.width():
+                taken.append(db.DBox(centre.x - length / 2, centre.y - text_size / 2,
+                                     centre.x + length / 2, centre.y + text_size / 2))
+            elif length < box.height():
+                taken.append(db.DBox(centre.x - text_size / 2, centre.y - length / 2,
+                                     centre.x + text_size / 2, centre.y + length / 2))
+            else:
+                short = 0.8 * (len(text) + 1) * CHAR_WIDTH * text_size
+                taken.append(db.DBox(centre.x - short / 2, box.bottom - text_size, centre.x + short / 2, box.bottom))
+        size = 0.75
+        height = 1.3 * size * text_size
+        gap = 2 * px
+        for group, outline in outlines.items():
+            width = (len(group) + 1) * CHAR_WIDTH * size * text_size
+            middle = outline.center()
+            choices = []
+            for column in range(-8, 9):
+                for row in range(-8, 9):
+                    centre = middle + db.DVector(column * width / 4, row * height / 2)
+                    box = db.DBox(centre - db.DVector(width / 2, height / 2), centre + db.DVector(width / 2, height / 2))
+                    if not box.enlarged(gap, gap).overlaps(outline):
+                        choices.append(box)
+            choices.sort(key=lambda box: box.center().distance(middle))
+            free = [box for box in choices if die.contains(box.p1) and die.contains(box.p2)
+                    and not any(box.overlaps(other) for other in taken)]
+            box = free[0] if free else choices[0]
+            taken.append(box)
+            label(spare_names, group, box.center(), size=size)
+            if not box.enlarged(2 * gap, 2 * gap).overlaps(outline):
+                nearest = db.DPoint(min(max(box.center().x, outline.left), outline.right),
+                                    min(max(box.center().y, outline.bottom), outline.top))
+                end = db.DPoint(min(max(nearest.x, box.left), box.right), min(max(nearest.y, box.bottom), box.top))
+                line(spare_names, [nearest, end], 1)
 
     # PIN GROUPS
     # Pins are drawn as ticks outside the die, with one bracket and label per
