@@ -11,13 +11,30 @@ LANE_PNR ?= build/tic_lane/pnr
 TOP_PNR ?= build/tic_top/pnr
 LANE_SYNTH_NETLIST ?= build/tic_lane/synth/tic_lane.v
 TOP_SYNTH_NETLIST ?= build/tic_top/synth/tic_top.v
-# The detailed placement where it exists, else the global one.
-LANE_PLACED_DEF ?= $(firstword $(wildcard $(LANE_PNR)/3_place.def) $(LANE_PNR)/2_gpl.def)
-TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_PNR)/3_place.def) $(TOP_PNR)/2_gpl.def)
+# The placement with its spares where it exists, else the detailed
+# placement, else the global one.
+LANE_PLACED_DEF ?= $(firstword $(wildcard $(LANE_PNR)/3_spares.def $(LANE_PNR)/3_place.def) $(LANE_PNR)/2_gpl.def)
+TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_PNR)/3_spares.def $(TOP_PNR)/3_place.def) $(TOP_PNR)/2_gpl.def)
 LANE_SETTINGS ?= $(addprefix flow/tic_lane/,design.tcl floorplan.tcl route.tcl)
 TOP_SETTINGS ?= $(addprefix flow/tic_top/,design.tcl floorplan.tcl route.tcl)
 TOP_SDC_DIR ?= constraints/tic_top
 LATENCY_DESIGN ?= designs/tic_top.json
+
+# SPARE LISTS
+# The spare stage follows detailed placement and lists the cells that it
+# inserted. A layout past detailed placement without that list comes from
+# before the spare stage, and the checks that read the list fail on it.
+# Global placement, as far as the flow in CI goes, has no spares yet.
+LANE_SPARES ?= $(LANE_PNR)/spares.csv
+TOP_SPARES ?= $(TOP_PNR)/spares.csv
+before_spares = $(filter %/1_floorplan.def %/2_gpl.def,$(1))
+
+# $(call spare_test,check,layout,spare list)
+spare_test = $(if $(call before_spares,$(2)),echo "note: $(2) comes before the spare stage and needs no spare list", \
+  test -f $(3) || { echo "FAIL $(1): no spare list $(3) beside $(2) because that layout comes from before the spare stage"; exit 2; })
+
+# $(call spare_option,option,layout,spare list)
+spare_option = $(if $(call before_spares,$(2)),,$(1) $(3))
 
 # The final netlist where the layout is done, else the synthesized one.
 lane_netlist = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_SYNTH_NETLIST))
@@ -50,13 +67,15 @@ checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switc
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane:
+	@$(call spare_test,check-floorplan-lane,$(LANE_PLACED_DEF),$(LANE_SPARES))
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(LANE_PLACED_DEF) --lef $(KIT_LEFS) \
 	  --settings $(LANE_SETTINGS) \
 	  --util-max 52 --aspect 0.4 --inputs-west --outputs-east --max-layer M6 \
 	  --setting core_utilization le 0.52 --setting core_aspect eq 0.4 \
 	  --setting scan_exclude within "u_clk_mux u_rst_sync" --setting scan_chains eq 2 \
 	  --setting signal_layers le M6 --setting clock_layers le M6 \
-	  --chains 2 --sync-first 'sync_meta' --sync-first-may-be-absent
+	  --chains 2 --sync-first 'sync_meta' --sync-first-may-be-absent \
+	  $(call spare_option,--spares,$(LANE_PLACED_DEF),$(LANE_SPARES))
 
 # Samples enter west, corrected samples leave east and the register port sits
 # north. The clocks and the core reset enter by the west spine and scan takes
@@ -65,6 +84,7 @@ check-floorplan-lane:
 # synchronizer, kept out of the chains like the core's. Chain 2k+c passes the
 # top's own flops, then lane k's chain c.
 check-floorplan-top:
+	@$(call spare_test,check-floorplan-top,$(TOP_PLACED_DEF),$(TOP_SPARES))
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
 	  --side west 'adc_*' --side west clk_a --side west clk_b --side west rst_n \
@@ -79,7 +99,8 @@ check-floorplan-top:
 	  $(foreach k,1 2 3,--channel-required u_cap.u_cap$(k).u_ram u_cap.u_cap$(word $(k),0 1 2).u_ram) \
 	  --channel-required 'u_cal.u_coef_*.u_ram' u_lane0 \
 	  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram \
-	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta'
+	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta' \
+	  $(call spare_option,--spares,$(TOP_PLACED_DEF),$(TOP_SPARES))
 
 # SLVT SHARE
 check-slvt: check-slvt-lane check-slvt-top
@@ -98,7 +119,8 @@ check-slvt-top:
 FLAT_DIR ?= $(CHECKS_OUT)/flat
 FLAT_TIMER ?= sta -no_init -exit
 CHECKS_THREADS ?= 2
-latest_layout = $(firstword $(wildcard $(1)/6_final.def $(1)/4_cts.def $(1)/3_place.def) $(1)/2_gpl.def)
+latest_layout = $(firstword $(wildcard $(1)/6_final.def $(1)/4_cts.def $(1)/3_spares.def $(1)/3_place.def) \
+  $(1)/2_gpl.def)
 LANE_LAYOUT = $(call latest_layout,$(LANE_PNR))
 TOP_LAYOUT = $(call latest_layout,$(TOP_PNR))
 routed = $(if $(filter %/6_final.def,$(1)),1,0)
@@ -112,7 +134,10 @@ define level_parasitics
 	  || { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL flat_timing: no parasitics for $(1)"; exit 2; }
 endef
 
+# The lane's spare list holds for each of the eight lanes.
 check-flat-timing:
+	@$(call spare_test,check-flat-timing,$(LANE_LAYOUT),$(LANE_SPARES))
+	@$(call spare_test,check-flat-timing,$(TOP_LAYOUT),$(TOP_SPARES))
 	mkdir -p $(FLAT_DIR)
 	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),)
 	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
@@ -121,6 +146,8 @@ check-flat-timing:
 	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
 	  --sdc-dir $(TOP_SDC_DIR) --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
+	  $(call spare_option,--spares,$(TOP_LAYOUT),$(TOP_SPARES)) \
+	  $(call spare_option,--lane-spares,$(LANE_LAYOUT),$(LANE_SPARES)) \
 	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
 
 # DUTY CYCLE
@@ -161,27 +188,13 @@ check-scan-top:
 # final netlists. Both runs go at once, one thread each.
 SCAN_DUMP_CHAINS ?= $(TOP_PNR)/scan_chains.txt
 
-# $(call scan_dump,top folder,lane folder,top chains,output folder)
-scan_dump = $(CHECKS_PYTHON) checks/scan_dump.py --top tic_top --netlist $(1)/6_final.v $(2)/6_final.v \
-  --chains $(3) --block tic_lane --block-chains $(2)/scan_chains.txt --block-of-chain 'u_lane{n//2}:{n%2}' \
-  --models $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs 2 $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(4)
-
-.PHONY: check-scan-dump check-scan-dump-release11
+.PHONY: check-scan-dump
 
 check-scan-dump:
-	$(call scan_dump,$(TOP_PNR),$(LANE_PNR),$(SCAN_DUMP_CHAINS),$(CHECKS_OUT)/scan_dump/tic_top)
-
-# Release 1.1 decodes the SRAM enables from scan flops, so the same dump must
-# change the stores or the capture buffer there. This target passes only when
-# the comparison fails (exit 1); a run that cannot be judged fails it too.
-RELEASE11_TOP_PNR ?= build/tic_top/pnr
-RELEASE11_LANE_PNR ?= build/tic_lane/pnr
-
-check-scan-dump-release11:
-	status=0; $(call scan_dump,$(RELEASE11_TOP_PNR),$(RELEASE11_LANE_PNR),$(RELEASE11_TOP_PNR)/scan_chains.txt,$(CHECKS_OUT)/scan_dump/release11) \
-	  || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "PASS scan_dump release 1.1: the dump changes the run, as expected there"; \
-	else echo "FAIL scan_dump release 1.1: the comparison was expected to fail, and the check exited with $$status"; exit 1; fi
+	$(CHECKS_PYTHON) checks/scan_dump.py --top tic_top --netlist $(TOP_PNR)/6_final.v $(LANE_PNR)/6_final.v \
+	  --chains $(SCAN_DUMP_CHAINS) --block tic_lane --block-chains $(LANE_PNR)/scan_chains.txt \
+	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs 2 \
+	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan_dump/tic_top
 
 # MODE SWITCH
 # The routed netlists of both levels, every lane linked in, timed from SDF at
@@ -263,4 +276,4 @@ check-latency:
 
 # TESTS OF THE CHECKS
 check-tests:
-	NETLIST_SIM='$(NETLIST_SIM)' $(CHECKS_PYTHON) -m pytest -q tests/test_checks.py
+	NETLIST_SIM='$(NETLIST_SIM)' $(CHECKS_PYTHON) -m pytest -q tests

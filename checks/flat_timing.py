@@ -7,6 +7,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from spare_list import SpareListError, read_spares
+
 HERE = Path(__file__).resolve().parent
 CORNER_LETTER = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CORE_CLOCK = {"func_a": "clk_a", "func_b": "clk_b"}
@@ -77,6 +79,7 @@ def run_session(args, mode, corner, out_dir):
                FLAT_CLOCK_TREE="1" if args.clock_tree else "0",
                FLAT_CORE_CLOCK=CORE_CLOCK.get(mode, ""), FLAT_MUX_SIDE=MUX_SIDE.get(mode, ""),
                FLAT_PORT_CLOCK=args.port_clock, FLAT_MUX_SCOPE=args.mux_scope,
+               FLAT_SPARES=str(args.spare_names) if args.spare_names else "",
                FLAT_FIGURES=str(figures))
     code, lines = run_timer(args, "flat_timing.tcl", env, figures, log)
     values = {}
@@ -162,14 +165,62 @@ def check_slack(session):
             session.fail(kind, f"worst slack {slack:.1f} ps, {worst[1]}")
 
 
-def check_clock(session, args):
+def flat_spares(args):
+    """Every listed spare under its name in the flat design: the top's as listed, the lane's in each lane."""
+    spares = {spare.instance: spare for spare in read_spares(args.spares)} if args.spares else {}
+    if args.lane_spares:
+        for spare in read_spares(args.lane_spares):
+            for lane in range(args.lanes):
+                spares[f"u_lane{lane}/{spare.instance}"] = spare
+    return spares
+
+
+def check_spares(session, spares):
+    """Every listed spare must be found as listed, and no listed spare flop may see a clock."""
+    found = {}
+    for text in session.values.get("spare", []):
+        fields = text.split()
+        if len(fields) != 3 or fields[0] in found:
+            raise Unmeasured(f"spare line '{text}'")
+        found[fields[0]] = fields[1:]
+    unreported = [name for name in spares if name not in found]
+    if unreported:
+        raise Unmeasured(f"{len(unreported)} listed spares without a spare line, such as {unreported[0]}")
+    if len(found) != len(spares):
+        raise Unmeasured(f"{len(found) - len(spares)} spare lines of spares not listed")
+    absent = [name for name, (cell, _) in found.items() if cell == "-"]
+    changed = [f"{name} is a {cell}, listed as {spares[name].cell}" for name, (cell, _) in found.items()
+               if cell != "-" and cell != spares[name].cell]
+    clocked = [f"{name} ({clocks.replace(',', ', ')})" for name, (cell, clocks) in found.items()
+               if spares[name].flop and clocks != "-"]
+    flops = sum(1 for spare in spares.values() if spare.flop)
+    if absent:
+        session.fail("spares", f"{len(absent)} listed spares are not in the design, such as {absent[0]}")
+    if changed:
+        session.fail("spares", f"{len(changed)} listed spares differ from the list, such as {changed[0]}")
+    if clocked:
+        session.fail("spares", f"{len(clocked)} listed spare flops see a clock, such as {clocked[0]}")
+    if not (absent or changed or clocked):
+        print(f"PASS flat_timing {session.label} spares: {len(spares)} listed spares found as listed, "
+              f"{flops} spare flops without a clock")
+
+
+def check_clock(session, args, spares):
     lanes = [f"u_lane{k}" for k in range(args.lanes)]
     clock = CORE_CLOCK[session.mode]
-    unclocked = session.values.get("unclocked_pin", [])
+    unclocked = []
+    excluded = 0
+    for text in session.values.get("unclocked_pin", []):
+        instance = text.split(" (", 1)[0].rpartition("/")[0]
+        if instance in spares and spares[instance].flop:
+            excluded += 1
+        else:
+            unclocked.append(text)
     counts = {role: int(session.number(f"{role}_flops")) for role in ("core", "mux", "port", "other_side")}
     print(f"{session.label} {clock}: {counts['core']} core flops, {counts['mux']} flops of the muxes' "
           f"side {MUX_SIDE[session.mode].upper()}, {counts['port']} on {args.port_clock} "
-          f"(not judged), {counts['other_side']} on the muxes' other side (not judged)")
+          f"(not judged), {counts['other_side']} on the muxes' other side (not judged)"
+          + (f", {excluded} listed spare flops without a clock (excluded)" if spares else ""))
     if unclocked:
         session.fail("clock", f"{len(unclocked)} flops not reached by {clock} alone, such as {unclocked[0]}")
     if counts["core"] == 0:
@@ -210,9 +261,9 @@ def check_clock(session, args):
     session.judge("top to lane skew", worst_cross[0], args.top_lane_skew_ps, f", worst in {worst_cross[1]}")
 
 
-def check_session(session, args):
+def check_session(session, args, spares):
     core_mode = session.mode in CORE_CLOCK
-    sections = ["parasitics", "slack"] + (["clock"] if core_mode else []) + ["end"]
+    sections = ["parasitics", "slack"] + (["clock"] if core_mode else []) + (["spares"] if spares else []) + ["end"]
     missing = [s for s in sections if s not in session.values.get("section", [])]
     if session.code != 0 or missing:
         part = f"without its {', '.join(missing)} figures" if missing else "after its figures"
@@ -226,13 +277,15 @@ def check_session(session, args):
         loaded = session.values.get("unannotated_loaded", []) + session.values.get("partially_unannotated_loaded", [])
         if loaded:
             session.fail("parasitics", f"{len(loaded)} drivers with loads but no parasitics, such as {loaded[0]}")
+        if spares:
+            check_spares(session, spares)
         check_slack(session)
         if not core_mode:
             return
         if not args.clock_tree:
             session.fail("clock", "skew and insertion delay need the clock trees")
             return
-        check_clock(session, args)
+        check_clock(session, args, spares)
     except (Unmeasured, KeyError) as error:
         session.fail("figures", f"cannot be measured, {error}")
 
@@ -255,6 +308,8 @@ def main():
     parser.add_argument("--lane-skew-ps", type=float, default=80.0)
     parser.add_argument("--top-lane-skew-ps", type=float, default=100.0)
     parser.add_argument("--insertion-ps", type=float, default=595.0)
+    parser.add_argument("--spares", nargs="+", help="the top's spare lists, whose flops have no clock")
+    parser.add_argument("--lane-spares", nargs="+", help="the lane's spare lists, applied to every lane")
     args = parser.parse_args()
 
     out_dir = Path(args.out)
@@ -267,12 +322,24 @@ def main():
     if missing:
         print(f"FAIL flat_timing: missing inputs: {', '.join(missing)}")
         return 2
+    try:
+        spares = flat_spares(args)
+    except (OSError, SpareListError) as error:
+        print(f"FAIL flat_timing: cannot read the spare lists ({error})")
+        return 2
+    args.spare_names = out_dir / "spares.txt" if spares else None
+    if spares:
+        args.spare_names.write_text("".join(f"{name}\n" for name in spares))
 
     tree = "with clock trees" if args.clock_tree else "without clock trees (ideal clocks)"
     print(f"flat timing of {args.top} with {args.lanes} lanes linked in, {tree}")
     print(f"parasitics: {args.top}, {args.top_source}; lane, {args.lane_source}")
     if not (args.top_spef_fast or args.lane_spef_fast) and "fast" in args.corners:
         print("note: the kit has one set of RC rules, so both corners use the same parasitics")
+    if spares:
+        lists = " ".join((args.spares or []) + [f"{path} (in each lane)" for path in args.lane_spares or []])
+        print(f"spares: {len(spares)} listed in {lists}, "
+              f"{sum(1 for spare in spares.values() if spare.flop)} of them flops")
     if args.macro_liberty:
         names = ", ".join(Path(p).name for p in args.macro_liberty)
         print(f"note: the SRAMs have one Liberty view ({names}), which serves at every corner, "
@@ -287,7 +354,7 @@ def main():
     failed = []
     for session in results:
         print()
-        check_session(session, args)
+        check_session(session, args, spares)
         failed += session.failed
 
     # SUMMARY

@@ -152,5 +152,31 @@ if {$::env(FLAT_CORE_CLOCK) ne ""} {
   }
   figure section clock
 }
+# SPARES
+# Every listed spare as the timer finds it: its cell, and the clocks that
+# reach the clock pins of a spare flop.
+if {$::env(FLAT_SPARES) ne ""} {
+  set handle [open $::env(FLAT_SPARES)]
+  set listed [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $listed {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      figure spare "$name - -"
+      continue
+    }
+    set clocks {}
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        foreach item [get_property $pin clocks] {
+          lappend clocks [get_name $item]
+        }
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    figure spare "$name [get_name [get_lib_cells -of_objects $cell]] [expr {$clocks eq "" ? "-" : [join $clocks ,]}]"
+  }
+  figure section spares
+}
 figure section end
 close $figures

@@ -6,6 +6,7 @@ import sys
 
 from layout import ReadError, footprint, read_def, read_lef, read_settings, transform_rect
 from netlist import numbered
+from spare_list import SpareListError, read_spares
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -265,6 +266,12 @@ def check_channels(report, design, library, args):
 
 def facing_pairs(blocks):
     """Channels as (gap, first, relation, second) and overlaps, in DEF units."""
+    spaces, overlaps = facing_spaces(blocks)
+    return [(gap, first, relation, second) for gap, first, relation, second, _ in spaces], overlaps
+
+
+def facing_spaces(blocks):
+    """Channels as (gap, first, relation, second, space box) and overlaps, in DEF units."""
     channels = []
     overlaps = []
     for index, (name_a, a) in enumerate(blocks):
@@ -293,7 +300,7 @@ def facing_pairs(blocks):
             hidden = any(box[0] < space[2] and box[2] > space[0] and box[1] < space[3] and box[3] > space[1]
                          for name, box in blocks if name not in (name_a, name_b))
             if not hidden:
-                channels.append((gap, *pair))
+                channels.append((gap, *pair, space))
     return channels, overlaps
 
 
@@ -440,10 +447,30 @@ class Connectivity:
         return None
 
 
+def check_spares(report, design, spares, files):
+    """The listed spare flops, once every listed spare is found in the design as listed."""
+    names = {name.replace("\\", ""): name for name in design.components}
+    absent = [spare.instance for spare in spares if spare.instance not in names]
+    found = [(spare, design.components[names[spare.instance]].cell) for spare in spares if spare.instance in names]
+    changed = [f"{spare.instance} is a {cell}, listed as {spare.cell}" for spare, cell in found if cell != spare.cell]
+    flops = {names[spare.instance] for spare, _ in found if spare.flop}
+    problems = []
+    if absent:
+        problems.append(f"{len(absent)} not in the design, such as {absent[0]}")
+    problems += changed[:3]
+    report.line(not problems, "spares",
+                f"{len(spares)} spares listed in {' '.join(files)}, {len(flops)} of them flops, which the scan items "
+                f"exclude" + (": " + "; ".join(problems) if problems else ""))
+    return flops
+
+
 def check_scan(report, design, library, args):
     link = Connectivity(design, library)
+    spare_flops = check_spares(report, design, args.spare_rows, args.spares) if args.spares else set()
     flops = {name: c.cell for name, c in design.components.items() if FLOP.match(c.cell)}
-    scan = {name for name, cell in flops.items() if SCAN_FLOP.match(cell)}
+    stitchable = {name for name, cell in flops.items() if SCAN_FLOP.match(cell)}
+    flops = {name: cell for name, cell in flops.items() if name not in spare_flops}
+    scan = stitchable - spare_flops
     plain = sorted(set(flops) - scan)
     exempt = [n for n in plain if any(part in args.nonscan_scope for part in re.split(r"[./]", n))]
     others = [n for n in plain if n not in exempt]
@@ -463,7 +490,7 @@ def check_scan(report, design, library, args):
     def is_end(inst, pin):
         if inst == "PIN":
             return fnmatch.fnmatchcase(pin, args.scan_out)
-        if inst in scan:
+        if inst in stitchable:
             return pin == "SI"
         return matches(link.cell(inst), [args.block]) and fnmatch.fnmatchcase(pin, args.block_scan_in)
 
@@ -489,12 +516,12 @@ def check_scan(report, design, library, args):
                                 f"{len(found)} chain pins")
                 break
             inst, pin = found[0]
-            if inst not in scan and chain:
+            if inst not in stitchable and chain:
                 segment_ends.append((port.name, chain[-1]))
             if inst == "PIN":
                 end = pin
                 break
-            if inst in scan:
+            if inst in stitchable:
                 if inst in visited:
                     problems.append(f"{inst} is on two chains")
                     break
@@ -521,8 +548,12 @@ def check_scan(report, design, library, args):
     missing = scan - visited
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    stitched = spare_flops & visited
+    if stitched:
+        problems.append(f"{len(stitched)} listed spare flops on a chain, such as {sorted(stitched)[0]}")
+    excluded = f", {len(spare_flops - visited)} listed spare flops off the chains" if args.spares else ""
     report.line(not problems, "scan_chains",
-                f"{len(inputs)} chains of {min(lengths)} to {max(lengths)} flops"
+                f"{len(inputs)} chains of {min(lengths)} to {max(lengths)} flops{excluded}"
                 + (": " + "; ".join(problems[:6]) if problems else ""))
     spread = max(lengths) - min(lengths)
     report.line(spread <= args.balance, "scan_balance",
@@ -581,6 +612,7 @@ def main():
     parser.add_argument("--nonscan-scope", nargs="*", default=["u_clk_mux", "u_rst_sync"])
     parser.add_argument("--sync-first", help="pattern of the first stages of synchronizers")
     parser.add_argument("--sync-first-may-be-absent", action="store_true")
+    parser.add_argument("--spares", nargs="+", help="spare lists, whose flops the scan items exclude")
     args = parser.parse_args()
 
     report = Report()
@@ -588,7 +620,8 @@ def main():
         library = read_lef(args.lef)
         design = read_def(args.def_file)
         settings = read_settings(args.settings) if args.settings is not None else None
-    except (OSError, ReadError, ValueError, IndexError) as error:
+        args.spare_rows = read_spares(args.spares) if args.spares else []
+    except (OSError, ReadError, ValueError, IndexError, SpareListError) as error:
         print(f"FAIL floorplan: cannot read the inputs ({error})")
         return 2
     name = args.name or design.name

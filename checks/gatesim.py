@@ -4,6 +4,7 @@ import shlex
 import subprocess
 from pathlib import Path
 
+HERE = Path(__file__).resolve().parent
 STDCELL = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -13,6 +14,15 @@ REGISTER_OUTPUT = re.compile(r"^(\s*)buf \((QN?), ", re.MULTILINE)
 
 # Clock to output of every flop and latch, in the models' 1 ns unit.
 CLOCK_TO_OUTPUT = "0.02"
+
+# SHIFT ENABLE OF THE SRAM MODELS
+# The SRAM models read scan_en from a package that the top-level testbench
+# declares. Every other simulation of the models compiles this file ahead of
+# them and drives the package from its own scan_en.
+SCAN_PACKAGE = HERE / "tic_tb_scan_pkg.sv"
+SCAN_PACKAGE_NAME = "tic_tb_scan_pkg"
+PACKAGE_DECLARATION = re.compile(rf"^\s*package\s+{SCAN_PACKAGE_NAME}\s*;", re.MULTILINE)
+SHIFT_ACCESS = re.compile(r"ce_in of (\S+) is (\S+) at a clock edge while scan_en is high")
 
 
 class SimError(Exception):
@@ -60,6 +70,32 @@ def cell_models(out_dir, flavours=("R", "L", "SL"), register_delay=CLOCK_TO_OUTP
     return files
 
 
+def shift_accesses(text):
+    """SRAM accesses during shift that the models reported, as (instance, ce_in) in order."""
+    return SHIFT_ACCESS.findall(text)
+
+
+def shift_access_summary(accesses):
+    """One line on the reported accesses, by SRAM instance."""
+    counts = {}
+    for instance, _ in accesses:
+        counts[instance] = counts.get(instance, 0) + 1
+    shown = ", ".join(f"{instance} {counts[instance]}" for instance in sorted(counts)[:6])
+    more = f" and {len(counts) - 6} more SRAMs" if len(counts) > 6 else ""
+    return (f"{len(accesses)} SRAM accesses during shift (ce_in not low at a clock edge with scan_en high): "
+            f"{shown}{more}")
+
+
+def package_sources(files):
+    """SystemVerilog files among files that declare the SRAM models' package."""
+    found = []
+    for name in files:
+        path = Path(name)
+        if path.suffix == ".sv" and path.is_file() and PACKAGE_DECLARATION.search(path.read_text(errors="replace")):
+            found.append(path)
+    return found
+
+
 def cpu_list(text):
     """CPUs as '0-3,8' for taskset-like pinning, or None."""
     if not text:
@@ -81,6 +117,12 @@ def simulate(command, top, files, log, timeout, cpus=None, plusargs=(), cwd=None
     """
     if not command.strip():
         raise SimError("no simulator command is set")
+    # The simulator accepts a package declared twice without a warning, so a
+    # second declaration is refused here.
+    declared = package_sources(files)
+    if len(declared) > 1:
+        raise SimError(f"{SCAN_PACKAGE_NAME} is declared in {len(declared)} files: "
+                       + ", ".join(str(path) for path in declared))
     log = Path(log)
     file_list = log.with_suffix(".f")
     file_list.write_text("\n".join(str(Path(f).resolve()) for f in files) + "\n")

@@ -32,6 +32,8 @@ def main():
         period = design["clocks"][0]["period_ns"]
         plusargs = runs[0].split() + [f"+period_ns={period:g}"]
         root = Path.cwd()
+        # The bench declares the SRAM models' package itself, so the checks'
+        # own copy stays out, and the simulation refuses a second one.
         files = cell_models(out.parent / "cells") + args.files + [root / f for f in bench["files"]]
         code, text = simulate(args.simulator, bench["top"], files, out / "latency.log", args.timeout,
                               cpu_list(args.cpus), plusargs, cwd=root)

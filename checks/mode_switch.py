@@ -6,7 +6,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from gatesim import SimError, cell_models, cpu_list, simulate, simulator_name
+from gatesim import (SCAN_PACKAGE, SimError, cell_models, cpu_list, shift_access_summary, shift_accesses,
+                     simulate, simulator_name)
 from netlist import NetlistError, read_netlist
 
 HERE = Path(__file__).resolve().parent
@@ -241,7 +242,7 @@ def run_one(args, bench, models, corner, number, phase, scenario, reset_at):
         f"  mode_switch_tb #(.PHASE_B({phase}), .PHASE_CFG({3.0 + 1.7 * number:.1f}), .SCENARIO({scenario}),\n"
         f"                   .RESET_AT({reset_at}), .SEED({number + 1})) tb ();\n"
         "endmodule\n")
-    files = models + args.models + args.netlist + args.rtl + [bench, wrapper]
+    files = [SCAN_PACKAGE] + models + args.models + args.netlist + args.rtl + [bench, wrapper]
     word_lists = None
     if corner:
         words = []
@@ -263,6 +264,7 @@ def run_one(args, bench, models, corner, number, phase, scenario, reset_at):
     done = re.search(r"^SWITCH done, (\d+) failures", text, re.MULTILINE) is not None
     annotation = sdf_annotation.read_report(text) if corner else None
     return {"number": number, "phase": phase, "scenario": scenario, "reset_at": reset_at, "code": code,
+            "accesses": shift_accesses(text),
             "pulses": pulses, "failures": failures, "done": done, "log": out / f"run{number}.log",
             "annotation": annotation, "top": top, "seconds": seconds}
 
@@ -317,14 +319,16 @@ def judge_corner(args, corner, results, limit):
         low = min(p[2] for p in pulses.values())
         edges = min(p[0] for p in pulses.values())
         short = sum(p[3] for p in pulses.values())
-        ok = not result["failures"] and not faults and result["code"] == 0 and high >= limit and low >= limit \
-            and edges > 0
+        ok = not result["failures"] and not faults and not result["accesses"] and result["code"] == 0 \
+            and high >= limit and low >= limit and edges > 0
         print(f"{'PASS' if ok else 'FAIL'} {label}: narrowest high {high * 1000:.1f} ps, low {low * 1000:.1f} ps, "
               f"{short} pulses under {args.min_pulse_ps:g} ps ({result['seconds']:.0f} s)")
         for line in faults[:8]:
             print(f"  annotation incomplete: {line}")
         for line in result["failures"][:5]:
             print(f"  {line}")
+        if result["accesses"]:
+            print(f"  {shift_access_summary(result['accesses'])}")
         if not ok:
             failed.append(number)
 

@@ -60,6 +60,8 @@ module mode_switch_tb #(
     .scan_out  (scan_out)
   );
 
+  always @(scan_en) tic_tb_scan_pkg::scan_en = scan_en;
+
   // MUX OUTPUTS
   // Index 0 is the top's mux, 1 to 8 those of u_lane0 to u_lane7.
   wire [MUXES-1:0] mux_out;

@@ -6,7 +6,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from gatesim import SimError, cell_models, cpu_list, simulate, simulator_name
+from gatesim import (SCAN_PACKAGE, SimError, cell_models, cpu_list, shift_access_summary, shift_accesses,
+                     simulate, simulator_name)
 from netlist import NetlistError, numbered, read_netlist
 from scan_shift import cell_of, chain_cells, read_chains
 
@@ -249,12 +250,17 @@ def run(args, models, bench, dump):
     name = "dump" if dump else "reference"
     log = Path(args.out) / f"{name}.log"
     start = time.monotonic()
-    code, text = simulate(args.simulator, "scan_dump_tb", models + args.models + args.netlist + [bench],
-                          log, args.timeout, cpu_list(args.cpus), plusargs=["+dump"] if dump else [])
+    code, text = simulate(args.simulator, "scan_dump_tb", [SCAN_PACKAGE] + models + args.models + args.netlist
+                          + [bench], log, args.timeout, cpu_list(args.cpus), plusargs=["+dump"] if dump else [])
     try:
         result = read_run(text)
     except LogError as error:
         raise SimError(f"{log}: {error}")
+    # The models' reports of an access during shift end the run with 1, but
+    # the run goes on to its end and is judged, failing on those reports.
+    result["accesses"] = shift_accesses(text)
+    if code == 1 and result["accesses"]:
+        code = 0
     return code, result, log, time.monotonic() - start
 
 
@@ -354,14 +360,20 @@ def main():
           f"{reference['done']} functional cycles a run, simulated in {ref_time:.0f} s and {dump_time:.0f} s")
     busy = [f"{name} {on} ({written} writes)" for name, on, written in dumped["rams"] if on]
     print("shift: SRAM enables high at rising shift edges: " + (", ".join(busy) if busy else "none"))
+    accesses = reference["accesses"] + dumped["accesses"]
+    if reference["accesses"]:
+        print(f"FAIL run without the dump: {shift_access_summary(reference['accesses'])}")
+    if dumped["accesses"]:
+        print(f"FAIL run with the dump: {shift_access_summary(dumped['accesses'])}")
     if stopped:
         print(f"FAIL run with the dump: {dumped['error'].removeprefix('DUMP_TB ERROR ')}")
 
     lines, failed = compare(reference, dumped)
     for line in lines:
         print(line)
-    if failed or stopped:
-        print(f"FAIL {label}: {failed} of {len(GROUPS)} groups differ from the run without the dump")
+    if failed or stopped or accesses:
+        reported = f"the SRAM models report {len(accesses)} accesses during shift, and " if accesses else ""
+        print(f"FAIL {label}: {reported}{failed} of {len(GROUPS)} groups differ from the run without the dump")
         return 1
     print(f"PASS {label}: the run resumes after the dump exactly as without it")
     return 0

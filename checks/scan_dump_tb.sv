@@ -83,6 +83,8 @@ module scan_dump_tb;
     .scan_out  (scan_out)
   );
 
+  always @(scan_en) tic_tb_scan_pkg::scan_en = scan_en;
+
   // BENCH STATE
   bit        dump_run = 1'b0;
   bit        dump_armed = 1'b0;

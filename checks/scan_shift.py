@@ -4,7 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-from gatesim import SimError, cell_models, cpu_list, simulate, simulator_name
+from gatesim import (SCAN_PACKAGE, SimError, cell_models, cpu_list, shift_access_summary, shift_accesses,
+                     simulate, simulator_name)
 from netlist import NetlistError, numbered, read_netlist
 
 PATTERN_BITS = 96
@@ -90,6 +91,8 @@ module scan_shift_tb;
 {connections}
   );
 
+  always @(scan_en) tic_tb_scan_pkg::scan_en = scan_en;
+
   bit      pattern [CHAINS][CYCLES];
   int      errors [CHAINS];
   int      unknown [CHAINS];
@@ -126,6 +129,9 @@ module scan_shift_tb;
   initial begin
     #({period} - 1.0);
     for (int j = 0; j < CYCLES; j++) begin
+      if (tic_tb_scan_pkg::scan_en !== scan_en) begin
+        $display("SHIFT the SRAM models see scan_en %b, the bench drives %b", tic_tb_scan_pkg::scan_en, scan_en);
+      end
       for (int c = 0; c < CHAINS; c++) begin
         if (j >= DELAY[c] && j - DELAY[c] < CYCLES - DELAY[c]) begin
           if (scan_out[c] !== 1'b0 && scan_out[c] !== 1'b1) begin
@@ -231,7 +237,8 @@ def main():
 
     try:
         models = cell_models(out.parent / "cells")
-        code, text = simulate(args.simulator, "scan_shift_tb", models + args.models + args.netlist + [bench],
+        code, text = simulate(args.simulator, "scan_shift_tb",
+                              [SCAN_PACKAGE] + models + args.models + args.netlist + [bench],
                               out / "scan_shift.log", args.timeout, cpu_list(args.cpus))
     except SimError as error:
         print(f"FAIL {label}: {error}")
@@ -243,8 +250,13 @@ def main():
         match = re.match(r"SHIFT chain (\d+) delay (\d+) bits (\d+) wrong (\d+) unknown (\d+) first (-?\d+)", line)
         if match:
             results[int(match.group(1))] = [int(v) for v in match.groups()[1:]]
-    if code != 0 or "SHIFT done" not in text or len(results) != len(chains):
+    accesses = shift_accesses(text)
+    unseen = re.search(r"^SHIFT the SRAM models see .*$", text, re.MULTILINE)
+    if "SHIFT done" not in text or len(results) != len(chains) or (code != 0 and not accesses):
         print(f"FAIL {label}: the simulation ended with {code} and reported {len(results)} of {len(chains)} chains")
+        return 2
+    if unseen:
+        print(f"FAIL {label}: {unseen.group().removeprefix('SHIFT ')}")
         return 2
 
     failed = 0
@@ -256,8 +268,11 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} chain {chain}: {lengths[chain]} flops, {bits} bits out {polarity} "
               f"after {delay} cycles, {wrong} wrong, {unknown} unknown"
               + (f", first at bit {first}" if not ok else ""))
+    if accesses:
+        print(f"FAIL {label}: {shift_access_summary(accesses)}")
     if failed:
         print(f"FAIL {label}: {failed} of {len(chains)} chains lose the pattern")
+    if failed or accesses:
         return 1
     print(f"PASS {label}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops shift "
           f"{PATTERN_BITS} bits intact")

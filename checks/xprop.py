@@ -5,7 +5,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from gatesim import SimError, cell_models, cpu_list, simulate, simulator_name
+from gatesim import (SCAN_PACKAGE, SimError, cell_models, cpu_list, shift_access_summary, shift_accesses,
+                     simulate, simulator_name)
 
 HERE = Path(__file__).resolve().parent
 OUTPUTS = ["cor_valid", "cfg_ack", "scan_out", "cor_data", "cfg_rdata"]
@@ -24,14 +25,15 @@ def run_phase(args, models, number, phase):
                        f"module xprop_run{number};\n"
                        f"  xprop_tb #(.PHASE_CFG({phase})) tb ();\n"
                        "endmodule\n")
-    code, text = simulate(args.simulator, f"xprop_run{number}", models + args.files + [HERE / "xprop_tb.sv", wrapper],
+    code, text = simulate(args.simulator, f"xprop_run{number}",
+                          [SCAN_PACKAGE] + models + args.files + [HERE / "xprop_tb.sv", wrapper],
                           out / f"run{number}.log", args.timeout, cpu_list(args.cpus))
     release = re.search(r"^XPROP release cycle (\d+) of clk_a at ([\d.]+) ns, end cycle (\d+)", text, re.MULTILINE)
     last = {name: int(cycle) for name, cycle in
             re.findall(r"^XPROP output (\w+) last unknown at cycle (\d+)", text, re.MULTILINE)}
     accesses = re.findall(r"^XPROP access (.*)$", text, re.MULTILINE)
     done = "XPROP done" in text
-    return phase, code, release, last, accesses, done, out / f"run{number}.log"
+    return phase, code, release, last, accesses, shift_accesses(text), done, out / f"run{number}.log"
 
 
 def main():
@@ -57,8 +59,12 @@ def main():
           f"{len(PHASES)} phases of cfg_clk, logs in {out}")
 
     worst = {}
-    for phase, code, release, last, accesses, done, log in results:
-        if code != 0 or release is None or not done or set(last) != set(OUTPUTS):
+    in_shift = []
+    for phase, code, release, last, accesses, shift, done, log in results:
+        if shift:
+            print(f"FAIL xprop: with cfg_clk at {phase} ns, {shift_access_summary(shift)}")
+            in_shift.append(phase)
+        if (code != 0 and not shift) or release is None or not done or set(last) != set(OUTPUTS):
             print(f"FAIL xprop: the run with cfg_clk at {phase} ns ended with {code} and reported "
                   f"{len(last)} of {len(OUTPUTS)} outputs, see {log}")
             return 2
@@ -86,6 +92,9 @@ def main():
     release_cycle = results[0][2].group(1)
     if failed:
         print(f"FAIL xprop: {', '.join(failed)} unknown after reset (both resets end at cycle {release_cycle})")
+    if in_shift:
+        print(f"FAIL xprop: the SRAM models report accesses during shift in {len(in_shift)} of {len(PHASES)} runs")
+    if failed or in_shift:
         return 1
     print(f"PASS xprop: every watched output is known by the end of both resets, cycle {release_cycle} of clk_a")
     return 0

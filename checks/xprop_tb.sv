@@ -53,6 +53,8 @@ module xprop_tb #(
     .scan_out  (scan_out)
   );
 
+  always @(scan_en) tic_tb_scan_pkg::scan_en = scan_en;
+
   // CLOCKS
   initial forever #0.5 clk_a = ~clk_a;
   initial begin

@@ -120,8 +120,8 @@ lane: lane-gds lane-views lane-picture
 top: top-gds top-picture
 pnr: lane top
 
-# The CI point: the lane through global placement, with its checks.
-pnr-ci: lane-gpl
+# The CI point: the lane through placement and the spare stage, with its checks.
+pnr-ci: lane-spares
 
 .PHONY: $(foreach stage,$(PNR_STAGES),lane-$(word 1,$(subst :, ,$(stage))) top-$(word 1,$(subst :, ,$(stage)))) \
   lane-views top-views lane-picture top-picture lane top pnr pnr-ci

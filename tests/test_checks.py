@@ -86,6 +86,84 @@ def test_floorplan_fails_on_unreadable_def():
     assert "FAIL floorplan: cannot read" in out
 
 
+# A spare group in the lane: a tie cell and a scan flop whose every input it
+# ties, off the chains.
+SPARE_HEADER = "instance,cell,group,region,x_um,y_um,orient\n"
+SPARE_TIE = "spare_wd_n_tie,TIELOx1_ASAP7_75t_R,wd_n,window_diff,1.188,2.160,N\n"
+SPARE_FLOP = "spare_wd_n_flop,SDFHx1_ASAP7_75t_R,wd_n,window_diff,1.404,2.160,N\n"
+
+
+def lane_with_spares(tmp_path):
+    text = (CASES / "lane_good.def").read_text()
+    cells = ("    - spare_wd_n_tie TIELOx1_ASAP7_75t_R + FIXED ( 1188 2160 ) N ;\n"
+             "    - spare_wd_n_flop SDFHx1_ASAP7_75t_R + FIXED ( 1404 2160 ) N ;\n")
+    net = ("    - spare_wd_n_tie ( spare_wd_n_tie L ) ( spare_wd_n_flop CLK ) ( spare_wd_n_flop D ) "
+           "( spare_wd_n_flop SE ) ( spare_wd_n_flop SI ) + USE SIGNAL ;\n")
+    for section, extra in (("COMPONENTS", 2), ("NETS", 1)):
+        text = re.sub(rf"^{section} (\d+) ;", lambda m: f"{section} {int(m.group(1)) + extra} ;", text, flags=re.M)
+    text = text.replace("END COMPONENTS", cells + "END COMPONENTS").replace("END NETS", net + "END NETS")
+    path = tmp_path / "lane_spares.def"
+    path.write_text(text)
+    return path
+
+
+def spare_list(tmp_path, *rows):
+    path = tmp_path / "spares.csv"
+    path.write_text(SPARE_HEADER + "".join(rows))
+    return path
+
+
+# The small case's core is too small for the group at 52%.
+SPARE_LANE_ARGS = [("60" if word == "52" else word) for word in LANE_ARGS]
+
+
+def lane_spares_floorplan(tmp_path, *rows, case=None):
+    design = case or lane_with_spares(tmp_path)
+    extra = ["--spares", spare_list(tmp_path, *rows)] if rows else []
+    return run("floorplan.py", "--def", design, "--lef", *KIT_LEF,
+               "--settings", CASES / "lane_settings.tcl", *SPARE_LANE_ARGS, *extra)
+
+
+def test_floorplan_passes_on_listed_spare_flop(tmp_path):
+    code, out = lane_spares_floorplan(tmp_path, SPARE_TIE, SPARE_FLOP)
+    assert code == 0, out
+    assert "PASS spares: 2 spares listed in" in out
+    assert "1 of them flops, which the scan items exclude" in out
+    assert "PASS scan_chains: 2 chains of 4 to 4 flops, 1 listed spare flops off the chains" in out
+    assert "PASS floorplan tic_lane" in out
+
+
+def test_floorplan_fails_on_spare_flop_missing_from_list(tmp_path):
+    code, out = lane_spares_floorplan(tmp_path, SPARE_TIE)
+    assert code == 1, out
+    assert "FAIL scan_enable: 8 of 9 scan flops shift on scan_en; not: spare_wd_n_flop" in out
+    assert "1 scan flops on no chain, such as spare_wd_n_flop" in out
+
+
+def test_floorplan_fails_on_listed_spare_not_in_design(tmp_path):
+    code, out = lane_spares_floorplan(tmp_path, SPARE_TIE, SPARE_FLOP, case=CASES / "lane_good.def")
+    assert code == 1, out
+    assert "FAIL spares: 2 spares listed in" in out
+    assert "2 not in the design, such as spare_wd_n_tie" in out
+
+
+def test_floorplan_fails_on_spare_flop_on_a_chain(tmp_path):
+    chained = "u_est/sum_reg_1_,SDFHx1_ASAP7_75t_R,est_n,estimator_outputs,1.188,1.890,FS\n"
+    code, out = lane_spares_floorplan(tmp_path, SPARE_TIE, SPARE_FLOP, chained)
+    assert code == 1, out
+    assert "1 listed spare flops on a chain, such as u_est/sum_reg_1_" in out
+
+
+def test_floorplan_fails_on_unreadable_spare_list(tmp_path):
+    path = tmp_path / "spares.csv"
+    path.write_text("instance,cell\nspare_wd_n_tie,TIELOx1_ASAP7_75t_R\n")
+    code, out = run("floorplan.py", "--def", lane_with_spares(tmp_path), "--lef", *KIT_LEF,
+                    "--settings", CASES / "lane_settings.tcl", *SPARE_LANE_ARGS, "--spares", path)
+    assert code == 2, out
+    assert "FAIL floorplan: cannot read the inputs" in out
+    assert "the first line is not 'instance,cell,group,region,x_um,y_um,orient'" in out
+
+
 TOP_ARGS = ["--side", "west", "adc_*", "--side", "west", "clk_*", "--side", "west", "rst_n",
             "--side", "east", "cor_*", "--side", "north", "cfg_*", "--side", "south", "scan_*",
             "--every-pin-ruled", "--max-layer", "M7", "--macro-pins", "fakeram*", "west",
@@ -190,9 +268,10 @@ def test_floorplan_fails_on_block_without_lef():
 FLAT = CASES / "flat"
 
 
-def flat_timing(tmp_path, *extra, lane="lane.v", lane_spef=None, top_spef="top.spef", sdc_dir=FLAT):
+def flat_timing(tmp_path, *extra, lane="lane.v", lane_spef=None, top="top.v", top_spef=None, sdc_dir=FLAT):
     lane_spef = lane_spef or lane.replace(".v", ".spef")
-    return run("flat_timing.py", "--top-netlist", FLAT / "top.v", "--lane-netlist", FLAT / lane,
+    top_spef = top_spef or top.replace(".v", ".spef")
+    return run("flat_timing.py", "--top-netlist", FLAT / top, "--lane-netlist", FLAT / lane,
                "--top-spef", FLAT / top_spef, "--lane-spef", FLAT / lane_spef, "--sdc-dir", sdc_dir,
                "--lanes", "2", "--flavours", "R", "--jobs", "4", "--out", tmp_path, *extra)
 
@@ -286,6 +365,50 @@ def test_flat_timing_fails_on_missing_inputs(tmp_path):
     assert "FAIL flat_timing: missing inputs" in out
 
 
+# Spare groups in the top and in each lane, each a scan flop whose clock is
+# tied low.
+def spare_timing(tmp_path, *lists):
+    return flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "shift", "--corners", "slow", *lists,
+                       top="top_spare.v", lane="lane_spare.v")
+
+
+def test_flat_timing_passes_on_listed_spare_flops(tmp_path):
+    code, out = spare_timing(tmp_path, "--spares", FLAT / "top_spares.csv", "--lane-spares", FLAT / "lane_spares.csv")
+    assert code == 0, out
+    assert "spares: 6 listed in" in out
+    assert "3 of them flops" in out
+    assert "PASS flat_timing func_a/slow spares: 6 listed spares found as listed, 3 spare flops without a clock" in out
+    assert "3 listed spare flops without a clock (excluded)" in out
+    assert "PASS flat_timing shift/slow spares" in out
+    assert "PASS flat_timing: 2 sessions met every limit" in out
+
+
+def test_flat_timing_fails_on_spare_flop_missing_from_list(tmp_path):
+    code, out = spare_timing(tmp_path, "--spares", FLAT / "top_spares.csv")
+    assert code == 1, out
+    assert "1 listed spare flops without a clock (excluded)" in out
+    assert "FAIL flat_timing func_a/slow clock: 2 flops not reached by clk_a alone, " \
+           "such as u_lane0/spare_est_n_flop/CLK (no clock)" in out
+
+
+def test_flat_timing_fails_on_listed_spare_not_in_design(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            "--lane-spares", FLAT / "lane_spares.csv")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow spares: 4 listed spares are not in the design, " \
+           "such as u_lane0/spare_est_n_tie" in out
+
+
+def test_flat_timing_fails_on_clocked_spare_flop(tmp_path):
+    listed = tmp_path / "clocked.csv"
+    listed.write_text((FLAT / "lane_spares.csv").read_text()
+                      + "u_second,DFFHQNx1_ASAP7_75t_R,est_n,estimator_outputs,2.0,1.0,N\n")
+    code, out = spare_timing(tmp_path, "--spares", FLAT / "top_spares.csv", "--lane-spares", listed)
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow spares: 2 listed spare flops see a clock, " \
+           "such as u_lane0/u_second (clk_a)" in out
+
+
 # DUTY CYCLE
 
 DUTY = CASES / "duty_cycle"
@@ -348,10 +471,10 @@ def simulator():
     return command
 
 
-def scan_shift(netlist, tmp_path):
+def scan_shift(netlist, tmp_path, *extra):
     scan = CASES / "scan"
     return run("scan_shift.py", "--top", "scan_mini", "--netlist", scan / netlist, "--chains", scan / "chains.txt",
-               "--simulator", simulator(), "--out", tmp_path / "scan")
+               "--simulator", simulator(), "--out", tmp_path / "scan", *extra)
 
 
 def test_scan_shift_passes_on_intact_chains(tmp_path):
@@ -365,6 +488,32 @@ def test_scan_shift_fails_on_crossed_chain(tmp_path):
     assert code == 1, out
     assert "FAIL chain 1" in out
     assert "FAIL scan_shift scan_mini: 1 of 2 chains lose the pattern" in out
+
+
+# A coefficient store beside the chains, its chip enable gated by scan_en or
+# not. The SRAM model reports each clock edge at which it is enabled in shift.
+STORE_MODEL = ROOT / "macros" / "fakeram7_128x64.sv"
+
+
+def test_scan_shift_passes_with_gated_store_enable(tmp_path):
+    code, out = scan_shift("mini_sram_gated.v", tmp_path, "--models", STORE_MODEL)
+    assert code == 0, out
+    assert "SRAM accesses during shift" not in out
+    assert "PASS scan_shift scan_mini" in out
+
+
+def test_scan_shift_fails_on_store_enabled_in_shift(tmp_path):
+    code, out = scan_shift("mini_sram.v", tmp_path, "--models", STORE_MODEL)
+    assert code == 1, out
+    assert "PASS chain 1" in out
+    assert "FAIL scan_shift scan_mini: 99 SRAM accesses during shift (ce_in not low at a clock edge with " \
+           "scan_en high): scan_shift_tb.dut.u_store 99" in out
+
+
+def test_scan_shift_fails_on_second_scan_package(tmp_path):
+    code, out = scan_shift("mini_sram_gated.v", tmp_path, "--models", CHECKS / "tic_tb_scan_pkg.sv", STORE_MODEL)
+    assert code == 2, out
+    assert "FAIL scan_shift scan_mini: tic_tb_scan_pkg is declared in 2 files" in out
 
 
 def test_scan_shift_fails_without_simulator(tmp_path):

@@ -1,5 +1,6 @@
 import os
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -138,18 +139,21 @@ def test_scan_dump_fails_on_missing_netlist(tmp_path):
 
 # FINAL NETLISTS
 # These run on the layout builds and are skipped, with a printed reason,
-# where they are absent. Each makes two simulations of about 20 s at once.
+# where they are absent. Each makes two simulations of about 30 s at once.
 LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
 TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
-ECO1_PNR = ROOT / "build" / "tic_top_eco1" / "pnr"
 RAM_MODELS = [ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv"]
+FINAL = [TOP_PNR / "6_final.v", TOP_PNR / "scan_chains.txt", LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
 
 
-def final_dump(tmp_path, top_netlist, top_chains=TOP_PNR / "scan_chains.txt"):
-    needed = [top_netlist, top_chains, LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
-    missing = [str(p.relative_to(ROOT)) for p in needed if not p.exists()]
+def final_build():
+    missing = [str(p.relative_to(ROOT)) for p in FINAL if not p.exists()]
     if missing:
         pytest.skip(f"no final build ({', '.join(missing)} missing), scan dump not run")
+
+
+def final_dump(tmp_path, top_netlist=TOP_PNR / "6_final.v", top_chains=TOP_PNR / "scan_chains.txt"):
+    final_build()
     command = os.environ.get("NETLIST_SIM", "")
     assert command, "NETLIST_SIM, the netlist simulator's command, is not set"
     return run("--netlist", top_netlist, LANE_PNR / "6_final.v", "--chains", top_chains,
@@ -157,30 +161,49 @@ def final_dump(tmp_path, top_netlist, top_chains=TOP_PNR / "scan_chains.txt"):
                "--simulator", command, "--out", tmp_path / "dump")
 
 
-def test_scan_dump_fails_on_release_1_1(tmp_path):
-    code, out = final_dump(tmp_path, TOP_PNR / "6_final.v")
-    assert code == 1, out
-    assert "FAIL coefficient stores" in out
-    assert "FAIL scan_dump tic_top" in out
-
-
-def test_scan_dump_passes_on_eco1(tmp_path):
-    code, out = final_dump(tmp_path, ECO1_PNR / "6_final.v")
+def test_scan_dump_passes_on_final_netlists(tmp_path):
+    code, out = final_dump(tmp_path)
     assert code == 0, out
     assert "shift: SRAM enables high at rising shift edges: none" in out
+    assert "SRAM accesses during shift" not in out
     assert "PASS scan_dump tic_top" in out
+
+
+def enabled_in_shift(netlist, instance, out):
+    """The top's netlist with one SRAM's chip enable ORed with scan_en."""
+    text = netlist.read_text()
+    start = text.rfind("\n", 0, text.index(f"\\{instance} ")) + 1
+    end = text.index(";", start)
+    enable = re.search(r"\.ce_in\(([^)]*)\)", text[start:end])
+    assert enable, f"{instance} has no ce_in connection"
+    cell = text[start:end].replace(enable.group(0), ".ce_in(ce_in_shift)")
+    added = ("  wire ce_in_shift;\n"
+             f"  OR2x2_ASAP7_75t_R ce_in_shift_or (.A({enable.group(1)}), .B(scan_en), .Y(ce_in_shift));\n")
+    out.write_text(text[:start] + added + cell + text[end:])
+    return out
+
+
+# The SRAM models report every clock edge at which the store is enabled
+# during the shift, and the check fails on those reports.
+def test_scan_dump_fails_on_store_enabled_in_shift(tmp_path):
+    final_build()
+    netlist = enabled_in_shift(TOP_PNR / "6_final.v", "u_cal.u_coef_a.u_ram", tmp_path / "top.v")
+    code, out = final_dump(tmp_path, netlist)
+    assert code == 1, out
+    assert "FAIL run with the dump: " in out
+    assert "SRAM accesses during shift (ce_in not low at a clock edge with scan_en high): " \
+           "scan_dump_tb.dut.u_cal.u_coef_a.u_ram" in out
+    assert "FAIL scan_dump tic_top: the SRAM models report" in out
 
 
 # A chain order one flop short gives every chain of that length the wrong
 # shift, so the state comes back wrong even where no SRAM is touched.
 def test_scan_dump_fails_on_short_chain_order(tmp_path):
-    chains = TOP_PNR / "scan_chains.txt"
-    if not chains.exists():
-        pytest.skip(f"no final build ({chains.relative_to(ROOT)} missing), scan dump not run")
-    lines = chains.read_text().splitlines()
+    final_build()
+    lines = (TOP_PNR / "scan_chains.txt").read_text().splitlines()
     last = max(n for n, line in enumerate(lines) if line.startswith("3 "))
     short = tmp_path / "short_chains.txt"
     short.write_text("\n".join(lines[:last] + lines[last + 1:]) + "\n")
-    code, out = final_dump(tmp_path, ECO1_PNR / "6_final.v", short)
+    code, out = final_dump(tmp_path, top_chains=short)
     assert code == 1, out
     assert "FAIL corrected samples" in out

@@ -1,3 +1,4 @@
+checks/tic_tb_scan_pkg.sv
 rtl/tic_clk_gate.sv
 rtl/tic_sram_coef.sv
 rtl/top_cal.sv

@@ -1,3 +1,4 @@
+checks/tic_tb_scan_pkg.sv
 rtl/tic_sync.sv
 rtl/tic_rst_sync.sv
 rtl/tic_clk_gate.sv

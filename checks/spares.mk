@@ -1,0 +1,26 @@
+# SPARE CELLS
+# Each level's final layout against its spare plan, the spare list that the
+# spare stage wrote and the committed list of spares used by a fix. The lane
+# has no hard block, so its groups are judged by their logic alone.
+SPARES_OUT ?= $(CHECKS_OUT)/spares
+LANE_SPARES_DEF ?= $(LANE_PNR)/6_final.def
+TOP_SPARES_DEF ?= $(TOP_PNR)/6_final.def
+
+.PHONY: check-spares check-spares-lane check-spares-top check-tests-spares
+
+check-spares: check-spares-lane check-spares-top
+
+check-spares-lane:
+	$(CHECKS_PYTHON) checks/spares.py --level tic_lane --plan flow/tic_lane/spares.txt \
+	  --inserted $(LANE_PNR)/spares.csv --used flow/tic_lane/spares_used.csv \
+	  --def $(LANE_SPARES_DEF) --lef $(KIT_LEFS) \
+	  --regions window_diff correction estimator_outputs --out $(SPARES_OUT)/tic_lane
+
+check-spares-top:
+	$(CHECKS_PYTHON) checks/spares.py --level tic_top --plan flow/tic_top/spares.txt \
+	  --inserted $(TOP_PNR)/spares.csv --used flow/tic_top/spares_used.csv \
+	  --def $(TOP_SPARES_DEF) --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef \
+	  --regions north_band west_spine east_channel --out $(SPARES_OUT)/tic_top
+
+check-tests-spares:
+	$(CHECKS_PYTHON) -m pytest -q tests/test_spares.py
