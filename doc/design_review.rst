@@ -305,3 +305,119 @@ the plan review's findings on the revised floorplan.
        ports' budget of 0 to 2,000 ps, through the trunk to the six gates.
      - Sign-off slack in ``shift`` at SS and FF: setup +6,454 ps and hold
        +26.0 ps at the worst gate, both edges (run record sign-off 07).
+
+Rows B1 to B8 come from the review of release 1.3, which rebuilds both
+levels from the RTL with ECO 1 in it and adds spare cells. The review had
+the requirements, the whole plan, the earlier findings and the released
+project, and worked by reading. It found the frozen interface against a cut
+of release 1.2's final DEF, the metal-only trial, the chains stitched before
+the spares go in, and the group counts and areas sound. Sign-off 08 is the
+release build that covers the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - B1
+     - ECO 1's timing of ``scan_en`` would vanish with sign-off still passing
+     - serious
+     - In a rebuild the tree builder gives every reader of ``scan_en`` a
+       leaf buffer, so the RTL's gates (or the decode that synthesis merges
+       them into) hang on leaves. With the constant 1 on the leaf outputs
+       every chip enable is 0 in ``shift``, no path from ``scan_en`` reaches
+       an SRAM, and the slack check has nothing to report.
+     - The constant sits on the shift sinks (the ``SE`` pins of scan flops
+       and clock gates, and the lanes' ``scan_en`` pins). A project check
+       fails unless each of the six chip enables has a timed path from
+       ``scan_en`` in ``shift`` at both corners.
+     - ``make check-scan-en`` on the release build, and ``make
+       check-scan-en-leaves``, in which the check must fail with the
+       constant on the leaves; ``scan_en`` setup and hold figures in the run
+       record of sign-off 08.
+   * - B2
+     - The top could not be built with ECO 1's shift constraints
+     - serious
+     - The placement stages and the early sign-off read every mode's
+       constraints before the tree exists, so ``scan_en_leaf*/Y`` matches
+       nothing. The flow's own guard stops the placement stage, and the
+       early run's constraint check fails in CI.
+     - The shift sinks are found as the pins on ``scan_en``'s fan-out that
+       are an ``SE`` pin or a lane's ``scan_en``, a query that matches from
+       synthesis on.
+     - ``make`` through placement and the early sign-off in CI (``make
+       ci``).
+   * - B3
+     - The SRAM models would not compile outside the bench
+     - serious
+     - ECO 1's models read a package that only the bench declares. The scan
+       shift, scan dump, mode-switch and four-state checks and the checks'
+       own tests compile the models without the bench and stop at an
+       unknown package.
+     - Each of those simulations compiles a one-package file of its own
+       ahead of the models and drives its ``scan_en`` from its stimulus, so
+       its shifts are also checked for SRAM accesses.
+     - Every project check and CI on the release build (sign-off 08).
+   * - B4
+     - Tied spare flops would fail the project's own scan and flat-timing
+       checks
+     - serious
+     - The scan check counts every scan flop and finds 6 in a lane and about
+       24 in the top on no chain, with a tied scan enable. Flat timing finds
+       about 72 flops with no clock in each mode.
+     - Both checks read the spare lists, exclude and count exactly the
+       listed spare flops, and still fail on any other flop that is off a
+       chain or unclocked. The specification's scan section names the spares
+       as the one exception to its rule.
+     - Tests of the floorplan check's chain item and of flat timing with a
+       spare flop missing from the list (``tests/test_checks.py``), which
+       must fail; both checks on the release build (sign-off 08).
+   * - B5
+     - dont_touch does not hold a place
+     - minor
+     - Groups put into an unlegalized global placement are moved by every
+       later legalization pass, and the spare check would fail them as
+       moved.
+     - The stage ``3_spares`` inserts the groups on free legal sites after
+       the placement stage's legalization and places them firm. Movement is
+       judged against the spare list that the stage writes.
+     - ``make check-spares`` on the release build (sign-off 08).
+   * - B6
+     - A used spare flop would break the scan dump
+     - minor
+     - A used ``SDFHx1`` keeps its scan enable and scan input tied low. On a
+       core clock leaf it runs on ``scan_clk`` in test mode and loads
+       functional data at every shift edge, so a dump no longer resumes.
+     - A fix takes the flop's scan enable from the nearest ``scan_en`` leaf
+       and its scan input from its own state through a spare inverter. The
+       spare check accepts a used spare only from the committed lists of
+       used spares.
+     - Integration notes, ECO resources; the spare check's lists of used
+       spares.
+   * - B7
+     - The six drop-gate faults patched the ECO's copy
+     - minor
+     - The fault patches named files under the ECO's build copy, which a
+       rebuild from the RTL does not make, so sign-off's fault check could
+       not apply them.
+     - The faults point at ``rtl/`` and stay in the top's sign-off.
+     - Sign-off's fault check on ``tic_top`` (sign-off 08), in which
+       ``shift_access`` must catch each drop-gate fault.
+   * - B8
+     - The top's outline would be sized again from the netlist
+     - minor
+     - The floorplan sized the north band from the synthesized area of the
+       calibration engine and register port on a 2.16 um grid. About 32 um2
+       less or 79 um2 more would move the band, the die and every pin, and
+       ECO 1's RTL changes the calibration engine.
+     - The floorplan takes release 1.2's die (132.30 x 381.24 um), core and
+       north band (47.52 um) as fixed figures.
+     - The ``[frozen]`` pins, pin order and outline in both levels' sign-off
+       (sign-off 08), against release 1.2's final DEF (release 1.1's for the
+       lane), committed compressed, since the command refused a cut without
+       cells.

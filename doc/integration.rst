@@ -9,14 +9,21 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-The views describe release 1.2: ``tic_top`` is ECO 1 on release 1.1's final
-top database, which gates every SRAM's chip enable with NOT ``scan_en``, and
-``tic_lane`` is release 1.1's lane, each view equal to release 1.1's. Every
-figure here comes from sign-off 07, the release build of release 1.2 (``make
-signoff`` on a clean checkout, with the commits named in the README), or from
-the project's own checks on that same build, unless another run is named.
-Each figure below that sign-off 07 measured again is the same as in sign-off
-06, the release build of release 1.1, to the digits given.
+The views describe release 1.3. Both levels are built from the RTL, in which
+every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1, which release
+1.2 made on release 1.1's final top database), and both carry groups of spare
+cells for fixes in metal (see ECO resources). Each level keeps release 1.2's
+outline, pins and pin order, which its sign-off holds frozen (the lane's are
+release 1.1's).
+
+Unless another run is named, every figure here comes from sign-off 07, the
+release build of release 1.2 (``make signoff`` on a clean checkout, with the
+commits named in the README), or from the project's own checks on that same
+build. Each figure below that sign-off 07 measured again is the same as in
+sign-off 06, the release build of release 1.1, to the digits given. The
+outline, pins and pin order hold for release 1.3 through its frozen check.
+Sign-off 08, the release build of release 1.3, measures the other figures
+again.
 
 Outline and pins
 ----------------
@@ -342,11 +349,15 @@ Case analysis picks the mode's clock:
        the port's clock select
      - ``clk_a``, ``clk_b``
 
-In ``shift`` the constant 1 of ``scan_en`` sits on the outputs of the leaf
-buffers of its tree, which drive every scan flop, clock gate and lane, and
-not on the port. ``scan_en`` itself is then an input on ``scan_clk`` with
-the scan ports' budget, timed through the tree's trunk to the six SRAM enable
-gates, so that both of its edges are checked against the SRAMs' clock.
+In ``shift`` the constant 1 of ``scan_en`` sits on the shift sinks and not
+on the port. These are the ``SE`` pins of the scan flops and clock gates and
+the lanes' ``scan_en`` pins, found as the pins on ``scan_en``'s fan-out that
+are an ``SE`` pin or a lane's ``scan_en``. ``scan_en`` itself is then an
+input on ``scan_clk`` with the scan ports' budget, timed to the six SRAM chip
+enables, so that both of its edges are checked against the SRAMs' clock.
+Release 1.2 put the constant on the outputs of the shift enable tree's leaf
+buffers instead. In a rebuild that would leave no path from ``scan_en`` to an
+SRAM (see the specification's ECO 1 section).
 
 The lane's constraints close the same gates of its own mux. The timer does
 not take a constant enable as a closed gate, so each closed
@@ -481,6 +492,9 @@ delivered file with the run that made it. ``<level>`` stands for
        and the fast corner
    * - ``tic_lane_pins.csv`` (``tic_lane`` only)
      - the lane's pin order: edge, position, pin, direction, layer
+   * - ``<level>_spares.csv``
+     - the spare list: instance, cell, group, region, position (um) and
+       orientation of every spare cell as placed (see ECO resources)
 
 The SRAM macros' own views are the kit's (``fakeram_256x128``,
 ``fakeram7_128x64``) and are not part of the hand-off.
@@ -565,18 +579,96 @@ through 134 or 135 of the top's own flops and then through lane ``k``'s chain
 from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
-clock muxes' flops and the reset synchronizers are not in the chains. The
-project's scan shift check shifted every chain of the sign-off 07 netlists
-at 10 ns without cell delays, with no wrong or unknown bit.
+clock muxes' flops, the reset synchronizers and the spare flops are not in
+the chains. The project's scan shift check shifted every chain of the
+sign-off 07 netlists at 10 ns without cell delays, with no wrong or unknown
+bit.
 
 With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no
 access power during shift, and a scan dump that shifts the state out and the
-same state back in resumes exactly. The project's scan dump check showed this
-on the release 1.2 netlists, and showed release 1.1's stores and capture
-buffer changed by the same dump. The first edge after a shift of any other
-state can write one word into each SRAM, as the interface note says.
+same state back in resumes exactly. The project's scan dump check shows this
+on the final netlists. In sign-off 07 it passed on release 1.2's and showed
+release 1.1's stores and capture buffer changed by the same dump. The first
+edge after a shift of any other state can write one word into each SRAM, as
+the interface note says.
 
 With ``test_mode`` high every core clock and the register port's clock is
 ``scan_clk``, and the block works on it as on the core clock. The interface
 note gives what holds in test mode and the rule for changing ``test_mode``,
 which may change only while ``rst_n`` and ``cfg_rst_n`` are low.
+
+ECO resources
+-------------
+
+Both levels carry groups of spare cells, so that a logic fix of a few gates
+changes only the metal and via layers. Each group holds two ``NAND2xp5``,
+two ``NOR2xp33``, two ``INVx1``, one ``AO22x1``, one ``BUFx4``, one
+``SDFHx1`` and one ``TIELOx1``, all RVT. Every input of a group, the flop's
+clock, data, scan input and scan enable included, is tied to its
+``TIELOx1``, and every output is open. An unused group has no timing path
+and never switches. The specification's spare cells section gives how the
+groups are placed and held.
+
+* The lane has six groups, two in each of its regions along the data flow,
+  one in the north half of the strip and one in the south: ``wd_n`` and
+  ``wd_s`` at the west among the window and differentiator, ``cor_n`` and
+  ``cor_s`` in the middle among the correction, and ``est_n`` and ``est_s``
+  at the east among the estimator and outputs.
+* The top has 24 groups, ``band_NN`` in the north band (register port,
+  mode sequencer, calibration engine), ``west_NN`` in the west spine (input
+  registers and broadcast) and ``east_NN`` in the east channel (output
+  stage, capture unit, neighbour feed), in proportion to the logic of each.
+  No group stands in a channel that carries only wires.
+* Every spare cell is named ``spare_<group>_<role>``, with the roles
+  ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``,
+  ``ao22``, ``buf``, ``flop`` and ``tie``.
+* The hand-off's spare lists ``tic_lane_spares.csv`` and
+  ``tic_top_spares.csv`` give each spare cell's instance, cell, group,
+  region, position and orientation.
+
+A metal-only fix can use the groups near the logic that it changes:
+
+* a NAND, NOR or inverter, a 2:1 select from the ``AO22x1`` and an inverter,
+  a stronger driver from the ``BUFx4`` and one register bit from the
+  ``SDFHx1``;
+* a used cell's inputs are cut from the tie net and wired into the logic,
+  and its output drives the net that the fix needs.
+
+It cannot do the following, each of which needs new base layers:
+
+* cross the lane boundary, since the lane has no spare ports;
+* add a clock gate or a new clock;
+* use more cells than the groups near it hold.
+
+A fix inside the lane changes the lane's layout, and so all eight copies.
+
+A used spare flop needs two more connections. It is on no chain, and its
+clock comes from a leaf of the core clock tree, so in test mode it runs on
+``scan_clk`` like every core flop. With its scan enable and scan input still
+tied low it would take its data input at every shift edge and load
+functional data during the shift, and a scan dump would no longer resume.
+The fix therefore connects:
+
+* its ``SE`` to the nearest ``scan_en`` leaf (the output of one of the shift
+  enable tree's leaf buffers, ``scan_en_leaf*``);
+* its ``SI`` to its own state through a spare inverter of the group, since
+  the flop has only ``QN``.
+
+With ``scan_en`` high the flop then takes its own value at every shift edge
+and holds it, so a scan dump resumes with it unchanged. Its ``SE`` pin is on
+``scan_en``'s fan-out, so the shift constraints hold it at 1 like every other
+shift sink.
+
+Every spare that a fix uses goes into the committed list of used spares of
+its level, ``flow/tic_lane/spares_used.csv`` or
+``flow/tic_top/spares_used.csv``, one line a cell with the fix and its reason
+(columns ``instance``, ``fix``, ``reason``). ``make check-spares`` accepts
+the changed connections of a listed cell. It still fails if a listed cell
+was moved, resized or removed, or if a spare that is not listed is no longer
+tied and open.
+
+``make spare-trial`` shows the metal-only flow on a scratch copy of the
+routed top, outside the release. Two spare inverters of one group go in
+series into a non-critical net, only the changed nets are routed again, and
+the sign-off command's frozen check is run against the routed top with
+``keep = ["base_layers", "logic"]``.

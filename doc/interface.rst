@@ -3,8 +3,8 @@ Browallia-TIC interface
 
 This note gives what is seen at the ports and registers of ``tic_top`` and of
 the lane partition ``tic_lane``. It is the contract that the testbench checks.
-It describes release 1.2, which differs from release 1.1 only in test mode
-(see Test mode).
+It describes release 1.3, which behaves as release 1.2 at every port and
+register. Both differ from release 1.1 only in test mode (see Test mode).
 Cycle numbers count rising edges of the core clock, which is ``clk_a`` in mode A
 and ``clk_b`` in mode B.
 
@@ -606,9 +606,13 @@ arrival of ``scan_clk`` at the block's registers:
        stable from 2,000 ps before the next one
 
 These budgets apply with ``scan_en`` high or low. Both edges of ``scan_en``
-are timed to the SRAM enable gates, so that it closes every enable before the
-first shift edge and opens none before the last shift edge's hold time at the
-SRAMs has passed.
+are timed to the six SRAM chip enables, so that it closes every enable before
+the first shift edge and opens none before the last shift edge's hold time at
+the SRAMs has passed.
+
+Release 1.2 added the gate on each SRAM's chip enable as an ECO on release
+1.1's layout. From release 1.3 the gate is in the RTL, and the behaviour is
+that of release 1.2.
 
 Release 1.1 differs in the SRAM enables alone. Its enables are decoded from
 scan flops with no gate, so a shift writes arbitrary words into both

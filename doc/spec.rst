@@ -238,6 +238,12 @@ Each lane has two chains and the top sixteen; top chain ``2k + c`` runs through
 the top's own flops and then lane ``k``'s chain ``c``. The scan ports are in the
 RTL of both levels, with the outputs tied low until the chains are stitched.
 
+The spare flops are the one exception. Each is a scan flop (``SDFHx1``) on no
+chain, and its clock pin is tied low, so it has no clock (see Spare cells).
+The floorplan check's chain item and flat timing read the spare list of each
+level, exclude exactly the spare flops listed there and count them, and still
+fail on any other flop that is off a chain or unclocked.
+
 Floorplan
 ---------
 
@@ -265,16 +271,24 @@ name.
   10.6 um apart, both facing west, so that store B faces the top capture SRAM
   across the east channel. The register file and the calibration engine fill
   the north band beside and above them under the ``cfg_*`` pins.
-* The north band's height comes from the measured cell area of the register
-  file and the calibration engine, scan flops included, at 40%, plus the rows
-  that the stores and the top capture SRAM take (47.5 um for 1,474 um2).
+* The north band is 47.52 um tall. Release 1.1 sized it from the measured
+  cell area of the register file and the calibration engine, scan flops
+  included (1,474 um2), at 40%, plus the rows that the stores and the top
+  capture SRAM take.
 
-The top's die is 132.30 x 381.24 um (50,438 um2). The readback multiplexer of
-the capture buffer is placed with the register port, so the SRAMs' read
-ports, the lanes' estimates and the capture write data share the east
-channel. Its global route exceeds the derated capacity in rows at the SRAM
-and lane edges, but its demand fits the tracks and it routes clean (run
-record top 09).
+The top's die is 132.30 x 381.24 um (50,438 um2) and its core 127.98 x
+376.92 um. From release 1.3 the die, the core and the north band are fixed
+figures, those of release 1.2, and the floorplan no longer sizes the band
+from the synthesized area. ECO 1's gates in the RTL change that area, and a
+band one 2.16 um step taller or shorter would move the die and every pin.
+The sign-off of each level keeps its ports, pins, pin order and outline
+frozen against release 1.2's final layout (the lane's is release 1.1's).
+
+The readback multiplexer of the capture buffer is placed with the register
+port, so the SRAMs' read ports, the lanes' estimates and the capture write
+data share the east channel. Its global route exceeds the derated capacity
+in rows at the SRAM and lane edges, but its demand fits the tracks and it
+routes clean (run record top 09).
 
 .. image:: images/tic_lane.png
 
@@ -320,63 +334,228 @@ Budgets
 ECO 1: no SRAM access during shift
 ----------------------------------
 
-Release 1.2 is release 1.1 with one change, made as an ECO on release 1.1's
-routed top database. At release 1.1 the enables of the six SRAMs are decoded
-from scan flops (``macro_en`` in the capture unit and ``store_ce`` in the
-calibration engine), so a shift enables the SRAMs at random. It writes random
-words at random addresses, a scan dump in test mode cannot resume because the
-stores and the capture buffer do not come back with the flops, and the SRAMs
-add their access power to every shift edge.
+At release 1.1 the enables of the six SRAMs are decoded from scan flops
+(``macro_en`` in the capture unit and ``store_ce`` in the calibration engine),
+so a shift enables the SRAMs at random. It writes random words at random
+addresses, a scan dump in test mode cannot resume because the stores and the
+capture buffer do not come back with the flops, and the SRAMs add their
+access power to every shift edge.
 
-Each SRAM's chip enable becomes its release 1.1 enable AND NOT ``scan_en``, at
-all four capture SRAMs and both coefficient stores. Write enable, address and
-data are unchanged, since a macro does nothing with its chip enable low. With
-``scan_en`` low the SRAMs work as before, in functional use and in the capture
-cycles of a scan test. The RTL change gates the ``en`` input of each SRAM
-wrapper instance in ``top_cap`` and ``top_cal``, and the capture unit gains a
-``scan_en`` input. Release 1.1's sources stay as they are. The change is a
-patch that the build applies to a copy, as are the bench's and the shift
-constraints'.
+Each SRAM's chip enable is therefore its release 1.1 enable AND NOT
+``scan_en``, at all four capture SRAMs and both coefficient stores. Write
+enable, address and data are unchanged, since a macro does nothing with its
+chip enable low. With ``scan_en`` low the SRAMs work as before, in functional
+use and in the capture cycles of a scan test. The gate is on the ``en`` input
+of each SRAM wrapper instance in ``top_cap`` and ``top_cal``, and the capture
+unit has a ``scan_en`` input.
 
-Cells. The library has no AND with an inverted input, so the inverted
-``scan_en`` is a cell of its own. A single inverter would drive a net along the
-340 um capture column and across the north band, so each macro gets its own
-``INVx1`` beside its ``AND2x2``. The inverters take ``scan_en`` from the trunk
-of the shift enable tree: a chain of ``BUFx8`` buffers, one for each 60 um tile
-in a snake from the port, which passes within 40 um of every ``ce_in`` pin
-(5.8 to 37.4 um in the ECO stage's report). One inverter input and at most
-40 um of wire are a small load on a ``BUFx8`` net, so the tree needs no new
-buffer. The bound on cells added is therefore 12 (six gates and six
-inverters, fill aside), and sign-off holds the ECO to it.
+Release 1.2 made this change as an ECO on release 1.1's routed top database.
+Release 1.1's sources stayed as they were, and the changes to the RTL, the
+bench and the shift constraints were patches applied to a copy. A scripted
+stage placed six ``AND2x2`` and six ``INVx1`` beside the macros, took the
+inverters' input from the trunk of the shift enable tree, and moved or
+resized no other cell. The lane was release 1.1's.
 
-The inverters hang on the trunk and not on the leaves, because the leaf
-buffers' outputs carry the shift mode's case analysis. In the ECO's shift
-constraints the constant 1 sits on those outputs, which drive every scan
-flop, clock gate and lane, and ``scan_en`` itself is an input on ``scan_clk``
-with the scan ports' budget of 0 to 2,000 ps. Both of its edges are then timed
-through the trunk to the six gates, setup and hold at both corners: rising,
-it must close every enable before the first shift edge at its SRAM, and
-falling, it must open none before that edge's hold time at the SRAM has
-passed. In ``func_a`` and ``func_b`` ``scan_en`` is 0 by case analysis, so
-each enable path gains one gate.
+From release 1.3 the gate is in the RTL, and the flow builds both levels
+from it, so the RTL, the netlists and the layout agree without patches. The
+behaviour is that of release 1.2. Synthesis may merge the gates into the
+enable decode. Release 1.2 still builds from its own commit.
 
-Layout. The ECO stage opens release 1.1's final top database as the build
-makes it, finds the six SRAMs and their ``ce_in`` nets by query, and walks the
-shift enable tree from its port to find the trunk nets. Every start cell is
-held (dont_touch) and none is resized or moved. A routed and filled design
-has no free site, so each new cell takes the run of fill nearest its pin, the
-fill under it is removed, and the rows are filled again afterwards. Only the
-nets whose pins changed are routed again, and antennas on them are cured in
-metal, since a repeater would be a cell beyond the bound. The stage saves its
-database, and the final stage and the timing views then run on it as they do
-for release 1.1. The lane is not touched: release 1.2's lane is release
-1.1's, views and all.
+Timing. In ``func_a`` and ``func_b`` ``scan_en`` is 0 by case analysis, so
+each enable path gains one gate. In ``shift`` ``scan_en`` is an input on
+``scan_clk`` with the scan ports' budget of 0 to 2,000 ps, and both of its
+edges are timed to the six chip enables, setup and hold at SS and FF.
+Rising, it must close every enable before the first shift edge at its SRAM.
+Falling, it must open none before that edge's hold time at the SRAM has
+passed.
 
-Verification. Equivalence holds ``scan_en`` at 0, where the change cannot be
+The shift mode's constant 1 therefore cannot sit on ``scan_en`` itself. It
+sits on the shift sinks, which are the ``SE`` pins of the scan flops and
+clock gates and the lanes' ``scan_en`` pins. The shift constraints find them
+as the pins on ``scan_en``'s fan-out that are an ``SE`` pin or a lane's
+``scan_en``. This query matches from synthesis on, before the shift enable
+tree exists, whatever cells synthesis and the tree put between the port and
+the sinks.
+
+Release 1.2 put the constant on the outputs of the tree's leaf buffers
+(``scan_en_leaf*``), which suited an ECO whose inverters hung on the trunk.
+In a rebuild the tree builder gives every reader of ``scan_en`` a leaf, the
+gates included, so the constant on the leaves would hold every chip enable
+at 0 in ``shift``. No path from ``scan_en`` would reach an SRAM, and sign-off
+would pass with nothing to report. ``make check-scan-en`` therefore fails
+unless each of the six chip enables has a timed path from ``scan_en`` in
+``shift`` at both corners, and ``make check-scan-en-leaves`` shows it failing
+with the constant on the leaves.
+
+Verification. Equivalence holds ``scan_en`` at 0, where the gate cannot be
 seen, so it proves only that functional use is unchanged. The shift
-behaviour rests on simulation, which must fail on release 1.1 and pass on the
-ECO: an assertion in the SRAM models, in RTL and netlist runs, that no chip
-enable is high at its clock edge while ``scan_en`` is high, with a bench run
-that raises ``scan_en`` while the capture unit and the calibration engine
-would access all six SRAMs; and a scan dump of the final netlist in test
-mode, compared with the same run without the dump.
+behaviour rests on simulation:
+
+* The SRAM models fail a run when a chip enable is high at a clock edge
+  while ``scan_en`` is high. The macros have no ``scan_en`` pin, so the
+  models read it from the bench's package ``tic_tb_scan_pkg``. Every other
+  simulation that compiles the models (scan shift, scan dump, mode switch,
+  four-state start and the checks' own tests) compiles a one-package file of
+  its own ahead of them and drives its ``scan_en`` from its stimulus, so its
+  shifts are checked for SRAM accesses as well.
+* The bench run ``shift_access`` raises ``scan_en`` while the capture unit
+  and the calibration engine would access all six SRAMs, in RTL and netlist
+  runs.
+* The top's sign-off applies six faults to the RTL, each of which drops one
+  macro's gate, and ``shift_access`` must catch every one.
+* The scan dump check shifts every chain of the final netlists out and the
+  same state back in during a capture and a store write-back in test mode,
+  and compares the run with the same run without the dump.
+
+On release 1.2, ``shift_access`` and the scan dump were also seen to fail on
+release 1.1's RTL and netlists (run record sign-off 07).
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry groups of spare cells, so that a logic fix
+of a few gates after tape-out is a change of metal and via layers only.
+Releases 1.0 to 1.2 carry none, and ECO 1's twelve cells took sites from the
+fill, which changed the base layers.
+
+A group holds what a typical fix needs: a two-input function of either
+polarity, a 2:1 select, one register bit and one stronger driver. Every cell
+is RVT, like most of the logic. Each is named ``spare_<group>_<role>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - width (um)
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 0.216 each
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 0.216 each
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - 0.162 each
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 0.486
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 0.378
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1.350
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.162
+
+A group is nine logic cells and the tie cell, 3.56 um of row or 0.96 um2.
+
+* Every input of a group, the flop's ``CLK``, ``D``, ``SI`` and ``SE``
+  included, is tied to the group's ``TIELOx1``, and every output is open.
+* A group therefore has no timing path and does not switch, and it is not in
+  the equivalence compare.
+* The flop is outside the clock tree, since a tied clock pin is no sink, and
+  outside the scan chains (see Scan).
+
+Placement. The stage ``3_spares`` inserts the groups after placement, once
+the logic is legalized and the chains are stitched, and before the clock
+tree:
+
+* Each group goes on free legal sites inside the logic that it would serve,
+  never in a channel that carries only wires.
+* Every spare cell is placed FIRM, so that no later legalization moves it.
+  The gates and the tie cell are also dont_touch, so that repair neither
+  removes nor resizes them. The flop is held by its firm placement alone,
+  because a dont_touch flop stops the tree builder.
+* Fill goes in around the groups as usual.
+* The plan of each level's groups is ``flow/<level>/spares.txt``. The stage
+  writes the spare list ``spares.csv``, which gives each spare cell's
+  instance, cell, group, region, position and orientation.
+
+The lane's logic follows the data flow from west to east. It has six
+groups, two in each of three regions, one in the north half of the strip and
+one in the south, so each group serves about a sixth of the core (about 27 x
+16 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - region
+     - logic served
+   * - ``wd_n``, ``wd_s``
+     - west
+     - window and differentiator (``u_window``, ``u_diff``)
+   * - ``cor_n``, ``cor_s``
+     - middle
+     - correction (``u_corr``)
+   * - ``est_n``, ``est_s``
+     - east
+     - estimator and outputs (``u_est``, ``u_coef``)
+
+The top has 24 groups, shared between its three regions of logic in
+proportion to the cells that each holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - region
+     - logic served
+   * - ``band_NN``
+     - north band
+     - register port, mode sequencer, calibration engine (``u_regs``,
+       ``u_mode``, ``u_cal``)
+   * - ``west_NN``
+     - west spine
+     - input registers and broadcast (``u_in``)
+   * - ``east_NN``
+     - east channel
+     - output stage, capture unit, neighbour feed (``u_out``, ``u_cap``)
+
+The groups add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um2)
+     - share
+     - placed utilization with the spares
+   * - ``tic_lane``
+     - 6
+     - 60
+     - 5.8
+     - 0.22% of the core (2,659 um2)
+     - [sign-off 08] (49.8% at release 1.2)
+   * - ``tic_top``
+     - 24
+     - 240
+     - 23.1
+     - about 1.3% of the top's placed cells (19,772 at release 1.2)
+     - [sign-off 08]
+
+What spares cannot do:
+
+* The lane has no spare ports, so a fix that crosses the lane boundary needs
+  new base layers.
+* No group holds a clock gate, so a fix that needs one or a new clock needs
+  new base layers, as does a fix larger than the groups near it.
+* A spare flop used in a fix is on no chain. Hung on a core clock leaf, it
+  runs on ``scan_clk`` in test mode, so it must take its scan enable from
+  the nearest ``scan_en`` leaf and its scan input from its own state through
+  a spare inverter (the flop has only ``QN``). Otherwise it loads functional
+  data at every shift edge, and a scan dump no longer resumes. The
+  integration notes give the connection.
+
+``make check-spares`` lists every group with its cells, its place and the
+region that it serves. It fails when a group is missing or incomplete,
+stands in a channel that carries only wires or away from its logic, or has
+a cell moved, resized or removed since insertion, an input not tied or an
+output connected. A spare named in the committed lists of used spares
+(``flow/tic_lane/spares_used.csv``, ``flow/tic_top/spares_used.csv``) may
+have its connections changed, and nothing else.
