@@ -77,7 +77,8 @@
       "+test=resets +seed=1",
       "+test=regs",
       "+test=capture",
-      "+test=cal"
+      "+test=cal",
+      "+test=shift_access"
     ]
   },
   "spec": "doc/interface.rst",
