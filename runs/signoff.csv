@@ -2,35 +2,35 @@ name,figure,value
 tic_lane,bench_cycles,4096
 tic_lane,bench_latency_cycles,14
 tic_lane,bench_samples_per_cycle,8
-tic_lane,cell_area_um2,1375.61
+tic_lane,cell_area_um2,1385.1
 tic_lane,core_area_um2,2659.39
 tic_lane,die_area_um2,2820.36
 tic_lane,excepted_endpoints,44
 tic_lane,exceptions,30
-tic_lane,hold_slack_ns,0.014952
+tic_lane,hold_slack_ns,0.014131
 tic_lane,max_delays_ns,1.3
 tic_lane,period_ns,1
-tic_lane,power_mw,4.31405
-tic_lane,setup_slack_ns,0.036876
+tic_lane,power_mw,4.32645
+tic_lane,setup_slack_ns,0.033343
 tic_lane,synth_cells,7705
 tic_lane,timed_endpoints,10202
-tic_lane,wire_length_um,32791.5
+tic_lane,wire_length_um,32585.5
 tic_top,bench_cycles,4096
 tic_top,bench_latency_cycles,14
 tic_top,bench_samples_per_cycle,8
-tic_top,cell_area_um2,2609.03
+tic_top,cell_area_um2,2616.51
 tic_top,core_area_um2,48238.2
 tic_top,die_area_um2,50438.1
 tic_top,excepted_endpoints,620
 tic_top,exceptions,60
-tic_top,hold_slack_ns,0.010754
+tic_top,hold_slack_ns,0.012705
 tic_top,max_delays_ns,6.3
 tic_top,period_ns,1
-tic_top,power_mw,91.5888
-tic_top,setup_slack_ns,0.051985
-tic_top,synth_cells,11281
+tic_top,power_mw,91.7144
+tic_top,setup_slack_ns,0.044385
+tic_top,synth_cells,11169
 tic_top,timed_endpoints,18987
-tic_top,wire_length_um,528836
+tic_top,wire_length_um,521990
 tic_top_eco1,bench_cycles,4096
 tic_top_eco1,bench_latency_cycles,14
 tic_top_eco1,bench_samples_per_cycle,8
