@@ -367,9 +367,9 @@ release build that covers the rows below.
      - Tied spare flops would fail the project's own scan and flat-timing
        checks
      - serious
-     - The scan check counts every scan flop and finds 6 in a lane and about
-       24 in the top on no chain, with a tied scan enable. Flat timing finds
-       about 72 flops with no clock in each mode.
+     - The scan check counts every scan flop and finds 6 in a lane and 24 in
+       the top on no chain, with a tied scan enable. Flat timing finds 72
+       flops with no clock in each mode.
      - Both checks read the spare lists, exclude and count exactly the
        listed spare flops, and still fail on any other flop that is off a
        chain or unclocked. The specification's scan section names the spares

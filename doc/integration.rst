@@ -16,14 +16,10 @@ cells for fixes in metal (see ECO resources). Each level keeps release 1.2's
 outline, pins and pin order, which its sign-off holds frozen (the lane's are
 release 1.1's).
 
-Unless another run is named, every figure here comes from sign-off 07, the
-release build of release 1.2 (``make signoff`` on a clean checkout, with the
+Unless another run is named, every figure here comes from sign-off 08, the
+release build of release 1.3 (``make signoff`` on a clean checkout, with the
 commits named in the README), or from the project's own checks on that same
-build. Each figure below that sign-off 07 measured again is the same as in
-sign-off 06, the release build of release 1.1, to the digits given. The
-outline, pins and pin order hold for release 1.3 through its frozen check.
-Sign-off 08, the release build of release 1.3, measures the other figures
-again.
+build.
 
 Outline and pins
 ----------------
@@ -100,7 +96,7 @@ Layers over the block
 ---------------------
 
 The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
-and M8 and M9 carry only the top's supply grid (sign-off 07 routing check: no
+and M8 and M9 carry only the top's supply grid (sign-off 08 routing check: no
 net above M7 in the top, none above M6 in the lane). The abstract
 ``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
 no wire across the block on any of those layers. Only the Pad layer above M9
@@ -190,21 +186,21 @@ Both analyses are static and take ideal supplies at the level's own pins.
      - power drawn
    * - ``tic_lane``
      - 1%
-     - 0.103% (0.724 mV)
-     - 0.134% (0.938 mV)
-     - 4.31 mW, its own workload run, over its 12 M6 pin shapes of each net
+     - 0.101% (0.709 mV)
+     - 0.134% (0.937 mV)
+     - 4.33 mW, its own workload run, over its 12 M6 pin shapes of each net
    * - ``tic_top``
      - 2%
      - 0.802% (5.61 mV)
      - 0.823% (5.76 mV)
-     - 91.59 mW, lanes and SRAMs included, over its 6 M9 pin shapes of each net
+     - 91.71 mW, lanes and SRAMs included, over its 6 M9 pin shapes of each net
    * - sum
      - 3%
-     - 0.91%
+     - 0.90%
      - 0.96%
      -
 
-The figures are those of the sign-off command's IR check in sign-off 07. The
+The figures are those of the sign-off command's IR check in sign-off 08. The
 worst points of the top are at coefficient store B (``u_cal.u_coef_b.u_ram``)
 for VDD and at store A (``u_cal.u_coef_a.u_ram``) for VSS. The drop in the
 chip's own grid up to the M9 straps is not in these analyses. No file of the
@@ -244,14 +240,15 @@ both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
 stopped clock. Each mux keeps the cells of its RTL (``ICGx1_ASAP7_75t_R``
 gates and an ``OR3x1_ASAP7_75t_R`` join), and the feeds from the ``clk_a``
 and ``clk_b`` ports to the nine muxes are built from inverters only. In
-the project's flat timing check of the sign-off 07 build at the slow corner
+the project's flat timing check of the sign-off 08 build at the slow corner
 (late arrivals, with the 5% derate), the clock reaches the flops of the top
-and the lanes 387.6 to 427.3 ps after its port in mode A and 385.9 to
-425.6 ps in mode B. Both extremes are registers of the top's output stage
-(``u_out``), and the muxes' own flops lie between 399.3 and 424.1 ps.
-Taking the worse of the slow and the fast corner, the skew within a lane is
-14.3 ps (mode A) and 14.4 ps (mode B), and between the top's and the lanes'
-flops 42.8 ps (mode A) and 38.1 ps (mode B).
+and the lanes 407.4 to 459.1 ps after its port in mode A and 409.9 to
+455.6 ps in mode B. The earliest are registers of a lane's correction
+(``u_corr``) and the latest a register of the calibration engine in the
+north band (``u_cal``), and the muxes' own flops lie between 428.3 and
+442.2 ps. Taking the worse of the slow and the fast corner, the skew within
+a lane is 14.2 ps in both modes, and between the top's and the lanes' flops
+51.7 ps (mode A) and 45.7 ps (mode B).
 
 Resets
 ------
@@ -293,11 +290,10 @@ mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
 ``RUN``.
 
 Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
-The timed mode-switch check on the routed netlists of sign-off 07, with SDF,
+The timed mode-switch check on the routed netlists of sign-off 08, with SDF,
 found no pulse under 450 ps at any mux output in 14 scenarios at each
-corner. The narrowest pulse is 476.1 ps at the slow corner (the low phase
-of ``clk_a`` at the muxes of lanes 0 and 1) and 492.5 ps at the fast corner
-(the low phase of ``clk_a`` at the muxes of lanes 6 and 7).
+corner. The narrowest pulse is 480.2 ps at the slow corner (a low phase at
+the muxes of lanes 2 and 3) and 492.6 ps at the fast corner.
 
 Latency
 -------
@@ -407,7 +403,7 @@ its register, up to 300 um of spine and up to 100 ps of skew between top and
 lane, estimated at 490 ps and 430 ps.
 
 The exceptions are listed below. Each has its reason beside it in the
-constraint files, and in sign-off 07 the sign-off command found none of the
+constraint files, and in sign-off 08 the sign-off command found none of the
 60 in the top and the 30 in the lane without a reason or without a path.
 
 .. list-table::
@@ -519,7 +515,7 @@ What the views leave out
   no output load.
 * The top's sign-off times the lanes through the lane's timing views, and
   the project's flat timing check times the whole block flat (both on the
-  sign-off 07 build). The top's timing views are written by ``make
+  sign-off 08 build). The top's timing views are written by ``make
   handoff`` from the same build, and no sign-off run has read them.
 * The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
   so OpenSTA passes no clock through a gate whose enable is held at 1 (the
@@ -528,7 +524,7 @@ What the views leave out
   the gate without that condition, so those registers' ports have reference
   pins. A timer that reads the stock Liberty leaves the registers behind such
   a gate unclocked. How many endpoints that leaves unconstrained was not
-  counted on the views of sign-off 06 or 07. The sign-off command times these
+  counted on the views of sign-off 06, 07 or 08. The sign-off command times these
   registers.
 * The hand-off holds no test patterns. The chains were checked by shift
   simulation only (see Test).
@@ -538,7 +534,7 @@ Power
 
 The table gives the whole block's power at the sustained workload (the
 bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from
-the RTL simulation without cell delays), from sign-off 07. The SRAM figures
+the RTL simulation without cell delays), from sign-off 08. The SRAM figures
 are estimates: the abstracts have typical views only, and sign-off adds the
 specification's allowance per macro (8 mW a 256x128, 2 mW a 128x64, 36 mW in
 all) to what their Liberty states.
@@ -550,12 +546,12 @@ all) to what their Liberty states.
      - power (mW)
      - source
    * - eight lanes
-     - 34.51
-     - 8 x 4.314 mW, the lane's own power run on its routed parasitics
+     - 34.61
+     - 8 x 4.326 mW, the lane's own power run on its routed parasitics
    * - the top's own logic and clock tree
-     - 4.17
+     - 4.19
      - computed: the whole block less the macro power of the top's power
-       run (87.42 mW, which holds the lanes, the SRAMs and the allowance)
+       run (87.52 mW, which holds the lanes, the SRAMs and the allowance)
    * - six SRAMs, from their Liberty (estimate)
      - 16.91
      - the top's power run, 2.818 mW each
@@ -563,7 +559,7 @@ all) to what their Liberty states.
      - 36.00
      - power.macro_mw of the top's limits
    * - whole block
-     - 91.59
+     - 91.71
      - the top's power run
 
 Glitch power is left out, because the activity comes from a simulation
@@ -581,14 +577,15 @@ passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops, the reset synchronizers and the spare flops are not in
 the chains. The project's scan shift check shifted every chain of the
-sign-off 07 netlists at 10 ns without cell delays, with no wrong or unknown
+sign-off 08 netlists at 10 ns without cell delays, with no wrong or unknown
 bit.
 
 With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no
 access power during shift, and a scan dump that shifts the state out and the
 same state back in resumes exactly. The project's scan dump check shows this
-on the final netlists. In sign-off 07 it passed on release 1.2's and showed
-release 1.1's stores and capture buffer changed by the same dump. The first
+on the final netlists. In sign-off 08 it passed on release 1.3's. In sign-off
+07 it also showed release 1.1's stores and capture buffer changed by the
+same dump. The first
 edge after a shift of any other state can write one word into each SRAM, as
 the interface note says.
 

@@ -531,13 +531,13 @@ The groups add:
      - 60
      - 5.8
      - 0.22% of the core (2,659 um2)
-     - [sign-off 08] (49.8% at release 1.2)
+     - 50.0% (49.8% without them), sign-off 08
    * - ``tic_top``
      - 24
      - 240
      - 23.1
-     - about 1.3% of the top's placed cells (19,772 at release 1.2)
-     - [sign-off 08]
+     - 1.2% of the top's 20,176 placed cells
+     - 65.2% (65.1% without them), sign-off 08
 
 What spares cannot do:
 

@@ -35,3 +35,5 @@ signoff_06_top,tic_top,sign-off (release 1.1),52.0,120.5,0,10.8,0,0,2609.0,65.7,
 eco1_top,tic_top,ECO 1 on release 1.1's final top,46.7,119.0,0,11.1,,0,2784.1,65.7,signoff_07_release_1_2.rst
 signoff_07_lane,tic_lane,sign-off (release 1.2; release 1.1's lane),41.7,36.9,0,15.0,0,0,1375.6,52.2,signoff_07_release_1_2.rst
 signoff_07_top,tic_top_eco1,sign-off (release 1.2),52.0,120.5,0,10.8,0,0,2609.8,65.7,signoff_07_release_1_2.rst
+signoff_08_lane,tic_lane,sign-off (release 1.3; spares),33.3,64.0,0,14.1,0,0,1385.1,52.5,signoff_08_release_1_3.rst
+signoff_08_top,tic_top,sign-off (release 1.3; ECO 1 in the RTL and spares),44.4,152.5,0,12.7,0,0,2616.5,65.7,signoff_08_release_1_3.rst
