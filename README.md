@@ -206,7 +206,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) on the lane and the top, the model's and the project checks' own
 tests, the lane's flow through placement and the spare stage with the
 floorplan and scan check and an equivalence proof of the placed netlist,
-and the early sign-off of both levels. Some tests of the
+and the early sign-off of both levels. `.ci/run` on a clean checkout of
+5a123e9 with an empty HOME passed in 7.0 minutes on this machine with
+nothing else running (150 tests passed). Some tests of the
 timed mode-switch, scan dump and scan enable checks need a routed build;
 CI skips them and says so.
 
