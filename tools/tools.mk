@@ -36,6 +36,24 @@ $(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
 	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log || true
 	@cat $(TOP_SYNTH)/cell_count.txt
 
+# The ECO's RTL, synthesized as the top's, is what its layout is proved
+# against.
+ECO2_SYNTH := $(BUILD)/tic_top_eco2/synth
+ECO2_RTL := $(call design_files,designs/tic_top_eco2.json)
+synth-eco2: $(ECO2_SYNTH)/tic_top.v
+
+$(ECO2_SYNTH)/inputs.sha: $(BUILD)/tic_top_eco2/src/patched FORCE
+	$(call content_stamp,$@,$(ECO2_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
+
+$(ECO2_SYNTH)/tic_top.v: $(ECO2_SYNTH)/inputs.sha
+	rm -rf $(ECO2_SYNTH)/stages
+	SYNTH_TOP=tic_top SYNTH_DIR=$(ECO2_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
+	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(ECO2_RTL)' \
+	gatesyn tools/synth.tcl > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO2_SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO2_SYNTH)/synth.log || true
+	@cat $(ECO2_SYNTH)/cell_count.txt
+
 # EQUIVALENCE
 # The netlist is proved against a reference written from the RTL. Any netlist
 # of the level can be given, such as the layout's (EQ_LANE_NETLIST=...): its
