@@ -51,7 +51,8 @@ clean:
 # Each level keeps the interface of its last release: release 1.1's lane and
 # release 1.2's top. Their final DEFs are committed compressed, and are
 # unpacked and checked against the checksums of the files that those
-# releases' builds wrote.
+# releases' builds wrote. ECO 2 starts from release 1.3's routed top, whose
+# final DEF is kept the same way.
 FROZEN_START := $(BUILD)/start
 
 $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
@@ -60,36 +61,51 @@ $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
 	cd $(@D) && grep ' $*.def$$' $(abspath signoff/start/SHA256SUMS) | sed 's/$*.def$$/$*.def.part/' | sha256sum --check --quiet
 	mv $@.part $@
 
+# ECO 2
+-include eco/eco2.mk
+
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on the
-# lane and on the top, the lane first because the top's run needs the lane's
-# verdict, then the project's own checks on the final layouts.
+# Every level from a clean checkout to GDS: the lane, release 1.3's top as
+# the ECO's start and the ECO. The sign-off command runs on the lane and on
+# the ECO, the lane first because the top's run needs the lane's verdict,
+# then the start check and the project's own checks on the final layouts.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-lane signoff-top release checks-release ci ci-function ci-lane ci-top ci-early
-signoff: signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-eco2 release checks-release ci ci-function ci-lane ci-top ci-early
+signoff: signoff-lane signoff-eco2
+	$(MAKE) eco2-start
 	$(MAKE) checks-release
 
 signoff-lane: lane $(FROZEN_START)/tic_lane.def
 	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_lane
 
+# Release 1.3's top, which is no longer released on its own.
 signoff-top: top top-views signoff-lane $(FROZEN_START)/tic_top.def
 	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top
 
-# Every project check on the final layouts: the list of `checks`, the scan
-# dump, the spare check, the timing of scan_en to the SRAM enables (and that
-# check failing with the constant on the tree's leaves), and the duty-cycle
-# report.
-checks-release: lane top top-views
-	$(MAKE) checks check-scan-dump check-spares check-scan-en check-scan-en-leaves duty-cycle
+signoff-eco2: eco2 eco2-views eco2-synth-named signoff-lane $(FROZEN_START)/tic_top_release_1_3.def
+	signoff run signoff/tic_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top_eco2
+
+# Every project check on the final layouts of the lane and the ECO: the list
+# of `checks`, the scan dump with cal_hold set and a capture under way, the
+# spare check with the spares that ECO 2 used, the timing of scan_en to the
+# SRAM enables (and that check failing with the constant on the tree's
+# leaves), and the duty-cycle report.
+ECO2_CHECK_VARS = TOP_PNR=$(ECO2_PNR) TOP_PLACED_DEF=$(ECO2_PNR)/6_final.def \
+  TOP_SYNTH_NETLIST=$(ECO2_SYNTH)/tic_top.v TOP_SPARES=$(TOP_PNR)/spares.csv TOP_FIXES=eco2 \
+  SCAN_DUMP_CHAINS=$(TOP_PNR)/scan_chains.txt SCAN_DUMP_FLAGS=--cal-hold LATENCY_DESIGN=designs/tic_top_eco2.json
+
+checks-release: lane eco2 eco2-views synth-eco2
+	$(MAKE) checks check-scan-dump check-spares check-scan-en check-scan-en-leaves duty-cycle $(ECO2_CHECK_VARS)
 
 # RELEASE
-# The release bars on both levels, on the build that `make signoff` left.
+# The release bars on the lane and the ECO, on the build that `make signoff`
+# left.
 release:
 	signoff run signoff/tic_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane_release
-	signoff run signoff/tic_top.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_release
+	signoff run signoff/tic_top_eco2.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_eco2_release
 
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the model's and the checks' own tests,
@@ -100,10 +116,11 @@ CI_FUNCTION := lock,design,bench,mutants
 
 ci: ci-function ci-lane ci-top ci-early
 
-ci-function:
+ci-function: eco2-src
 	signoff lock
 	signoff run signoff/tic_lane.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_function
 	signoff run signoff/tic_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_function
+	signoff run signoff/tic_top_eco2.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_eco2_function
 	python3 -m pytest -q model tests
 
 ci-lane: pnr-ci
@@ -142,7 +159,7 @@ handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_fi
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=$(2)/logs/handoff_$(mode).log)
 HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
   tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log tic_lane/tic_lane_spares.csv=$(LANE_PNR)/logs/3_spares.log \
-  $(call handoff_sources,tic_top,$(TOP_PNR)) tic_top/tic_top_spares.csv=$(TOP_PNR)/logs/3_spares.log
+  $(call handoff_sources,tic_top,$(ECO2_PNR)) tic_top/tic_top_spares.csv=$(ECO2_PNR)/logs/eco2.log
 
 # The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
 handoff_cell_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -156,7 +173,8 @@ HANDOFF_NOTES := \
   --note "Each SDC was written by OpenSTA's write_sdc in openroad, which runs the same branch of the port budget helper as sign-off, from the final DEF and SPEF at the slow corner. It names no file, and it was read back in a fresh sta session against the delivered netlist at the slow and the fast corner with no warning." \
   --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
   --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates." \
-  --note "Release 1.3: both levels rebuilt from the RTL, which holds ECO 1, with spare groups. Each level's spare list gives every spare cell's instance, cell, group, region and origin in um."
+  --note "Release 1.3: both levels rebuilt from the RTL, which holds ECO 1, with spare groups. Each level's spare list gives every spare cell's instance, cell, group, region and origin in um." \
+  --note "Release 1.4: the lane is release 1.3's. The top is ECO 2 on release 1.3's routed top, made with spare cells and changing only metal and vias. The spare lists' last column names the fix that uses a spare, empty where it is unused."
 
 define handoff_copy
 @mkdir -p $(@D)
@@ -199,13 +217,20 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(
 endef
 
 $(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
-$(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
+$(eval $(call handoff_level,tic_top,$(ECO2_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
 
-# The spare lists that the spare stage wrote at insertion.
-$(HANDOFF)/tic_lane/tic_lane_spares.csv: $(LANE_PNR)/spares.csv
-	$(handoff_copy)
-$(HANDOFF)/tic_top/tic_top_spares.csv: $(TOP_PNR)/spares.csv
-	$(handoff_copy)
+# The spare lists that the spare stage wrote at insertion, with the fix that
+# uses each spare from the committed lists of used spares.
+# $(call mark_used,spare list,used list)
+define mark_used
+@mkdir -p $(@D)
+awk -F, 'NR == FNR { if (FNR > 1) fix[$$$$1] = $$$$2; next } FNR == 1 { print $$$$0 ",used_by"; next } \
+  { print $$$$0 "," ($$$$1 in fix ? fix[$$$$1] : "") }' $(2) $(1) > $@
+endef
+$(HANDOFF)/tic_lane/tic_lane_spares.csv: $(LANE_PNR)/spares.csv flow/tic_lane/spares_used.csv
+	$(call mark_used,$<,flow/tic_lane/spares_used.csv)
+$(HANDOFF)/tic_top/tic_top_spares.csv: $(TOP_PNR)/spares.csv flow/tic_top/spares_used.csv
+	$(call mark_used,$<,flow/tic_top/spares_used.csv)
 
 $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -219,8 +244,8 @@ handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
-	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
-	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(ECO2_PNR) \
+	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top_eco2 \
 	  $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/MANIFEST.txt
 

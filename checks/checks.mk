@@ -36,6 +36,16 @@ spare_test = $(if $(call before_spares,$(2)),echo "note: $(2) comes before the s
 # $(call spare_option,option,layout,spare list)
 spare_option = $(if $(call before_spares,$(2)),,$(1) $(3))
 
+# USED SPARES
+# The committed lists of spares that a fix has used, and the fixes that the
+# layouts hold (eco2, say). A row of a fix that is not named is judged as an
+# unused spare, so release 1.3's layouts are checked with no fix.
+LANE_SPARES_USED ?= flow/tic_lane/spares_used.csv
+TOP_SPARES_USED ?= flow/tic_top/spares_used.csv
+LANE_FIXES ?=
+TOP_FIXES ?=
+fix_options = $(foreach fix,$(1),--fix $(fix))
+
 # The final netlist where the layout is done, else the synthesized one.
 lane_netlist = $(firstword $(wildcard $(LANE_PNR)/6_final.v) $(LANE_SYNTH_NETLIST))
 top_netlist = $(firstword $(wildcard $(TOP_PNR)/6_final.v) $(TOP_SYNTH_NETLIST))
@@ -75,7 +85,8 @@ check-floorplan-lane:
 	  --setting scan_exclude within "u_clk_mux u_rst_sync" --setting scan_chains eq 2 \
 	  --setting signal_layers le M6 --setting clock_layers le M6 \
 	  --chains 2 --sync-first 'sync_meta' --sync-first-may-be-absent \
-	  $(call spare_option,--spares,$(LANE_PLACED_DEF),$(LANE_SPARES))
+	  $(call spare_option,--spares,$(LANE_PLACED_DEF),$(LANE_SPARES)) \
+	  $(call spare_option,--used,$(LANE_PLACED_DEF),$(LANE_SPARES_USED) $(call fix_options,$(LANE_FIXES)))
 
 # Samples enter west, corrected samples leave east and the register port sits
 # north. The clocks and the core reset enter by the west spine and scan takes
@@ -100,7 +111,8 @@ check-floorplan-top:
 	  --channel-required 'u_cal.u_coef_*.u_ram' u_lane0 \
 	  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram \
 	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta' \
-	  $(call spare_option,--spares,$(TOP_PLACED_DEF),$(TOP_SPARES))
+	  $(call spare_option,--spares,$(TOP_PLACED_DEF),$(TOP_SPARES)) \
+	  $(call spare_option,--used,$(TOP_PLACED_DEF),$(TOP_SPARES_USED) $(call fix_options,$(TOP_FIXES)))
 
 # SLVT SHARE
 check-slvt: check-slvt-lane check-slvt-top
@@ -148,6 +160,9 @@ check-flat-timing:
 	  --sdc-dir $(TOP_SDC_DIR) --macro-liberty $(RAM_LIBS) --port-clock cfg_clk --mux-scope u_clk_mux \
 	  $(call spare_option,--spares,$(TOP_LAYOUT),$(TOP_SPARES)) \
 	  $(call spare_option,--lane-spares,$(LANE_LAYOUT),$(LANE_SPARES)) \
+	  $(call spare_option,--used,$(TOP_LAYOUT),$(TOP_SPARES_USED)) \
+	  $(call spare_option,--lane-used,$(LANE_LAYOUT),$(LANE_SPARES_USED)) \
+	  $(call fix_options,$(sort $(LANE_FIXES) $(TOP_FIXES))) \
 	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(FLAT_DIR)/run
 
 # DUTY CYCLE
@@ -185,8 +200,11 @@ check-scan-top:
 # SCAN DUMP
 # Every chain shifted out and back in during a capture and a calibration
 # write-back in test mode, against the same run without the shift, on the
-# final netlists. Both runs go at once, one thread each.
+# final netlists. Both runs go at once, one thread each. The ECO's top runs
+# with SCAN_DUMP_FLAGS=--cal-hold, which sets CTRL cal_hold before the
+# capture and places the dump while it holds rounds.
 SCAN_DUMP_CHAINS ?= $(TOP_PNR)/scan_chains.txt
+SCAN_DUMP_FLAGS ?=
 
 .PHONY: check-scan-dump
 
@@ -194,7 +212,7 @@ check-scan-dump:
 	$(CHECKS_PYTHON) checks/scan_dump.py --top tic_top --netlist $(TOP_PNR)/6_final.v $(LANE_PNR)/6_final.v \
 	  --chains $(SCAN_DUMP_CHAINS) --block tic_lane --block-chains $(LANE_PNR)/scan_chains.txt \
 	  --block-of-chain 'u_lane{n//2}:{n%2}' --models $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs 2 \
-	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/scan_dump/tic_top
+	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) $(SCAN_DUMP_FLAGS) --out $(CHECKS_OUT)/scan_dump/tic_top
 
 # MODE SWITCH
 # The routed netlists of both levels, every lane linked in, timed from SDF at

@@ -7,7 +7,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from spare_list import SpareListError, read_spares
+from spare_list import SpareListError, held_uses, judge_use, other_fix_notes, read_spares, read_used, tie_cells
 
 HERE = Path(__file__).resolve().parent
 CORNER_LETTER = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -165,44 +165,125 @@ def check_slack(session):
             session.fail(kind, f"worst slack {slack:.1f} ps, {worst[1]}")
 
 
-def flat_spares(args):
-    """Every listed spare under its name in the flat design: the top's as listed, the lane's in each lane."""
-    spares = {spare.instance: spare for spare in read_spares(args.spares)} if args.spares else {}
-    if args.lane_spares:
-        for spare in read_spares(args.lane_spares):
-            for lane in range(args.lanes):
-                spares[f"u_lane{lane}/{spare.instance}"] = spare
-    return spares
+class FlatSpares:
+    """Every listed spare under its name in the flat design: the top's as listed, the lane's in each lane.
+
+    Each spare knows its group's tie cell and the rows of the used lists
+    whose fix the layout holds.
+    """
+
+    def __init__(self, args):
+        self.spares = {}
+        self.tie = {}    # spare -> its group's tie cell
+        self.members = {}    # tie cell -> the cells of its group
+        self.held = {}
+        self.notes = []
+        levels = [("", args.spares, args.used)]
+        levels += [(f"u_lane{lane}/", args.lane_spares, args.lane_used) for lane in range(args.lanes)]
+        for prefix, lists, used in levels:
+            if not lists:
+                if used:
+                    raise SpareListError(f"{' '.join(used)} needs the spare lists of its level")
+                continue
+            rows = read_spares(lists)
+            ties = tie_cells(rows)
+            listed = {spare.instance for spare in rows}
+            uses = read_used(used) if used else []
+            unknown = [use for use in uses if use.instance not in listed]
+            if unknown:
+                raise SpareListError(f"{unknown[0].source}: {unknown[0].instance} is no spare of "
+                                     f"{' '.join(lists)}")
+            held, other = held_uses(uses, args.fix)
+            if prefix in ("", "u_lane0/"):
+                self.notes += other_fix_notes(other)
+            for spare in rows:
+                name = prefix + spare.instance
+                self.spares[name] = spare
+                tie = prefix + ties[spare.group] if spare.group in ties else None
+                self.tie[name] = tie
+                self.members.setdefault(tie, set()).add(name)
+                if spare.instance in held:
+                    self.held[name] = held[spare.instance]
+
+    def __bool__(self):
+        return bool(self.spares)
+
+    def unused_flop(self, name):
+        return name in self.spares and self.spares[name].flop and name not in self.held
+
+    def reasons(self, name, pins):
+        """Why a spare is in use: an input not driven by its group's tie cell, or an output with loads."""
+        tie = self.tie[name]
+        why = []
+        for pin, direction, info in pins:
+            others = [] if info == "-" else info.split(",")
+            if direction == "input":
+                if tie is None or len(others) != 1 or others[0].rpartition("/")[0] != tie:
+                    why.append(f"{pin} driven by {' and '.join(others) or 'nothing'}")
+                continue
+            if name == tie:
+                others = [load for load in others if load.rpartition("/")[0] not in self.members[tie]]
+            if others:
+                why.append(f"{pin} drives {', '.join(others[:2])}")
+        return why
 
 
-def check_spares(session, spares):
-    """Every listed spare must be found as listed, and no listed spare flop may see a clock."""
+def check_spares(session, flat):
+    """Every listed spare found as listed and tied unless a held fix uses it, no unused spare flop
+    clocked, and every used one clocked."""
+    spares = flat.spares
     found = {}
     for text in session.values.get("spare", []):
         fields = text.split()
         if len(fields) != 3 or fields[0] in found:
             raise Unmeasured(f"spare line '{text}'")
         found[fields[0]] = fields[1:]
+    pins = {}
+    for text in session.values.get("spare_pin", []):
+        fields = text.split()
+        if len(fields) != 4 or fields[0] not in spares or fields[2] not in ("input", "output", "tristate", "bidirect"):
+            raise Unmeasured(f"spare pin line '{text}'")
+        pins.setdefault(fields[0], []).append(fields[1:])
     unreported = [name for name in spares if name not in found]
     if unreported:
         raise Unmeasured(f"{len(unreported)} listed spares without a spare line, such as {unreported[0]}")
     if len(found) != len(spares):
         raise Unmeasured(f"{len(found) - len(spares)} spare lines of spares not listed")
+    present = [name for name, (cell, _) in found.items() if cell != "-"]
+    pinless = [name for name in present if name not in pins]
+    if pinless:
+        raise Unmeasured(f"{len(pinless)} spares without pin lines, such as {pinless[0]}")
     absent = [name for name, (cell, _) in found.items() if cell == "-"]
     changed = [f"{name} is a {cell}, listed as {spares[name].cell}" for name, (cell, _) in found.items()
                if cell != "-" and cell != spares[name].cell]
     clocked = [f"{name} ({clocks.replace(',', ', ')})" for name, (cell, clocks) in found.items()
-               if spares[name].flop and clocks != "-"]
-    flops = sum(1 for spare in spares.values() if spare.flop)
+               if flat.unused_flop(name) and clocks != "-"]
+    unlisted, still_tied = judge_use(present, flat.held, lambda name: flat.reasons(name, pins[name]))
+    used_flops = [name for name in flat.held if spares[name].flop]
+    unclocked = [name for name in used_flops if found[name][1] == "-"]
+    flops = sum(1 for name in spares if flat.unused_flop(name))
     if absent:
         session.fail("spares", f"{len(absent)} listed spares are not in the design, such as {absent[0]}")
     if changed:
         session.fail("spares", f"{len(changed)} listed spares differ from the list, such as {changed[0]}")
     if clocked:
         session.fail("spares", f"{len(clocked)} listed spare flops see a clock, such as {clocked[0]}")
-    if not (absent or changed or clocked):
+    if unlisted:
+        session.fail("spares", f"{len(unlisted)} spares in use are not listed as used, such as {unlisted[0]}")
+    if still_tied:
+        session.fail("spares", f"{len(still_tied)} spares listed as used are still tied, such as {still_tied[0]}")
+    if unclocked:
+        session.fail("spares", f"{len(unclocked)} used spare flops see no clock, such as {unclocked[0]} "
+                               f"(fix {flat.held[unclocked[0]].fix})")
+    for name in sorted(used_flops):
+        if name not in unclocked:
+            print(f"{session.label}: used spare flop {name}, clocked by {found[name][1].replace(',', ', ')}, "
+                  f"judged as a register (fix {flat.held[name].fix})")
+    if not (absent or changed or clocked or unlisted or still_tied or unclocked):
+        used = (f", {len(flat.held)} used spares in use, {len(used_flops)} of them flops with a clock"
+                if flat.held else "")
         print(f"PASS flat_timing {session.label} spares: {len(spares)} listed spares found as listed, "
-              f"{flops} spare flops without a clock")
+              f"{flops} spare flops without a clock{used}")
 
 
 def check_clock(session, args, spares):
@@ -212,7 +293,7 @@ def check_clock(session, args, spares):
     excluded = 0
     for text in session.values.get("unclocked_pin", []):
         instance = text.split(" (", 1)[0].rpartition("/")[0]
-        if instance in spares and spares[instance].flop:
+        if spares.unused_flop(instance):
             excluded += 1
         else:
             unclocked.append(text)
@@ -220,7 +301,8 @@ def check_clock(session, args, spares):
     print(f"{session.label} {clock}: {counts['core']} core flops, {counts['mux']} flops of the muxes' "
           f"side {MUX_SIDE[session.mode].upper()}, {counts['port']} on {args.port_clock} "
           f"(not judged), {counts['other_side']} on the muxes' other side (not judged)"
-          + (f", {excluded} listed spare flops without a clock (excluded)" if spares else ""))
+          + (f", {excluded} listed spare flops without a clock (excluded)" if spares else "")
+          + (f", {len(spares.held)} used spares judged as the design's own cells" if spares.held else ""))
     if unclocked:
         session.fail("clock", f"{len(unclocked)} flops not reached by {clock} alone, such as {unclocked[0]}")
     if counts["core"] == 0:
@@ -310,6 +392,9 @@ def main():
     parser.add_argument("--insertion-ps", type=float, default=595.0)
     parser.add_argument("--spares", nargs="+", help="the top's spare lists, whose flops have no clock")
     parser.add_argument("--lane-spares", nargs="+", help="the lane's spare lists, applied to every lane")
+    parser.add_argument("--used", nargs="+", help="the top's lists of used spares")
+    parser.add_argument("--lane-used", nargs="+", help="the lane's lists of used spares, applied to every lane")
+    parser.add_argument("--fix", action="append", default=[], help="a fix that the layouts hold")
     args = parser.parse_args()
 
     out_dir = Path(args.out)
@@ -323,13 +408,13 @@ def main():
         print(f"FAIL flat_timing: missing inputs: {', '.join(missing)}")
         return 2
     try:
-        spares = flat_spares(args)
+        spares = FlatSpares(args)
     except (OSError, SpareListError) as error:
         print(f"FAIL flat_timing: cannot read the spare lists ({error})")
         return 2
     args.spare_names = out_dir / "spares.txt" if spares else None
     if spares:
-        args.spare_names.write_text("".join(f"{name}\n" for name in spares))
+        args.spare_names.write_text("".join(f"{name}\n" for name in spares.spares))
 
     tree = "with clock trees" if args.clock_tree else "without clock trees (ideal clocks)"
     print(f"flat timing of {args.top} with {args.lanes} lanes linked in, {tree}")
@@ -338,8 +423,15 @@ def main():
         print("note: the kit has one set of RC rules, so both corners use the same parasitics")
     if spares:
         lists = " ".join((args.spares or []) + [f"{path} (in each lane)" for path in args.lane_spares or []])
-        print(f"spares: {len(spares)} listed in {lists}, "
-              f"{sum(1 for spare in spares.values() if spare.flop)} of them flops")
+        print(f"spares: {len(spares.spares)} listed in {lists}, "
+              f"{sum(1 for spare in spares.spares.values() if spare.flop)} of them flops")
+        if args.used or args.lane_used:
+            lists = " ".join((args.used or []) + [f"{path} (in each lane)" for path in args.lane_used or []])
+            fixes = ", ".join(args.fix) if args.fix else "none"
+            print(f"used spares: {len(spares.held)} in use by the fixes that the layouts hold ({fixes}), "
+                  f"from {lists}")
+        for line in spares.notes:
+            print(line)
     if args.macro_liberty:
         names = ", ".join(Path(p).name for p in args.macro_liberty)
         print(f"note: the SRAMs have one Liberty view ({names}), which serves at every corner, "

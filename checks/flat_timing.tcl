@@ -153,8 +153,26 @@ if {$::env(FLAT_CORE_CLOCK) ne ""} {
   figure section clock
 }
 # SPARES
-# Every listed spare as the timer finds it: its cell, and the clocks that
-# reach the clock pins of a spare flop.
+# Every listed spare as the timer finds it: its cell, the clocks that reach
+# the clock pins of a spare flop, and for each pin the driver of an input or
+# the loads of an output, across the hierarchy.
+proc pin_neighbours {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ([$other is_leaf] || [$other is_top_level_port])} {
+      lappend found $other
+    }
+  }
+  $iterator finish
+  return $found
+}
+
 if {$::env(FLAT_SPARES) ne ""} {
   set handle [open $::env(FLAT_SPARES)]
   set listed [split [string trim [read $handle]] "\n"]
@@ -171,6 +189,25 @@ if {$::env(FLAT_SPARES) ne ""} {
         foreach item [get_property $pin clocks] {
           lappend clocks [get_name $item]
         }
+      }
+      set port [get_property $pin lib_pin_name]
+      set direction [get_property $pin direction]
+      if {$direction ni {input output tristate bidirect}} {
+        continue
+      }
+      set others [pin_neighbours $pin]
+      if {$direction eq "input"} {
+        set drivers {}
+        foreach other $others {
+          set way [get_property $other direction]
+          if {[$other is_top_level_port] ? $way eq "input" : $way in {output bidirect}} {
+            lappend drivers [get_full_name $other]
+          }
+        }
+        figure spare_pin "$name $port input [expr {[llength $drivers] ? [join $drivers ,] : "-"}]"
+      } else {
+        set loads [lmap other $others {get_full_name $other}]
+        figure spare_pin "$name $port $direction [expr {[llength $loads] ? [join $loads ,] : "-"}]"
       }
     }
     set clocks [lsort -unique $clocks]

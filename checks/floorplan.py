@@ -6,7 +6,8 @@ import sys
 
 from layout import ReadError, footprint, read_def, read_lef, read_settings, transform_rect
 from netlist import numbered
-from spare_list import SpareListError, read_spares
+from spare_list import (SpareListError, held_uses, judge_use, other_fix_notes, read_spares, read_used,
+                        tie_cells)
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -447,26 +448,132 @@ class Connectivity:
         return None
 
 
-def check_spares(report, design, spares, files):
-    """The listed spare flops, once every listed spare is found in the design as listed."""
+def pin_names(link, inst, direction):
+    macro = link.library.macros[link.cell(inst)]
+    return [pin for pin, (way, _, use) in macro.pins.items() if way == direction and use not in ("POWER", "GROUND")]
+
+
+def check_spares(report, design, link, args):
+    """The listed spares found in the design as listed, each tied and open unless a held fix uses it.
+
+    Gives the spare flops that the scan items exclude, the used ones among
+    them and the tie net of each group.
+    """
+    spares = args.spare_rows
     names = {name.replace("\\", ""): name for name in design.components}
     absent = [spare.instance for spare in spares if spare.instance not in names]
     found = [(spare, design.components[names[spare.instance]].cell) for spare in spares if spare.instance in names]
     changed = [f"{spare.instance} is a {cell}, listed as {spare.cell}" for spare, cell in found if cell != spare.cell]
-    flops = {names[spare.instance] for spare, _ in found if spare.flop}
+    listed = {spare.instance for spare in spares}
+    unknown = [use.instance for use in args.use_rows if use.instance not in listed]
+    held, other = held_uses(args.use_rows, args.fix)
+    for line in other_fix_notes(other):
+        print(line)
+
+    # tie nets and use
+    ties = tie_cells(spares)
+    members = {}
+    for spare in spares:
+        members.setdefault(spare.group, set()).add(spare.instance)
+    tie_nets = {}
     problems = []
+    for group in dict.fromkeys(spare.group for spare, _ in found):
+        tie = ties.get(group)
+        outputs = pin_names(link, names[tie], "OUTPUT") if tie in names else []
+        if len(outputs) != 1:
+            problems.append(f"group {group} has no tie cell in the design")
+            continue
+        tie_nets[group] = link.net_of.get((names[tie], outputs[0]))
+
+    def reasons(spare):
+        inst = names[spare.instance]
+        tie_net = tie_nets.get(spare.group)
+        why = []
+        for pin in pin_names(link, inst, "INPUT"):
+            net = link.net_of.get((inst, pin))
+            if net is None or net != tie_net:
+                why.append(f"{pin} on {net or 'no net'}")
+        for pin in pin_names(link, inst, "OUTPUT"):
+            net = link.net_of.get((inst, pin))
+            loads = [c for c in design.nets.get(net, []) if c != (inst, pin)]
+            if spare.instance == ties.get(spare.group):
+                loads = [c for c in loads if c[0] not in members[spare.group]]
+            if loads:
+                why.append(f"{pin} drives {net}")
+        return why
+
+    by_name = {spare.instance: spare for spare, _ in found}
+    unlisted, still_tied = judge_use(list(by_name), held, lambda name: reasons(by_name[name]))
+    flops = {names[spare.instance] for spare, _ in found
+             if spare.flop and (spare.instance in held or not reasons(spare))}
+    used_flops = {names[spare.instance]: held[spare.instance] for spare, _ in found
+                  if spare.flop and spare.instance in held}
     if absent:
         problems.append(f"{len(absent)} not in the design, such as {absent[0]}")
     problems += changed[:3]
+    problems += [f"{name} is listed as used but is no listed spare" for name in unknown[:3]]
+    problems += unlisted[:5] + still_tied[:5]
+    fixes = f" by {', '.join(args.fix)}" if args.fix else ""
+    used = f", {len(held)} of them used{fixes} ({len(used_flops)} flops)" if args.used else ""
     report.line(not problems, "spares",
-                f"{len(spares)} spares listed in {' '.join(files)}, {len(flops)} of them flops, which the scan items "
-                f"exclude" + (": " + "; ".join(problems) if problems else ""))
-    return flops
+                f"{len(spares)} spares listed in {' '.join(args.spares)}, "
+                f"{len(flops)} of them flops, which the scan items exclude{used}"
+                + (": " + "; ".join(problems) if problems else ""))
+    return flops, used_flops, {names[s.instance]: tie_nets.get(s.group) for s, _ in found}
+
+
+def holds_in_shift(link, inst):
+    """Whether a flop's scan input is its own state, through buffers and inverters."""
+    net = link.net_of.get((inst, "SI"))
+    inversions = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = link.driver.get(net)
+        if driver is None or driver[0] == "PIN":
+            return False
+        source, pin = driver
+        if source == inst:
+            return inversions % 2 == (1 if pin == "QN" else 0)
+        cell = link.cell(source)
+        if not FEEDTHROUGH.match(cell):
+            return False
+        inversions += cell.startswith("INV")
+        inputs = pin_names(link, source, "INPUT")
+        net = link.net_of.get((source, inputs[0])) if len(inputs) == 1 else None
+    return False
+
+
+def check_used_flops(report, link, used_flops, tie_nets, visited, args):
+    """A used spare flop is clocked, off the chains, and holds its state through a shift."""
+    problems = []
+    for name, use in sorted(used_flops.items()):
+        faults = []
+        clock = link.net_of.get((name, "CLK"))
+        if clock is None or clock == tie_nets.get(name):
+            faults.append(f"its clock pin is on {clock or 'no net'}, its group's tie net" if clock
+                          else "its clock pin is on no net")
+        elif clock not in link.driver:
+            faults.append(f"its clock pin is on {clock}, which nothing drives")
+        if link.source(name, "SE") != ("PIN", args.scan_enable):
+            faults.append(f"its scan enable does not come from {args.scan_enable}")
+        if not holds_in_shift(link, name):
+            faults.append("its scan input is not its own state, so it does not hold through a shift")
+        if name in visited:
+            faults.append("it is on a chain")
+        if faults:
+            problems.append(f"used spare flop {name} (fix {use.fix}): {', '.join(faults)}")
+        else:
+            print(f"used spare flop {name}, clocked, off the chains (fix {use.fix})")
+    report.line(not problems, "used_spare_flops",
+                f"{len(used_flops)} used spare flops, each clocked, off the chains and holding through a shift"
+                + (": " + "; ".join(problems[:6]) if problems else ""))
 
 
 def check_scan(report, design, library, args):
     link = Connectivity(design, library)
-    spare_flops = check_spares(report, design, args.spare_rows, args.spares) if args.spares else set()
+    spare_flops, used_flops, tie_nets = check_spares(report, design, link, args) if args.spares else (set(), {}, {})
+    listed_flops = {name for name in tie_nets if FLOP.match(link.cell(name))}
     flops = {name: c.cell for name, c in design.components.items() if FLOP.match(c.cell)}
     stitchable = {name for name, cell in flops.items() if SCAN_FLOP.match(cell)}
     flops = {name: cell for name, cell in flops.items() if name not in spare_flops}
@@ -548,13 +655,17 @@ def check_scan(report, design, library, args):
     missing = scan - visited
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    stitched = spare_flops & visited
+    stitched = (spare_flops | listed_flops) & visited
     if stitched:
         problems.append(f"{len(stitched)} listed spare flops on a chain, such as {sorted(stitched)[0]}")
     excluded = f", {len(spare_flops - visited)} listed spare flops off the chains" if args.spares else ""
+    if used_flops:
+        excluded += f", {len(set(used_flops) - visited)} of them used"
     report.line(not problems, "scan_chains",
                 f"{len(inputs)} chains of {min(lengths)} to {max(lengths)} flops{excluded}"
                 + (": " + "; ".join(problems[:6]) if problems else ""))
+    if args.used:
+        check_used_flops(report, link, used_flops, tie_nets, visited, args)
     spread = max(lengths) - min(lengths)
     report.line(spread <= args.balance, "scan_balance",
                 f"chain lengths differ by {spread} flops (at most {args.balance})")
@@ -613,6 +724,8 @@ def main():
     parser.add_argument("--sync-first", help="pattern of the first stages of synchronizers")
     parser.add_argument("--sync-first-may-be-absent", action="store_true")
     parser.add_argument("--spares", nargs="+", help="spare lists, whose flops the scan items exclude")
+    parser.add_argument("--used", nargs="+", help="lists of used spares, whose rows of a held fix are in use")
+    parser.add_argument("--fix", action="append", default=[], help="a fix that the layout holds")
     args = parser.parse_args()
 
     report = Report()
@@ -621,6 +734,9 @@ def main():
         design = read_def(args.def_file)
         settings = read_settings(args.settings) if args.settings is not None else None
         args.spare_rows = read_spares(args.spares) if args.spares else []
+        args.use_rows = read_used(args.used) if args.used else []
+        if args.used and not args.spares:
+            raise SpareListError("a list of used spares needs the spare lists")
     except (OSError, ReadError, ValueError, IndexError, SpareListError) as error:
         print(f"FAIL floorplan: cannot read the inputs ({error})")
         return 2

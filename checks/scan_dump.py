@@ -171,8 +171,8 @@ def write_plan(path, sources):
 
 
 # RESULTS
-RECORD = re.compile(r"^(COR|CAP|COEF|STORE|REG) (\S+) (\S+)(?: (\S+))?$")
-RECORD_WORDS = {"COR", "CAP", "COEF", "STORE", "REG", "DUMP", "DUMP_TB", "SHIFT"}
+RECORD = re.compile(r"^(COR|CAP|COEF|STORE|REG|HOLD) (\S+) (\S+)(?: (\S+))?$")
+RECORD_WORDS = {"COR", "CAP", "COEF", "STORE", "REG", "HOLD", "DUMP", "DUMP_TB", "SHIFT"}
 POINT = re.compile(r"^DUMP point cycle (\d+)$")
 DONE = re.compile(r"^DUMP_TB done (\d+) cycles$")
 ERROR = re.compile(r"^DUMP_TB ERROR at cycle (\d+): (.*)$")
@@ -186,7 +186,7 @@ class LogError(Exception):
 
 def read_run(text):
     """Items by group from one run's log: corrected samples by functional cycle and the read-back."""
-    run = {"groups": {kind: {} for kind in ("COR", "CAP", "COEF", "STORE", "REG")}, "point": None,
+    run = {"groups": {kind: {} for kind in ("COR", "CAP", "COEF", "STORE", "REG", "HOLD")}, "point": None,
            "done": None, "error": None, "rams": [], "shift_edges": None}
     for number, line in enumerate(text.splitlines(), 1):
         if line.split(" ", 1)[0] not in RECORD_WORDS:
@@ -219,17 +219,22 @@ GROUPS = [("COR", "corrected samples", "functional cycle", "functional cycles"),
           ("STORE", "coefficient stores", "address", "addresses"),
           ("REG", "estimates and counters", "address", "addresses")]
 EXPECTED = {"CAP": 1024, "COEF": 32, "STORE": 512, "REG": 35}
+HOLD_GROUP = ("HOLD", "cal_hold and rounds", "read", "reads")
+HOLD_READS = ("rounds_started", "rounds_armed", "ctrl")
+CAL_HOLD_BIT = 2
 
 
 def sort_key(kind, key):
+    if kind == "HOLD":
+        return HOLD_READS.index(key) if key in HOLD_READS else len(HOLD_READS)
     return int(key, 16) if kind in ("COEF", "STORE", "REG") else int(key)
 
 
-def compare(reference, dumped):
+def compare(reference, dumped, groups=GROUPS):
     """PASS or FAIL lines of each group, and the number of groups that differ."""
     lines = []
     failed = 0
-    for kind, label, item, items in GROUPS:
+    for kind, label, item, items in groups:
         ref = reference["groups"][kind]
         dump = dumped["groups"][kind]
         keys = sorted(set(ref) | set(dump), key=lambda key: sort_key(kind, key))
@@ -238,7 +243,7 @@ def compare(reference, dumped):
             failed += 1
             lines.append(f"FAIL {label}: {len(differing)} of {len(keys)} {items} differ")
             for key in differing[:SHOWN]:
-                shown = key if kind in ("COR", "CAP") else f"0x{key}"
+                shown = key if kind in ("COR", "CAP", "HOLD") else f"0x{key}"
                 lines.append(f"  {item} {shown}: without the dump {ref.get(key, 'missing')}, "
                              f"with it {dump.get(key, 'missing')}")
         else:
@@ -246,12 +251,41 @@ def compare(reference, dumped):
     return lines, failed
 
 
+def read_word(value):
+    return int(value, 16) if re.fullmatch(r"[0-9a-fA-F]{8}", value) else None
+
+
+def hold_faults(result):
+    """Why a cal_hold run did not keep the bit set and rounds held in its capture.
+
+    Rounds are counted from the read that follows the capture start to the
+    read before the dump search. A round granted before busy rose may still
+    end in that span, so one round is allowed.
+    """
+    hold = result["groups"]["HOLD"]
+    faults = []
+    ctrl = read_word(hold.get("ctrl", ""))
+    if ctrl is None or not ctrl >> CAL_HOLD_BIT & 1:
+        faults.append(f"CTRL reads {hold.get('ctrl', 'nothing')} after the capture, "
+                      f"cal_hold (bit {CAL_HOLD_BIT}) is not 1")
+    started = read_word(hold.get("rounds_started", ""))
+    armed = read_word(hold.get("rounds_armed", ""))
+    if started is None or armed is None:
+        faults.append(f"ROUNDS reads {hold.get('rounds_started', 'nothing')} and "
+                      f"{hold.get('rounds_armed', 'nothing')} during the capture")
+    elif armed - started > 1:
+        faults.append(f"{armed - started} rounds end during the capture before the dump search, "
+                      "so rounds are not held")
+    return faults
+
+
 def run(args, models, bench, dump):
     name = "dump" if dump else "reference"
     log = Path(args.out) / f"{name}.log"
     start = time.monotonic()
+    plusargs = (["+dump"] if dump else []) + (["+cal_hold"] if args.cal_hold else [])
     code, text = simulate(args.simulator, "scan_dump_tb", [SCAN_PACKAGE] + models + args.models + args.netlist
-                          + [bench], log, args.timeout, cpu_list(args.cpus), plusargs=["+dump"] if dump else [])
+                          + [bench], log, args.timeout, cpu_list(args.cpus), plusargs=plusargs)
     try:
         result = read_run(text)
     except LogError as error:
@@ -264,7 +298,7 @@ def run(args, models, bench, dump):
     return code, result, log, time.monotonic() - start
 
 
-def incomplete(name, code, result, log):
+def incomplete(name, code, result, log, cal_hold=False):
     """Why a run cannot be judged, or None."""
     if code != 0 or result["error"] or result["done"] is None:
         stop = result["error"] or f"the simulator ended with {code}"
@@ -273,7 +307,8 @@ def incomplete(name, code, result, log):
         return f"the {name} run found no dump point"
     if len(result["groups"]["COR"]) != result["done"]:
         return f"the {name} run recorded {len(result['groups']['COR'])} of {result['done']} functional cycles"
-    for kind, count in EXPECTED.items():
+    expected = dict(EXPECTED, HOLD=len(HOLD_READS) if cal_hold else 0)
+    for kind, count in expected.items():
         if len(result["groups"][kind]) != count:
             return f"the {name} run read {len(result['groups'][kind])} {kind} items, not {count}"
     return None
@@ -293,6 +328,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once, 1 or 2")
     parser.add_argument("--cpus", help="CPUs that the simulations may use, as 0-3")
+    parser.add_argument("--cal-hold", action="store_true",
+                        help="set CTRL cal_hold before the capture and dump while it holds rounds")
     parser.add_argument("--out", default="build/checks/scan_dump")
     args = parser.parse_args()
 
@@ -334,9 +371,14 @@ def main():
     print(f"inputs: {' '.join(args.netlist)}, chains {args.chains} and {args.block_chains}")
 
     (ref_code, reference, ref_log, ref_time), (dump_code, dumped, dump_log, dump_time) = results
-    reason = incomplete("reference", ref_code, reference, ref_log)
+    reason = incomplete("reference", ref_code, reference, ref_log, args.cal_hold)
     if reason:
         print(f"FAIL {label}: {reason}")
+        return 2
+    faults = hold_faults(reference) if args.cal_hold else []
+    if faults:
+        print(f"FAIL {label}: the run without the dump does not hold rounds with cal_hold set ("
+              + "; ".join(faults) + ")")
         return 2
     if dumped["point"] is None or dumped["shift_edges"] != edges:
         print(f"FAIL {label}: the dump run made no shift of {edges} edges, see {dump_log}")
@@ -349,12 +391,13 @@ def main():
     # A run that the bench stopped after the dump, because the port hung, is
     # a difference the dump made; any other end is a failure to run.
     stopped = dumped["error"] is not None and dump_code == 0
-    reason = None if stopped else incomplete("dump", dump_code, dumped, dump_log)
+    reason = None if stopped else incomplete("dump", dump_code, dumped, dump_log, args.cal_hold)
     if reason:
         print(f"FAIL {label}: {reason}")
         return 2
 
-    print(f"dump: at functional cycle {dumped['point']}, with a capture write and a store write-back due; "
+    due = "a capture write due and cal_hold set" if args.cal_hold else "a capture write and a store write-back due"
+    print(f"dump: at functional cycle {dumped['point']}, with {due}; "
           f"{len(kinds)} chains of {min(lengths)} to {max(lengths)} flops, {edges // 2} shift cycles "
           f"from a {'rising' if first == 'R' else 'falling'} edge; "
           f"{reference['done']} functional cycles a run, simulated in {ref_time:.0f} s and {dump_time:.0f} s")
@@ -368,12 +411,18 @@ def main():
     if stopped:
         print(f"FAIL run with the dump: {dumped['error'].removeprefix('DUMP_TB ERROR ')}")
 
-    lines, failed = compare(reference, dumped)
+    lost = [] if stopped or not args.cal_hold else hold_faults(dumped)
+    for fault in lost:
+        print(f"FAIL run with the dump: {fault}")
+
+    groups = GROUPS + [HOLD_GROUP] if args.cal_hold else GROUPS
+    lines, failed = compare(reference, dumped, groups)
     for line in lines:
         print(line)
-    if failed or stopped or accesses:
+    if failed or stopped or accesses or lost:
         reported = f"the SRAM models report {len(accesses)} accesses during shift, and " if accesses else ""
-        print(f"FAIL {label}: {reported}{failed} of {len(GROUPS)} groups differ from the run without the dump")
+        held = "cal_hold is lost, and " if lost else ""
+        print(f"FAIL {label}: {reported}{held}{failed} of {len(groups)} groups differ from the run without the dump")
         return 1
     print(f"PASS {label}: the run resumes after the dump exactly as without it")
     return 0

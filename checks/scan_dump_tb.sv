@@ -12,6 +12,7 @@ module scan_dump_tb;
 
   localparam logic [15:0] ADDR_STATE       = 16'h0002;
   localparam logic [15:0] ADDR_CONFIRM     = 16'h0003;
+  localparam logic [15:0] ADDR_CTRL        = 16'h0004;
   localparam logic [15:0] ADDR_BLOCK       = 16'h0005;
   localparam logic [15:0] ADDR_CAL_EN      = 16'h0006;
   localparam logic [15:0] ADDR_STEP_OFFSET = 16'h0007;
@@ -30,6 +31,7 @@ module scan_dump_tb;
   localparam logic [15:0] ADDR_STORE_B     = 16'h1100;
 
   localparam logic [31:0] STATE_HOLD_A = 32'h2;
+  localparam logic [31:0] CTRL_CAL_HOLD = 32'h4;   // bypass and cap_raw stay 0
 
   // Traffic before the capture, and the earliest dump after its start, in
   // functional cycles. About 300 words are then in the buffer, and a round
@@ -87,6 +89,7 @@ module scan_dump_tb;
 
   // BENCH STATE
   bit        dump_run = 1'b0;
+  bit        hold_run = 1'b0;
   bit        dump_armed = 1'b0;
   bit        dump_done = 1'b0;
   int        dump_cycle = -1;
@@ -214,9 +217,17 @@ module scan_dump_tb;
     $display("%s %04h %h", kind, addr, value);
   endtask
 
+  task automatic hold_read(input string name, input logic [15:0] addr);
+    logic [31:0] value;
+    reg_read(addr, value);
+    $display("HOLD %s %h", name, value);
+  endtask
+
   // DUMP POINT
   // The dump starts where a capture write and a store write-back are both
-  // due at the next rising edge, so that the shift would make both.
+  // due at the next rising edge, so that the shift would make both. With
+  // cal_hold set no round ends inside the capture, so a capture write alone
+  // places the dump, with CAP_CTRL.busy at 1.
   function automatic bit dump_due();
     bit capture_write = 1'b0;
     bit store_write = 1'b0;
@@ -226,7 +237,7 @@ module scan_dump_tb;
         else capture_write = 1'b1;
       end
     end
-    return capture_write && store_write;
+    return capture_write && (store_write || hold_run);
   endfunction
 
   // SHIFT
@@ -291,6 +302,7 @@ module scan_dump_tb;
     logic [31:0] value;
     int polls;
     dump_run = $test$plusargs("dump");
+    hold_run = $test$plusargs("cal_hold");
     if (SHIFT_EDGES % 2 != 0) stop("the shift plan has an odd number of edges");
     #(SCAN_START);
 
@@ -322,10 +334,14 @@ module scan_dump_tb;
     if (value === 32'd0) stop("no calibration round before the capture");
 
     // Capture, with the dump during it.
+    if (hold_run) reg_write(ADDR_CTRL, CTRL_CAL_HOLD);
     reg_write(ADDR_CAP_CTRL, 32'd1);
+    if (hold_run) hold_read("rounds_started", ADDR_ROUNDS);
     run_cycles(DUMP_AFTER_START);
+    if (hold_run) hold_read("rounds_armed", ADDR_ROUNDS);
     dump_armed = 1'b1;
     run_cycles(DUMP_SEARCH);
+    if (dump_cycle < 0 && hold_run) stop("no cycle with a capture write due");
     if (dump_cycle < 0) stop("no cycle with a capture write and a store write-back due");
     if (dump_run && !dump_done) stop("the dump was not made");
     polls = 0;
@@ -335,6 +351,7 @@ module scan_dump_tb;
       polls++;
       if (polls > 40) stop($sformatf("CAP_CTRL reads %08h, the capture does not end", value));
     end while (value[1:0] !== 2'b10);
+    if (hold_run) hold_read("ctrl", ADDR_CTRL);
 
     // The last round ends before the read-back.
     reg_write(ADDR_CAL_EN, 32'd0);

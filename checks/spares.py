@@ -8,9 +8,10 @@ from pathlib import Path
 
 from floorplan import FLOP, facing_spaces
 from layout import ReadError, footprint, read_def, read_lef
+from spare_list import SpareListError, held_uses, judge_use, other_fix_notes
+from spare_list import read_used as read_use_rows
 
 LIST_HEADER = ["instance", "cell", "group", "region", "x_um", "y_um", "orient"]
-USED_HEADER = ["instance", "fix", "reason"]
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TABLE_HEADER = ["group", "region", "units", "cells", "x_um", "y_um", "near_own", "reach_um", "result"]
 
@@ -120,14 +121,11 @@ def read_inserted(path, dbu):
 
 def read_used(path, plan):
     planned = {instance for instance, *_ in plan.cells()}
-    used = {}
-    for number, (instance, fix, reason) in read_rows(path, USED_HEADER):
-        if instance not in planned:
-            raise ReadError(f"{path} line {number}: {instance} is no spare cell of the plan")
-        if not fix or not reason:
-            raise ReadError(f"{path} line {number}: {instance} needs its fix and a reason")
-        used[instance] = fix
-    return used
+    uses = read_use_rows([path])
+    for use in uses:
+        if use.instance not in planned:
+            raise ReadError(f"{use.source}: {use.instance} is no spare cell of the plan")
+    return uses
 
 
 # LAYOUT
@@ -241,6 +239,7 @@ class SpareCheck:
         self.complete()
         self.unchanged()
         self.connections()
+        self.used_list()
         self.wire_channels()
         self.inside_logic()
         self.boxes()
@@ -374,6 +373,56 @@ class SpareCheck:
                          "outputs of unused spare cells connected" if open_problems
                          else "no output of an unused spare cell is connected", open_problems)
 
+    # used spares against the list
+    def in_use(self, instance, group, role):
+        """Why a spare cell is in use: an input off its group's tie net, or an output that drives a net."""
+        layout = self.layout
+        net = f"spare_{group}_low"
+        names = {self.plan.instance(group, other) for other in self.plan.roles}
+        why = []
+        for pin in layout.pins(instance, "INPUT"):
+            where = layout.net_of.get((instance, pin))
+            if where != net:
+                why.append(f"{pin} on {where or 'no net'}")
+        for pin in layout.pins(instance, "OUTPUT"):
+            where = layout.net_of.get((instance, pin))
+            others = [(inst, other) for inst, other in self.design.nets.get(where, [])
+                      if (inst, other) != (instance, pin)]
+            if role == "tie" and where == net:
+                others = [(inst, other) for inst, other in others if inst not in names]
+            if others:
+                why.append(f"{pin} drives {where}")
+        return why
+
+    def used_list(self):
+        cells = {instance: (group, role) for instance, group, role, _ in self.plan.cells()
+                 if instance in self.components}
+        reasons = {instance: self.in_use(instance, *place) for instance, place in cells.items()}
+        _, problems = judge_use(list(cells), self.used, reasons.get)
+        for instance, (group, role) in cells.items():
+            if not reasons[instance] and instance in self.used:
+                self.note(group, f"{role} listed as used but still tied")
+        for instance, use in sorted(self.used.items()):
+            if instance not in cells:
+                continue
+            group, role = cells[instance]
+            master = short(self.components[instance].cell)
+            if not FLOP.match(master):
+                print(f"used spare {instance}, a {master} (fix {use.fix})")
+                continue
+            clock = self.layout.net_of.get((instance, "CLK"))
+            driven = any(self.layout.direction(inst, pin) in ("OUTPUT", "INOUT")
+                         for inst, pin in self.design.nets.get(clock, []))
+            if clock is None or clock == f"spare_{group}_low" or not driven:
+                problems.append(f"used spare flop {instance} (fix {use.fix}) has its clock pin on "
+                                f"{clock or 'no net'}, which no clock drives")
+                self.note(group, f"{role} unclocked")
+            else:
+                print(f"used spare flop {instance}, clocked by {clock} (fix {use.fix})")
+        self.report.line(not problems, "used_list",
+                         f"{len(self.used)} spare cells listed as used by the fixes that the layout holds, "
+                         f"each in use", problems)
+
     # wire-only channels
     def wire_channels(self):
         print("rule: a channel carries only wires when it lies between two facing hard blocks and holds no "
@@ -477,9 +526,13 @@ def check(args):
     design = read_def(args.def_file)
     layout = Layout(design, library)
     listed = read_inserted(args.inserted, design.dbu)
-    used = read_used(args.used, plan)
+    uses = read_used(args.used, plan)
+    used, other = held_uses(uses, args.fix)
     print(f"{design.name}: {len(plan.groups)} spare groups of {len(plan.roles)} cells planned, "
-          f"{len(listed)} spare cells listed at insertion, {len(used)} listed as used, final layout {args.def_file}")
+          f"{len(listed)} spare cells listed at insertion, {len(uses)} listed as used, final layout {args.def_file}")
+    print(f"fixes that the layout holds: {', '.join(args.fix) if args.fix else 'none'}")
+    for line in other_fix_notes(other):
+        print(line)
     if Path(args.def_file).stat().st_mtime + 1 < Path(args.inserted).stat().st_mtime:
         print(f"note: {args.def_file} is older than {args.inserted}, so it may come from an earlier insertion")
 
@@ -487,8 +540,6 @@ def check(args):
     report = spares.run()
     if args.regions:
         spares.regions(args.regions)
-    for instance, fix in sorted(used.items()):
-        print(f"used: {instance} in {fix}")
 
     # table and its copy
     rows = spares.table()
@@ -513,6 +564,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--inserted", required=True, help="the spare list written at insertion")
     parser.add_argument("--used", required=True, help="the committed list of spares that a fix has used")
+    parser.add_argument("--fix", action="append", default=[], help="a fix that the layout holds")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--regions", nargs="*", default=[])
@@ -522,7 +574,7 @@ def main():
 
     try:
         report = check(args)
-    except (OSError, ReadError, ValueError, IndexError, KeyError) as error:
+    except (OSError, ReadError, SpareListError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL spares {args.level}: cannot check ({type(error).__name__}: {error})")
         return 2
     if report.failed:

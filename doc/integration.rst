@@ -669,3 +669,42 @@ routed top, outside the release. Two spare inverters of one group go in
 series into a non-critical net, only the changed nets are routed again, and
 the sign-off command's frozen check is run against the routed top with
 ``keep = ["base_layers", "logic"]``.
+
+Release 1.4: calibration held during a capture
+----------------------------------------------
+
+Release 1.4 is ECO 2, a change of the metal and via layers of ``tic_top``
+alone, made with its spare cells. The cells and their places, the lane, the
+outline, the pins and the pin order are release 1.3's, so the block
+integrates as before.
+
+The release adds one register bit, and ``ID`` reads a new revision of the
+register map, by which software can tell whether the bit exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bit
+     - name
+     - access
+     - reset
+   * - 0x0004
+     - ``CTRL``
+     - 2
+     - ``cal_hold``
+     - RW
+     - 0
+
+While ``cal_hold`` is set, a block whose round would be granted during a
+capture gives no round. To take 1,024 words with no coefficient write among
+them, software sets the bit once, then starts each capture, waits until
+``STATE[4]`` reads 0 and starts it again, with no ``LOAD`` and no store,
+``COEF`` or ``EST`` access between the two starts. The interface note's
+section "Calibration held during a capture" gives the rule and its limits.
+With ``cal_hold`` at 0 the block behaves exactly as release 1.3.
+
+The bit is held in a spare flop on no scan chain, so a scan test can
+neither set nor observe it. The spare cells that ECO 2 uses are listed in
+the specification's ECO 2 section.

@@ -3,8 +3,11 @@ Browallia-TIC interface
 
 This note gives what is seen at the ports and registers of ``tic_top`` and of
 the lane partition ``tic_lane``. It is the contract that the testbench checks.
-It describes release 1.3, which behaves as release 1.2 at every port and
-register. Both differ from release 1.1 only in test mode (see Test mode).
+It describes release 1.4, which adds one register bit, ``CTRL.cal_hold``,
+and a new revision in ``ID`` (see Calibration held during a capture). With
+that bit at 0, release 1.4 behaves exactly as release 1.3. Release 1.3
+behaves as release 1.2 at every port and register, and both differ from
+release 1.1 only in test mode (see Test mode).
 Cycle numbers count rising edges of the core clock, which is ``clk_a`` in mode A
 and ``clk_b`` in mode B.
 
@@ -243,7 +246,9 @@ Calibration rule
 
 When a block ends in ``RUN`` with any bit of ``CAL_EN`` set, the calibration
 engine runs one round, using the estimates ``E[k][s]`` (``s`` = 0 offset,
-1 gain, 2 skew) of the eight lanes:
+1 gain, 2 skew) of the eight lanes. From release 1.4 ``CTRL.cal_hold`` can
+hold a block's round during a capture (see Calibration held during a
+capture).
 
 1. Mean: ``m[s] = floor(sum over k of E[k][s] / 8)``.
 2. Sign: ``t[k][s]`` is +1 if ``E[k][s] - m[s] > DZ[s]``, -1 if
@@ -378,8 +383,9 @@ and ``BLOCK`` by the next block.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x71C0_0001
-     -
+     - 0x71C0_0002
+     - [31:16] 0x71C0, [15:0] revision of the register map: 2 from release
+       1.4, 1 in releases 1.0 to 1.3 (``ID`` reads 0x71C0_0001 there)
    * - 0x0001
      - ``MODE``
      - RW
@@ -400,7 +406,8 @@ and ``BLOCK`` by the next block.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``bypass``, [1] ``cap_raw``
+     - [0] ``bypass``, [1] ``cap_raw``, [2] ``cal_hold`` from release 1.4.
+       In releases 1.0 to 1.3 bit 2 reads 0 and ignores writes.
    * - 0x0005
      - ``BLOCK``
      - RW
@@ -523,12 +530,19 @@ Where requests meet
   ``adc_valid`` low makes a word zero), but never leave as valid.
 * Readback during a capture. A read of ``CAP_DATA`` while a capture runs is
   answered at once with 0 and sets ``CAP_CTRL.read_busy``; the capture goes on
-  undisturbed. A start during a capture restarts it at word 0.
+  undisturbed. A start during a capture restarts it at word 0, and
+  ``CAP_CTRL.busy`` stays 1 across the restart.
 * A mode request during a switch is kept, as described for the sequencer.
 * Store accesses during ``INIT`` wait until ``INIT`` ends.
 * Coefficient writes to the lanes take effect from the next cycle on for every
   sample not yet past the correction stages, so a few samples around a write
-  may use either the old or the new value of each coefficient.
+  may use either the old or the new value of each coefficient. A capture
+  that spans a round can therefore hold words corrected with either set.
+* ``cal_hold`` and a capture (from release 1.4). Whether a block's round is
+  held is decided at its grant point from ``cal_hold`` and
+  ``CAP_CTRL.busy`` as they stand there, after every access that the core
+  has done by then. A ``CTRL`` write or a capture start that reaches the
+  core after that point does not act on that block's round.
 
 Capture
 -------
@@ -540,6 +554,62 @@ the core. Word bits [14k+13:14k] hold lane ``k``'s capture data and bits
 reset, taken when the word leaves on ``cor_data``. Consecutive words of an
 unbroken stream differ by 1 in this field. The buffer's contents are undefined
 after power-up until a capture has written them.
+
+Calibration held during a capture
+---------------------------------
+
+From release 1.4 ``CTRL[2]`` (``cal_hold``) keeps calibration rounds out of
+captures. A round writes new coefficients into the lanes, and a capture that
+spans a round mixes two corrections, which an analysis of the captured
+stream sees as a step that is not in the converter. Releases 1.0 to 1.3
+have no such bit. Software can tell from the revision in ``ID`` whether the
+bit exists.
+
+While ``cal_hold`` is 1 and a capture is under way (``CAP_CTRL.busy``), a
+block's round is not granted at the point where it would be, 24 cycles
+after the block's marker:
+
+* that block gives no round, ``ROUNDS`` does not count it and ``BLOCKS``
+  does;
+* the next block's estimates are taken as usual, and its round is granted
+  if the capture has ended by its grant point;
+* raw captures (``cap_raw`` 1) hold rounds alike, although a round cannot
+  change their words;
+* a round that was granted, or is under way, before the capture starts runs
+  to its end;
+* ``LOAD``, port accesses and the mode sequencer are unchanged, so a
+  ``LOAD`` or the load that ends a mode switch still writes the lanes during
+  a capture.
+
+With ``cal_hold`` at 0 the block behaves exactly as release 1.3.
+
+A start travels through the register port and takes several ``cfg_clk``
+cycles to reach the core, and ``busy`` rises only then. A round granted in
+that time is not held, and its writes land in the first words of the
+capture. Reading ``STATE[4]`` before a start therefore does not keep a round
+out.
+
+Software that needs 1,024 words with no coefficient write among them sets
+``cal_hold`` once. For each capture it then:
+
+1. writes 1 to ``CAP_CTRL`` [0] to start the capture,
+2. reads ``STATE`` until bit 4 reads 0,
+3. writes 1 to ``CAP_CTRL`` [0] again, which restarts the capture at word 0.
+
+The restart keeps ``busy`` at 1, so no round is granted between the two
+starts, and a round granted before the first start has ended once
+``STATE[4]`` reads 0. The 1,024 words then follow the last coefficient
+write. Between the two starts software must make no ``LOAD`` write and no
+access to ``STORE_A``, ``STORE_B``, ``COEF`` or ``EST``. The engine serves
+those, and a round granted while it serves one is due but not yet under
+way. ``STATE[4]`` shows a round only once it is under way, so it reads 0
+for a due round, which then starts inside the capture.
+
+The second start must be done in the core before the first capture has
+taken its 1,024 words, which is 1,024 core cycles after the first start at
+the earliest (1.024 us in mode A with every word valid). If the first
+capture ends before that, ``busy`` falls between the starts, and a round
+granted in that gap is not held.
 
 Test mode
 ---------
@@ -573,6 +643,10 @@ high:
   lowers ``scan_en``, resumes exactly. The access that was due at the first
   shift edge is made at the first rising edge after ``scan_en`` falls, and
   its read data arrive one cycle later, as they would have without the dump.
+* From release 1.4 ``cal_hold`` is held in a flop on no scan chain, which
+  takes its own value at every shift edge. A shift leaves the bit as it
+  was, so a scan dump resumes with it, and a scan test can neither set nor
+  observe it. The chains keep their lengths.
 * The first rising edge with ``scan_en`` low uses the SRAM enables that the
   last shift loaded. After a shift of any other state (a test pattern or a
   chain test) that edge can write one arbitrary word into each SRAM, even

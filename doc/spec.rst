@@ -114,6 +114,8 @@ re-centring of the interface note, writes the changed coefficients to each lane
 over its own ``cal_*`` bus, and writes the active band's eight entries back into
 the active mode's store. A round starts 24 cycles after a block's marker and
 ends within 64 cycles, before the next block (at least 64 samples) ends.
+From release 1.4, while ``cal_hold`` is set, a block whose round would be
+granted during a capture gives none (see ECO 2).
 
 The eight signs of a round need not add to zero, so without re-centring the
 mean coefficient would wander as a random walk. Re-centring after every round
@@ -242,7 +244,10 @@ The spare flops are the one exception. Each is a scan flop (``SDFHx1``) on no
 chain, and its clock pin is tied low, so it has no clock (see Spare cells).
 The floorplan check's chain item and flat timing read the spare list of each
 level, exclude exactly the spare flops listed there and count them, and still
-fail on any other flop that is off a chain or unclocked.
+fail on any other flop that is off a chain or unclocked. From release 1.4 one
+spare flop of the top holds ``CTRL.cal_hold`` (see ECO 2). It is clocked and
+still on no chain, and the checks know it from the list of used spares as a
+clocked register off the chains.
 
 Floorplan
 ---------
@@ -559,3 +564,109 @@ a cell moved, resized or removed since insertion, an input not tied or an
 output connected. A spare named in the committed lists of used spares
 (``flow/tic_lane/spares_used.csv``, ``flow/tic_top/spares_used.csv``) may
 have its connections changed, and nothing else.
+
+ECO 2: calibration held during a capture
+----------------------------------------
+
+Release 1.4 adds one register bit, ``CTRL[2]`` (``cal_hold``). While it is
+set, a block whose round would be granted during a capture gives no round,
+so that software can take 1,024 words corrected with one set of
+coefficients without clearing ``CAL_EN`` around every capture. ``ID`` reads
+a new revision of the register map. The function and the capture procedure
+are given in the interface note's section "Calibration held during a
+capture".
+
+In the RTL, ``top_regs`` gets ``ctl_cal_hold``, reset 0, written and read at
+``CTRL``, and the new ``ID`` value. ``top_cal`` gets the inputs ``cal_hold``
+and ``cap_busy`` and gates ``round_fire`` with ``!(cal_hold && cap_busy)``.
+``rtl/`` stays release 1.3's. The change is the patch ``eco/rtl.patch``,
+which ``make`` applies to a copy, as release 1.2 did with ECO 1.
+
+The change is made as a metal-only ECO on release 1.3's routed top. It uses
+spare cells only. No cell is added, removed, moved or resized, fill
+included, so release 1.3's base layers are kept and only metal and via masks
+change. The lane is release 1.3's.
+
+* The ECO stage starts from release 1.3's routed top, rebuilt by ``make``
+  from the same commit. A start check shows that the rebuilt top equals
+  release 1.3's hand-off before anything is changed.
+* A committed gate-level patch, a Tcl stage, names each spare that it uses
+  (``spare_<group>_<role>``), cuts its inputs from the tie net and wires it
+  to nets found by query from their function, never by the net names that
+  synthesis gave. It uses groups of the north band next to the logic that it
+  changes. The used spares go into ``flow/tic_top/spares_used.csv``.
+
+The register bit is a spare ``SDFHx1``, built like ``CTRL[1:0]``:
+
+* Its clock is the ``CTRL`` flops' own clock net, the register file's gated
+  clock, which runs only on a write or in reset, found from those flops. The
+  other leaves near them are free-running or gated for other work (rounds,
+  estimates, shadow, bus). On a leaf gated for rounds a write of ``CTRL``
+  while the engine is idle would give no edge, and on a free-running leaf
+  with the decode as its strobe a read of ``CTRL`` would load bit 2 of the
+  read's write data.
+* Its data input is that of the ``CTRL`` flops for bit 2: 0 in reset,
+  ``cmd_wdata[2]`` when the address decode selects ``CTRL``, else its own
+  value. ``SDFHx1`` has no reset pin and only ``QN``, so ``D`` comes from a
+  ``NAND2`` of the synchronized reset (active low) and an ``AO22`` of the
+  decode with ``cmd_wdata[2]`` and of the inverted decode with ``QN``. The
+  flop stores the inverse of the bit, so ``QN`` is the bit itself and reads
+  0 after a reset. The inverted decode is taken from the netlist where it
+  exists, or else from a spare inverter of the group.
+* Its ``SE`` comes from the nearest ``scan_en`` leaf and its ``SI`` from its
+  own state through a spare inverter (``QN`` inverted). With ``scan_en``
+  high it takes its own value at every shift edge, so a scan dump resumes
+  with the bit unchanged. Its ``SE`` pin is on ``scan_en``'s fan-out, so the
+  shift constraints hold it at 1 like every other shift sink.
+* The flop is on no chain, so scan can neither control nor observe it. This
+  is a test gap of release 1.4.
+
+The rest of the patch:
+
+* Read path. For reads of ``CTRL`` the bit is ORed into bit 2 of the read
+  value ahead of the read data register (``core_rdata``).
+* ``ID``. The address-0 term is cut from read bit 0 and added to read bit 1.
+  If synthesis shares that term between bit 0 and other ``ID`` bits, bit 0
+  takes a gate instead of a cut, and that gate is counted among the spares
+  used.
+* Round grant. The grant is gated with NOT (``cal_hold`` AND ``busy``) where
+  it leaves the marker timer, so that every use of it in the engine sees the
+  gated grant. ``busy`` is a flop of the capture unit in the east channel,
+  about 200 um from the engine, and it also drives the capture SRAMs' write
+  enable. A gate in the band hung on its net would add about 40 fF to an x1
+  output and slow the capture unit's own paths, which no repair may fix. The
+  gate therefore takes ``busy`` where it already reaches the north band, at
+  its branch into the ``STATE`` read, or else from the ``BUFx4`` of an east
+  group next to the flop.
+
+Routing and timing:
+
+* Only the changed nets are routed: incremental global route, the changed
+  nets' old wires removed, then detailed route. The router may move a
+  neighbour's wire, and the run record lists what moved.
+* An antenna violation is fixed by the route (a layer jump), not by a diode,
+  which would add a cell.
+* No repair runs, because repair adds or resizes cells. Every new path must
+  close with the project's margins in every mode at SS and FF as wired. If a
+  path misses, the fix is another choice of spares or wiring. If no choice
+  closes it, the ECO is not metal-only, and the run record says so with the
+  figures. The target is not eased.
+
+The sign-off configuration is ``tic_top_eco2``, on its own copy of the top's
+limits. Its ``files.synth`` is the patched RTL synthesized. ``equiv`` proves
+the ECO netlist against it, and ``rtl`` checks against the patched RTL. Its
+``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``base_layers`` and ``clock_tree`` against release 1.3's routed top, with
+the used spare flop excepted from the tree and its reason given. Its
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+are all 0.
+
+Spares used
+~~~~~~~~~~~
+
+Each spare cell that ECO 2 uses, with its role in the change:
+
+==========  ==========  ====================  ================================
+group       role        cell                  function
+==========  ==========  ====================  ================================
+==========  ==========  ====================  ================================

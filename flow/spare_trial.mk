@@ -21,6 +21,7 @@ $(SPARE_TRIAL)/start.sha: FORCE
 	$(call content_stamp,$@,$(SPARE_TRIAL_START) $(SPARE_TRIAL_LANE),)
 
 $(SPARE_TRIAL)/spare_trial.def: $(SPARE_TRIAL)/start.sha $(FLOW_DIR)/scripts/spare_trial.tcl \
+  $(FLOW_DIR)/scripts/def_compare.tcl \
   $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/checks.tcl $(wildcard $(FLOW_DIR)/tic_top/*.tcl) \
   $(wildcard constraints/tic_top/*.sdc) $(PNR_HOOKS) $(SPARE_TRIAL_HOOKS)
 	rm -rf $(SPARE_TRIAL)/start $(SPARE_TRIAL)/reports $(SPARE_TRIAL)/logs

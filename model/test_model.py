@@ -316,6 +316,38 @@ def test_compiled_loop_matches_reference():
     assert not same_coefficients(reference.coefficients, other.coefficients)
 
 
+def test_cal_hold_drops_rounds_during_capture():
+    converters, coefficients = loop_runs()
+    registers = tm.Registers(block_k=6, cal_en=7, step_offset=3, step_gain=9, step_skew=40, skew_thr=1)
+    held = tm.Registers(**{**registers.__dict__, "cal_hold": True})
+    source = StreamSource(converters, registers.block_k)
+    capture = range(10, 20)
+
+    def run(settings, blocks=()):
+        return tm.run_block_loop(source, coefficients, settings, 21, chunk=1, capture_blocks=blocks)
+
+    # cal_hold clear, or no capture: every block gives its round
+    free = run(registers)
+    for other in (run(registers, capture), run(held)):
+        assert all(same_coefficients(a, b) for a, b in zip(free.history, other.history))
+
+    hold = run(held, capture)
+    assert all(same_coefficients(a, b) for a, b in zip(free.history[:10], hold.history[:10]))
+    for block in capture:
+        assert same_coefficients(hold.history[block], hold.history[9])
+    assert not same_coefficients(free.history[19], free.history[9])
+
+    # The first block after the capture gives its round from its own estimates.
+    resumed = [tm.calibration_round(estimates, before, registers)
+               for estimates, before in zip(hold.estimates, hold.history[19])]
+    assert same_coefficients(hold.history[20], resumed)
+    assert not same_coefficients(hold.history[20], hold.history[19])
+    assert not np.array_equal(hold.estimates, free.estimates)
+
+    assert tm.round_granted(registers, True) and not tm.round_granted(held, True)
+    assert tm.round_granted(held, False) and not tm.round_granted(tm.Registers(cal_hold=True), False)
+
+
 @pytest.fixture(scope="module")
 def study():
     """10^5 blocks of 64 words with the reset steps and threshold and every set enabled.
@@ -399,7 +431,7 @@ def replay(folder, name):
             fields[0][lane] = data & 0xFFFF if half == 0 else tm.signed(data, 16)
             fields[1][lane] = tm.signed(data >> 16, 16)
         elif address == 0x0004:
-            registers.bypass, registers.cap_raw = bool(data & 1), bool(data & 2)
+            registers.bypass, registers.cap_raw, registers.cal_hold = bool(data & 1), bool(data & 2), bool(data & 4)
         elif address == 0x0005:
             registers.block_k = data
         elif address == 0x0006:

@@ -125,6 +125,7 @@ class Coefficients:
 class Registers:
     bypass: bool = False
     cap_raw: bool = False
+    cal_hold: bool = False              # from release 1.4
     block_k: int = BLOCK_K_RESET
     cal_en: int = 0
     step_offset: int = 1
@@ -281,6 +282,10 @@ def calibration_lists(estimates, gain, offset, skew, integ, registers, recentre=
     return gain, offset, skew, integ
 
 
+def round_granted(registers, capture_busy):
+    return registers.cal_en != 0 and not (registers.cal_hold and capture_busy)
+
+
 def calibration_round(estimates, coefficients, registers, recentre=True):
     lists = (coefficients.gain.tolist(), coefficients.offset.tolist(),
              coefficients.skew.tolist(), coefficients.integ.tolist())
@@ -299,7 +304,7 @@ class LoopResult:
 
 
 def run_block_loop(source, coefficients, registers, blocks, lag=0, recentre=True, estimate_raw=False,
-                   taps=TAPS_CHOSEN, chunk=1000):
+                   taps=TAPS_CHOSEN, chunk=1000, capture_blocks=()):
     """Run one calibration round after every block of 2^K valid words, for several runs.
 
     coefficients holds one Coefficients per run. source(first_block, count)
@@ -308,9 +313,12 @@ def run_block_loop(source, coefficients, registers, blocks, lag=0, recentre=True
     an unbroken valid stream. With lag 1 a round's result reaches the lanes one
     block late, the worst case of the round timing at the shortest block.
     recentre and estimate_raw take a flag per run; estimate_raw takes the
-    estimates at nominal coefficients. Every sample is evaluated exactly.
+    estimates at nominal coefficients. capture_blocks lists the blocks, counted
+    from 0, at whose grant point a capture is under way; with CTRL.cal_hold set
+    they give no round. Every sample is evaluated exactly.
     """
     runs = len(coefficients)
+    capture_blocks = set(capture_blocks)
     recentre = np.broadcast_to(recentre, (runs,)).tolist()
     estimate_raw = np.broadcast_to(estimate_raw, (runs,)).tolist()
     length = 1 << registers.block_k
@@ -351,7 +359,8 @@ def run_block_loop(source, coefficients, registers, blocks, lag=0, recentre=True
                 sums = np.stack([z.sum(axis=0), (z * z).sum(axis=0), (q * q).sum(axis=0)], axis=-1)
                 estimates[run] = sums >> registers.block_k
                 previous[run] = current[run]
-                current[run] = calibration_round(estimates[run], current[run], registers, recentre[run])
+                if round_granted(registers, first + block in capture_blocks):
+                    current[run] = calibration_round(estimates[run], current[run], registers, recentre[run])
                 means = np.array([current[run].gain.mean(), current[run].offset.mean(),
                                   current[run].skew.mean()])
                 deviation[run] = np.maximum(deviation[run], np.abs(means - nominal))

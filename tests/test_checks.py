@@ -164,6 +164,85 @@ def test_floorplan_fails_on_unreadable_spare_list(tmp_path):
     assert "the first line is not 'instance,cell,group,region,x_um,y_um,orient'" in out
 
 
+# The same group with a spare inverter, and the flop used as a register: its
+# clock on clk_a, its scan enable on scan_en's buffer and its scan input its
+# own state through the inverter, so that it holds through a shift.
+SPARE_INV = "spare_wd_n_inv_0,INVx1_ASAP7_75t_R,wd_n,window_diff,1.620,2.160,N\n"
+USED_HEADER = "instance,fix,reason\n"
+USED_ROWS = ("spare_wd_n_flop,eco2,holds a new register bit\n"
+             "spare_wd_n_inv_0,eco2,feeds the new register's state back to its scan input\n")
+
+
+def lane_with_used_flop(tmp_path, used=True, hold=True):
+    text = lane_with_spares(tmp_path).read_text()
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, flags=re.M)
+    text = text.replace("END COMPONENTS", "    - spare_wd_n_inv_0 INVx1_ASAP7_75t_R + FIXED ( 1620 2160 ) N ;\n"
+                                          "END COMPONENTS")
+    if not used:
+        return tmp_path / "lane_spares.def", text.replace("( spare_wd_n_flop SI )", "( spare_wd_n_flop SI ) "
+                                                          "( spare_wd_n_inv_0 A )")
+    text = text.replace("( spare_wd_n_flop CLK ) ( spare_wd_n_flop D ) ( spare_wd_n_flop SE ) ( spare_wd_n_flop SI ) ",
+                        "" if hold else "( spare_wd_n_flop SI ) ")
+    text = text.replace("( PIN clk_a )", "( spare_wd_n_flop CLK ) ( PIN clk_a )")
+    text = text.replace("( u_se_buf Y )", "( u_se_buf Y ) ( spare_wd_n_flop SE )")
+    text = text.replace("( u_sync_go/stage2_reg D )", "( u_sync_go/stage2_reg D ) ( spare_wd_n_flop D )")
+    loop = ("    - spare_hold_q ( spare_wd_n_flop QN ) ( spare_wd_n_inv_0 A ) + USE SIGNAL ;\n"
+            + ("    - spare_hold_si ( spare_wd_n_inv_0 Y ) ( spare_wd_n_flop SI ) + USE SIGNAL ;\n" if hold else ""))
+    text = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1 + hold} ;", text, flags=re.M)
+    return tmp_path / "lane_spares.def", text.replace("END NETS", loop + "END NETS")
+
+
+def used_floorplan(tmp_path, used=True, hold=True, rows=USED_ROWS, fixes=("eco2",)):
+    path, text = lane_with_used_flop(tmp_path, used, hold)
+    path.write_text(text)
+    listed = tmp_path / "spares_used.csv"
+    listed.write_text(USED_HEADER + rows)
+    options = ["--used", listed] + [word for fix in fixes for word in ("--fix", fix)]
+    return run("floorplan.py", "--def", path, "--lef", *KIT_LEF, "--settings", CASES / "lane_settings.tcl",
+               *SPARE_LANE_ARGS, "--spares", spare_list(tmp_path, SPARE_TIE, SPARE_FLOP, SPARE_INV), *options)
+
+
+def test_floorplan_passes_on_used_spare_flop(tmp_path):
+    code, out = used_floorplan(tmp_path)
+    assert code == 0, out
+    assert "PASS spares: 3 spares listed in" in out
+    assert "1 of them flops, which the scan items exclude, 2 of them used by eco2 (1 flops)" in out
+    assert "used spare flop spare_wd_n_flop, clocked, off the chains (fix eco2)" in out
+    assert "PASS scan_chains: 2 chains of 4 to 4 flops, 1 listed spare flops off the chains, 1 of them used" in out
+    assert "PASS used_spare_flops: 1 used spare flops" in out
+
+
+def test_floorplan_passes_on_unused_spares_with_empty_used_list(tmp_path):
+    code, out = used_floorplan(tmp_path, used=False, rows="", fixes=())
+    assert code == 0, out
+    assert "PASS used_spare_flops: 0 used spare flops" in out
+
+
+def test_floorplan_fails_on_used_spare_missing_from_list(tmp_path):
+    code, out = used_floorplan(tmp_path, fixes=())
+    assert code == 1, out
+    assert "note: spare_wd_n_flop is listed as used by fix eco2, which this layout does not hold" in out
+    assert "spare_wd_n_flop is in use (CLK on clk_a, D on d_0_2, SE on se) but not listed as used by a fix " \
+           "that the layout holds" in out
+    assert "1 scan flops on no chain, such as spare_wd_n_flop" in out
+    assert "FAIL floorplan tic_lane: 2 items failed (spares, scan_chains)" in out
+
+
+def test_floorplan_fails_on_listed_spare_still_tied(tmp_path):
+    code, out = used_floorplan(tmp_path, used=False)
+    assert code == 1, out
+    assert "spare_wd_n_flop is listed as used by fix eco2 but is still tied, every input on its group's tie " \
+           "net and its output open" in out
+    assert "FAIL floorplan tic_lane: 2 items failed (spares, used_spare_flops)" in out
+
+
+def test_floorplan_fails_on_used_spare_flop_that_shifts_in_data(tmp_path):
+    code, out = used_floorplan(tmp_path, hold=False)
+    assert code == 1, out
+    assert "FAIL used_spare_flops: 1 used spare flops, each clocked, off the chains and holding through a shift: " \
+           "used spare flop spare_wd_n_flop (fix eco2): its scan input is not its own state" in out
+
+
 TOP_ARGS = ["--side", "west", "adc_*", "--side", "west", "clk_*", "--side", "west", "rst_n",
             "--side", "east", "cor_*", "--side", "north", "cfg_*", "--side", "south", "scan_*",
             "--every-pin-ruled", "--max-layer", "M7", "--macro-pins", "fakeram*", "west",
@@ -407,6 +486,65 @@ def test_flat_timing_fails_on_clocked_spare_flop(tmp_path):
     assert code == 1, out
     assert "FAIL flat_timing func_a/slow spares: 2 listed spare flops see a clock, " \
            "such as u_lane0/u_second (clk_a)" in out
+
+
+# The top's spare flop used as a register on the top's clock, with its data
+# input on d, and the list of used spares that names it or not.
+def used_timing(tmp_path, top="top_spare_used.v", rows="spare_band_00_flop,eco2,holds a new register bit\n",
+                fixes=("eco2",)):
+    listed = tmp_path / "spares_used.csv"
+    listed.write_text("instance,fix,reason\n" + rows)
+    options = ["--used", listed] + [word for fix in fixes for word in ("--fix", fix)]
+    return flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "shift", "--corners", "slow",
+                       "--spares", FLAT / "top_spares.csv", "--lane-spares", FLAT / "lane_spares.csv", *options,
+                       top=top, lane="lane_spare.v")
+
+
+def test_flat_timing_passes_on_used_spare_flop(tmp_path):
+    code, out = used_timing(tmp_path)
+    assert code == 0, out
+    assert "used spares: 1 in use by the fixes that the layouts hold (eco2)" in out
+    assert "func_a/slow: used spare flop spare_band_00_flop, clocked by clk_a, judged as a register (fix eco2)" in out
+    assert "PASS flat_timing func_a/slow spares: 6 listed spares found as listed, 2 spare flops without a clock, " \
+           "1 used spares in use, 1 of them flops with a clock" in out
+    assert "func_a/slow clk_a: 6 core flops" in out
+    assert "2 listed spare flops without a clock (excluded), 1 used spares judged as the design's own cells" in out
+    assert "PASS flat_timing: 2 sessions met every limit" in out
+
+
+def test_flat_timing_passes_on_tied_spares_with_other_fix(tmp_path):
+    code, out = used_timing(tmp_path, top="top_spare.v", fixes=())
+    assert code == 0, out
+    assert "note: spare_band_00_flop is listed as used by fix eco2, which this layout does not hold, " \
+           "so it is judged as an unused spare" in out
+    assert "PASS flat_timing func_a/slow spares: 6 listed spares found as listed, 3 spare flops without a clock" in out
+
+
+def test_flat_timing_fails_on_used_spare_missing_from_list(tmp_path):
+    code, out = used_timing(tmp_path, fixes=())
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow spares: 1 spares in use are not listed as used, such as spare_band_00_flop " \
+           "is in use (CLK driven by u_clk_buf/Y, D driven by d) but not listed as used by a fix that the layout " \
+           "holds" in out
+    assert "FAIL flat_timing shift/slow spares: 1 spares in use are not listed as used" in out
+
+
+def test_flat_timing_fails_on_listed_spare_still_tied(tmp_path):
+    code, out = used_timing(tmp_path, top="top_spare.v")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow spares: 1 spares listed as used are still tied, such as spare_band_00_flop " \
+           "is listed as used by fix eco2 but is still tied" in out
+    assert "FAIL flat_timing func_a/slow spares: 1 used spare flops see no clock, such as spare_band_00_flop " \
+           "(fix eco2)" in out
+    assert "FAIL flat_timing func_a/slow clock: 1 flops not reached by clk_a alone, " \
+           "such as spare_band_00_flop/CLK (no clock)" in out
+
+
+def test_flat_timing_fails_on_used_list_of_unknown_spare(tmp_path):
+    code, out = used_timing(tmp_path, rows="spare_band_09_flop,eco2,holds a new register bit\n")
+    assert code == 2, out
+    assert "FAIL flat_timing: cannot read the spare lists" in out
+    assert "spare_band_09_flop is no spare of" in out
 
 
 # DUTY CYCLE

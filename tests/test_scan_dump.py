@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CHECKS = ROOT / "checks"
 sys.path.insert(0, str(CHECKS))
 
-from scan_dump import PlanError, shift_plan  # noqa: E402
+from scan_dump import PlanError, hold_faults, shift_plan  # noqa: E402
 
 
 def run(*args):
@@ -137,6 +137,27 @@ def test_scan_dump_fails_on_missing_netlist(tmp_path):
     assert "cannot read the inputs" in out
 
 
+# CAL_HOLD READS
+def hold_run(ctrl, started="00000005", armed="00000006"):
+    return {"groups": {"HOLD": {"rounds_started": started, "rounds_armed": armed, "ctrl": ctrl}}}
+
+
+def test_hold_faults_accept_bit_set_and_one_round():
+    assert hold_faults(hold_run("00000004")) == []
+    assert hold_faults(hold_run("00000007")) == []
+
+
+@pytest.mark.parametrize("ctrl", ["00000000", "00000003", "xxxxxxxx"])
+def test_hold_faults_on_cal_hold_lost(ctrl):
+    faults = hold_faults(hold_run(ctrl))
+    assert faults == [f"CTRL reads {ctrl} after the capture, cal_hold (bit 2) is not 1"]
+
+
+def test_hold_faults_on_rounds_during_capture():
+    faults = hold_faults(hold_run("00000004", armed="0000000a"))
+    assert faults == ["5 rounds end during the capture before the dump search, so rounds are not held"]
+
+
 # FINAL NETLISTS
 # These run on the layout builds and are skipped, with a printed reason,
 # where they are absent. Each makes two simulations of about 30 s at once.
@@ -144,6 +165,8 @@ LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
 TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
 RAM_MODELS = [ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv"]
 FINAL = [TOP_PNR / "6_final.v", TOP_PNR / "scan_chains.txt", LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
+ECO2_NETLIST = ROOT / "build" / "tic_top_eco2" / "pnr" / "6_final.v"
+SPARES_USED = ROOT / "flow" / "tic_top" / "spares_used.csv"
 
 
 def final_build():
@@ -152,13 +175,19 @@ def final_build():
         pytest.skip(f"no final build ({', '.join(missing)} missing), scan dump not run")
 
 
-def final_dump(tmp_path, top_netlist=TOP_PNR / "6_final.v", top_chains=TOP_PNR / "scan_chains.txt"):
+def eco2_build():
+    final_build()
+    if not ECO2_NETLIST.exists():
+        pytest.skip(f"no ECO 2 build ({ECO2_NETLIST.relative_to(ROOT)} missing), cal_hold dump not run")
+
+
+def final_dump(tmp_path, top_netlist=TOP_PNR / "6_final.v", top_chains=TOP_PNR / "scan_chains.txt", flags=()):
     final_build()
     command = os.environ.get("NETLIST_SIM", "")
     assert command, "NETLIST_SIM, the netlist simulator's command, is not set"
     return run("--netlist", top_netlist, LANE_PNR / "6_final.v", "--chains", top_chains,
                "--block-chains", LANE_PNR / "scan_chains.txt", "--models", *RAM_MODELS,
-               "--simulator", command, "--out", tmp_path / "dump")
+               "--simulator", command, *flags, "--out", tmp_path / "dump")
 
 
 def test_scan_dump_passes_on_final_netlists(tmp_path):
@@ -207,3 +236,52 @@ def test_scan_dump_fails_on_short_chain_order(tmp_path):
     code, out = final_dump(tmp_path, top_chains=short)
     assert code == 1, out
     assert "FAIL corrected samples" in out
+
+
+# CAL_HOLD
+# Release 1.3's top has no CTRL bit 2, so the run without the dump neither
+# reads the bit back nor holds rounds, and the check cannot judge the dump.
+def test_scan_dump_cal_hold_fails_on_release_1_3(tmp_path):
+    code, out = final_dump(tmp_path, flags=["--cal-hold"])
+    assert code == 2, out
+    assert "FAIL scan_dump tic_top: the run without the dump does not hold rounds with cal_hold set " \
+           "(CTRL reads 00000000 after the capture, cal_hold (bit 2) is not 1" in out
+
+
+def test_scan_dump_cal_hold_passes_on_eco2(tmp_path):
+    eco2_build()
+    code, out = final_dump(tmp_path, ECO2_NETLIST, flags=["--cal-hold"])
+    assert code == 0, out
+    assert "with a capture write due and cal_hold set" in out
+    assert "PASS cal_hold and rounds: 3 reads equal" in out
+    assert "PASS scan_dump tic_top" in out
+
+
+def held_flop(netlist):
+    """The used spare flop that ECO 2 made the cal_hold register."""
+    rows = SPARES_USED.read_text().splitlines()[1:]
+    used = [row.split(",")[0] for row in rows if row.split(",")[1] == "eco2"]
+    flops = [name for name in used if re.search(rf"^\s*SDF\S+ {re.escape(name)} \(", netlist, re.M)]
+    assert len(flops) == 1, f"ECO 2 uses the spare flops {flops}"
+    return flops[0]
+
+
+def scan_input_tied(netlist, out):
+    """The ECO netlist with the cal_hold flop's scan input at 0, so that a shift clears cal_hold."""
+    text = netlist.read_text()
+    start = text.index(f" {held_flop(text)} (")
+    end = text.index(";", start)
+    cell = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end])
+    assert cell != text[start:end], "the cal_hold flop has no SI connection"
+    out.write_text(text[:start] + cell + text[end:])
+    return out
+
+
+def test_scan_dump_fails_when_cal_hold_is_lost(tmp_path):
+    eco2_build()
+    netlist = scan_input_tied(ECO2_NETLIST, tmp_path / "top.v")
+    code, out = final_dump(tmp_path, netlist, flags=["--cal-hold"])
+    assert code == 1, out
+    assert "FAIL run with the dump: CTRL reads 00000000 after the capture, cal_hold (bit 2) is not 1" in out
+    assert "FAIL cal_hold and rounds: 1 of 3 reads differ" in out
+    assert "FAIL scan_dump tic_top: cal_hold is lost, and " in out

@@ -131,13 +131,15 @@ def top_case():
     return case
 
 
-def run_check(folder, level="tic_lane", lef=(), regions=()):
+def run_check(folder, level="tic_lane", lef=(), regions=(), fixes=()):
     command = [sys.executable, str(ROOT / "checks" / "spares.py"), "--level", level,
                "--plan", folder / "spares.txt", "--inserted", folder / "spares.csv",
                "--used", folder / "spares_used.csv", "--def", folder / "6_final.def",
                "--lef", *KIT_LEF, *lef, "--out", folder / "out"]
     if regions:
         command += ["--regions", *regions]
+    for fix in fixes:
+        command += ["--fix", fix]
     result = subprocess.run([str(c) for c in command], capture_output=True, text=True, cwd=ROOT, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -146,9 +148,9 @@ LANE_REGIONS = ["window_diff", "correction", "estimator_outputs"]
 TOP_REGIONS = ["north_band", "west_spine", "east_channel"]
 
 
-def lane(case, tmp_path):
+def lane(case, tmp_path, fixes=()):
     case.write(tmp_path)
-    return run_check(tmp_path, regions=LANE_REGIONS)
+    return run_check(tmp_path, regions=LANE_REGIONS, fixes=fixes)
 
 
 def top(case, tmp_path):
@@ -179,15 +181,84 @@ def test_spares_pass_on_clean_top(tmp_path):
     assert "PASS regions: north_band 1, west_spine 1, east_channel 1" in out
 
 
-def test_spares_pass_with_used_spare(tmp_path):
-    case = lane_case()
+def used_inverter(case):
     case.connect("spare_est_inv_0", "A", "est_next")
     case.connect("spare_est_inv_0", "Y", "est_fixed")
     case.connect("u_est.r1_0_reg", "D", "est_fixed")
+    return case
+
+
+def test_spares_pass_with_used_spare(tmp_path):
+    case = used_inverter(lane_case())
     case.used = ["spare_est_inv_0,eco 2,inverts the estimator's next flag"]
-    code, out = lane(case, tmp_path)
+    code, out = lane(case, tmp_path, fixes=["eco 2"])
     assert code == 0, out
-    assert "used: spare_est_inv_0 in eco 2" in out
+    assert "used spare spare_est_inv_0, a INVx1 (fix eco 2)" in out
+    assert "PASS used_list: 1 spare cells listed as used by the fixes that the layout holds, each in use" in out
+
+
+# USED SPARES
+# A spare flop used as a register on a clock of the estimator, and the rows
+# of the used list by fix.
+def used_flop(case):
+    case.nets["est_clock"] = [("u_est.r0_0_reg", "QN")]
+    case.connect("spare_est_flop", "CLK", "est_clock")
+    case.connect("spare_est_flop", "D", "est_next")
+    case.connect("spare_est_flop", "QN", "est_held")
+    case.connect("u_est.r2_0_reg", "D", "est_held")
+    return case
+
+
+def test_spares_pass_with_used_flop(tmp_path):
+    case = used_flop(lane_case())
+    case.used = ["spare_est_flop,eco2,holds the estimator's next flag"]
+    code, out = lane(case, tmp_path, fixes=["eco2"])
+    assert code == 0, out
+    assert "fixes that the layout holds: eco2" in out
+    assert "used spare flop spare_est_flop, clocked by est_clock (fix eco2)" in out
+
+
+def test_spares_fail_on_used_spare_of_a_fix_not_held(tmp_path):
+    case = used_flop(lane_case())
+    case.used = ["spare_est_flop,eco2,holds the estimator's next flag"]
+    code, out = lane(case, tmp_path)
+    assert code == 1, out
+    assert "note: spare_est_flop is listed as used by fix eco2, which this layout does not hold, " \
+           "so it is judged as an unused spare" in out
+    assert "FAIL inputs_tied: 55 spare inputs on their group's tie net: spare_est_flop/CLK is on est_clock; " \
+           "spare_est_flop/D is on est_next" in out
+    assert "spare_est_flop/QN drives est_held to u_est.r2_0_reg/D" in out
+
+
+def test_spares_fail_on_used_spare_missing_from_list(tmp_path):
+    case = used_inverter(lane_case())
+    case.used = ["spare_est_flop,eco2,holds the estimator's next flag"]
+    code, out = lane(case, tmp_path, fixes=["eco2"])
+    assert code == 1, out
+    assert "spare_est_inv_0/A is on est_next" in out
+    assert "FAIL outputs_open: outputs of unused spare cells connected: spare_est_inv_0/Y drives est_fixed" in out
+
+
+def test_spares_fail_on_listed_spare_still_tied(tmp_path):
+    case = lane_case()
+    case.used = ["spare_est_inv_0,eco2,inverts the estimator's next flag"]
+    code, out = lane(case, tmp_path, fixes=["eco2"])
+    assert code == 1, out
+    assert "FAIL used_list: 1 spare cells listed as used by the fixes that the layout holds, each in use: " \
+           "spare_est_inv_0 is listed as used by fix eco2 but is still tied, every input on its group's tie " \
+           "net and its output open" in out
+    assert "FAIL spares tic_lane: 1 items failed (used_list)" in out
+    rows = (tmp_path / "out" / "spare_groups.csv").read_text().splitlines()
+    assert rows[3].endswith(",inv_0 listed as used but still tied"), rows[3]
+
+
+def test_spares_fail_on_used_flop_without_clock(tmp_path):
+    case = used_flop(lane_case())
+    case.connect("spare_est_flop", "CLK", "spare_est_low")
+    case.used = ["spare_est_flop,eco2,holds the estimator's next flag"]
+    code, out = lane(case, tmp_path, fixes=["eco2"])
+    assert code == 1, out
+    assert "used spare flop spare_est_flop (fix eco2) has its clock pin on spare_est_low, which no clock drives" in out
 
 
 # EACH FAILURE
@@ -391,7 +462,7 @@ def test_spares_used_spare_must_stay_in_place(tmp_path):
     case.connect("spare_est_inv_0", "Y", "est_next")
     case.components["spare_est_inv_0"][2] += 0.27
     case.used = ["spare_est_inv_0,eco 2,inverts the estimator's next flag"]
-    code, out = lane(case, tmp_path)
+    code, out = lane(case, tmp_path, fixes=["eco 2"])
     assert code == 1, out
     assert "PASS outputs_open" in out
     assert "spare_est_inv_0 was moved" in out
@@ -417,6 +488,9 @@ def test_spares_used_spare_must_stay_in_place(tmp_path):
      "spare_zz_buf is no spare cell of the plan"),
     (lambda f: (f / "spares_used.csv").write_text("instance,fix,reason\nspare_wd_buf,eco 2,\n"),
      "needs its fix and a reason"),
+    (lambda f: (f / "spares_used.csv").write_text("instance,fix,reason\nspare_wd_buf,eco2,drives\n"
+                                                  "spare_wd_buf,eco3,drives\n"),
+     "spare_wd_buf is listed again"),
     (lambda f: (f / "6_final.def").write_text("not a DEF\n"), "not a DEF that this reader knows"),
 ])
 def test_spares_fail_on_unreadable_input(tmp_path, edit, message):

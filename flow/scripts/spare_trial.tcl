@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/checks.tcl
 source $settings_dir/route.tcl
 source $settings_dir/finish.tcl
+source $flow_dir/scripts/def_compare.tcl
 
 proc eco_tool_options {command} {
   return {}
@@ -23,7 +24,6 @@ set_wire_values
 set_cell_limits
 read_spef $start_dir/6_final.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scenes [lmap scene [sta::scenes] { $scene name }]
@@ -536,143 +536,13 @@ foreach scene $scenes {
 close $paths
 
 # ROUTING COMPARED
-# The two DEFs are read section by section. Each net's wiring is its routing
-# statements as a set, so that a net written in another order counts as
-# unchanged. Every other section must be equal, and the components (cells
-# and fill) above all, since they hold the base layers.
-proc read_def {file} {
-  set sections {}
-  set connections {}
-  set wiring {}
-  set section header
-  set channel [open $file]
-  set name ""
-  while {[gets $channel line] >= 0} {
-    set text [string trim $line]
-    if {$section eq "header" && [regexp {^([A-Z]+) \d+ ;$} $text -> keyword] &&
-        $keyword in {VIAS NONDEFAULTRULES COMPONENTS PINS SPECIALNETS NETS BLOCKAGES REGIONS GROUPS FILLS PINPROPERTIES}} {
-      set section $keyword
-      dict append sections $section "$text\n"
-      continue
-    }
-    if {$section ne "header" && $text eq "END $section"} {
-      dict append sections $section "$text\n"
-      set section header
-      continue
-    }
-    if {$section ne "NETS"} {
-      dict append sections $section "$text\n"
-      continue
-    }
-    if {[regexp {^- (\S+)} $text -> name]} {
-      dict set connections $name ""
-      dict set wiring $name {}
-    }
-    set end [string match "*;" $text]
-    set text [string trim [string trimright $text ";"]]
-    if {[regexp {^(\+ (ROUTED|FIXED|COVER|NOSHIELD)|NEW) (.*)$} $text -> - - statement]} {
-      dict lappend wiring $name [string trim $statement]
-    } else {
-      dict append connections $name "$text "
-    }
-    if {$end} {
-      set name ""
-    }
-  }
-  close $channel
-  dict for {name statements} $wiring {
-    dict set wiring $name [lsort -unique $statements]
-  }
-  return [list $sections $connections $wiring]
-}
-
-# Layers of a routing statement: its own, and those of the via that ends it.
-proc statement_layers {statement} {
-  global tech block
-  set layers [list [lindex $statement 0]]
-  set last [lindex $statement end]
-  if {$last ne ")" && ![string is double -strict $last]} {
-    set via [$block findVia $last]
-    if {$via eq "NULL"} {
-      set via [$tech findVia $last]
-    }
-    if {$via ne "NULL"} {
-      foreach box [$via getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-      }
-    }
-  }
-  return $layers
-}
-
-proc layer_kind {name} {
-  set layer [$::tech findLayer $name]
-  if {$layer eq "NULL"} {
-    return unknown
-  }
-  return [string tolower [$layer getType]]
-}
-
-lassign [read_def $start_dir/6_final.def] sections_before connections_before wiring_before
-lassign [read_def $results/spare_trial.def] sections_after connections_after wiring_after
-
-set section_changes {}
-foreach section [lsort -unique [concat [dict keys $sections_before] [dict keys $sections_after]]] {
-  if {$section eq "NETS"} {
-    continue
-  }
-  set before [expr {[dict exists $sections_before $section] ? [dict get $sections_before $section] : ""}]
-  set after [expr {[dict exists $sections_after $section] ? [dict get $sections_after $section] : ""}]
-  if {$before ne $after} {
-    lappend section_changes $section
-  }
-}
-
-set edited [concat $changed_nets $new_nets]
-set rewired_nets {}
-set moved_nets {}
-set changed_layers {}
-set layers_by_net {}
-foreach name [lsort -unique [concat [dict keys $wiring_before] [dict keys $wiring_after]]] {
-  set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {}}]
-  set after [expr {[dict exists $wiring_after $name] ? [dict get $wiring_after $name] : {}}]
-  set connection_before [expr {[dict exists $connections_before $name] ? [dict get $connections_before $name] : ""}]
-  set connection_after [expr {[dict exists $connections_after $name] ? [dict get $connections_after $name] : ""}]
-  if {$before eq $after && $connection_before eq $connection_after} {
-    continue
-  }
-  if {$name in $edited} {
-    lappend rewired_nets $name
-  } else {
-    lappend moved_nets $name
-  }
-  set removed_statements {}
-  set added_statements {}
-  foreach statement $before {
-    if {$statement ni $after} {
-      lappend removed_statements $statement
-    }
-  }
-  foreach statement $after {
-    if {$statement ni $before} {
-      lappend added_statements $statement
-    }
-  }
-  set net_layers {}
-  foreach statement [concat $removed_statements $added_statements] {
-    foreach layer [statement_layers $statement] {
-      dict incr changed_layers $layer
-      dict set net_layers $layer 1
-    }
-  }
-  dict set layers_by_net $name [lsort -dictionary [dict keys $net_layers]]
-}
-set other_layers {}
-dict for {layer count} $changed_layers {
-  if {[layer_kind $layer] ni {routing cut}} {
-    lappend other_layers $layer
-  }
-}
+set comparison [def_compare $start_dir/6_final.def $results/spare_trial.def [concat $changed_nets $new_nets]]
+set section_changes [dict get $comparison sections]
+set rewired_nets [dict get $comparison rewired]
+set moved_nets [dict get $comparison moved]
+set changed_layers [dict get $comparison layers]
+set layers_by_net [dict get $comparison layers_by_net]
+set other_layers [dict get $comparison other_layers]
 set compare_end [clock milliseconds]
 
 # REPORT
@@ -728,15 +598,7 @@ foreach scene $scenes {
 }
 
 # CHECKS
-set faults {}
-foreach section $section_changes {
-  if {$section ne "VIAS"} {
-    lappend faults "DEF section $section changed"
-  }
-}
-foreach layer $other_layers {
-  lappend faults "wiring changed on $layer, which is no metal or via layer"
-}
+set faults [def_compare_faults $comparison]
 dict for {scene entry} $net_after {
   dict for {check slack} $entry {
     if {$slack eq "" || $slack < 0} {

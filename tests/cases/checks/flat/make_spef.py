@@ -5,7 +5,8 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 OUTPUT_PINS = {"Y", "QN", "Q", "L"}
 CASES = {"top.spef": "top.v", "lane.spef": "lane.v", "lane_skewed.spef": "lane_skewed.v",
-         "top_spare.spef": "top_spare.v", "lane_spare.spef": "lane_spare.v"}
+         "top_spare.spef": "top_spare.v", "lane_spare.spef": "lane_spare.v",
+         "top_spare_used.spef": "top_spare_used.v"}
 # A net with loads left out of the top, as an extraction that lost it would.
 PARTIAL = {"top_partial.spef": ("top.v", "n0")}
 

@@ -1,0 +1,26 @@
+module tic_top (clk_a, clk_b, cfg_clk, d, cfg_d, q0, q1, cfg_q);
+  input clk_a;
+  input clk_b;
+  input cfg_clk;
+  input d;
+  input cfg_d;
+  output q0;
+  output q1;
+  output cfg_q;
+  wire clk_core;
+  wire clk_top;
+  wire n0;
+  wire side_a;
+  wire side_b;
+  wire spare_band_00_tie_net;
+  OR2x2_ASAP7_75t_R u_clk_join (.A(clk_a), .B(clk_b), .Y(clk_core));
+  BUFx4_ASAP7_75t_R u_clk_buf (.A(clk_core), .Y(clk_top));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.a1_reg  (.CLK(clk_a), .D(d), .QN(side_a));
+  DFFHQNx1_ASAP7_75t_R \u_clk_mux.b1_reg  (.CLK(clk_b), .D(d), .QN(side_b));
+  DFFHQNx1_ASAP7_75t_R u_in_reg (.CLK(clk_top), .D(d), .QN(n0));
+  DFFHQNx1_ASAP7_75t_R u_port_reg (.CLK(cfg_clk), .D(cfg_d), .QN(cfg_q));
+  tic_lane u_lane0 (.clk_a(clk_a), .clk_b(clk_b), .d(n0), .q(q0));
+  tic_lane u_lane1 (.clk_a(clk_a), .clk_b(clk_b), .d(n0), .q(q1));
+  TIELOx1_ASAP7_75t_R spare_band_00_tie (.L(spare_band_00_tie_net));
+  SDFHx1_ASAP7_75t_R spare_band_00_flop (.CLK(clk_top), .D(d), .SE(spare_band_00_tie_net), .SI(spare_band_00_tie_net));
+endmodule
