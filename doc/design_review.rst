@@ -421,3 +421,98 @@ release build that covers the rows below.
        (sign-off 08), against release 1.2's final DEF (release 1.1's for the
        lane), committed compressed, since the command refused a cut without
        cells.
+
+Rows C1 to C7 below come from the review of ECO 2 for release 1.4, and are
+numbered as in that review, so they are not the closure rows C1 to C5 above.
+The review had the requirements, the whole plan with its section on release
+1.4, and release 1.3's register file, calibration engine, capture unit and
+top, and worked by reading. Sign-off 09 is the release build that covers
+the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - C1
+     - Reading ``STATE[4]`` before a start does not keep coefficient writes
+       out of a capture
+     - serious
+     - A start takes about six ``cfg_clk`` cycles to reach the capture unit,
+       so a round granted in that gap is not held (``busy`` is still 0) and
+       its lane writes land in the first captured words.
+     - The capture procedure: start, wait until ``STATE[4]`` reads 0, start
+       again. ``busy`` stays high across the restart. No ``LOAD`` or store,
+       ``COEF`` or ``EST`` access between the starts.
+     - Bench run ``cal_hold``, with the first start in each of 64 cycles
+       after a block marker at K = 6 (one whole round period); sign-off 09's
+       bench on the ECO's RTL and netlists.
+   * - C2
+     - The new bit on a free-running or wrongly gated clock, with a wrong
+       strobe
+     - serious
+     - On a leaf of another gated clock a write of ``CTRL`` = 0x4 gives no
+       edge. On a free-running leaf with the decode as strobe, a read of
+       ``CTRL`` loads bit 2 of the read's write data.
+     - The spare flop takes the ``CTRL`` flops' own clock net and their data
+       input for bit 2 (reset, decode, ``cmd_wdata[2]``, own value).
+     - Bench run ``cal_hold`` (reads of ``CTRL`` carry the opposite bit on
+       ``cfg_wdata``); ``equiv`` and ``rtl`` of ``tic_top_eco2`` (sign-off
+       09).
+   * - C3
+     - The new bit has no reset
+     - serious
+     - ``SDFHx1`` has no reset pin. After ``rst_n`` pulses ``cal_hold``
+       would stay 1, and from power-up it would be random.
+     - The reset gates the flop's data input (a NAND2 and an inverter, so
+       that the flop stores the bit itself and its ``QN`` is inverted once
+       to give ``cal_hold``). The plan's NAND2 alone would store the
+       inverse, which the sign-off command's equivalence does not pair with
+       the RTL's register.
+     - Bench run ``cal_hold`` (a core reset in the middle of a capture);
+       ``equiv`` (sign-off 09).
+   * - C4
+     - Tapping the capture busy flop could load the SRAM write path
+     - serious
+     - A band gate tied to ``busy`` 200 um away in the east channel would
+       add about 40 fF to an x1 output.
+     - ``busy`` is taken from its net where it already reaches the band's
+       read mux. In release 1.3's placement the busy flop itself lies in
+       the north band (61.7, 374.8 um), so the east group's ``BUFx4`` is not
+       needed.
+     - New paths' and capture paths' slack at SS and FF in the run record
+       of sign-off 09; ``tic_top_eco2`` sign-off.
+   * - C5
+     - A round that is due does not show in ``STATE[4]``
+     - minor
+     - A round granted while the engine serves a ``LOAD`` or a store access
+       is due, not under way, reads 0 and still starts inside the capture.
+     - The interface note says so, and the procedure makes no such access
+       between the starts.
+     - Interface note, "Calibration held during a capture". The bench does
+       not make such an access between the starts, so this case is not
+       simulated.
+   * - C6
+     - Raw captures lose rounds too
+     - minor
+     - With ``cap_raw`` 1 a round cannot disturb the capture, but
+       ``cal_hold`` drops it all the same.
+     - The interface note says so.
+     - Interface note; the second half of the ``cal_hold`` run's sweep uses
+       raw captures.
+   * - C7
+     - The ``ID`` change may need a masking gate
+     - minor
+     - Synthesis shares the address terms of the read mux, so bit 0 of
+       ``ID`` cannot be cut out.
+     - The change is made at the read data register's inputs: bit 0 ANDed
+       with NOT (an ``ID`` read) in an AO22, bit 1 ORed with it by an
+       inverter and a NAND2, the select by a NAND2, four spares of one
+       group, counted among the 14 used.
+     - ``equiv`` of ``tic_top_eco2``; the bench's ``regs`` and ``cal_hold``
+       runs read ``ID`` (sign-off 09).

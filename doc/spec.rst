@@ -607,14 +607,16 @@ The register bit is a spare ``SDFHx1``, built like ``CTRL[1:0]``:
   read's write data.
 * Its data input is that of the ``CTRL`` flops for bit 2: 0 in reset,
   ``cmd_wdata[2]`` when the address decode selects ``CTRL``, else its own
-  value. ``SDFHx1`` has no reset pin and only ``QN``, so ``D`` comes from a
-  ``NAND2`` of the synchronized reset (active low) and an ``AO22`` of the
-  decode with ``cmd_wdata[2]`` and of the inverted decode with ``QN``. The
-  flop stores the inverse of the bit, so ``QN`` is the bit itself and reads
-  0 after a reset. The inverted decode is taken from the netlist where it
-  exists, or else from a spare inverter of the group.
+  value. ``SDFHx1`` has no reset pin and only ``QN``. An ``AO22`` takes the
+  decode with ``cmd_wdata[2]`` and the inverted decode with the bit, a
+  ``NAND2`` gates it with the synchronized reset (active low) and an
+  inverter restores the polarity, so the flop stores the bit itself, as the
+  RTL's register does, and a second inverter turns ``QN`` into
+  ``cal_hold``. A flop that stored the inverse (the ``NAND2`` alone) would
+  save a cell, but the sign-off command's equivalence does not pair a
+  register with its inverse.
 * Its ``SE`` comes from the nearest ``scan_en`` leaf and its ``SI`` from its
-  own state through a spare inverter (``QN`` inverted). With ``scan_en``
+  own state, the output of the inverter on ``QN``. With ``scan_en``
   high it takes its own value at every shift edge, so a scan dump resumes
   with the bit unchanged. Its ``SE`` pin is on ``scan_en``'s fan-out, so the
   shift constraints hold it at 1 like every other shift sink.
@@ -623,21 +625,31 @@ The register bit is a spare ``SDFHx1``, built like ``CTRL[1:0]``:
 
 The rest of the patch:
 
-* Read path. For reads of ``CTRL`` the bit is ORed into bit 2 of the read
-  value ahead of the read data register (``core_rdata``).
-* ``ID``. The address-0 term is cut from read bit 0 and added to read bit 1.
-  If synthesis shares that term between bit 0 and other ``ID`` bits, bit 0
-  takes a gate instead of a cut, and that gate is counted among the spares
-  used.
-* Round grant. The grant is gated with NOT (``cal_hold`` AND ``busy``) where
-  it leaves the marker timer, so that every use of it in the engine sees the
-  gated grant. ``busy`` is a flop of the capture unit in the east channel,
-  about 200 um from the engine, and it also drives the capture SRAMs' write
-  enable. A gate in the band hung on its net would add about 40 fF to an x1
-  output and slow the capture unit's own paths, which no repair may fix. The
-  gate therefore takes ``busy`` where it already reaches the north band, at
-  its branch into the ``STATE`` read, or else from the ``BUFx4`` of an east
-  group next to the flop.
+* Read path. The read data register (``core_rdata``) takes its new value
+  when an access completes. For bit 2 its input is ORed (an ``AO22`` with
+  its inputs paired) with ``exec`` AND the ``CTRL`` address AND no answer
+  from the engine or the capture unit AND ``cal_hold`` (two ``NAND2`` and a
+  ``NOR2``). Before the change that input is 0 whenever the term is 1, so
+  the OR changes nothing else.
+* ``ID``. Synthesis shares the address terms of the read mux, so bit 0 of
+  ``ID`` cannot be cut out. The change is made at the inputs of
+  ``core_rdata[1:0]``: a ``NAND2`` forms NOT (``exec`` AND an ``ID`` read),
+  an ``AO22`` ANDs bit 0 with it, and an inverter and a ``NAND2`` OR bit 1
+  with an ``ID`` read.
+* Round grant. The inverted grant of the marker timer, which feeds every
+  use of the grant in the engine, is ORed with ``cal_hold`` AND ``busy`` in
+  an ``AO22``. ``busy`` also drives the capture SRAMs' write enable, so a
+  long branch on its x1 output would slow the capture unit's own paths,
+  which no repair may fix. In release 1.3's placement the busy flop lies in
+  the north band, and the gate takes ``busy`` from its net where it feeds
+  the band's read mux, 40 um from the flop.
+
+The nets that the patch reads are found by their logic function. A script
+simulates every combinational net of the start's netlist with random and
+address-biased register values against each function written from the RTL,
+and the stage takes, of the nets that match, the copy nearest to the spare
+that reads it. Each function takes the free north-band group nearest to the
+registers it changes.
 
 Routing and timing:
 
@@ -653,8 +665,11 @@ Routing and timing:
   figures. The target is not eased.
 
 The sign-off configuration is ``tic_top_eco2``, on its own copy of the top's
-limits. Its ``files.synth`` is the patched RTL synthesized. ``equiv`` proves
-the ECO netlist against it, and ``rtl`` checks against the patched RTL. Its
+limits. Its ``files.synth`` is the patched RTL synthesized, with the ``cal_hold``
+register given its spare's name, because the command pairs registers by
+name. ``equiv`` proves the ECO netlist against it, and ``rtl`` checks
+against the patched RTL, where that one register's pairing rests on random
+cycles (``[[retimed]]``). Its
 ``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 ``base_layers`` and ``clock_tree`` against release 1.3's routed top, with
 the used spare flop excepted from the tree and its reason given. Its
@@ -664,9 +679,52 @@ are all 0.
 Spares used
 ~~~~~~~~~~~
 
-Each spare cell that ECO 2 uses, with its role in the change:
+Each spare cell that ECO 2 uses, with its role in the change (sign-off 09):
 
-==========  ==========  ====================  ================================
-group       role        cell                  function
-==========  ==========  ====================  ================================
-==========  ==========  ====================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - role
+     - cell
+     - function
+   * - band_04
+     - flop
+     - ``SDFHx1``
+     - the ``cal_hold`` register
+   * - band_04
+     - ao22
+     - ``AO22x1``
+     - next value: ``cmd_wdata[2]`` on a ``CTRL`` write, else the bit
+   * - band_04
+     - nand2_0, inv_1
+     - ``NAND2xp5``, ``INVx1``
+     - reset gate of the data input
+   * - band_04
+     - inv_0
+     - ``INVx1``
+     - ``cal_hold`` from ``QN``, and the flop's scan input
+   * - band_12
+     - nand2_0, nand2_1, nor2_0
+     - ``NAND2xp5``, ``NOR2xp33``
+     - a completed local read of ``CTRL`` with ``cal_hold`` set
+   * - band_12
+     - ao22
+     - ``AO22x1``
+     - ORs it into read data bit 2
+   * - band_10
+     - nand2_0
+     - ``NAND2xp5``
+     - NOT (``exec`` AND an ``ID`` read)
+   * - band_10
+     - ao22
+     - ``AO22x1``
+     - clears read data bit 0 on an ``ID`` read
+   * - band_10
+     - inv_0, nand2_1
+     - ``INVx1``, ``NAND2xp5``
+     - sets read data bit 1 on an ``ID`` read
+   * - band_00
+     - ao22
+     - ``AO22x1``
+     - round grant held while ``cal_hold`` and ``busy``

@@ -156,3 +156,12 @@ max = 0.0
 [[fault]]
 patch = "tests/faults/eco2_drop_grant_gate.patch"
 fails = "bench:run/test=cal_hold"
+
+# EQUIVALENCE
+# The cal_hold register is held by the spare flop spare_band_04_flop, which
+# keeps its spare name in a metal-only change. The synthesized netlist that
+# equiv reads carries that name; the RTL cannot, so rtl pairs the register
+# through random cycles.
+[[retimed]]
+registers = ["u_regs.ctl_cal_hold"]
+reason = "ECO 2's cal_hold register is the spare flop spare_band_04_flop, whose name a metal-only change keeps"
