@@ -697,34 +697,44 @@ def test_mode_switch_fails_on_plain_mux(tmp_path):
 # MODE SWITCH, TIMED
 # These run on the routed build of both levels and are skipped, with a
 # printed reason, where it is absent. Each test makes one simulation of about
-# two minutes at the slow corner.
+# two minutes at the slow corner, or at the fast one where its name says so.
 LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
 TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
-ROUTED = [LANE_PNR / "6_final.def", LANE_PNR / "6_final.v", LANE_PNR / "tic_lane_slow.lib",
-          TOP_PNR / "6_final.def", TOP_PNR / "6_final.v"]
+ROUTED = [LANE_PNR / "6_final.def", LANE_PNR / "6_final.v", TOP_PNR / "6_final.def", TOP_PNR / "6_final.v"]
 SWITCH_CASES = CASES / "mode_switch"
 
 
-@pytest.fixture(scope="module")
-def slow_sdf(tmp_path_factory):
-    missing = [str(p.relative_to(ROOT)) for p in ROUTED if not p.exists()]
+def corner_sdf(tmp_path_factory, corner):
+    needed = ROUTED + [LANE_PNR / f"tic_lane_{corner}.lib"]
+    missing = [str(p.relative_to(ROOT)) for p in needed if not p.exists()]
     if missing:
         pytest.skip(f"no routed build ({', '.join(missing)} missing), timed mode-switch tests not run")
     out = tmp_path_factory.mktemp("checks")
     sdf = out / "mode_switch_timed" / "sdf"
-    targets = [sdf / "tic_lane_slow.sdf", sdf / "tic_top_slow.sdf"]
+    targets = [sdf / f"tic_lane_{corner}.sdf", sdf / f"tic_top_{corner}.sdf"]
     result = subprocess.run(["make", "-s", "-j2", *map(str, targets), f"CHECKS_OUT={out}"], cwd=ROOT,
                             capture_output=True, text=True, timeout=900)
     assert result.returncode == 0, result.stdout + result.stderr
     return {"top": targets[1], "lane": targets[0]}
 
 
-def timed_switch(tmp_path, top_sdf, lane_sdf, lane_netlist=LANE_PNR / "6_final.v", runs=("0",)):
+@pytest.fixture(scope="module")
+def slow_sdf(tmp_path_factory):
+    return corner_sdf(tmp_path_factory, "slow")
+
+
+@pytest.fixture(scope="module")
+def fast_sdf(tmp_path_factory):
+    return corner_sdf(tmp_path_factory, "fast")
+
+
+def timed_switch(tmp_path, top_sdf, lane_sdf, lane_netlist=LANE_PNR / "6_final.v", runs=("0",),
+                 corner=("slow", "max")):
     command = os.environ.get("NETLIST_SIM_TIMED", "")
     assert command, "NETLIST_SIM_TIMED, the timed netlist simulator's command, is not set"
     return run("mode_switch.py", "--netlist", TOP_PNR / "6_final.v", lane_netlist,
                "--models", ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv",
-               "--simulator", command, "--corner", "slow", "max", top_sdf, lane_sdf, "--runs", *runs,
+               "--simulator", command, "--corner", *corner, top_sdf, lane_sdf, "--runs", *runs,
                "--jobs", "4", "--out", tmp_path / "mode_switch")
 
 
@@ -747,6 +757,14 @@ def test_mode_switch_timed_passes_on_routed_netlists(slow_sdf, tmp_path):
     code, out = timed_switch(tmp_path, slow_sdf["top"], slow_sdf["lane"])
     assert code == 0, out
     assert "kit cell models timed from SDF" in out
+    assert "every cell with timing paths annotated" in out
+    assert "PASS mode_switch: 1 corners x 1 runs" in out
+    assert min(lane_gaps(out)) > 1800.0, out
+
+
+def test_mode_switch_timed_passes_on_routed_netlists_fast(fast_sdf, tmp_path):
+    code, out = timed_switch(tmp_path, fast_sdf["top"], fast_sdf["lane"], corner=("fast", "min"))
+    assert code == 0, out
     assert "every cell with timing paths annotated" in out
     assert "PASS mode_switch: 1 corners x 1 runs" in out
     assert min(lane_gaps(out)) > 1800.0, out
@@ -801,11 +819,25 @@ def lane_gaps(out):
 
 
 # The mutant survives the sign-off mutation run and this check as well: no
-# pulse gets shorter, only the dead time at the lanes' switches shrinks, from
-# about 1.95 ns to 1.07 ns in run 0 at the slow corner.
+# pulse gets shorter. Only a switch from A to B can change, and only where a
+# clk_b edge reaches b1 after the fall of a1 has and before that of a2. Side B
+# then turns on one clk_b period early, and the lane's dead time drops by
+# 1.25 ns. In run 0 that edge trails the clk_a edge at a1 by 120 to 133 ps.
+# Release 1.2's lane took 103 ps from the clk_a edge to b1's D at SS, so run 0
+# showed the mutant there (1.10 ns against 1.97 ns). Release 1.3's lane has
+# three hold buffers after the AND, which make it 181 ps at SS and 92 ps at
+# FF, so run 0 shows the mutant at FF only.
 def test_mode_switch_timed_misses_lane_without_a2_term(slow_sdf, tmp_path):
     lane, _ = without_a2_term(LANE_PNR / "6_final.v", tmp_path / "lane.v")
     code, out = timed_switch(tmp_path, slow_sdf["top"], slow_sdf["lane"], lane_netlist=lane)
+    assert code == 0, out
+    assert "PASS mode_switch: 1 corners x 1 runs" in out
+    assert min(lane_gaps(out)) < 1200.0, out
+
+
+def test_mode_switch_timed_fast_misses_lane_without_a2_term(fast_sdf, tmp_path):
+    lane, _ = without_a2_term(LANE_PNR / "6_final.v", tmp_path / "lane.v")
+    code, out = timed_switch(tmp_path, fast_sdf["top"], fast_sdf["lane"], lane_netlist=lane, corner=("fast", "min"))
     assert code == 0, out
     assert "PASS mode_switch: 1 corners x 1 runs" in out
     assert min(lane_gaps(out)) < 1200.0, out
