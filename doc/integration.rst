@@ -706,5 +706,10 @@ section "Calibration held during a capture" gives the rule and its limits.
 With ``cal_hold`` at 0 the block behaves exactly as release 1.3.
 
 The bit is held in a spare flop on no scan chain, so a scan test can
-neither set nor observe it. The spare cells that ECO 2 uses are listed in
-the specification's ECO 2 section.
+neither set nor observe it. ECO 2 uses 14 spare cells of four north-band
+groups of the top: ``band_04`` (the register, its next-value mux and reset
+gate), ``band_12`` (read data bit 2), ``band_10`` (``ID``) and ``band_00``
+(the round grant). The specification's ECO 2 section lists each cell and
+its function, and the hand-off's ``tic_top_spares.csv`` marks them with the
+fix that uses them (``eco2``). The other 20 groups of the top and all six
+of the lane remain free for later fixes.

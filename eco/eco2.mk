@@ -78,7 +78,7 @@ eco2-views: $(ECO2_VIEWS)
 .PHONY: eco2-layers
 eco2-layers: $(ECO2_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_layers.py $(TOP_PNR)/6_final.gds $(ECO2_PNR)/6_final.gds --top tic_top \
-	  --out $(ECO2_PNR)/reports/eco2_layers
+	  --csv $(ECO2_PNR)/reports/eco2_layers.csv --summary $(ECO2_PNR)/reports/eco2_layers.txt
 
 # START
 # The top that the ECO starts from is release 1.3's: its rebuilt netlist,
