@@ -47,6 +47,10 @@ define eco2_stage
 	@grep -h -e "^eco2: " -e "^scene " -e "^time " $(ECO2_PNR)/logs/$(1).log || true
 endef
 
+# The start's parasitics are written by release 1.3's final stage.
+$(TOP_PNR)/6_final.spef: $(TOP_PNR)/6_final.odb
+	@test -s $@
+
 $(ECO2_PNR)/5_3_eco.odb: $(ECO2_START) eco/eco2.tcl eco/eco2_nets.py eco/settings.tcl \
   $(FLOW_DIR)/tic_top/spares_used.csv $(FLOW_DIR)/scripts/def_compare.tcl \
   $(ECO2_HOOKS) $(FLOW_SCRIPTS) $(PNR_HOOKS) $(LANE_VIEWS) $(TOP_SDC)
