@@ -47,3 +47,19 @@ tic_top_eco1,setup_slack_ns,0.051988
 tic_top_eco1,synth_cells,11169
 tic_top_eco1,timed_endpoints,18987
 tic_top_eco1,wire_length_um,528844
+tic_top_eco2,bench_cycles,4096
+tic_top_eco2,bench_latency_cycles,14
+tic_top_eco2,bench_samples_per_cycle,8
+tic_top_eco2,cell_area_um2,2616.51
+tic_top_eco2,core_area_um2,48238.2
+tic_top_eco2,die_area_um2,50438.1
+tic_top_eco2,excepted_endpoints,620
+tic_top_eco2,exceptions,60
+tic_top_eco2,hold_slack_ns,0.012705
+tic_top_eco2,max_delays_ns,6.3
+tic_top_eco2,period_ns,1
+tic_top_eco2,power_mw,91.7145
+tic_top_eco2,setup_slack_ns,0.036559
+tic_top_eco2,synth_cells,11287
+tic_top_eco2,timed_endpoints,18993
+tic_top_eco2,wire_length_um,522361
