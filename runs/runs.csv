@@ -37,3 +37,5 @@ signoff_07_lane,tic_lane,sign-off (release 1.2; release 1.1's lane),41.7,36.9,0,
 signoff_07_top,tic_top_eco1,sign-off (release 1.2),52.0,120.5,0,10.8,0,0,2609.8,65.7,signoff_07_release_1_2.rst
 signoff_08_lane,tic_lane,sign-off (release 1.3; spares),33.3,64.0,0,14.1,0,0,1385.1,52.5,signoff_08_release_1_3.rst
 signoff_08_top,tic_top,sign-off (release 1.3; ECO 1 in the RTL and spares),44.4,152.5,0,12.7,0,0,2616.5,65.7,signoff_08_release_1_3.rst
+signoff_09_lane,tic_lane,sign-off (release 1.4; release 1.3's lane),33.3,64.0,0,14.1,0,0,1385.1,52.5,signoff_09_release_1_4.rst
+signoff_09_top,tic_top_eco2,sign-off (release 1.4; ECO 2 with 14 spares; metal and vias only),36.6,152.5,0,12.7,0,0,2616.5,65.7,signoff_09_release_1_4.rst

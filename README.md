@@ -14,8 +14,8 @@ the register port and six SRAMs.
 
 <img src="doc/images/tic_top.png" alt="tic_top floorplan" width="380">
 
-Floorplan of `tic_top` at release 1.3, drawn from its final DEF by `make
-pictures`: the eight lanes `u_lane0` to `u_lane7` stacked north to south,
+Floorplan of `tic_top` at release 1.3, which release 1.4 keeps (its ECO
+changes only metal and vias), drawn from its final DEF by `make pictures`: the eight lanes `u_lane0` to `u_lane7` stacked north to south,
 the four capture SRAMs in one column against the east edge, the two
 coefficient SRAMs above lane 0, the 24 spare groups marked by name, and the
 pin groups on each edge (`adc_*` west, `cor_*` east on M6 over the SRAMs,
@@ -34,23 +34,27 @@ registers and every collision), the design review and the integration notes.
 | 1.1 | 23218fc | top floorplan with every channel at most 12 um (die 59,039 to 50,438 um2); clock mux cells held and feeds built from inverters (narrowest mode-switch pulse 450.6 to 476.1 ps at SS) | sign-off 06 (build of 22442ff) |
 | 1.2 | ab0be3b | ECO 1 on release 1.1's routed top: every SRAM chip enable gated with NOT `scan_en` (12 cells added, nothing else moved), so no SRAM is read or written during shift and a scan dump resumes exactly; the lane is release 1.1's | sign-off 07 (build of 1674250) |
 | 1.3 | 81ff16c | new base layers: both levels rebuilt from the RTL, which now holds ECO 1, with spare groups (6 in the lane, 24 in the top) for metal-only fixes; outline, pins and pin order of both levels kept | sign-off 08 (build of 2f10e95) |
+| 1.4 | b2e91cb | ECO 2 on release 1.3's routed top: `CTRL[2]` `cal_hold` holds calibration rounds during a capture, and `ID` reads 0x71C0_0002; made with 14 spare cells of four north-band groups, with no cell added, removed, moved or resized, so only metal and via masks change (M2 to M7, V1 to V6); the lane is release 1.3's | sign-off 09 (build of 657e102) |
 
 Each release builds from its own commit with `make signoff`. Releases 1.2
 and earlier carry no spare cells, and release 1.2's configuration
 (`tic_top_eco1`, the ECO stage and its start check) lives only in its own
-commit.
+commit. Release 1.4's `make signoff` builds the lane, release 1.3's top as
+the ECO's start and the ECO, and signs off `tic_lane` and `tic_top_eco2`;
+`eco/README.rst` describes the ECO.
 
 ## Targets and results
 
-Figures are from sign-off 08, the release build of release 1.3: `make
-signoff` on a clean checkout of 2f10e95, whose recorded figures make up
-81ff16c, then `make release` and `make handoff` on the same build. Both
-levels gave SIGNOFF PASS and passed the release bars, and every project
-check passed. The runs and their records are in `runs/` (sign-off 08).
+Figures are from sign-off 09, the release build of release 1.4: `make
+signoff` on a clean checkout of 657e102, whose recorded figures make up
+b2e91cb, then `make release` and `make handoff` on the same build. `tic_lane`
+and `tic_top_eco2` gave SIGNOFF PASS and passed the release bars, and every
+project check passed on the lane and the ECO's layout. The runs and their
+records are in `runs/` (sign-off 09).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +33.3 ps (`u_diff.tree_q` to `u_diff.d`), top +44.4 ps (`u_lane0` to cap3's write port), flat +33.5 ps | sign-off slack; flat timing |
+| setup, SS, 5% OCV, func_a (30 ps uncertainty) | slack >= 0 | lane +33.3 ps (`u_diff.tree_q` to `u_diff.d`), top +36.6 ps (cap3's read port to `u_regs.core_rdata[1]` through ECO 2's `ID` gates), flat +33.5 ps | sign-off slack; flat timing |
 | setup, SS, func_b (38 ps) | slack >= 0 | lane +64.0 ps (`clk_sel` to `u_clk_mux.a1`), top +152.5 ps (`u_clk_mux.b1` to `u_clk_mux.a1`), flat +152.6 ps | sign-off slack; flat timing |
 | setup, SS, shift (38 ps) | slack >= 0 | lane +63.7 ps, top +152.5 ps, flat +152.6 ps | sign-off slack; flat timing |
 | hold, SS and FF, every mode (8 ps) | slack >= 0 | lane +14.1 ps, top +12.7 ps, flat +13.2 ps (FF) | sign-off slack; flat timing |
@@ -63,6 +67,8 @@ check passed. The runs and their records are in `runs/` (sign-off 08).
 | lane utilization | 52% | 50.0% placed with spares, 52.5% after tree and repair | floorplan check; sign-off placement |
 | outline (goal) | lane 2,821 um2, top 52,000 um2 | 2,820.4 um2, 50,438.1 um2 | sign-off goals |
 | interface of release 1.2 | ports, pins, pin order and outline kept | 0 changes at both levels | sign-off frozen |
+| ECO 2 metal-only | base layers and clock tree of release 1.3 kept (the used spare flop excepted); no cell added, removed, moved or resized | 0 changes; cells added, removed, moved, resized 0; 33 nets rerouted; 14 spares used | sign-off frozen and goals of `tic_top_eco2` |
+| ECO 2 new paths | slack >= 0 at SS and FF in every mode | worst setup +29.0 ps (router's timer) and +36.6 ps (sign-off), worst hold +56.5 ps at FF | ECO stage report; sign-off slack |
 | top channels | every gap between hard blocks at most 12 um | 23 channels, 2.40 to 11.90 um | floorplan check |
 | spare groups | complete, tied, open, in their logic, unmoved since insertion | lane 6 groups (60 cells, 5.8 um2), top 24 (240 cells, 23.1 um2) | spare check |
 | SLVT share | at most 25% of cells | lane 0.0%, top 0.0% | SLVT check |
@@ -71,10 +77,10 @@ check passed. The runs and their records are in `runs/` (sign-off 08).
 | no unknown control output after reset | four-state run | every watched output known by cycle 100 | four-state check |
 | scan shift | every chain | lane 2 x 832, top 16 x 966 to 967 flops intact | scan shift check |
 | no SRAM access during shift | no chip enable high at a clock edge with `scan_en` high | none in the bench's `shift_access` run, nor in the scan shift and scan dump runs; each of six faults that drops one gate is caught | bench; sign-off faults; scan checks |
-| scan dump in test mode | resumes exactly | samples of 81,949 cycles, 1,024 capture words, 512 store entries and the coefficients equal the run without the dump | scan dump check |
+| scan dump in test mode | resumes exactly | with `cal_hold` set and a capture under way: samples, capture words, store entries, coefficients, and `CTRL` read back with the bit still set, equal the run without the dump | scan dump check |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.2% lines, 98.8% branches, 100% and 95% of mutants; lane 100%, 100%, 100% and 95% | sign-off coverage, mutants |
 | lane cells | about 8,000 planned, at most 16,000 | 7,705 synthesized at TAPS 39, 8,962 placed | sign-off size, placement |
-| top cells | about 12,000 planned, at most 24,000 | 11,169 synthesized, 20,176 placed | sign-off size, placement |
+| top cells | about 12,000 planned, at most 24,000 | 11,287 synthesized (ECO 2's RTL), 20,176 placed (release 1.3's, spares included) | sign-off size, placement |
 | whole-block power at the workload (TT) | | 91.7 mW: lanes 34.6, top logic 4.2, SRAMs 52.9 (estimates) | sign-off power; integration notes |
 
 In func_b and shift the worst setup path of each level is a path into the
@@ -85,83 +91,78 @@ figures are estimates. The top's 91.7 mW counts each lane with its own run's
 4.33 mW, and the SRAMs with their Liberty figures (16.9 mW) plus the
 specification's allowance (36 mW); the integration notes give the table.
 
-Against release 1.2 (sign-off 07), these figures moved. Every other figure
-in the table is the same to the digits given. Both levels were rebuilt, so
-their trees and repairs were made again.
+Against release 1.3 (sign-off 08), these figures moved. Every other figure
+in the table is the same to the digits given: the lane is release 1.3's,
+and the ECO kept every cell of the top where it was.
 
-| figure | 1.2 | 1.3 | reason |
+| figure | 1.3 | 1.4 | reason |
 |---|---|---|---|
-| lane setup, func_a / func_b SS | +41.7 / +36.9 ps | +33.3 / +64.0 ps | the lane's tree and repairs on a placement with six groups |
-| top setup, func_a / func_b SS | +52.0 / +120.5 ps | +44.4 / +152.5 ps | the top rebuilt from the RTL with spares and a new tree |
-| hold, lane / top (FF) | +15.0 / +10.8 ps | +14.1 / +12.7 ps | the same rebuilds |
-| flat setup, func_a / func_b | +44.2 / +121.1 ps | +33.5 / +152.6 ps | both levels rebuilt |
-| insertion delay, func_a / func_b | 427.3 / 425.6 ps | 459.1 / 455.6 ps | the top's new tree, latest in the north band (not traced further) |
-| top-to-lane skew, func_a / func_b | 42.8 / 38.1 ps | 51.7 / 45.7 ps | the top's new tree |
-| narrowest mode-switch pulse, SS / FF | 476.1 / 492.5 ps | 480.2 / 492.6 ps | the new trees into the nine muxes |
-| `scan_en` to the SRAM enables, setup / hold | +6,454 / +26.0 ps | +6,682.2 / +293.6 ps | the RTL's gates hang behind the tree's leaves, where release 1.2's inverters hung on the trunk |
-| placed cells, lane / top | 8,854 / 19,772 | 8,962 / 20,176 | 60 and 240 spares, and the top's repairs |
-| lane utilization, placed / final | 49.8% / 52.2% | 50.0% / 52.5% | the spares |
-| power | 91.59 mW | 91.71 mW | lane 4.314 to 4.326 mW; not traced further |
+| top setup, func_a SS | +44.4 ps (`u_lane0` to cap3's write port) | +36.6 ps (cap3's read port to `core_rdata[1]`) | ECO 2's inverter and `NAND2` on read data bit 1 for the new `ID` |
+| top cells synthesized | 11,169 | 11,287 | ECO 2's RTL synthesized for the equivalence proof; the layout keeps release 1.3's cells |
+| nets rerouted against the frozen start | (release 1.2's start) | 33 | ECO 2's changed nets |
+| GDS layers changed against release 1.3 | | M2 to M7, V1 to V6 | every changed net routed again in whole (run record sign-off 09) |
 
 ## Status
 
-Release 1.3 is commit 81ff16c, signed off on `tic_lane` and `tic_top`
-with nothing open (`signoff/pending` is empty). Release 1.2 is commit
-ab0be3b, release 1.1 commit 23218fc and release 1.0 commit a84ff20.
+Release 1.4 is commit b2e91cb, signed off on `tic_lane` and `tic_top_eco2`
+with nothing open (`signoff/pending` is empty). Release 1.3 is commit 81ff16c, release 1.2 commit ab0be3b,
+release 1.1 commit 23218fc and release 1.0 commit a84ff20.
 
 Closed:
 
-* ECO 1 is in the RTL, and the RTL, SRAM models and bench equal the lock.
-  The shift constraints hold the scan enable pins at 1, found on
-  `scan_en`'s fan-out, so `scan_en` is timed to all six chip enables at SS
-  and FF. `make check-scan-en` fails unless it is, and `make
-  check-scan-en-leaves` shows it failing with release 1.2's constant on the
-  tree's leaves.
-* Every simulation that compiles the SRAM models without the bench compiles
-  a one-package file and drives its `scan_en`, so the scan shift and scan
-  dump runs also fail on an SRAM access during shift. The six faults that
-  drop one macro's gate patch `rtl/`, and `shift_access` catches each.
-* Spares: the stage `3_spares` puts ten-cell groups (two `NAND2xp5`, two
-  `NOR2xp33`, two `INVx1`, `AO22x1`, `BUFx4`, `SDFHx1`, `TIELOx1`) on free
-  legal sites after placement and before the tree, inputs tied low, outputs
-  open, placed firm. The spare check, the scan check and flat timing pass on
-  both levels, and each was seen to fail on a bad input (tests in `tests/`).
-  The pictures mark the groups, and the hand-off carries both spare lists.
-  The integration notes say what a fix can do with them.
-* `make spare-trial` puts two spare inverters in series into a net of a
-  copy of the routed top and routes only the changed nets. The sign-off
-  command's frozen check keeps base layers, logic, pins, pin order and
-  outline, with no cell added, removed, moved or resized and 4 nets rerouted
-  (run record sign-off 08).
-* Both levels keep release 1.2's outline, pins and pin order (the lane's
-  are release 1.1's), by the frozen check against those final DEFs. The
-  top's floorplan takes release 1.2's die, core and north band as fixed
-  figures.
-* Both levels pass the sign-off command and its release bars in every mode
-  (`func_a`, `func_b`, `shift`) at the slow and fast corners, with extracted
-  parasitics and 5% OCV, on the locked limits, and every project check
-  passes.
-* Every gap between two hard blocks of the top is at most 12 um, and the
-  narrowest pulse at the nine clock muxes is 480.2 ps at SS against our goal
-  of 470 ps. `make duty-cycle` gives each stage's share for both clocks.
-* `make handoff` builds every view for chip integration at both levels,
-  with the spare lists and a manifest.
+* ECO 2 (`eco/`): `CTRL[2]` `cal_hold` and `ID` 0x71C0_0002, as patches on
+  the RTL and bench that `make` applies to a copy; `rtl/`, `macros/` and
+  `tb/` equal the lock. The bench's `cal_hold` run covers rounds held and
+  resumed, the bit clear, the start, wait and restart procedure with the
+  first start in each of 64 cycles of a round period, reads of `CTRL`, `ID`
+  and a reset in mid-capture, and a fault that drops the grant gate fails
+  it.
+* The ECO is a stage on release 1.3's top as `make` rebuilds it, after a
+  start check against release 1.3's hand-off manifest (12 of 12 files equal,
+  GDS without their time fields, and the DEF against the committed one). It
+  finds the nets it reads by their logic function, rewires 14 spares of four
+  north-band groups and routes only the 33 changed nets. The frozen check
+  keeps ports, pins, pin order, outline, base layers and the clock tree (the
+  used spare flop excepted), with 0 cells added, removed, moved or resized.
+* The scan check, flat timing and the spare check read the list of used
+  spares with the fixes a layout holds, and each was seen failing on a used
+  spare left off the list and on a listed spare still tied. The spare trial's
+  DEF comparison is shared with the ECO and seen failing in tests.
+* The scan dump runs with `cal_hold` set and a capture under way, and
+  resumes exactly with the bit kept.
+* Release 1.3's insertion delay and skew growth is traced to the tree's
+  branch into the north band (two more buffer levels, +53.8 ps at SS) and a
+  smaller root inverter (+10.1 ps), run record sign-off 09.
+* The lane mux's `a2` mutant is caught again at FF (run 0, 1,121.3 ps
+  against 1,981.6 ps), by a new test.
+* Both levels keep their outline, pins and pin order, and every gap between
+  two hard blocks of the top is at most 12 um.
+* `make handoff` builds every view with the top from the ECO's database,
+  the spare lists with the used spares marked, and a manifest.
 
 Open or noted:
 
 * The frozen check's start is each level's whole final DEF of the earlier
   release, committed compressed in `signoff/start`. A cut with only the die,
   rows and pins was refused by the sign-off command ("holds no cell").
-* The timed mode-switch test of the lane mux's `a2` mutant
-  (`tests/test_checks.py`) fails on release 1.3's lane: the mutant no longer
-  shortens the dead time at any of the five clk_b phases tried (1,872 to
-  1,974 ps, where the test expects under 1,200 ps). The mutant survives the
-  bench and the check, as before, and the test stays as a listed miss. CI
-  skips it, since it needs a routed build.
-* The scan check and flat timing read the spare lists, not the lists of
-  used spares, so a spare flop used in a fix and clocked would fail them
-  until they do. The spare trial's own checks of the DEF were not seen to
-  fail on a bad input.
+* The timed mode-switch test of the lane mux's `a2` mutant at SS
+  (`tests/test_checks.py`) still fails: release 1.3's hold buffers ahead of
+  `b1` leave a 38 ps window of the `clk_b` phase in which the mutant shows
+  at SS, and no run lands in it. It stays as a listed miss; the FF case
+  catches the mutant. CI skips both, since they need a routed build.
+* ECO 2's flop is on no scan chain, so scan can neither set nor observe
+  `cal_hold` (a test gap). The ECO changes 12 masks (M2 to M7, V1 to V6),
+  because every changed net is routed again in whole; holding the unchanged
+  part of each net's wiring was not tried.
+* The sign-off command pairs registers by name, so ECO 2's synthesized
+  netlist gives the `cal_hold` register its spare's name for `equiv`, and
+  `rtl` pairs it through random cycles (`[[retimed]]`).
+* The bench's `cal_hold` run does not make a `LOAD` or store access between
+  the two starts (finding C5 is covered by the interface note only), never
+  saw a round under way at the first start, and covers one `cfg_clk` phase.
+* Release 1.3's hand-off, against which the start check compares, is a
+  rebuild of 81ff16c made at the start of this work; the release build's own
+  folder was not kept.
 * `shift_access` reaches the coefficient stores only through `INIT`. Loads,
   write-backs and the register port's accesses are not made while `scan_en`
   is high, nor is a capture readback.
@@ -203,7 +204,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants) on the lane and the top, the model's and the project checks' own
+mutants) on the lane, the top and ECO 2's top (`tic_top_eco2`, on the
+patched copy of the RTL and bench), the model's and the project checks' own
 tests, the lane's flow through placement and the spare stage with the
 floorplan and scan check and an equivalence proof of the placed netlist,
 and the early sign-off of both levels. `.ci/run` on a clean checkout of
@@ -214,12 +216,16 @@ CI skips them and says so.
 
     make signoff
 
-builds both levels from a clean checkout to GDS, runs the sign-off command
-on `tic_lane` and `tic_top`, and then runs the project's own checks
-(`checks/`) on the final layouts, with the scan dump, spare and scan enable
-checks and the duty-cycle report (`make checks-release`).
+builds the lane, release 1.3's top and ECO 2 on it from a clean checkout
+to GDS, runs the sign-off command on `tic_lane` and `tic_top_eco2`, the
+start check (`make eco2-start`), and then the project's own checks
+(`checks/`) on the lane and the ECO's layout, with the scan dump (with
+`cal_hold` set), spare and scan enable checks and the duty-cycle report
+(`make checks-release`). `make signoff-top` still signs off release 1.3's
+top on its own, and `make eco2-layers` lists the GDS layers that the ECO
+changed.
 `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. `make
-release` then runs the release bars on both, and `make handoff` writes the
+release` then runs the release bars on the lane and the ECO, and `make handoff` writes the
 views for chip integration to `build/handoff` with a manifest. `make lane`,
 `make top` or a single stage (`make lane-spares`, `make top-cts`) build
 parts of the layout. On a routed build, `make spare-trial` runs the
@@ -246,6 +252,7 @@ checkout.
 | `constraints/` | SDC of each level in modes `func_a`, `func_b` and `shift` |
 | `flow/` | layout scripts, one a stage, and their settings by level |
 | `tools/` | synthesis script and the tools' make includes |
+| `eco/` | ECO 2: patches on the RTL and bench, the metal-only stage and its start check |
 | `checks/` | the project's own checks |
 | `designs/` | design descriptions of each level |
 | `signoff/` | sign-off configurations, locked limits, open items and the frozen starts |
