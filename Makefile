@@ -224,8 +224,8 @@ $(eval $(call handoff_level,tic_top,$(ECO2_PNR),$(HANDOFF)/tic_lane/tic_lane_COR
 # $(call mark_used,spare list,used list)
 define mark_used
 @mkdir -p $(@D)
-awk -F, 'NR == FNR { if (FNR > 1) fix[$$$$1] = $$$$2; next } FNR == 1 { print $$$$0 ",used_by"; next } \
-  { print $$$$0 "," ($$$$1 in fix ? fix[$$$$1] : "") }' $(2) $(1) > $@
+awk -F, 'NR == FNR { if (FNR > 1) fix[$$1] = $$2; next } FNR == 1 { print $$0 ",used_by"; next } \
+  { print $$0 "," ($$1 in fix ? fix[$$1] : "") }' $(2) $(1) > $@
 endef
 $(HANDOFF)/tic_lane/tic_lane_spares.csv: $(LANE_PNR)/spares.csv flow/tic_lane/spares_used.csv
 	$(call mark_used,$<,flow/tic_lane/spares_used.csv)

@@ -9,7 +9,9 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-The views describe release 1.3. Both levels are built from the RTL, in which
+The views describe release 1.4, which is release 1.3 with ECO 2 made in
+metal and vias on its top (see the section on release 1.4). Release 1.3's
+levels are built from the RTL, in which
 every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1, which release
 1.2 made on release 1.1's final top database), and both carry groups of spare
 cells for fixes in metal (see ECO resources). Each level keeps release 1.2's
@@ -19,7 +21,11 @@ release 1.1's).
 Unless another run is named, every figure here comes from sign-off 08, the
 release build of release 1.3 (``make signoff`` on a clean checkout, with the
 commits named in the README), or from the project's own checks on that same
-build.
+build. Sign-off 09, the release build of release 1.4, gave the same figures
+for every view but these: the top's worst setup slack in ``func_a`` is
++36.6 ps (capture SRAM 3's read port to the read data register, through
+ECO 2's gates), and the top's netlist, GDS, parasitics, timing views and
+constraints are the ECO's.
 
 Outline and pins
 ----------------
