@@ -13,6 +13,13 @@ the lane and the ECO. Both gave SIGNOFF PASS (lane 28 checks,
 check passed. The recorded figures were committed as b2e91cb, whose tree
 is that of this checkout after the run, and that commit is release 1.4.
 
+The release bars then passed on both (lane 29 checks, ``tic_top_eco2``
+32), and ``make handoff`` wrote every view with the top from the ECO's
+database. The hand-off's spare lists were first written with a wrong
+``used_by`` column (an awk field escaped once too often in the make rule);
+2b648ec fixes the rule, and the hand-off was written again from that commit
+on the same build, which changed only the two spare lists.
+
 Two earlier rounds were stopped. The first, on a6b87fa, lacked
 ``[[retimed]]`` for the ``cal_hold`` register, so the ``rtl`` check would
 have failed, and was stopped during the lane's sign-off. The second, on
@@ -121,8 +128,8 @@ changed but ``NETS`` and no wiring off the metal and via layers::
 
 Each changed net is routed again in whole, so the long ones (``_04193_``,
 ``_04714_``, ``_04764_``, ``_04867_``, ``eco2_cal_hold``) changed shapes on
-up to M7. ``make eco2-layers`` compares release 1.3's top GDS with the
-ECO's layer by layer (an analysis, not a check). Every metal and via layer
+up to M7. ``make eco2-layers`` on the release build compares release 1.3's top GDS
+with the ECO's layer by layer (an analysis, not a check). Every metal and via layer
 from M2 and V1 to M7 and V6 changed, 12 masks to remake. M1 got 15 more
 shapes, all inside existing M1, so its drawn area is unchanged and its mask
 is kept. No other layer changed::

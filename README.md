@@ -209,8 +209,9 @@ patched copy of the RTL and bench), the model's and the project checks' own
 tests, the lane's flow through placement and the spare stage with the
 floorplan and scan check and an equivalence proof of the placed netlist,
 and the early sign-off of both levels. `.ci/run` on a clean checkout of
-5a123e9 with an empty HOME passed in 7.0 minutes on this machine with
-nothing else running (150 tests passed). Some tests of the
+b2e91cb with an empty HOME passed in 13.9 minutes on this machine, beside
+the release bars of sign-off 09 (179 tests passed, 12 skipped); ECO 2's
+mutants take most of the added time. Some tests of the
 timed mode-switch, scan dump and scan enable checks need a routed build;
 CI skips them and says so.
 
