@@ -58,7 +58,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The grade table sits beside the levels' constraint folders.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file join [file dirname $::env(SYNTH_SDC)] ..]] $::env(SYNTH_SDC)
 
 # The clock gates and the join of each clock mux stay as instantiated, and
 # their nets get no buffers, so that the mux keeps its glitch-free shape.

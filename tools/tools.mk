@@ -1,7 +1,9 @@
 # SYNTHESIS
-# RVT and LVT first. SLVT is added only where timing needs it, and must stay
-# at most a quarter of the cells.
+# RVT and LVT, against the layout's grade. SLVT is added only by the layout's
+# setup repair where a path needs it, and must stay at most a quarter of the
+# cells; the equivalence reads all three.
 SYNTH_VT ?= R L
+EQ_VT := R L SL
 LANE_PARAMS ?=
 LANE_SYNTH := $(BUILD)/tic_lane/synth
 TOP_SYNTH := $(BUILD)/tic_top/synth
@@ -10,49 +12,31 @@ TOP_MACROS := fakeram_256x128 fakeram7_128x64
 synth-lane: $(LANE_SYNTH)/tic_lane.v
 synth-top: $(TOP_SYNTH)/tic_top.v
 
-LANE_SYNTH_SETTINGS := $(SYNTH_VT) | $(LANE_PARAMS) | $(shell gatesyn --version)
+LANE_SYNTH_SETTINGS := $(SYNTH_VT) | $(LAYOUT_GRADE) | $(LANE_PARAMS) | $(shell gatesyn --version)
 $(LANE_SYNTH)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(LANE_SYNTH_SETTINGS))
 
 $(LANE_SYNTH)/tic_lane.v: $(LANE_SYNTH)/inputs.sha
 	rm -rf $(LANE_SYNTH)/stages
-	SYNTH_TOP=tic_lane SYNTH_DIR=$(LANE_SYNTH) SYNTH_THREADS=$(THREADS) \
+	GRADE=$(LAYOUT_GRADE) SYNTH_TOP=tic_lane SYNTH_DIR=$(LANE_SYNTH) SYNTH_THREADS=$(THREADS) \
 	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS= SYNTH_BLACKBOXES= SYNTH_PARAMS='$(LANE_PARAMS)' \
 	SYNTH_SDC=constraints/tic_lane/func_a.sdc SYNTH_FILES='$(LANE_RTL)' \
 	gatesyn tools/synth.tcl > $(LANE_SYNTH)/synth.log 2>&1 || { tail -40 $(LANE_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LANE_SYNTH)/synth.log || true
 	@cat $(LANE_SYNTH)/cell_count.txt
 
-TOP_SYNTH_SETTINGS := $(SYNTH_VT) | $(TOP_MACROS) | $(shell gatesyn --version)
+TOP_SYNTH_SETTINGS := $(SYNTH_VT) | $(LAYOUT_GRADE) | $(TOP_MACROS) | $(shell gatesyn --version)
 $(TOP_SYNTH)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
 
 $(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
 	rm -rf $(TOP_SYNTH)/stages
-	SYNTH_TOP=tic_top SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
+	GRADE=$(LAYOUT_GRADE) SYNTH_TOP=tic_top SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
 	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
 	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(TOP_RTL)' \
 	gatesyn tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log || true
 	@cat $(TOP_SYNTH)/cell_count.txt
-
-# The ECO's RTL, synthesized as the top's, is what its layout is proved
-# against.
-ECO2_SYNTH := $(BUILD)/tic_top_eco2/synth
-ECO2_RTL := $(call design_files,designs/tic_top_eco2.json)
-synth-eco2: $(ECO2_SYNTH)/tic_top.v
-
-$(ECO2_SYNTH)/inputs.sha: $(BUILD)/tic_top_eco2/src/patched FORCE
-	$(call content_stamp,$@,$(ECO2_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
-
-$(ECO2_SYNTH)/tic_top.v: $(ECO2_SYNTH)/inputs.sha
-	rm -rf $(ECO2_SYNTH)/stages
-	SYNTH_TOP=tic_top SYNTH_DIR=$(ECO2_SYNTH) SYNTH_THREADS=$(THREADS) \
-	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
-	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(ECO2_RTL)' \
-	gatesyn tools/synth.tcl > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO2_SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO2_SYNTH)/synth.log || true
-	@cat $(ECO2_SYNTH)/cell_count.txt
 
 # EQUIVALENCE
 # The netlist is proved against a reference written from the RTL. Any netlist
@@ -65,7 +49,7 @@ EQ_LANE := $(BUILD)/eq/tic_lane
 EQ_TOP := $(BUILD)/eq/tic_top
 EQ_BUDGET_S ?= 3600
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-eq_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,SEQ_$(vt)VT_SS_nldm_220123.lib \
+eq_libs = $(foreach vt,$(EQ_VT),$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,SEQ_$(vt)VT_SS_nldm_220123.lib \
   INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz)) \
   $(foreach macro,$(1),$(PLATFORM_LIB)/$(macro).lib)
@@ -78,7 +62,7 @@ eq-top: $(EQ_TOP)/pass
 # $(call eq_rule,level,folder,netlist,rtl,macros,blackboxes,clocks)
 define eq_rule
 $(2)/inputs.sha: $(3) FORCE
-	$$(call content_stamp,$$@,$(3) $(4) tools/eqcheck/job.yaml tools/eqcheck/remove_ports.py,$(3) $(5) $(6) $(LANE_PARAMS) $(EQ_BUDGET_S) $$(shell gatesyn --version) $$(shell eqcheck --version))
+	$$(call content_stamp,$$@,$(3) $(4) tools/eqcheck/job.yaml tools/eqcheck/remove_ports.py,$(3) $(5) $(6) $(EQ_VT) $(LANE_PARAMS) $(EQ_BUDGET_S) $$(shell gatesyn --version) $$(shell eqcheck --version))
 
 $(2)/pass: $(2)/inputs.sha
 	rm -rf $(2)/in

@@ -1,107 +1,0 @@
-{
-  "top": "tic_top",
-  "files": [
-    "build/tic_top_eco2/src/rtl/lane_diff_pkg.sv",
-    "build/tic_top_eco2/src/rtl/tic_sync.sv",
-    "build/tic_top_eco2/src/rtl/tic_rst_sync.sv",
-    "build/tic_top_eco2/src/rtl/tic_clk_gate.sv",
-    "build/tic_top_eco2/src/rtl/tic_clk_mux.sv",
-    "build/tic_top_eco2/src/rtl/tic_test_clk_mux.sv",
-    "build/tic_top_eco2/src/rtl/lane_window.sv",
-    "build/tic_top_eco2/src/rtl/lane_diff.sv",
-    "build/tic_top_eco2/src/rtl/lane_corr.sv",
-    "build/tic_top_eco2/src/rtl/lane_est.sv",
-    "build/tic_top_eco2/src/rtl/lane_coef.sv",
-    "build/tic_top_eco2/src/rtl/tic_lane.sv",
-    "build/tic_top_eco2/src/rtl/tic_sram_cap.sv",
-    "build/tic_top_eco2/src/rtl/tic_sram_coef.sv",
-    "build/tic_top_eco2/src/rtl/top_in.sv",
-    "build/tic_top_eco2/src/rtl/top_out.sv",
-    "build/tic_top_eco2/src/rtl/top_cap.sv",
-    "build/tic_top_eco2/src/rtl/top_cal.sv",
-    "build/tic_top_eco2/src/rtl/top_regs.sv",
-    "build/tic_top_eco2/src/rtl/top_mode.sv",
-    "build/tic_top_eco2/src/rtl/tic_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_a",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "clk_b",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "tic_tb",
-    "files": [
-      "build/tic_top_eco2/src/tb/tic_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload_a",
-      "+test=workload_b",
-      "+test=nyquist",
-      "+test=cases",
-      "+test=switch +seed=1",
-      "+test=resets +seed=1",
-      "+test=regs",
-      "+test=capture",
-      "+test=cal",
-      "+test=shift_access",
-      "+test=cal_hold"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/tic_model.py",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_128x64",
-    "tic_lane"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/tic_top/func_a.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_samples_per_cycle",
-    "claimed": 8.0
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
