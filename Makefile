@@ -16,8 +16,15 @@ eq: eq-lane eq-top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/tic_lane.json)
 TOP_RTL := $(call design_files,designs/tic_top.json)
-LANE_SDC := $(wildcard constraints/tic_lane/*.sdc)
-TOP_SDC := $(wildcard constraints/tic_top/*.sdc)
+LANE_SDC := $(wildcard constraints/tic_lane/*.sdc) constraints/grade.sdc
+TOP_SDC := $(wildcard constraints/tic_top/*.sdc) constraints/grade.sdc
+
+# SPEED GRADE
+# One layout serves both grades of constraints/grade.sdc. It is synthesized,
+# placed, clocked, routed and repaired against the fast grade, and signed off
+# at both.
+LAYOUT_GRADE := fast
+GRADES := standard fast
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. The
@@ -48,11 +55,10 @@ clean:
 -include checks/scan_en.mk
 
 # FROZEN START
-# Each level keeps the interface of its last release: release 1.1's lane and
-# release 1.2's top. Their final DEFs are committed compressed, and are
-# unpacked and checked against the checksums of the files that those
-# releases' builds wrote. ECO 2 starts from release 1.3's routed top, whose
-# final DEF is kept the same way.
+# Each level keeps the interface of release 1.4: the lane's is release 1.3's
+# layout, the top's ECO 2's. Their final DEFs are committed compressed, and
+# are unpacked and checked against the checksums of the files that release
+# 1.4's build wrote.
 FROZEN_START := $(BUILD)/start
 
 $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
@@ -61,66 +67,87 @@ $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
 	cd $(@D) && grep ' $*.def$$' $(abspath signoff/start/SHA256SUMS) | sed 's/$*.def$$/$*.def.part/' | sha256sum --check --quiet
 	mv $@.part $@
 
-# ECO 2
--include eco/eco2.mk
-
 # SIGN-OFF
-# Every level from a clean checkout to GDS: the lane, release 1.3's top as
-# the ECO's start and the ECO. The sign-off command runs on the lane and on
-# the ECO, the lane first because the top's run needs the lane's verdict,
-# then the start check and the project's own checks on the final layouts.
+# Both levels from a clean checkout to GDS, once, then the sign-off command
+# on the four configurations: each level at the standard grade (tic_lane,
+# tic_top) and the fast grade (tic_lane_1050, tic_top_1050), on the same
+# layout files. A top's run needs the verdict of its own grade's lane. Then
+# the project's checks: the clock-dependent ones at both grades, the rest
+# once.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
+SIGNOFF_LANES := signoff-tic_lane signoff-tic_lane_1050
+SIGNOFF_TOPS := signoff-tic_top signoff-tic_top_1050
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco2 release checks-release ci ci-function ci-lane ci-top ci-early
-signoff: signoff-lane signoff-eco2
-	$(MAKE) eco2-start
+.PHONY: signoff $(SIGNOFF_LANES) $(SIGNOFF_TOPS) release checks-release ci ci-function ci-lane ci-top ci-early
+signoff: $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 	$(MAKE) checks-release
 
-signoff-lane: lane $(FROZEN_START)/tic_lane.def
-	signoff run signoff/tic_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_lane
+$(SIGNOFF_LANES): signoff-%: lane $(FROZEN_START)/tic_lane_release_1_3.def
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
-# Release 1.3's top, which is no longer released on its own.
-signoff-top: top top-views signoff-lane $(FROZEN_START)/tic_top.def
-	signoff run signoff/tic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top
+signoff-tic_top: signoff-tic_lane
+signoff-tic_top_1050: signoff-tic_lane_1050
+$(SIGNOFF_TOPS): signoff-%: top top-views $(FROZEN_START)/tic_top_release_1_4.def
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
-signoff-eco2: eco2 eco2-views eco2-synth-named signoff-lane $(FROZEN_START)/tic_top_release_1_3.def
-	signoff run signoff/tic_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tic_top_eco2
-
-# Every project check on the final layouts of the lane and the ECO: the list
-# of `checks`, the scan dump with cal_hold set and a capture under way, the
-# spare check with the spares that ECO 2 used, the timing of scan_en to the
-# SRAM enables (and that check failing with the constant on the tree's
-# leaves), and the duty-cycle report.
-ECO2_CHECK_VARS = TOP_PNR=$(ECO2_PNR) TOP_PLACED_DEF=$(ECO2_PNR)/6_final.def \
-  TOP_SYNTH_NETLIST=$(ECO2_SYNTH)/tic_top.v TOP_SPARES=$(TOP_PNR)/spares.csv TOP_FIXES=eco2 \
-  SCAN_DUMP_CHAINS=$(TOP_PNR)/scan_chains.txt SCAN_DUMP_FLAGS=--cal-hold LATENCY_DESIGN=designs/tic_top_eco2.json
-
-checks-release: lane eco2 eco2-views synth-eco2
-	$(MAKE) checks check-scan-dump check-spares check-scan-en check-scan-en-leaves duty-cycle $(ECO2_CHECK_VARS)
+# Every project check on the final layouts: the list of `checks`, the scan
+# dump with cal_hold set and a capture under way, the spare check, and at
+# each grade the flat timing, the timed mode switch, the timing of scan_en to
+# the SRAM enables (and that check failing with the constant on the tree's
+# leaves) and the duty-cycle report.
+checks-release: lane top top-views
+	$(MAKE) checks check-scan-dump check-spares SCAN_DUMP_FLAGS=--cal-hold
+	$(foreach grade,$(GRADES),$(MAKE) checks-grade CHECK_GRADE=$(grade) &&) true
 
 # RELEASE
-# The release bars on the lane and the ECO, on the build that `make signoff`
-# left.
+# The release bars on the four configurations, on the build that `make
+# signoff` left.
+SIGNOFF_CONFIGS := tic_lane tic_lane_1050 tic_top tic_top_1050
 release:
-	signoff run signoff/tic_lane.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_lane_release
-	signoff run signoff/tic_top_eco2.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tic_top_eco2_release
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --release -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/$(config)_release &&) true
+
+# FAILING ENDPOINTS
+# The setup endpoints under ENDPOINT_SLACK_MAX ps at the slow corner in each
+# mode, by group with the worst path of each, on the layout and slow-corner
+# parasitics of a sign-off run (ENDPOINT_RUN) at CHECK_GRADE. The timer
+# finds no path between two clocks whose periods have no common multiple
+# within its search, so cfg_clk's links to the core clocks at the fast grade
+# show only in sign-off's own reports.
+ENDPOINT_RUN ?= $(SIGNOFF_OUT)/tic_lane_1050
+ENDPOINT_SLACK_MAX ?= 0
+CHECK_GRADE ?= fast
+endpoint_level = $(if $(findstring tic_top,$(ENDPOINT_RUN)),tic_top,tic_lane)
+endpoint_libs = $(call handoff_cell_libs,SS) $(if $(findstring tic_top,$(ENDPOINT_RUN)),$(HANDOFF_SRAM_LIBS) $(LANE_PNR)/tic_lane_slow.lib)
+
+.PHONY: failing-endpoints
+failing-endpoints:
+	@mkdir -p $(ENDPOINT_RUN)/endpoints
+	$(foreach mode,$(HANDOFF_MODES),LIBS="$(endpoint_libs)" ODB=$(ENDPOINT_RUN)/layout/final.odb \
+	  SPEF=$(ENDPOINT_RUN)/parasitics/SS.spef SDC=constraints/$(endpoint_level)/$(mode).sdc GRADE=$(CHECK_GRADE) \
+	  SLACK_MAX=$(ENDPOINT_SLACK_MAX) OUT=$(ENDPOINT_RUN)/endpoints/$(mode)_$(CHECK_GRADE).txt \
+	  openroad -no_init -exit -threads 4 checks/failing_endpoints.tcl > $(ENDPOINT_RUN)/endpoints/$(mode)_$(CHECK_GRADE).log 2>&1 \
+	  && echo "$(mode):" && grep -e "^group" -e "^endpoints" $(ENDPOINT_RUN)/endpoints/$(mode)_$(CHECK_GRADE).log &&) true
 
 # CONTINUOUS INTEGRATION
-# The function checks at both levels, the model's and the checks' own tests,
-# the lane's flow through global placement with its floorplan check and the
-# equivalence of that netlist, and the early sign-off of every level.
+# The function checks of both levels' fast configurations, the fast design
+# descriptions against the standard ones, the model's and the checks' own
+# tests, the lane's flow through global placement with its floorplan check
+# and the equivalence of that netlist, and the early sign-off of both fast
+# configurations. The standard configurations read the same RTL, bench and
+# layout; only their periods differ.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants
 
 ci: ci-function ci-lane ci-top ci-early
 
-ci-function: eco2-src
+ci-function:
 	signoff lock
-	signoff run signoff/tic_lane.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_function
-	signoff run signoff/tic_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_function
-	signoff run signoff/tic_top_eco2.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_eco2_function
+	python3 designs/fast_grade.py --check
+	signoff run signoff/tic_lane_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_1050_function
+	signoff run signoff/tic_top_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_1050_function
 	python3 -m pytest -q model tests
 
 ci-lane: pnr-ci
@@ -131,8 +158,8 @@ ci-top: synth-top
 	$(MAKE) eq-top
 
 ci-early: pnr-ci synth-top
-	signoff run signoff/tic_lane.toml --early $(LANE_PNR)/2_gpl.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_early
-	signoff run signoff/tic_top.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_early
+	signoff run signoff/tic_lane_1050.toml --early $(LANE_PNR)/2_gpl.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_1050_early
+	signoff run signoff/tic_top_1050.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_1050_early
 
 # HAND-OFF
 # The views that chip integration takes, from the final layout of each level:
@@ -145,7 +172,8 @@ HANDOFF_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)
 
 # $(call handoff_names,level)
 handoff_names = $(addprefix $(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),_$(grade)_$(mode).sdc)))
 HANDOFF_NAMES := $(call handoff_names,tic_lane) tic_lane/tic_lane_pins.csv tic_lane/tic_lane_spares.csv \
   $(call handoff_names,tic_top) tic_top/tic_top_spares.csv
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
@@ -156,13 +184,13 @@ handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_fi
   $(1)/$(1).v=$(2)/logs/6_final.log \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(2)/logs/views_$(corner).log) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/logs/6_final.log) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=$(2)/logs/handoff_$(mode).log)
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(grade)_$(mode).sdc=$(2)/logs/handoff_$(grade)_$(mode).log))
 HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
   tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log tic_lane/tic_lane_spares.csv=$(LANE_PNR)/logs/3_spares.log \
-  $(call handoff_sources,tic_top,$(ECO2_PNR)) tic_top/tic_top_spares.csv=$(ECO2_PNR)/logs/eco2.log
+  $(call handoff_sources,tic_top,$(TOP_PNR)) tic_top/tic_top_spares.csv=$(TOP_PNR)/logs/3_spares.log
 
 # The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
-handoff_cell_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+handoff_cell_libs = $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
 
@@ -173,8 +201,8 @@ HANDOFF_NOTES := \
   --note "Each SDC was written by OpenSTA's write_sdc in openroad, which runs the same branch of the port budget helper as sign-off, from the final DEF and SPEF at the slow corner. It names no file, and it was read back in a fresh sta session against the delivered netlist at the slow and the fast corner with no warning." \
   --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
   --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates." \
-  --note "Release 1.3: both levels rebuilt from the RTL, which holds ECO 1, with spare groups. Each level's spare list gives every spare cell's instance, cell, group, region and origin in um." \
-  --note "Release 1.4: the lane is release 1.3's. The top is ECO 2 on release 1.3's routed top, made with spare cells and changing only metal and vias. The spare lists' last column names the fix that uses a spare, empty where it is unused."
+  --note "Release 1.5: both levels rebuilt from the RTL, which holds ECO 2, against the fast grade, with spare groups. One layout serves both grades: each SDC file's name gives its grade (standard: clk_a 1000 ps, clk_b 1250 ps; fast: 952 ps and 1190 ps) and its mode. The Liberty views were written at the fast grade's periods; their arcs do not depend on the period." \
+  --note "Each level's spare list gives every spare cell's instance, cell, group, region and origin in um. Its last column names the fix that uses a spare, empty where it is unused."
 
 define handoff_copy
 @mkdir -p $(@D)
@@ -201,23 +229,26 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb
 # Each mode's constraints, written out from a session that read them and
 # then read back in a fresh one. A copy stays in the layout folder when the
 # check fails.
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
-  $(subst CORNER,fast,$(3)) $(wildcard $(4)/*.sdc) flow/scripts/export_sdc.tcl flow/scripts/check_sdc.py
+$(HANDOFF)/$(1)/$(1)_standard_%.sdc $(HANDOFF)/$(1)/$(1)_fast_%.sdc: HANDOFF_GRADE = $$(if $$(findstring _fast_,$$@),fast,standard)
+$(HANDOFF)/$(1)/$(1)_standard_%.sdc $(HANDOFF)/$(1)/$(1)_fast_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
+  $(subst CORNER,fast,$(3)) $(wildcard $(4)/*.sdc) constraints/grade.sdc flow/scripts/export_sdc.tcl \
+  flow/scripts/check_sdc.py
 	@mkdir -p $$(@D)
-	@echo "handoff: $(1) $$* constraints"
-	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) \
-	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* SDC_OUT=$(abspath $(2))/handoff_$$*.sdc \
+	@echo "handoff: $(1) $$(HANDOFF_GRADE) $$* constraints"
+	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) GRADE=$$(HANDOFF_GRADE) \
+	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* \
+	  SDC_OUT=$(abspath $(2))/handoff_$$(HANDOFF_GRADE)_$$*.sdc \
 	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit $(FLOW_DIR)/scripts/export_sdc.tcl \
-	  > $(2)/logs/handoff_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$$*.log; exit 1; }
-	python3 flow/scripts/check_sdc.py $(2)/handoff_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	  > $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log; exit 1; }
+	python3 flow/scripts/check_sdc.py $(2)/handoff_$$(HANDOFF_GRADE)_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
 	  --liberty slow $$(call handoff_cell_libs,SS) $(subst CORNER,slow,$(3)) \
 	  --liberty fast $$(call handoff_cell_libs,FF) $(subst CORNER,fast,$(3)) \
-	  --work $(2)/logs/handoff_$$* | tee -a $(2)/logs/handoff_$$*.log
-	cp $(2)/handoff_$$*.sdc $$@
+	  --work $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$* | tee -a $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log
+	cp $(2)/handoff_$$(HANDOFF_GRADE)_$$*.sdc $$@
 endef
 
 $(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
-$(eval $(call handoff_level,tic_top,$(ECO2_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
+$(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
 
 # The spare lists that the spare stage wrote at insertion, with the fix that
 # uses each spare from the committed lists of used spares.
@@ -244,8 +275,8 @@ handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
-	  --layout tic_lane $(LANE_PNR) --layout tic_top $(ECO2_PNR) \
-	  --signoff tic_lane $(SIGNOFF_OUT)/tic_lane --signoff tic_top $(SIGNOFF_OUT)/tic_top_eco2 \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
+	  $(foreach config,$(SIGNOFF_CONFIGS),--signoff $(config) $(subst _1050,,$(config)) $(SIGNOFF_OUT)/$(config)) \
 	  $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/MANIFEST.txt
 

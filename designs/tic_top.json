@@ -78,7 +78,8 @@
       "+test=regs",
       "+test=capture",
       "+test=cal",
-      "+test=shift_access"
+      "+test=shift_access",
+      "+test=cal_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,7 +29,7 @@ define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/pnr/logs
 	@echo "pnr: $(1) $(2)"
 	@DESIGN=$(1) RESULTS=$(abspath $(BUILD)/$(1)/pnr) FLOW_DIR=$(abspath $(FLOW_DIR)) \
-	  SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_DIR=$(abspath constraints/$(1)) \
+	  SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_DIR=$(abspath constraints/$(1)) GRADE=$(LAYOUT_GRADE) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) CORNER=$(4) \
 	  PNR_HOOKS=$(if $(PNR_HOOKS),$(abspath $(PNR_HOOKS))) \
 	  timeout $(PNR_TIME_LIMIT) $(PNR_RUN) $(FLOW_DIR)/scripts/$(3).tcl \
@@ -43,7 +43,7 @@ endef
 define pnr_design
 $(1)_PNR = $(BUILD)/$(1)/pnr
 $(1)_DEPENDS = $(FLOW_SCRIPTS) $(PNR_HOOKS) $(filter-out %/views.tcl,$(wildcard $(FLOW_DIR)/$(1)/*.tcl)) \
-  $(wildcard constraints/$(1)/*.sdc)
+  $(wildcard constraints/$(1)/*.sdc) constraints/grade.sdc
 
 $$($(1)_PNR)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_DEPENDS) $(2)
 	$$(call pnr_stage,$(1),1_floorplan,floorplan)
@@ -68,7 +68,7 @@ $$($(1)_PNR)/6_final.odb: $$($(1)_PNR)/5_3_eco.odb
 $$($(1)_PNR)/6_final.def $$($(1)_PNR)/6_final.v $$($(1)_PNR)/$(1).lef: $$($(1)_PNR)/6_final.odb
 	@test -s $$@
 
-$$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/$(1)/views.tcl
+$$($(1)_PNR)/$(1)_%.lib: $$($(1)_PNR)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/$(1)/views.tcl constraints/grade.sdc
 	$$(call pnr_stage,$(1),views_$$*,views,$$*)
 
 $$($(1)_PNR)/6_final.gds: $$($(1)_PNR)/6_final.def $(FLOW_DIR)/scripts/merge_gds.py $(4)

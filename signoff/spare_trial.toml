@@ -13,14 +13,17 @@ def = "$build/spare_trial/spare_trial.def"
 [[mode]]
 name = "func_a"
 sdc = ["constraints/tic_top/func_a.sdc"]
+vars = { GRADE = "fast" }
 
 [[mode]]
 name = "func_b"
 sdc = ["constraints/tic_top/func_b.sdc"]
+vars = { GRADE = "fast" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tic_top/shift.sdc"]
+vars = { GRADE = "fast" }
 
 [[macro]]
 name = "fakeram_256x128"

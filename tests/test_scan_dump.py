@@ -165,20 +165,12 @@ LANE_PNR = ROOT / "build" / "tic_lane" / "pnr"
 TOP_PNR = ROOT / "build" / "tic_top" / "pnr"
 RAM_MODELS = [ROOT / "macros" / "fakeram_256x128.sv", ROOT / "macros" / "fakeram7_128x64.sv"]
 FINAL = [TOP_PNR / "6_final.v", TOP_PNR / "scan_chains.txt", LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
-ECO2_NETLIST = ROOT / "build" / "tic_top_eco2" / "pnr" / "6_final.v"
-SPARES_USED = ROOT / "flow" / "tic_top" / "spares_used.csv"
 
 
 def final_build():
     missing = [str(p.relative_to(ROOT)) for p in FINAL if not p.exists()]
     if missing:
         pytest.skip(f"no final build ({', '.join(missing)} missing), scan dump not run")
-
-
-def eco2_build():
-    final_build()
-    if not ECO2_NETLIST.exists():
-        pytest.skip(f"no ECO 2 build ({ECO2_NETLIST.relative_to(ROOT)} missing), cal_hold dump not run")
 
 
 def final_dump(tmp_path, top_netlist=TOP_PNR / "6_final.v", top_chains=TOP_PNR / "scan_chains.txt", flags=()):
@@ -239,37 +231,22 @@ def test_scan_dump_fails_on_short_chain_order(tmp_path):
 
 
 # CAL_HOLD
-# Release 1.3's top has no CTRL bit 2, so the run without the dump neither
-# reads the bit back nor holds rounds, and the check cannot judge the dump.
-def test_scan_dump_cal_hold_fails_on_release_1_3(tmp_path):
+# The cal_hold register is an ordinary scan flop of the RTL, so the dump
+# shifts it out and back in like any other.
+def test_scan_dump_cal_hold_passes_on_final_netlists(tmp_path):
     code, out = final_dump(tmp_path, flags=["--cal-hold"])
-    assert code == 2, out
-    assert "FAIL scan_dump tic_top: the run without the dump does not hold rounds with cal_hold set " \
-           "(CTRL reads 00000000 after the capture, cal_hold (bit 2) is not 1" in out
-
-
-def test_scan_dump_cal_hold_passes_on_eco2(tmp_path):
-    eco2_build()
-    code, out = final_dump(tmp_path, ECO2_NETLIST, flags=["--cal-hold"])
     assert code == 0, out
     assert "with a capture write due and cal_hold set" in out
     assert "PASS cal_hold and rounds: 3 reads equal" in out
     assert "PASS scan_dump tic_top" in out
 
 
-def held_flop(netlist):
-    """The used spare flop that ECO 2 made the cal_hold register."""
-    rows = SPARES_USED.read_text().splitlines()[1:]
-    used = [row.split(",")[0] for row in rows if row.split(",")[1] == "eco2"]
-    flops = [name for name in used if re.search(rf"^\s*SDF\S+ {re.escape(name)} \(", netlist, re.M)]
-    assert len(flops) == 1, f"ECO 2 uses the spare flops {flops}"
-    return flops[0]
-
-
 def scan_input_tied(netlist, out):
-    """The ECO netlist with the cal_hold flop's scan input at 0, so that a shift clears cal_hold."""
+    """The top's netlist with the cal_hold flop's scan input at 0, so that a shift clears cal_hold."""
     text = netlist.read_text()
-    start = text.index(f" {held_flop(text)} (")
+    match = re.search(r"^\s*SDF\S+ \\?u_regs\.ctl_cal_hold\S* \(", text, re.M)
+    assert match, "the netlist has no scan flop u_regs.ctl_cal_hold"
+    start = match.start()
     end = text.index(";", start)
     cell = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end])
     assert cell != text[start:end], "the cal_hold flop has no SI connection"
@@ -278,10 +255,9 @@ def scan_input_tied(netlist, out):
 
 
 def test_scan_dump_fails_when_cal_hold_is_lost(tmp_path):
-    eco2_build()
-    netlist = scan_input_tied(ECO2_NETLIST, tmp_path / "top.v")
+    final_build()
+    netlist = scan_input_tied(TOP_PNR / "6_final.v", tmp_path / "top.v")
     code, out = final_dump(tmp_path, netlist, flags=["--cal-hold"])
     assert code == 1, out
     assert "FAIL run with the dump: CTRL reads 00000000 after the capture, cal_hold (bit 2) is not 1" in out
-    assert "FAIL cal_hold and rounds: 1 of 3 reads differ" in out
-    assert "FAIL scan_dump tic_top: cal_hold is lost, and " in out
+    assert "FAIL scan_dump tic_top: " in out

@@ -1,8 +1,11 @@
 # CLOCKS
+# The core clock periods are the speed grade's (clk_a_period and
+# clk_b_period, in ps).
+source [file join [file dirname [info script]] .. grade.sdc]
 # Both converter clocks are defined in every mode, because the mux's own
 # flops run on them whatever the core clock is.
-create_clock -name clk_a -period 1000 [get_ports clk_a]
-create_clock -name clk_b -period 1250 [get_ports clk_b]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+create_clock -name clk_b -period $clk_b_period [get_ports clk_b]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -28,6 +28,6 @@ source [file join [file dirname [info script]] ports.sdc]
 # input into side A and crosses into side B. The bound of one clk_a cycle from
 # the top's select register, input budget included, lets every mux's
 # synchronizer see a new select within one cycle of the others.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports clk_sel] -to $side_b_first
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports clk_sel] -to $side_b_first
 # Side B's first stage is a synchronizer, so the select has no hold relation there.
 set_false_path -hold -from [get_ports clk_sel] -to $side_b_first

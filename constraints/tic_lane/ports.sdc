@@ -15,8 +15,10 @@ set_load 10 [all_outputs]
 #   input:  90 ps clock to output + 300 ps spine (300 um from the mid-height
 #           registers) + 100 ps skew = 490 ps, taken as 500 ps
 #   output: 300 ps spine + 30 ps setup + 100 ps skew = 430 ps, taken as 450 ps
-# The lane keeps 470 ps and 520 ps of a 1 ns cycle for its own side, more in
-# mode B and shift, since the wires are the same in every mode. The earliest
+# With the 30 ps of setup uncertainty, the lane keeps 470 ps and 520 ps of
+# the standard grade's 1,000 ps cycle for its own side, and 422 ps and 472 ps
+# of the fast grade's 952 ps; more in mode B and shift, since the wires are
+# the same in every mode and at both grades. The earliest
 # change is taken at the lane's mean clock edge (-min 0), and the top's hold
 # repair on the spine covers any earlier arrival that its skew causes.
 source /opt/signoff/sdc.tcl
@@ -33,7 +35,7 @@ set_output_delay {*}$outside -min 0 $east_outputs
 # synchronizer and, through the select, the mux's first stages. The bound of
 # one clk_a cycle keeps the release of this lane's synchronizer within a cycle
 # of the others'.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers resolve the raw reset, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -44,7 +46,8 @@ set side_a_flops [get_cells {u_clk_mux.a1* u_clk_mux.a2*}]
 set side_b_flops [get_cells {u_clk_mux.b1* u_clk_mux.b2*}]
 
 # Each side's first flop samples both flops of the other side, which run on
-# the other clock. The bound of 300 ps, under the shorter phase of 500 ps,
+# the other clock. The bound of 300 ps, under the shorter phase (500 ps at
+# the standard grade, 476 ps at the fast one),
 # lets the first stage see a change at its next or second edge, as the
 # switch's cycle count assumes.
 set_max_delay 300 -ignore_clock_latency -from $side_b_flops -to $side_a_first

@@ -26,6 +26,6 @@ source [file join [file dirname [info script]] ports.sdc]
 # SELECT CROSSING
 # In shift the top's sequencer runs on scan_clk, so the select crosses into
 # both sides. The bound is that of the functional modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports clk_sel] -to [concat $side_a_first $side_b_first]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports clk_sel] -to [concat $side_a_first $side_b_first]
 # Both first stages are synchronizers, so the select has no hold relation there.
 set_false_path -hold -from [get_ports clk_sel] -to [concat $side_a_first $side_b_first]

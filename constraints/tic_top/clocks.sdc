@@ -1,9 +1,12 @@
 # CLOCKS
+# The core clock periods are the speed grade's (clk_a_period and
+# clk_b_period, in ps).
+source [file join [file dirname [info script]] .. grade.sdc]
 # Both converter clocks are defined in every mode, because the muxes' own
 # flops run on them whatever the core clock is, and so is cfg_clk, on which
 # the register port's mux runs.
-create_clock -name clk_a -period 1000 [get_ports clk_a]
-create_clock -name clk_b -period 1250 [get_ports clk_b]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+create_clock -name clk_b -period $clk_b_period [get_ports clk_b]
 create_clock -name cfg_clk -period 20000 [get_ports cfg_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]

@@ -59,10 +59,10 @@ set_false_path -hold -to [get_ports scan_out*]
 source [file join [file dirname [info script]] register_port.sdc]
 # The sequencer's select is timed on clk_a into side A of the core mux and
 # crosses into side B. The bound of one clk_a cycle matches the lanes'.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to $side_b_first
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to $side_b_first
 # Side B's first stage is a synchronizer, so the select has no hold relation there.
 set_false_path -hold -from [get_cells u_mode.clk_sel*] -to $side_b_first
 # The mux status on clk_b reaches the sequencer through a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]
 # The status synchronizer has no hold relation to clk_b.
 set_false_path -hold -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]

@@ -59,6 +59,6 @@ set_false_path -hold -to [get_ports scan_out*]
 source [file join [file dirname [info script]] register_port.sdc]
 # The sequencer's select is timed on clk_b into side B of the core mux and
 # crosses into side A. The bound of one clk_a cycle matches the lanes'.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to $side_a_first
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to $side_a_first
 # Side A's first stage is a synchronizer, so the select has no hold relation there.
 set_false_path -hold -from [get_cells u_mode.clk_sel*] -to $side_a_first

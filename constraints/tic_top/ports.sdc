@@ -10,11 +10,11 @@ set_load 10 [all_outputs]
 # cfg_rst_n the register port's synchronizer. The bound of one clk_a cycle
 # keeps the release of the nine core synchronizers within a cycle of each
 # other.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers resolve the raw resets, so they have no hold relation.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The lanes synchronize rst_n themselves; the bound is the one above.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_lane*/rst_n]
+set_max_delay $clk_a_period -ignore_clock_latency -to [get_pins u_lane*/rst_n]
 # A lane's reset synchronizer has no hold relation to the raw reset.
 set_false_path -hold -to [get_pins u_lane*/rst_n]
 
@@ -25,7 +25,8 @@ set side_a_flops [get_cells {u_clk_mux.a1* u_clk_mux.a2*}]
 set side_b_flops [get_cells {u_clk_mux.b1* u_clk_mux.b2*}]
 
 # Each side's first flop samples both flops of the other side, which run on
-# the other clock. The bound of 300 ps, under the shorter phase of 500 ps,
+# the other clock. The bound of 300 ps, under the shorter phase (500 ps at
+# the standard grade, 476 ps at the fast one),
 # lets the first stage see a change at its next or second edge, as the
 # switch's cycle count assumes.
 set_max_delay 300 -ignore_clock_latency -from $side_b_flops -to $side_a_first

@@ -63,10 +63,10 @@ set_output_delay {*}$shift -min 0 $outputs
 # MODE CROSSINGS
 # The sequencer runs on scan_clk, so its select crosses into both sides of
 # the core mux. The bound is that of the functional modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to [concat $side_a_first $side_b_first]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_cells u_mode.clk_sel*] -to [concat $side_a_first $side_b_first]
 # Both first stages are synchronizers, so the select has no hold relation there.
 set_false_path -hold -from [get_cells u_mode.clk_sel*] -to [concat $side_a_first $side_b_first]
 # The mux status on clk_b reaches the sequencer through a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]
+set_max_delay $clk_a_period -ignore_clock_latency -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]
 # The status synchronizer has no hold relation to clk_b.
 set_false_path -hold -from [get_cells u_clk_mux.b2*] -to [get_pins u_mode.u_on_b_sync.sync_meta*/D]

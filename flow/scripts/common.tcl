@@ -135,8 +135,23 @@ proc set_wire_values {} {
 }
 
 proc set_cell_limits {} {
-  global dont_use_cells
+  global dont_use_cells slvt_cells
   set_dont_use $dont_use_cells
+  set_dont_use $slvt_cells
+}
+
+# SETUP REPAIR
+# SLVT cells are free for setup repair alone, since they leak several times
+# more than LVT. The first pass only swaps threshold voltages, which keeps
+# every footprint, so that upsizing and buffering take what is left.
+set slvt_cells *_ASAP7_75t_SL
+proc repair_setup {} {
+  global setup_margin slvt_cells
+  set freed [get_lib_cells $slvt_cells]
+  unset_dont_use $freed
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+  set_dont_use $freed
 }
 
 # HOLD REPAIR

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 report_clock_trees 4_cts_tree
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+repair_setup
 repair_hold
 detailed_placement
 check_placement -verbose

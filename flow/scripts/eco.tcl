@@ -131,7 +131,7 @@ if {$electrical_before > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 }
 if {[llength $setup_misses]} {
-  repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+  repair_setup
 }
 if {[llength $hold_misses]} {
   repair_hold

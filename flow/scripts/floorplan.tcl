@@ -18,7 +18,9 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-if {[info exists core_utilization]} {
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} elseif {[info exists core_utilization]} {
   set cell_area [cell_area_after_scan $block]
   set core_area [expr {$cell_area * $core_growth / $core_utilization}]
   set rows [expr {2 * round(sqrt($core_area * $core_aspect) / $row_height / 2)}]
@@ -38,6 +40,23 @@ set core_box [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $
 set die_box [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $core_height + $top}]]
 initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
+
+# JOIN SWAP
+# The clock mux's join takes another threshold voltage of the same cell
+# before it is held.
+foreach {name master_name} $join_swaps {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "join swap: no instance $name or cell $master_name"
+  }
+  set from [[$inst getMaster] getName]
+  if {[string map {_R "" _L "" _SL ""} $from] ne [string map {_R "" _L "" _SL ""} $master_name]} {
+    error "join swap: $name is a $from, not another threshold voltage of $master_name"
+  }
+  $inst swapMaster $master
+  puts "join swap: $name $from to $master_name"
+}
 
 # HELD CELLS
 # The clock muxes keep the cells of the RTL. Upsized by the tree builder, the

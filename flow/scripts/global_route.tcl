@@ -66,7 +66,7 @@ if {[electrical_violations] > 0} {
 if {[electrical_violations] > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 }
-repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
+repair_setup
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -35,10 +35,10 @@ def shown(path, repo):
 
 # The sign-off run of a level, if the build has one, and whether it judged
 # the GDS that is delivered.
-def signoff_line(level, folder, gds_digest, repo):
+def signoff_line(config, folder, gds_digest, repo):
     folder = Path(folder)
     if not folder.exists():
-        return f"{level}: no sign-off run in this build ({shown(folder, repo)} is absent)"
+        return f"{config}: no sign-off run in this build ({shown(folder, repo)} is absent)"
     report = folder / "report.json"
     try:
         data = json.loads(report.read_text())
@@ -54,7 +54,7 @@ def signoff_line(level, folder, gds_digest, repo):
         match = f"judged another GDS ({other[0]}, a different checksum)"
     else:
         match = "names no GDS among its inputs"
-    return f"{level}: sign-off run {shown(folder, repo)}, verdict {verdict}, {match}"
+    return f"{config}: sign-off run {shown(folder, repo)}, verdict {verdict}, {match}"
 
 
 def main():
@@ -65,7 +65,7 @@ def main():
     parser.add_argument("--file", nargs=2, action="append", default=[], metavar=("NAME", "SOURCE"),
                         help="a delivered file, relative to the root, and the log of the run that made it")
     parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("LEVEL", "FOLDER"))
-    parser.add_argument("--signoff", nargs=2, action="append", default=[], metavar=("LEVEL", "FOLDER"))
+    parser.add_argument("--signoff", nargs=3, action="append", default=[], metavar=("CONFIG", "LEVEL", "FOLDER"))
     parser.add_argument("--note", action="append", default=[])
     args = parser.parse_args()
 
@@ -98,8 +98,8 @@ def main():
         changed = [line for line in git(args.repo, "status", "--porcelain").splitlines() if line.strip()]
         digests = {name: digest for name, _, digest, _ in rows}
         runs = []
-        for level, folder in args.signoff:
-            runs.append(signoff_line(level, folder, digests.get(f"{level}/{level}.gds"), args.repo))
+        for config, level, folder in args.signoff:
+            runs.append(signoff_line(config, folder, digests.get(f"{level}/{level}.gds"), args.repo))
     except RuntimeError as error:
         faults.append(str(error))
 

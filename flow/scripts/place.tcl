@@ -23,7 +23,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 detailed_placement
 estimate_parasitics -placement
 report_stage 3_place

@@ -4,6 +4,10 @@ set core_utilization 0.52
 set core_growth 1.08
 set core_aspect 0.4
 set core_margin {0.54 0.54 1.08 1.08}
+# The outline is frozen. The core is the one that the utilization and
+# growth above gave release 1.3's netlist, 82.08 x 32.40 um; a netlist of
+# another size keeps it.
+set core_size {82.080 32.400}
 
 # PINS
 # Inputs enter on the west edge with the clocks at mid-height, so that the

@@ -1,7 +1,7 @@
 # LIBRARIES
-# The layout keeps to the threshold voltages of synthesis, which the
-# equivalence check reads as well.
-set vt_flavors {R L}
+# Synthesis maps to RVT and LVT. The layout adds SLVT for setup repair and
+# the clock mux's join, and the equivalence check reads all three.
+set vt_flavors {R L SL}
 set lane_pnr $::env(LANE_PNR)
 set sram_cells {fakeram_256x128 fakeram7_128x64}
 set macro_lefs [list $lane_pnr/tic_lane.lef]
@@ -24,6 +24,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set placement_padding {}
 
 # CLOCK MUXES
+# The join of the core clock mux falls slower than it rises. In place, the
+# RTL's RVT cell narrows the low phase by 19 to 20 ps at SS, the LVT one by
+# 13 to 14 ps and the SLVT one by 10 to 11 ps. At the fast grade's 476 ps
+# half period the join is swapped to the LVT cell, of the same function and
+# footprint; the SLVT cell is the fallback.
+set join_swaps {u_clk_mux.u_join OR3x1_ASAP7_75t_L}
 set held_cells {u_clk_mux.u_gate_* u_clk_mux.u_join u_cfg_clk_mux.u_gate_* u_cfg_clk_mux.u_join}
 
 # CONSTRAINTS

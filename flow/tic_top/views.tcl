@@ -1,5 +1,7 @@
 # CLOCKS
-set view_clocks {clk_a 1000 clk_b 1250 cfg_clk 20000 scan_clk 10000}
+# The layout's grade gives the core clock periods.
+source [file join $flow_dir .. constraints grade.sdc]
+set view_clocks [list clk_a $clk_a_period clk_b $clk_b_period cfg_clk 20000 scan_clk 10000]
 set view_output_load 0
 
 # DERATES
