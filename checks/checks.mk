@@ -20,6 +20,15 @@ TOP_SETTINGS ?= $(addprefix flow/tic_top/,design.tcl floorplan.tcl route.tcl)
 TOP_SDC_DIR ?= constraints/tic_top
 LATENCY_DESIGN ?= designs/tic_top.json
 
+# SPEED GRADE
+# The clock-dependent checks run at one grade of constraints/grade.sdc, with
+# its periods from that table. Each check sets GRADE for the constraints it
+# reads, fails when they create other periods, and writes to a folder named
+# with the grade, so that both grades' results stand side by side.
+CHECK_GRADE ?= fast
+CHECK_PERIODS = $(shell $(CHECKS_PYTHON) checks/grade.py --periods $(CHECK_GRADE))
+grade_options = --grade $(CHECK_GRADE) --periods $(CHECK_PERIODS) --clocks-sdc $(TOP_SDC_DIR)/clocks.sdc
+
 # SPARE LISTS
 # The spare stage follows detailed placement and lists the cells that it
 # inserted. A layout past detailed placement without that list comes from
@@ -65,13 +74,16 @@ CHECKS_SIM_JOBS ?= 4
 CHECKS_CPUS ?=
 RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
-.PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
+.PHONY: checks checks-grade check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing \
   check-scan check-scan-lane check-scan-top check-mode-switch check-xprop check-latency check-tests \
   duty-cycle
 
-checks: check-floorplan check-slvt check-flat-timing check-scan check-mode-switch check-xprop \
-  check-latency
+# The checks that do not depend on the clock periods run once; the others
+# run at CHECK_GRADE through checks-grade, once for each grade.
+checks: check-floorplan check-slvt check-scan check-xprop check-latency
+
+checks-grade: check-flat-timing check-mode-switch check-scan-en check-scan-en-leaves duty-cycle
 
 # FLOORPLAN AND SCAN
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -128,7 +140,7 @@ check-slvt-top:
 # is extracted with the kit's rules, a placed one estimated from placement.
 # Skew and insertion delay need both levels past the clock tree. Every mode
 # is timed at the slow and the fast corner, one timer session each.
-FLAT_DIR ?= $(CHECKS_OUT)/flat
+FLAT_DIR ?= $(CHECKS_OUT)/flat_$(CHECK_GRADE)
 FLAT_TIMER ?= sta -no_init -exit
 CHECKS_THREADS ?= 2
 latest_layout = $(firstword $(wildcard $(1)/6_final.def $(1)/4_cts.def $(1)/3_spares.def $(1)/3_place.def) \
@@ -139,11 +151,11 @@ routed = $(if $(filter %/6_final.def,$(1)),1,0)
 parasitics_source = $(if $(filter %/6_final.def,$(1)),extracted from,estimated from the placement in) $(1)
 with_trees = $(and $(filter %/6_final.def %/4_cts.def,$(LANE_LAYOUT)),$(filter %/6_final.def %/4_cts.def,$(TOP_LAYOUT)))
 
-# $(call level_parasitics,level,layout,LEFs,more Liberty)
+# $(call level_parasitics,level,layout,LEFs,more Liberty,folder)
 define level_parasitics
-	LEFS="$(3)" EXTRA_LIBS="$(4)" DEF=$(2) ROUTED=$(call routed,$(2)) OUT=$(FLAT_DIR)/$(1) \
-	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/level_parasitics.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
-	  || { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL flat_timing: no parasitics for $(1)"; exit 2; }
+	LEFS="$(3)" EXTRA_LIBS="$(4)" DEF=$(2) ROUTED=$(call routed,$(2)) OUT=$(5)/$(1) \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/level_parasitics.tcl > $(5)/$(1).log 2>&1 \
+	  || { tail -n 20 $(5)/$(1).log; echo "FAIL: no parasitics for $(1) in $(5)"; exit 2; }
 endef
 
 # The lane's spare list holds for each of the eight lanes.
@@ -151,9 +163,9 @@ check-flat-timing:
 	@$(call spare_test,check-flat-timing,$(LANE_LAYOUT),$(LANE_SPARES))
 	@$(call spare_test,check-flat-timing,$(TOP_LAYOUT),$(TOP_SPARES))
 	mkdir -p $(FLAT_DIR)
-	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),)
-	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
-	$(CHECKS_PYTHON) checks/flat_timing.py $(if $(with_trees),--clock-tree) \
+	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),,$(FLAT_DIR))
+	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib,$(FLAT_DIR))
+	$(CHECKS_PYTHON) checks/flat_timing.py $(grade_options) $(if $(with_trees),--clock-tree) \
 	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
 	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
@@ -169,16 +181,17 @@ check-flat-timing:
 # Rise and fall arrivals of clk_a and clk_b from their ports to each of the
 # nine muxes, on the layouts and parasitics of the flat timing check, one
 # timer session per corner. It shows which stages narrow the phases that the
-# timed mode-switch check measures, and is not part of the checks.
-DUTY_DIR ?= $(CHECKS_OUT)/duty_cycle
+# timed mode-switch check measures, and is not part of the checks. It
+# extracts into its own folder, so that it can run beside the flat timing.
+DUTY_DIR ?= $(CHECKS_OUT)/duty_cycle_$(CHECK_GRADE)
 
 duty-cycle:
-	mkdir -p $(FLAT_DIR)
-	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),)
-	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib)
-	$(CHECKS_PYTHON) checks/duty_cycle.py \
-	  --top-netlist $(FLAT_DIR)/tic_top.v --lane-netlist $(FLAT_DIR)/tic_lane.v \
-	  --top-spef $(FLAT_DIR)/tic_top.spef --lane-spef $(FLAT_DIR)/tic_lane.spef \
+	mkdir -p $(DUTY_DIR)
+	$(call level_parasitics,tic_lane,$(LANE_LAYOUT),$(KIT_LEFS),,$(DUTY_DIR))
+	$(call level_parasitics,tic_top,$(TOP_LAYOUT),$(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef,$(LANE_PNR)/tic_lane_slow.lib,$(DUTY_DIR))
+	$(CHECKS_PYTHON) checks/duty_cycle.py $(grade_options) \
+	  --top-netlist $(DUTY_DIR)/tic_top.v --lane-netlist $(DUTY_DIR)/tic_lane.v \
+	  --top-spef $(DUTY_DIR)/tic_top.spef --lane-spef $(DUTY_DIR)/tic_lane.spef \
 	  --top-source "$(call parasitics_source,$(TOP_LAYOUT))" --lane-source "$(call parasitics_source,$(LANE_LAYOUT))" \
 	  --sdc checks/duty_cycle.sdc --macro-liberty $(RAM_LIBS) --mux-scope u_clk_mux \
 	  --timer '$(FLAT_TIMER)' --jobs $(CHECKS_THREADS) --out $(DUTY_DIR)
@@ -223,26 +236,33 @@ check-scan-dump:
 #
 # The timed runs are 14 of the 22, to stay near 15 minutes at four jobs: five
 # clk_b phases of the plain switches, and four and five reset delays of the
-# two reset scenarios.
+# two reset scenarios. The bench's clocks, phases and reset delays follow the
+# grade. The SDF files hold no constraints, so both grades share them.
+#
+# The specification's limit of 450 ps holds at both grades. The project's
+# own goal at SS is 470 ps at the standard grade and 460 ps at the fast one,
+# and is reported without failing the check.
 NETLIST_SIM_TIMED ?=
 MODE_SWITCH_RUNS ?= 0 2 4 6 8 10 12 13 15 16 17 18 19 21
-MODE_SWITCH_DIR = $(CHECKS_OUT)/mode_switch_timed
-MODE_SWITCH_SDF = $(MODE_SWITCH_DIR)/sdf
+MODE_SWITCH_DIR = $(CHECKS_OUT)/mode_switch_timed_$(CHECK_GRADE)
+MODE_SWITCH_SDF = $(CHECKS_OUT)/mode_switch_timed/sdf
+MODE_SWITCH_GOAL_PS_standard = 470
+MODE_SWITCH_GOAL_PS_fast = 460
 MODE_SWITCH_SDFS = $(foreach level,tic_lane tic_top,$(foreach corner,slow fast,$(MODE_SWITCH_SDF)/$(level)_$(corner).sdf))
 
 .PHONY: check-mode-switch-zero-delay
 
 check-mode-switch: $(MODE_SWITCH_SDFS)
-	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_PNR)/6_final.v $(LANE_PNR)/6_final.v \
-	  --models $(RAM_MODELS) --simulator '$(NETLIST_SIM_TIMED)' \
+	$(CHECKS_PYTHON) checks/mode_switch.py $(grade_options) --goal-ps $(MODE_SWITCH_GOAL_PS_$(CHECK_GRADE)) \
+	  --netlist $(TOP_PNR)/6_final.v $(LANE_PNR)/6_final.v --models $(RAM_MODELS) --simulator '$(NETLIST_SIM_TIMED)' \
 	  --corner slow max $(MODE_SWITCH_SDF)/tic_top_slow.sdf $(MODE_SWITCH_SDF)/tic_lane_slow.sdf \
 	  --corner fast min $(MODE_SWITCH_SDF)/tic_top_fast.sdf $(MODE_SWITCH_SDF)/tic_lane_fast.sdf \
 	  --runs $(MODE_SWITCH_RUNS) --jobs $(CHECKS_SIM_JOBS) $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(MODE_SWITCH_DIR)
 
 check-mode-switch-zero-delay:
-	$(CHECKS_PYTHON) checks/mode_switch.py --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
+	$(CHECKS_PYTHON) checks/mode_switch.py $(grade_options) --netlist $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) \
 	  --rtl $(RAM_MODELS) --simulator '$(NETLIST_SIM)' --jobs $(CHECKS_SIM_JOBS) \
-	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/mode_switch
+	  $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/mode_switch_$(CHECK_GRADE)
 
 # $(call switch_parasitics,level,layout,LEFs,more Liberty)
 define switch_parasitics

@@ -5,6 +5,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import grade
 from flat_timing import add_session_arguments, kit_liberty, run_timer
 
 HERE = Path(__file__).resolve().parent
@@ -32,6 +33,7 @@ class Session:
                 continue
             self.values.setdefault(name, []).append(text)
         self.clocks = {}
+        self.periods = {}
         self.points = {}
         self.arrivals = {}
         self.enables = {}
@@ -49,9 +51,11 @@ def run_session(args, corner, out_dir):
            "DUTY_MUX_SCOPE": args.mux_scope, "DUTY_LIBERTY": " ".join(str(p) for p in liberty),
            "DUTY_TOP_NETLIST": args.top_netlist, "DUTY_LANE_NETLIST": args.lane_netlist,
            "DUTY_TOP_SPEF": args.top_spef, "DUTY_LANE_SPEF": args.lane_spef, "DUTY_SDC": args.sdc,
-           "DUTY_FIGURES": str(figures), "DUTY_PATHS": str(paths)}
+           "DUTY_FIGURES": str(figures), "DUTY_PATHS": str(paths), "GRADE": args.grade}
     code, lines = run_timer(args, "duty_cycle.tcl", env, figures, log)
-    return Session(corner, code, lines, log, paths)
+    session = Session(corner, code, lines, log, paths)
+    session.used = args.periods_used
+    return session
 
 
 # READING
@@ -81,6 +85,11 @@ def read_session(session, muxes):
             session.fail(f"{name} falls at {fall:.2f} ps, not at half its period of {period:.2f} ps")
         # The falling edge, rounded to the arrivals' 0.01 ps
         session.clocks[name] = round(fall, 2)
+        session.periods[name] = period
+    for name, period in session.periods.items():
+        if scale is not None and name in session.used and abs(period * scale - session.used[name]) > 0.01:
+            session.fail(f"the constraints create {name} at {period * scale:g} ps, the check uses "
+                         f"{session.used[name]:g} ps")
 
     for name, text in (("missing_pin", "no pin"), ("missing_path", "no clock path to the gate"),
                        ("split_path", "the edges take different paths to the gate"),
@@ -234,19 +243,39 @@ def main():
     parser = argparse.ArgumentParser()
     add_session_arguments(parser, "build/checks/duty_cycle")
     parser.add_argument("--sdc", default=str(HERE / "duty_cycle.sdc"))
+    parser.add_argument("--clocks-sdc", help="the top's clock constraints, compared with the periods before timing")
+    grade.add_arguments(parser)
     args = parser.parse_args()
 
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
     inputs = [args.top_netlist, args.lane_netlist, args.top_spef, args.lane_spef, args.sdc] + args.macro_liberty
     inputs += [str(p) for c in args.corners for p in kit_liberty(c, args.flavours)]
+    inputs += [args.grade_table] + ([args.clocks_sdc] if args.clocks_sdc else [])
     missing = [p for p in inputs if not Path(p).is_file()]
     if missing:
         print(f"FAIL duty_cycle: missing inputs: {', '.join(missing)}")
         return 2
 
+    # PERIODS
+    # Both the report's own constraints and the top's must create the
+    # periods in use, before any timer runs.
+    try:
+        args.periods_used = grade.used_periods(args)
+    except (OSError, ValueError) as error:
+        print(f"FAIL duty_cycle: no periods for grade {args.grade} ({error})")
+        return 2
+    for sdc in [args.sdc] + ([args.clocks_sdc] if args.clocks_sdc else []):
+        try:
+            grade.require_match("duty_cycle", args.periods_used, sdc, args.grade_table, args.grade)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+
     muxes = ["top"] + [f"u_lane{k}" for k in range(args.lanes)]
     print(f"duty cycle of clk_a and clk_b at the {len(muxes)} clock muxes of {args.top}")
+    print(f"grade {args.grade}: clk_a {args.periods_used['clk_a']:g} ps and clk_b {args.periods_used['clk_b']:g} ps, "
+          f"equal to {' and '.join([args.sdc] + ([args.clocks_sdc] if args.clocks_sdc else []))}")
     print(f"parasitics: {args.top}, {args.top_source}; lane, {args.lane_source}, read into each of "
           f"{args.lanes} lanes")
     if len(args.corners) > 1:
@@ -285,8 +314,8 @@ def main():
         print(f"FAIL duty_cycle: {', '.join(failed)} could not be measured")
         return 1
     narrowest, clock, mux, phase, corner = min(worst)
-    print(f"duty_cycle: measured at {', '.join(args.corners)}; narrowest phase {narrowest:.1f} ps "
-          f"({clock} {phase} at {mux}, {corner})")
+    print(f"duty_cycle: measured at {', '.join(args.corners)} at grade {args.grade}; narrowest phase "
+          f"{narrowest:.1f} ps ({clock} {phase} at {mux}, {corner})")
     return 0
 
 

@@ -2,9 +2,10 @@
 # Both converter clocks run at once, so that every mux passes both to its
 # output. No case analysis is set: a constant 1 on a gate's ENA makes the
 # timer drop the gate's conditional clock arc, and SE is tied low in the
-# netlists.
-create_clock -name clk_a -period 1000 [get_ports clk_a]
-create_clock -name clk_b -period 1250 [get_ports clk_b]
+# netlists. The periods are the speed grade's, from the constraints' table.
+source [file join [file dirname [info script]] .. constraints grade.sdc]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+create_clock -name clk_b -period $clk_b_period [get_ports clk_b]
 set_propagated_clock [all_clocks]
 
 # PORT DRIVERS

@@ -7,6 +7,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import grade
 from spare_list import SpareListError, held_uses, judge_use, other_fix_notes, read_spares, read_used, tie_cells
 
 HERE = Path(__file__).resolve().parent
@@ -80,6 +81,7 @@ def run_session(args, mode, corner, out_dir):
                FLAT_CORE_CLOCK=CORE_CLOCK.get(mode, ""), FLAT_MUX_SIDE=MUX_SIDE.get(mode, ""),
                FLAT_PORT_CLOCK=args.port_clock, FLAT_MUX_SCOPE=args.mux_scope,
                FLAT_SPARES=str(args.spare_names) if args.spare_names else "",
+               GRADE=args.grade,
                FLAT_FIGURES=str(figures))
     code, lines = run_timer(args, "flat_timing.tcl", env, figures, log)
     values = {}
@@ -343,6 +345,24 @@ def check_clock(session, args, spares):
     session.judge("top to lane skew", worst_cross[0], args.top_lane_skew_ps, f", worst in {worst_cross[1]}")
 
 
+def check_periods(session, used):
+    created = {}
+    for text in session.values.get("period", []):
+        clock, _, value = text.partition(" ")
+        if clock not in grade.CORE_CLOCKS or clock in created:
+            raise Unmeasured(f"period line '{text}'")
+        try:
+            created[clock] = None if value == "none" else float(value)
+        except ValueError:
+            raise Unmeasured(f"period line '{text}'")
+    faults = grade.created_faults(used, created)
+    if faults:
+        session.fail("periods", "; ".join(faults))
+    else:
+        print(f"{session.label}: the constraints create clk_a at {created['clk_a']:g} ps and clk_b at "
+              f"{created['clk_b']:g} ps, the periods in use")
+
+
 def check_session(session, args, spares):
     core_mode = session.mode in CORE_CLOCK
     sections = ["parasitics", "slack"] + (["clock"] if core_mode else []) + (["spares"] if spares else []) + ["end"]
@@ -354,6 +374,13 @@ def check_session(session, args, spares):
         session.fail("figures", f"{len(session.unparsed)} unparsed lines, such as '{session.unparsed[0]}'")
     if session.failed:
         return
+
+    # A session timed at other periods than the check's fails, and its
+    # figures are still shown.
+    try:
+        check_periods(session, args.periods_used)
+    except Unmeasured as error:
+        session.fail("periods", f"cannot be read, {error}")
 
     try:
         loaded = session.values.get("unannotated_loaded", []) + session.values.get("partially_unannotated_loaded", [])
@@ -395,6 +422,8 @@ def main():
     parser.add_argument("--used", nargs="+", help="the top's lists of used spares")
     parser.add_argument("--lane-used", nargs="+", help="the lane's lists of used spares, applied to every lane")
     parser.add_argument("--fix", action="append", default=[], help="a fix that the layouts hold")
+    parser.add_argument("--clocks-sdc", help="the level's clock constraints, compared with the periods before timing")
+    grade.add_arguments(parser)
     args = parser.parse_args()
 
     out_dir = Path(args.out)
@@ -403,10 +432,29 @@ def main():
     inputs += [p for p in (args.top_spef_fast, args.lane_spef_fast) if p]
     inputs += [str(Path(args.sdc_dir) / f"{m}.sdc") for m in args.modes]
     inputs += [str(p) for c in args.corners for p in kit_liberty(c, args.flavours)]
+    inputs += [args.grade_table] + ([args.clocks_sdc] if args.clocks_sdc else [])
     missing = [p for p in inputs if not Path(p).is_file()]
     if missing:
         print(f"FAIL flat_timing: missing inputs: {', '.join(missing)}")
         return 2
+
+    # PERIODS
+    try:
+        args.periods_used = grade.used_periods(args)
+    except (OSError, ValueError) as error:
+        print(f"FAIL flat_timing: no periods for grade {args.grade} ({error})")
+        return 2
+    periods = f"clk_a {args.periods_used['clk_a']:g} ps and clk_b {args.periods_used['clk_b']:g} ps"
+    if args.clocks_sdc:
+        try:
+            grade.require_match("flat_timing", args.periods_used, args.clocks_sdc, args.grade_table, args.grade)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+        print(f"grade {args.grade}: {periods}, equal to {args.clocks_sdc}")
+    else:
+        print(f"grade {args.grade}: {periods}")
+
     try:
         spares = FlatSpares(args)
     except (OSError, SpareListError) as error:
@@ -473,10 +521,10 @@ def main():
     estimated = "estimated" in args.top_source + args.lane_source
     note = " (parasitics partly estimated from placement)" if estimated else ""
     if failed:
-        print(f"FAIL flat_timing{note}: {len(failed)} items failed: {', '.join(failed)}")
+        print(f"FAIL flat_timing{note}: {len(failed)} items failed at grade {args.grade}: {', '.join(failed)}")
         return 1
     sessions = f"{len(results)} session" + ("s" if len(results) != 1 else "")
-    print(f"PASS flat_timing{note}: {sessions} met every limit")
+    print(f"PASS flat_timing{note}: {sessions} met every limit at grade {args.grade}")
     return 0
 
 

@@ -51,9 +51,13 @@ set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 source $::env(FLAT_SDC)
+set scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+foreach name {clk_a clk_b} {
+  set clock [get_clocks -quiet $name]
+  figure period "$name [expr {$clock eq "" ? "none" : [format %.3f [expr {[get_property $clock period] * $scale}]]}]"
+}
 
 # SLACK
-set scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
 proc ps {value} {
   global scale
   if {$value eq "INF" || $value eq "-INF" || abs($value) > 1e20} {

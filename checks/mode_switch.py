@@ -6,6 +6,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import grade
 from gatesim import (SCAN_PACKAGE, SimError, cell_models, cpu_list, shift_access_summary, shift_accesses,
                      simulate, simulator_name)
 from netlist import NetlistError, read_netlist
@@ -19,10 +20,13 @@ TOP = "tic_top"
 LANE = "tic_lane"
 MUXES = 9
 
-# phase of clk_b against clk_a (ns), scenario, reset delay after the first mux stops (ns)
-RUNS = [(phase, 0, 0.0) for phase in (0.0, 0.11, 0.26, 0.42, 0.5, 0.61, 0.77, 0.88, 1.02, 1.13)]
-RUNS += [(0.05, 1, 0.2), (0.3, 1, 0.7), (0.42, 1, 1.1), (0.69, 1, 1.7), (0.88, 1, 2.3), (1.2, 1, 3.4)]
-RUNS += [(0.17, 2, 0.4), (0.47, 2, 0.9), (0.61, 2, 1.6), (0.93, 2, 2.2), (1.13, 2, 3.1), (0.02, 2, 4.4)]
+# Phase of clk_b against clk_a in clk_b periods, scenario, and reset delay
+# after the first mux stops in clk_a periods. Both follow the grade, so each
+# run meets the switch at the same point of its cycle at either grade. At the
+# standard grade they give release 1.4's runs.
+RUNS = [(phase, 0, 0.0) for phase in (0.0, 0.088, 0.208, 0.336, 0.4, 0.488, 0.616, 0.704, 0.816, 0.904)]
+RUNS += [(0.04, 1, 0.2), (0.24, 1, 0.7), (0.336, 1, 1.1), (0.552, 1, 1.7), (0.704, 1, 2.3), (0.96, 1, 3.4)]
+RUNS += [(0.136, 2, 0.4), (0.376, 2, 0.9), (0.488, 2, 1.6), (0.744, 2, 2.2), (0.904, 2, 3.1), (0.016, 2, 4.4)]
 SCENARIOS = {0: "A to B to A", 1: "reset during A to B", 2: "A to B, reset during B to A, A to B"}
 
 
@@ -232,15 +236,24 @@ def annotation_summary(by_scope, scopes, lane_design_cells):
 
 
 # RUNS
+def run_times(args, phase, reset_at):
+    """clk_b's start and the reset delay of a run, in ns at the periods in use."""
+    periods = args.periods_used
+    return round(phase * periods["clk_b"] / 1000.0, 6), round(reset_at * periods["clk_a"] / 1000.0, 6)
+
+
 def run_one(args, bench, models, corner, number, phase, scenario, reset_at):
     out = Path(args.out) / corner["name"] if corner else Path(args.out)
     top = f"mode_switch_run{number}"
     wrapper = out / f"run{number}.sv"
+    phase_ns, reset_ns = run_times(args, phase, reset_at)
+    period_a, period_b = (args.periods_used[clock] / 1000.0 for clock in grade.CORE_CLOCKS)
     wrapper.write_text(
         "`timescale 1ns/1fs\n"
         f"module {top};\n"
-        f"  mode_switch_tb #(.PHASE_B({phase}), .PHASE_CFG({3.0 + 1.7 * number:.1f}), .SCENARIO({scenario}),\n"
-        f"                   .RESET_AT({reset_at}), .SEED({number + 1})) tb ();\n"
+        f"  mode_switch_tb #(.PERIOD_A({period_a:.6f}), .PERIOD_B({period_b:.6f}),\n"
+        f"                   .PHASE_B({phase_ns:.6f}), .PHASE_CFG({3.0 + 1.7 * number:.1f}), .SCENARIO({scenario}),\n"
+        f"                   .RESET_AT({reset_ns:.6f}), .SEED({number + 1})) tb ();\n"
         "endmodule\n")
     files = [SCAN_PACKAGE] + models + args.models + args.netlist + args.rtl + [bench, wrapper]
     word_lists = None
@@ -260,11 +273,13 @@ def run_one(args, bench, models, corner, number, phase, scenario, reset_at):
         if match:
             pulses[int(match.group(1))] = (int(match.group(2)), float(match.group(3)), float(match.group(4)),
                                            int(match.group(5)), float(match.group(6)), float(match.group(7)))
+    measured = [(clock, int(mux), float(period)) for clock, mux, period in
+                re.findall(r"^CLOCK (clk_a|clk_b) mux (\d+) period ([\d.]+)$", text, re.MULTILINE)]
     failures = [line for line in text.splitlines() if line.startswith("SWITCH FAIL")]
     done = re.search(r"^SWITCH done, (\d+) failures", text, re.MULTILINE) is not None
     annotation = sdf_annotation.read_report(text) if corner else None
-    return {"number": number, "phase": phase, "scenario": scenario, "reset_at": reset_at, "code": code,
-            "accesses": shift_accesses(text),
+    return {"number": number, "phase": phase_ns, "scenario": scenario, "reset_at": reset_ns, "code": code,
+            "accesses": shift_accesses(text), "measured": measured,
             "pulses": pulses, "failures": failures, "done": done, "log": out / f"run{number}.log",
             "annotation": annotation, "top": top, "seconds": seconds}
 
@@ -287,14 +302,30 @@ def prepare_corner(text, out, lanes):
             "annotations": annotations, "lane_design_cells": design_cells}
 
 
+def period_faults(args, result):
+    """Mux outputs whose measured period differs from the period in use, or that report none."""
+    faults = []
+    for clock, mux, period in result["measured"]:
+        if mux >= MUXES:
+            faults.append(f"a period of mux {mux}, which does not exist")
+        elif abs(period * 1000.0 - args.periods_used[clock]) > 0.5:
+            faults.append(f"mux {mux} runs {clock} at {period * 1000.0:.1f} ps, the check uses "
+                          f"{args.periods_used[clock]:g} ps")
+    silent = sorted(set(range(MUXES)) - {mux for _, mux, _ in result["measured"]})
+    if silent:
+        faults.append(f"no period measured at mux {', '.join(map(str, silent))}")
+    return faults
+
+
 def judge_corner(args, corner, results, limit):
     """Prints one corner's runs and mux table; returns the failed runs and each mux's narrowest figures."""
     failed = []
     narrowest = [[None, None, None] for _ in range(MUXES)]
+    measured = {}
     for result in results:
         number, scenario = result["number"], result["scenario"]
-        label = f"run {number} ({SCENARIOS[scenario]}, clk_b {result['phase']:.2f} ns after clk_a"
-        label += f", reset {result['reset_at']:.1f} ns after the first mux stopped)" if scenario else ")"
+        label = f"run {number} ({SCENARIOS[scenario]}, clk_b {result['phase']:.3f} ns after clk_a"
+        label += f", reset {result['reset_at']:.3f} ns after the first mux stopped)" if scenario else ")"
         faults = []
         if corner:
             scopes = [scope for scope, _ in corner["annotations"](result["top"])]
@@ -319,12 +350,17 @@ def judge_corner(args, corner, results, limit):
         low = min(p[2] for p in pulses.values())
         edges = min(p[0] for p in pulses.values())
         short = sum(p[3] for p in pulses.values())
+        wrong_periods = period_faults(args, result)
+        for clock, _, period in result["measured"]:
+            measured.setdefault(clock, []).append(period * 1000.0)
         ok = not result["failures"] and not faults and not result["accesses"] and result["code"] == 0 \
-            and high >= limit and low >= limit and edges > 0
+            and high >= limit and low >= limit and edges > 0 and not wrong_periods
         print(f"{'PASS' if ok else 'FAIL'} {label}: narrowest high {high * 1000:.1f} ps, low {low * 1000:.1f} ps, "
               f"{short} pulses under {args.min_pulse_ps:g} ps ({result['seconds']:.0f} s)")
         for line in faults[:8]:
             print(f"  annotation incomplete: {line}")
+        for line in wrong_periods[:5]:
+            print(f"  period: {line}")
         for line in result["failures"][:5]:
             print(f"  {line}")
         if result["accesses"]:
@@ -342,6 +378,11 @@ def judge_corner(args, corner, results, limit):
             print(f"  {mux} {where:<14}  no result")
             continue
         print(f"  {mux} {where:<14}  {high * 1000:9.1f}  {low * 1000:9.1f}  {gap * 1000:9.1f}")
+    for clock in grade.CORE_CLOCKS:
+        if clock in measured:
+            print(f"{name}: {clock} measured at the mux outputs from {min(measured[clock]):.1f} to "
+                  f"{max(measured[clock]):.1f} ps over {len(measured[clock])} readings "
+                  f"(in use {args.periods_used[clock]:g} ps)")
     return failed, narrowest
 
 
@@ -359,9 +400,28 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--cpus", help="CPUs that the simulations may use, as 0-3")
     parser.add_argument("--min-pulse-ps", type=float, default=450.0)
+    parser.add_argument("--goal-ps", type=float, help="the project's own goal for the narrowest pulse, reported only")
+    parser.add_argument("--goal-corner", default="slow", help="the corner that the goal applies to")
+    parser.add_argument("--clocks-sdc", default=str(grade.TABLE.parent / "tic_top" / "clocks.sdc"),
+                        help="the top's clock constraints, compared with the periods before any run")
     parser.add_argument("--out", default="build/checks/mode_switch")
+    grade.add_arguments(parser)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
+
+    # PERIODS
+    try:
+        args.periods_used = grade.used_periods(args)
+    except (OSError, ValueError) as error:
+        print(f"FAIL mode_switch: no periods for grade {args.grade} ({error})")
+        return 2
+    try:
+        grade.require_match("mode_switch", args.periods_used, args.clocks_sdc, args.grade_table, args.grade)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        return 1
+    print(f"grade {args.grade}: clk_a {args.periods_used['clk_a']:g} ps and clk_b {args.periods_used['clk_b']:g} ps, "
+          f"equal to {args.clocks_sdc}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -417,22 +477,36 @@ def main():
     limit = args.min_pulse_ps / 1000.0
     failed = []
     worst = None
+    bars = []
     for corner in (corners or [None]):
         mine = [r for (c, _), r in zip(jobs, results) if c is corner]
         corner_failed, narrowest = judge_corner(args, corner, mine, limit)
         name = corner["name"] if corner else ""
         failed += [f"{name} {n}".strip() for n in corner_failed]
-        for high, low, _ in narrowest:
-            if high is not None:
-                worst = min(high, low) if worst is None else min(worst, high, low)
+        pulses = [(width, mux, phase) for mux, (high, low, _) in enumerate(narrowest) if high is not None
+                  for width, phase in ((high, "high"), (low, "low"))]
+        if not pulses:
+            continue
+        width, mux, phase = min(pulses)
+        worst = width if worst is None else min(worst, width)
+        where = f"{'top' if mux == 0 else f'u_lane{mux - 1}'} {phase}"
+        label = name or "zero delay"
+        bars.append(f"{'PASS' if width >= limit else 'FAIL'} {label}: narrowest pulse {width * 1000:.1f} ps "
+                    f"({where}), the specification's limit {args.min_pulse_ps:g} ps")
+        if args.goal_ps is not None and name == args.goal_corner:
+            bars.append(f"GOAL {'PASS' if width * 1000 >= args.goal_ps else 'MISS'} {label}: narrowest pulse "
+                        f"{width * 1000:.1f} ps, the project's goal {args.goal_ps:g} ps at grade {args.grade}")
+    print()
+    for line in bars:
+        print(line)
     wall = time.monotonic() - started
     count = f"{len(corners)} corners x {len(selected)} runs" if corners else f"{len(selected)} runs"
     if failed:
         print(f"FAIL mode_switch: {len(failed)} of {len(results)} runs failed (runs {', '.join(failed)}), "
               f"{wall:.0f} s")
         return 1
-    print(f"PASS mode_switch: {count}, every pulse at the nine mux outputs at least {worst * 1000:.1f} ps "
-          f"(limit {args.min_pulse_ps:g} ps), {wall:.0f} s")
+    print(f"PASS mode_switch: {count} at grade {args.grade}, every pulse at the nine mux outputs at least "
+          f"{worst * 1000:.1f} ps (limit {args.min_pulse_ps:g} ps), {wall:.0f} s")
     return 0
 
 

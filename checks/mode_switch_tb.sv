@@ -2,6 +2,8 @@
 
 // Clock mode switches of tic_top under traffic, with every mux output watched.
 module mode_switch_tb #(
+  parameter real PERIOD_A  = 1.0,    // clk_a period of the speed grade, ns
+  parameter real PERIOD_B  = 1.25,   // clk_b period of the speed grade, ns
   parameter real PHASE_B   = 0.3,    // clk_b start after clk_a, ns
   parameter real PHASE_CFG = 3.0,    // cfg_clk start, ns
   parameter int  SCENARIO  = 0,      // 0 switches A to B and back, 1 resets mid A to B, 2 resets mid B to A
@@ -11,9 +13,7 @@ module mode_switch_tb #(
 
   localparam int  MUXES     = 9;
   localparam real MIN_PULSE = 0.450;
-  localparam real MIN_GAP   = 0.8;    // a low longer than either clock's low phase
-  localparam real PERIOD_A  = 1.0;
-  localparam real PERIOD_B  = 1.25;
+  localparam real MIN_GAP   = 0.64 * PERIOD_B;    // a low longer than either clock's low phase
 
   // DUT PORTS
   logic         clk_a = 1'b0;
@@ -152,10 +152,13 @@ module mode_switch_tb #(
   end
 
   // Each mux must end on the mode's clock, or a mux that never switched would pass.
-  task automatic expect_clock(input real period, input string what);
+  task automatic expect_clock(input bit on_b, input string what);
+    real period;
+    period = on_b ? PERIOD_B : PERIOD_A;
     #(20.0 * PERIOD_B);
     $display("SWITCH note at %0.3f ns: %s, mux 0 runs at %0.3f ns", $realtime, what, last_period[0]);
     for (int m = 0; m < MUXES; m++) begin
+      $display("CLOCK %s mux %0d period %0.5f", on_b ? "clk_b" : "clk_a", m, last_period[m]);
       if ($realtime - last_rise[m] > 2.0 * period || last_period[m] < period - 0.01 ||
           last_period[m] > period + 0.01) begin
         fail($sformatf("%s: mux %0d runs at %0.3f ns, last rise %0.3f ns ago, expected %0.3f ns",
@@ -263,7 +266,7 @@ module mode_switch_tb #(
     rst_n = 1'b1;
     wait fork;
     bring_up();
-    expect_clock(PERIOD_A, "after the reset");
+    expect_clock(1'b0, "after the reset");
   endtask
 
   task automatic switch_to(input bit to_b);
@@ -272,7 +275,7 @@ module mode_switch_tb #(
     conv_b = to_b;
     reg_write(16'h0003, 32'h1);
     wait_state({3'd2, to_b}, 4, "after CONFIRM");
-    expect_clock(to_b ? PERIOD_B : PERIOD_A, to_b ? "mode B" : "mode A");
+    expect_clock(to_b, to_b ? "mode B" : "mode A");
   endtask
 
   // SEQUENCE
@@ -284,7 +287,7 @@ module mode_switch_tb #(
     #20.0;
     judge = 1'b1;
     bring_up();
-    expect_clock(PERIOD_A, "mode A after reset");
+    expect_clock(1'b0, "mode A after reset");
     case (SCENARIO)
       0: begin
         switch_to(1'b1);

@@ -2,8 +2,11 @@
 # Worst setup and hold path from scan_en to each SRAM's ce_in in shift, on
 # the top's final layout and the flow's parasitics, one timer session per
 # corner. The layout is read through no prerequisite, so that the check never
-# starts the layout flow.
-SCAN_EN_OUT ?= $(or $(CHECKS_OUT),build/checks)/scan_en
+# starts the layout flow. The shift constraints read the grade's periods, and
+# the check fails when the timer's clocks differ from them.
+CHECK_GRADE ?= fast
+SCAN_EN_PERIODS = $(shell $(or $(CHECKS_PYTHON),python3) checks/grade.py --periods $(CHECK_GRADE))
+SCAN_EN_OUT ?= $(or $(CHECKS_OUT),build/checks)/scan_en_$(CHECK_GRADE)
 SCAN_EN_SDC ?= $(TOP_SDC_DIR)/shift.sdc
 # The threshold voltages that the layout keeps to, from the top's settings
 SCAN_EN_FLAVOURS ?= $(shell sed -n 's/^set vt_flavors {\(.*\)}$$/\1/p' flow/tic_top/design.tcl)
@@ -13,6 +16,7 @@ SCAN_EN_JOBS ?= $(or $(CHECKS_THREADS),2)
 scan_en_timing = $(CHECKS_PYTHON) checks/scan_en_timing.py --def $(TOP_PNR)/6_final.def \
   --spef $(TOP_PNR)/6_final.spef --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --sdc $(1) \
   --lane-liberty '$(LANE_PNR)/tic_lane_{corner}.lib' --macro-liberty $(RAM_LIBS) --flavours $(SCAN_EN_FLAVOURS) \
+  --grade $(CHECK_GRADE) --periods $(SCAN_EN_PERIODS) --clocks-sdc $(dir $(SCAN_EN_SDC))clocks.sdc \
   --corners slow fast --timer 'openroad -no_init -exit -threads 1' --jobs $(SCAN_EN_JOBS) --out $(2)
 
 .PHONY: check-scan-en check-scan-en-leaves

@@ -6,12 +6,14 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import grade
+
 HERE = Path(__file__).resolve().parent
 SRAMS = ["u_cap.u_cap0.u_ram", "u_cap.u_cap1.u_ram", "u_cap.u_cap2.u_ram", "u_cap.u_cap3.u_ram",
          "u_cal.u_coef_a.u_ram", "u_cal.u_coef_b.u_ram"]
 SECTIONS = ["read", "parasitics", "constraints", "sinks", "paths", "end"]
 FIGURES = {"section", "se_free", "lane_free", "other_held", "count", "missing_endpoint",
-           "endpoint", "no_path", "path", "unannotated", "other_endpoint", "unconstrained_end"}
+           "endpoint", "no_path", "path", "unannotated", "other_endpoint", "unconstrained_end", "period"}
 COUNTS = {"se", "se_held", "se_one", "lane", "lane_held", "lane_one", "other_held"}
 DELAYS = {"max": "setup", "min": "hold"}
 CORNER_LETTER = {"slow": "SS", "fast": "FF"}
@@ -48,7 +50,8 @@ def run_session(args, corner, out_dir):
            "SCAN_EN_LIBERTY_COPIES": str(out_dir / "liberty" / corner),
            "SCAN_EN_PORT": args.port, "SCAN_EN_LANE_PIN": args.lane_pin,
            "SCAN_EN_ENDPOINTS": " ".join(f"{sram}/{args.pin}" for sram in args.srams),
-           "SCAN_EN_FIGURES": str(figures), "SCAN_EN_PATHS": str(out_dir / f"{corner}.paths")}
+           "SCAN_EN_FIGURES": str(figures), "SCAN_EN_PATHS": str(out_dir / f"{corner}.paths"),
+           "GRADE": args.grade}
     command = args.timer.split() + [str(HERE / "scan_en_timing.tcl")]
     try:
         with open(log, "w") as handle:
@@ -76,6 +79,7 @@ class Corner:
         self.counts = {}
         self.paths = {}
         self.states = {}
+        self.periods = {}
 
 
 def parse(name, code, lines, srams, pin, log="the log"):
@@ -142,6 +146,16 @@ def parse(name, code, lines, srams, pin, log="the log"):
         corner.paths[(endpoints[endpoint], delay)] = {"slack": slack, "arrival": arrival, "required": required,
                                                       "clock": fields[5], "cells": cells}
 
+    for text in corner.values.get("period", []):
+        fields = text.split()
+        if len(fields) != 2 or fields[0] not in grade.CORE_CLOCKS or fields[0] in corner.periods:
+            corner.broken.append(f"period line '{text}'")
+            continue
+        try:
+            corner.periods[fields[0]] = None if fields[1] == "none" else float(fields[1])
+        except ValueError:
+            corner.broken.append(f"no number in the period line '{text}'")
+
     for text in corner.values.get("unannotated", []):
         corner.faults.append(f"no parasitics on the path: {text}")
     for text in corner.values.get("se_free", []) + corner.values.get("lane_free", []):
@@ -155,10 +169,18 @@ def parse(name, code, lines, srams, pin, log="the log"):
     return corner
 
 
-def judge(corner, srams, clock):
-    """Adds a fault for every SRAM whose setup or hold path is missing, on another clock or negative."""
+def judge(corner, srams, clock, periods=None):
+    """Adds a fault for every SRAM whose setup or hold path is missing, on another clock or negative.
+
+    A session timed at other periods than those given cannot be judged, so
+    that the leaf copy's expected failure never passes on one.
+    """
     if corner.broken:
         return
+    if periods:
+        corner.broken += grade.created_faults(periods, corner.periods)
+        if corner.broken:
+            return
     for sram in srams:
         if corner.states.get(sram) == "missing":
             continue
@@ -227,27 +249,47 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", default="build/checks/scan_en")
+    parser.add_argument("--clocks-sdc", default=str(grade.TABLE.parent / "tic_top" / "clocks.sdc"),
+                        help="the top's clock constraints, compared with the periods before timing")
+    grade.add_arguments(parser)
     args = parser.parse_args()
 
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
     (out_dir / "report.txt").unlink(missing_ok=True)
-    inputs = [args.def_file, args.spef, args.sdc] + args.lef
+    inputs = [args.def_file, args.spef, args.sdc, args.clocks_sdc, args.grade_table] + args.lef
     inputs += sorted({str(p) for c in args.corners for p in corner_liberty(args, c)})
     missing = [p for p in inputs if not Path(p).is_file()]
     if missing:
         print(f"FAIL scan_en_timing: missing inputs: {', '.join(missing)}")
         return 2
 
+    # PERIODS
+    # A check run at other periods than the constraints' cannot be judged.
+    try:
+        used = grade.used_periods(args)
+    except ValueError as error:
+        print(f"FAIL scan_en_timing: no periods for grade {args.grade} ({error})")
+        return 2
+    try:
+        grade.require_match("scan_en_timing", used, args.clocks_sdc, args.grade_table, args.grade)
+    except ValueError as error:
+        print(f"FAIL {error}")
+        (out_dir / "report.txt").write_text(f"FAIL {error}\n")
+        return 2
+
     print(f"scan_en_timing: {args.port} to {args.pin} of {len(args.srams)} SRAMs in {args.sdc}, "
           f"on {args.def_file} with {args.spef}")
+    print(f"grade {args.grade}: clk_a {used['clk_a']:g} ps and clk_b {used['clk_b']:g} ps, equal to "
+          f"{args.clocks_sdc}" + ("" if args.periods else ", and the timer's clocks are not compared, "
+                                                         "since no periods were given"))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         runs = list(pool.map(lambda c: (c, *run_session(args, c, out_dir)), args.corners))
 
     corners = []
     for name, code, lines, log in runs:
         corner = parse(name, code, lines, args.srams, args.pin, log)
-        judge(corner, args.srams, args.clock)
+        judge(corner, args.srams, args.clock, used if args.periods else None)
         corners.append(corner)
 
     report = []

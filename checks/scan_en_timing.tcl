@@ -54,6 +54,10 @@ set ::env(SIGNOFF_MODE) shift
 set ::env(SIGNOFF_CORNER) $::env(SCAN_EN_CORNER)
 read_sdc $::env(SCAN_EN_SDC)
 set_propagated_clock [all_clocks]
+foreach name {clk_a clk_b} {
+  set clock [get_clocks -quiet $name]
+  figure period "$name [expr {$clock eq "" ? "none" : [format %.3f [expr {[get_property $clock period] * [sta::time_ui_sta 1.0] / 1e-12}]]}]"
+}
 figure section constraints
 
 # SHIFT SINKS

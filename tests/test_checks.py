@@ -444,6 +444,28 @@ def test_flat_timing_fails_on_missing_inputs(tmp_path):
     assert "FAIL flat_timing: missing inputs" in out
 
 
+# The case constraints create clk_a at 1000 ps and clk_b at 1250 ps, so a
+# run told the fast grade's periods must fail on the clocks that the timer
+# created, and a run whose periods differ from the top's clock constraints
+# must fail before any timer starts.
+def test_flat_timing_fails_on_periods_other_than_the_constraints(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--modes", "func_a", "--corners", "slow",
+                            "--grade", "fast", "--periods", "952", "1190")
+    assert code == 1, out
+    assert "FAIL flat_timing func_a/slow periods: the constraints create clk_a at 1000 ps, the check uses 952 ps; " \
+           "the constraints create clk_b at 1250 ps, the check uses 1190 ps" in out
+    assert "FAIL flat_timing: 1 items failed at grade fast: func_a/slow periods" in out
+
+
+def test_flat_timing_fails_on_periods_other_than_the_grade(tmp_path):
+    code, out = flat_timing(tmp_path, "--clock-tree", "--grade", "fast", "--periods", "1000", "1250",
+                            "--clocks-sdc", ROOT / "constraints" / "tic_top" / "clocks.sdc")
+    assert code == 1, out
+    assert "FAIL flat_timing: the periods used differ from the constraints at grade fast: " \
+           "clk_a 1000 ps against the SDC's 952 ps; clk_b 1250 ps against the SDC's 1190 ps" in out
+    assert "flat timing of" not in out
+
+
 # Spare groups in the top and in each lane, each a scan flop whose clock is
 # tied low.
 def spare_timing(tmp_path, *lists):
@@ -601,6 +623,31 @@ def test_duty_cycle_fails_without_parasitics(tmp_path):
     assert "none.spef" in out
 
 
+def test_duty_cycle_fails_on_periods_other_than_the_grade(tmp_path):
+    code, out = duty_cycle(tmp_path, "--corners", "slow", "--grade", "fast", "--periods", "1000", "1250")
+    assert code == 1, out
+    assert "FAIL duty_cycle: the periods used differ from the constraints at grade fast: " \
+           "clk_a 1000 ps against the SDC's 952 ps; clk_b 1250 ps against the SDC's 1190 ps" in out
+    assert "narrowest phase" not in out
+
+
+# The last create_clock puts its options in another order, which the reading
+# of the file before the timer starts does not take, so only the timer's
+# clock shows the difference.
+def test_duty_cycle_fails_on_period_that_the_timer_creates(tmp_path):
+    sdc = tmp_path / "duty_cycle.sdc"
+    sdc.write_text(f"source {ROOT / 'constraints' / 'grade.sdc'}\n"
+                   "create_clock -name clk_a -period $clk_a_period [get_ports clk_a]\n"
+                   "create_clock -name clk_b -period $clk_b_period [get_ports clk_b]\n"
+                   "create_clock -period 1000 -name clk_a [get_ports clk_a]\n"
+                   "set_propagated_clock [all_clocks]\n"
+                   "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_a clk_b}]\n")
+    code, out = duty_cycle(tmp_path, "--corners", "slow", "--grade", "fast", "--sdc", sdc)
+    assert code == 1, out
+    assert "FAIL duty_cycle slow: the constraints create clk_a at 1000 ps, the check uses 952 ps" in out
+    assert "create clk_b" not in out
+
+
 # SCAN SHIFT
 
 def simulator():
@@ -692,6 +739,15 @@ def test_mode_switch_fails_on_plain_mux(tmp_path):
     assert code == 1, out
     assert "pulses under 450 ps" in out
     assert "FAIL mode_switch" in out
+
+
+def test_mode_switch_fails_on_periods_other_than_the_grade(tmp_path):
+    code, out = run("mode_switch.py", "--rtl", *top_rtl(), "--simulator", "", "--grade", "fast",
+                    "--periods", "1000", "1250", "--out", tmp_path / "mode_switch")
+    assert code == 1, out
+    assert "FAIL mode_switch: the periods used differ from the constraints at grade fast: " \
+           "clk_a 1000 ps against the SDC's 952 ps; clk_b 1250 ps against the SDC's 1190 ps" in out
+    assert "simulator:" not in out
 
 
 # MODE SWITCH, TIMED
@@ -946,7 +1002,7 @@ def manifest(tmp_path, *extra):
     result = subprocess.run([sys.executable, str(script), "--root", str(tmp_path / "handoff"),
                              "--out", str(tmp_path / "handoff" / "MANIFEST.txt"), "--repo", str(ROOT),
                              "--file", "lane/lane.v", str(log), "--file", "lane/lane.lef", str(log),
-                             "--signoff", "lane", str(tmp_path / "no_signoff"), *extra],
+                             "--signoff", "lane", "lane", str(tmp_path / "no_signoff"), *extra],
                             capture_output=True, text=True, cwd=ROOT, timeout=60)
     return result.returncode, result.stdout + result.stderr
 

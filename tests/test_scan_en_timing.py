@@ -131,3 +131,64 @@ def test_check_fails_on_missing_input(tmp_path):
     code, out = run_check(tmp_path, figures(), missing="top.spef")
     assert code == 2, out
     assert "missing inputs" in out and "top.spef" in out
+
+
+# PERIODS
+# The stand-in timer reports the standard grade's clocks, which a run at the
+# fast grade's periods must not judge. A run whose periods differ from the
+# top's clock constraints stops before the timer starts.
+
+PERIODS = ["FIGURE period clk_a 1000.000", "FIGURE period clk_b 1250.000"]
+
+
+def graded_check(tmp_path, lines, *extra):
+    case = tmp_path / "case.figures"
+    case.write_text("\n".join(lines) + "\n")
+    started = tmp_path / "timer_started"
+    timer = tmp_path / "timer.py"
+    timer.write_text("import os, pathlib, shutil\n"
+                     f"pathlib.Path({str(started)!r}).touch()\n"
+                     f"shutil.copy({str(case)!r}, os.environ['SCAN_EN_FIGURES'])\n")
+    kit = tmp_path / "flow"
+    nldm = kit / "platforms" / "asap7" / "lib" / "NLDM"
+    nldm.mkdir(parents=True)
+    for corner in ("slow", "fast"):
+        for path in scan_en_timing.kit_liberty(corner, ["R", "L"]):
+            (nldm / path.name).write_text("")
+    for name in ("top.def", "top.spef", "tech.lef", "shift.sdc", "lane_slow.lib", "lane_fast.lib"):
+        (tmp_path / name).write_text("")
+    command = [sys.executable, ROOT / "checks" / "scan_en_timing.py", "--def", tmp_path / "top.def",
+               "--spef", tmp_path / "top.spef", "--lef", tmp_path / "tech.lef", "--sdc", tmp_path / "shift.sdc",
+               "--lane-liberty", tmp_path / "lane_{corner}.lib", "--timer", f"{sys.executable} {timer}",
+               "--out", tmp_path / "out", *extra]
+    result = subprocess.run([str(item) for item in command], capture_output=True, text=True, timeout=120,
+                            env={**os.environ, "FLOW_HOME": str(kit)})
+    return result.returncode, result.stdout + result.stderr, started.exists()
+
+
+def test_check_passes_on_the_grade_periods(tmp_path):
+    code, out, _ = graded_check(tmp_path, figures() + PERIODS, "--grade", "standard", "--periods", "1000", "1250")
+    assert code == 0, out
+    assert "grade standard: clk_a 1000 ps and clk_b 1250 ps, equal to" in out
+
+
+def test_check_cannot_judge_session_at_other_periods(tmp_path):
+    code, out, _ = graded_check(tmp_path, figures() + PERIODS, "--grade", "fast", "--periods", "952", "1190")
+    assert code == 2, out
+    assert "FAIL scan_en_timing slow: the constraints create clk_a at 1000 ps, the check uses 952 ps" in out
+    assert "FAIL scan_en_timing slow: the constraints create clk_b at 1250 ps, the check uses 1190 ps" in out
+    assert "could not be judged" in out
+
+
+def test_check_cannot_judge_session_without_periods(tmp_path):
+    code, out, _ = graded_check(tmp_path, figures(), "--grade", "standard", "--periods", "1000", "1250")
+    assert code == 2, out
+    assert "FAIL scan_en_timing slow: the constraints create no clk_a" in out
+
+
+def test_check_stops_on_periods_other_than_the_grade(tmp_path):
+    code, out, started = graded_check(tmp_path, figures() + PERIODS, "--grade", "fast", "--periods", "1000", "1250")
+    assert code == 2, out
+    assert "FAIL scan_en_timing: the periods used differ from the constraints at grade fast: " \
+           "clk_a 1000 ps against the SDC's 952 ps; clk_b 1250 ps against the SDC's 1190 ps" in out
+    assert not started
