@@ -141,17 +141,21 @@ proc set_cell_limits {} {
 }
 
 # SETUP REPAIR
-# SLVT cells are free for setup repair alone, since they leak several times
-# more than LVT. The first pass only swaps threshold voltages, which keeps
-# every footprint, so that upsizing and buffering take what is left.
+# Time is taken first from threshold-voltage swaps to LVT, which keep every
+# footprint, then from the usual sizing and buffering. SLVT, which leaks
+# several times more than LVT, is freed only for a last pass of swaps when
+# setup still misses.
 set slvt_cells *_ASAP7_75t_SL
 proc repair_setup {} {
   global setup_margin slvt_cells
-  set freed [get_lib_cells $slvt_cells]
-  unset_dont_use $freed
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
   repair_timing -setup -setup_margin $setup_margin {*}[tool_options {repair_timing -setup}]
-  set_dont_use $freed
+  if {[worst_slack -max] < 0} {
+    set freed [get_lib_cells $slvt_cells]
+    unset_dont_use $freed
+    repair_timing -setup -setup_margin 0 -sequence vt_swap
+    set_dont_use $freed
+  }
 }
 
 # HOLD REPAIR

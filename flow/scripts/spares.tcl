@@ -102,9 +102,13 @@ foreach first $blocks {
 puts "spares: [llength $channels] wire channels"
 
 proc wire_channel {box} {
+  span_channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc span_channel {left bottom right top} {
   foreach channel $::channels {
     lassign $channel x0 y0 x1 y1 name
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
       return $name
     }
   }
@@ -188,11 +192,16 @@ proc local_density {point} {
 # Of the registers nearest to a centre, the anchor is the one in the least
 # dense bins, and the nearest of those where several are equal.
 proc open_anchor {points centre} {
-  global anchor_candidates
+  global anchor_candidates group_width
   lassign $centre centre_x centre_y
   set ranked {}
   foreach point $points {
     lassign $point x y
+    # A group starts as one line of cells centred on its anchor, and that
+    # line must stay out of the wire channels too.
+    if {[span_channel [expr {$x - $group_width}] $y [expr {$x + $group_width}] [expr {$y + 1}]] ne ""} {
+      continue
+    }
     lappend ranked [list $point [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]]
   }
   set nearest [lrange [lsort -real -index 1 $ranked] 0 [expr {$anchor_candidates - 1}]]
@@ -249,6 +258,10 @@ proc spread_anchors {points count} {
 set shares {}
 foreach group $groups {
   dict lappend shares [list [dict get $group region] [dict get $group box]] [dict get $group name]
+}
+set group_width 0
+dict for {role master_name} $recipe {
+  incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
 }
 set anchors {}
 dict for {share names} $shares {
@@ -339,7 +352,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The wire channels are blocked while the spares are legalized, so that none
+# is pushed into one from a full row beside it.
+set channel_blockages {}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  lappend channel_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+}
 detailed_placement
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
