@@ -516,3 +516,118 @@ the rows below.
        group, counted among the 14 used.
      - ``equiv`` of ``tic_top_eco2``; the bench's ``regs`` and ``cal_hold``
        runs read ``ID`` (sign-off 09).
+
+Rows G1 to G7 come from the review of the fast speed grade for release 1.5,
+which signs off one layout at the standard grade and at the fast grade
+(``clk_a`` 952 ps, ``clk_b`` 1,190 ps). The review had the requirements and
+the whole plan with its section on release 1.5, read release 1.4's
+constraints, checks, configurations and run records and the kit's Liberty
+tables of the join cells where they settle a point, and worked by reading.
+It found one serious and six minor faults. It found sound the port delays
+kept in ps, the lane's timing views independent of the period, skew,
+insertion and IR drop within their limits with room for the fast grade's
+power, the 300 ps bound inside the mux under a 476 ps phase, and the 100 ns
+reset covering two switches. Sign-off 10 is the release build that covers
+the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - G1
+     - The fast grade's sign-off fails its power check, and the fast top
+       may count the lanes at the standard grade's power
+     - serious
+     - The sign-off command runs every bench run, the power workload
+       included, at the period of the design description's first clock.
+       With one description for both grades the workload runs at 1,000 ps
+       while ``func_a`` is signed off at 952 ps, so the power check fails at
+       both fast levels and the IR drop is taken at about 5% too little
+       power. The top takes each lane's power from the newest lane report
+       on the same GDS, which may be the standard grade's.
+     - Each grade has its own design descriptions with its periods, the
+       fast ones generated from the standard ones. The fast top's
+       ``tic_lane`` macro names the fast lane's sign-off report.
+     - SIGNOFF PASS of ``tic_lane_1050`` and ``tic_top_1050`` in sign-off
+       10, with the power and levels checks; the fast top's lane power
+       figure in the run record.
+   * - G2
+     - Periods worked out from the frequencies fail the locked limits
+     - minor
+     - 1/1,050 MHz is 952.381 ps, over the 0.952 ns limit, and 1/840 MHz is
+       1,190.476 ps, over 1.190 ns, so the period check fails in every mode
+       at both fast levels.
+     - The grade is given by its periods, 952 and 1,190 ps, in one table
+       that every SDC reads, and the budgets use the 476.0 ps half period.
+     - ``sdc`` check of ``tic_lane_1050`` and ``tic_top_1050`` (sign-off
+       10).
+   * - G3
+     - Bounds written as one ``clk_a`` cycle stay at 1,000 ps
+     - minor
+     - The select into side B of each mux, the mux status into the
+       sequencer, the resets and the register port's held words were
+       bounded by 1,000 ps with reasons that say one cycle. At 952 ps that
+       is 1.05 cycles, and the specification's 2.25 ns spread of the nine
+       muxes' switch no longer holds. Nothing fails on the numbers, but the
+       reasons are untrue.
+     - Every such bound is the grade's ``clk_a`` period. The reasons and
+       the spread (2.25 ns at the standard grade, 2.142 ns at the fast
+       grade) are restated for both grades.
+     - ``exceptions`` and ``constrained`` checks of all four configurations
+       (sign-off 10); the specification's sections Clocks and Bounds of one
+       clk_a cycle.
+   * - G4
+     - The join's saving was taken at the wrong load
+     - minor
+     - The LVT join's figure came from a heavier load and a sharper slew
+       than the join sees in place. In place (2.5 to 2.7 fF, 10 to 20 ps of
+       input slew, SS) its fall is slower than its rise by 19 to 20 ps
+       (RVT), 13.3 to 13.6 ps (LVT) and 10.4 to 11.3 ps (SLVT), which
+       leaves the LVT join little room under the fast grade's 460 ps goal.
+       The RTL instantiates the RVT join and the flow holds it.
+     - The in-place figures are used. The swap of the held join to another
+       threshold voltage, LVT first and SLVT as the fallback, is a named
+       step of the layout flow, stated in the specification's Clocks
+       section.
+     - Timed mode-switch check at SS and FF at both grades; duty-cycle
+       report by stage at both grades (sign-off 10).
+   * - G5
+     - Upsizing would push the lane further past 52%
+     - minor
+     - The lane's outline is frozen, and its utilization after the tree and
+       repair already passes the 52% that it is planned at, so any net
+       upsizing for the fast grade raises it further.
+     - Time is found first by threshold-voltage swaps, which keep the
+       footprint, and by placement. Utilization is reported after repair as
+       well as after placement.
+     - Floorplan check; the utilization after placement and after repair in
+       the run record of sign-off 10.
+   * - G6
+     - The clock-dependent checks and the hand-off keep fixed periods
+     - minor
+     - The mode-switch bench fixed 1.0 and 1.25 ns, the duty-cycle
+       constraints 1,000 and 1,250 ps, and the constraints export wrote one
+       set, so a fast-grade mode-switch run would measure the standard
+       grade's phases.
+     - The checks take the grade's periods from the table that the SDCs
+       read, run at both grades, and fail when their periods differ from
+       the SDC's. The hand-off carries both grades' SDCs.
+     - Flat timing, the timed mode-switch check, the timing of ``scan_en``
+       and the duty-cycle report at both grades (sign-off 10); their tests
+       that fail on periods that differ from the SDC's; the hand-off
+       manifest.
+   * - G7
+     - The lock must follow the plan
+     - minor
+     - The locked RTL and bench were release 1.3's (``ID`` 0x71C0_0001, no
+       ``cal_hold``), so with ECO 2 folded in the lock check fails.
+     - The lock holds release 1.4's RTL and bench and the fast grade's
+       limits, and ECO 2's configuration's limits leave it.
+     - ``lock`` check of ``tic_lane``, ``tic_top``, ``tic_lane_1050`` and
+       ``tic_top_1050`` (sign-off 10).

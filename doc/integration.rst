@@ -9,23 +9,76 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-The views describe release 1.4, which is release 1.3 with ECO 2 made in
-metal and vias on its top (see the section on release 1.4). Release 1.3's
-levels are built from the RTL, in which
-every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1, which release
-1.2 made on release 1.1's final top database), and both carry groups of spare
-cells for fixes in metal (see ECO resources). Each level keeps release 1.2's
-outline, pins and pin order, which its sign-off holds frozen (the lane's are
-release 1.1's).
+The views describe release 1.5. Both levels are built from the RTL, in
+which every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1) and
+``CTRL.cal_hold`` holds calibration rounds out of a capture (ECO 2), and
+both carry groups of spare cells for fixes in metal (see ECO resources).
+One layout serves both speed grades of the converter (see Speed grades).
+Each level keeps the outline, pins and pin order of release 1.4, which are
+those of release 1.2 (the lane's of release 1.1) and which its sign-off
+holds frozen.
 
-Unless another run is named, every figure here comes from sign-off 08, the
+Release 1.5's own figures come from sign-off 10, its release build, and are
+marked "to be filled from sign-off 10" until that run gives them. Every
+other figure here is named with its run. Most come from sign-off 08, the
 release build of release 1.3 (``make signoff`` on a clean checkout, with the
 commits named in the README), or from the project's own checks on that same
 build. Sign-off 09, the release build of release 1.4, gave the same figures
-for every view but these: the top's worst setup slack in ``func_a`` is
-+36.6 ps (capture SRAM 3's read port to the read data register, through
-ECO 2's gates), and the top's netlist, GDS, parasitics, timing views and
-constraints are the ECO's.
+for every view but the top's worst setup slack in ``func_a``, +36.6 ps
+(capture SRAM 3's read port to the read data register, through ECO 2's
+gates). Those builds have release 1.5's outline and pins but not its
+layout, and were timed at the standard grade only, so their figures for
+timing, skew, pulse widths, IR drop and power are a guide until sign-off 10
+replaces them.
+
+Speed grades
+------------
+
+The converter family has two speed grades, and every copy of the block
+works with a converter of either grade. The block's layout is the same at
+both, and only the core clock periods differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_a``
+     - ``clk_b``
+     - samples in mode A and mode B
+     - constraints
+   * - standard
+     - 1,000 ps (1,000 MHz)
+     - 1,250 ps (800 MHz)
+     - 8.0 and 6.4 GS/s
+     - ``<level>_standard_<mode>.sdc``
+   * - fast
+     - 952 ps (1,050.4 MHz)
+     - 1,190 ps (840.3 MHz)
+     - 8.4 and 6.72 GS/s
+     - ``<level>_fast_<mode>.sdc``
+
+The fast grade's periods are 952 and 1,190 ps as written, which is how the
+block is signed off, and not 1/1,050 MHz and 1/840 MHz. ``cfg_clk`` (50 MHz),
+``scan_clk`` (100 MHz), the port budgets, which are in ps, and the clock
+uncertainties are the same at both grades.
+
+Against release 1.4, an integrator sees this change:
+
+* Nothing at the pins. The outline, pins, pin order, signal layers and
+  supply pins are release 1.4's.
+* Nothing in latency. A word leaves 14 cycles after it enters, in both
+  modes, at both grades and after every reset, so the down-converter's NCO
+  phase and sync settings serve both grades.
+* Nothing in the registers. The map is release 1.4's, and ``ID`` reads
+  0x71C0_0002.
+* The same layout files serve both grades: GDS, abstract, netlist,
+  parasitics and timing views.
+* The constraints come as one set for each grade, three modes for each
+  level (see Views).
+* The layout may hold SLVT cells, up to 25% of each level's cells, and the
+  join of each core clock mux is an LVT cell. Power is given at each
+  grade's period (see Threshold voltages and power).
+* In test mode the ``cal_hold`` register is on a scan chain (see Test).
 
 Outline and pins
 ----------------
@@ -211,7 +264,8 @@ worst points of the top are at coefficient store B (``u_cal.u_coef_b.u_ram``)
 for VDD and at store A (``u_cal.u_coef_a.u_ram``) for VSS. The drop in the
 chip's own grid up to the M9 straps is not in these analyses. No file of the
 project gives the chip a share of the 3%, so the chip's grid needs a budget
-of its own. Dynamic drop was not analysed.
+of its own. Dynamic drop was not analysed. Release 1.5's drops, taken at
+the fast grade's power, are to be filled from sign-off 10.
 
 Clocks
 ------
@@ -220,22 +274,27 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
+     - standard grade
+     - fast grade
      - source
      - use
    * - ``clk_a``
      - 1,000 MHz
+     - 1,050.4 MHz
      - converter clock divider
      - core clock in mode A
    * - ``clk_b``
      - 800 MHz
+     - 840.3 MHz
      - second divider output, asynchronous to ``clk_a``
      - core clock in mode B
    * - ``cfg_clk``
      - 50 MHz
+     - 50 MHz
      - control processor, asynchronous to all
      - register port
    * - ``scan_clk``
+     - 100 MHz
      - 100 MHz
      - tester
      - every clock with ``test_mode`` high
@@ -244,9 +303,13 @@ Nine glitch-free muxes, one in the top and one in each lane, choose between
 ``clk_a`` and ``clk_b``. Their own flops run on both clocks in every mode, so
 both must run whenever ``rst_n`` is high. A mux cannot finish a switch to a
 stopped clock. Each mux keeps the cells of its RTL (``ICGx1_ASAP7_75t_R``
-gates and an ``OR3x1_ASAP7_75t_R`` join), and the feeds from the ``clk_a``
-and ``clk_b`` ports to the nine muxes are built from inverters only. In
-the project's flat timing check of the sign-off 08 build at the slow corner
+gates and an ``OR3x1_ASAP7_75t_R`` join), except that the layout swaps the
+join of each core clock mux to the LVT cell of the same function and
+footprint (``OR3x1_ASAP7_75t_L``), which narrows the clock's phases less at
+the fast grade. The feeds from the ``clk_a`` and ``clk_b`` ports to the nine
+muxes are built from inverters only. Release 1.5's insertion delay and skew
+at both grades are to be filled from sign-off 10. In the project's flat
+timing check of the sign-off 08 build at the slow corner
 (late arrivals, with the 5% derate), the clock reaches the flops of the top
 and the lanes 407.4 to 459.1 ps after its port in mode A and 409.9 to
 455.6 ps in mode B. The earliest are registers of a lane's correction
@@ -265,7 +328,9 @@ Resets
   100 ns, which covers two mux switches, the synchronizers and the register
   port's view of the reset. The release needs no timing relation to any
   clock, since every level synchronizes it on its own clock. Inside the
-  block the raw reset reaches the nine core synchronizers within 1 ns.
+  block the raw reset reaches the nine core synchronizers within one
+  ``clk_a`` cycle (1,000 ps at the standard grade, 952 ps at the fast
+  grade).
 * A core reset returns every mux to ``clk_a`` and the sequencer to mode A.
   The interface note gives what each reset clears, and the rules for a
   reset in test mode.
@@ -296,19 +361,23 @@ mode B rate. ``STATE.seq`` (bits 3 to 1) reads 1 in ``HOLD`` and 2 in
 ``RUN``.
 
 Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
+No mux output may carry a pulse under 450 ps, at the slow and the fast
+corner, in both directions, at both grades. The project's own goal at the
+slow corner is 470 ps at the standard grade and 460 ps at the fast grade.
 The timed mode-switch check on the routed netlists of sign-off 08, with SDF,
 found no pulse under 450 ps at any mux output in 14 scenarios at each
 corner. The narrowest pulse is 480.2 ps at the slow corner (a low phase at
-the muxes of lanes 2 and 3) and 492.6 ps at the fast corner.
+the muxes of lanes 2 and 3) and 492.6 ps at the fast corner. Release 1.5's
+narrowest pulses at both grades are to be filled from sign-off 10.
 
 Latency
 -------
 
 A word sampled with ``adc_valid`` high at rising edge ``n`` of the core clock
-is sampled by the down-converter at edge ``n + 14``, in both modes and after
-every reset, since the pipeline never stalls. The bound is 17 cycles. Every
-copy of ``tic_top`` runs the same netlist, so the four converters see the
-same latency. The testbench measures 14 cycles in its streaming runs of
+is sampled by the down-converter at edge ``n + 14``, in both modes, at both
+grades and after every reset, since the pipeline never stalls. The bound is
+17 cycles. Every copy of ``tic_top`` runs the same netlist, so the four
+converters see the same latency. The testbench measures 14 cycles in its streaming runs of
 both modes, on the RTL and on the synthesized and routed netlists, and the
 project's latency check measures 14 cycles on the synthesized netlists.
 
@@ -316,9 +385,10 @@ Constraints
 -----------
 
 The constraints of each level are kept by mode in ``constraints/`` and
-delivered as one self-contained file a mode (see Views). Every mode defines
-``clk_a`` (1,000 ps), ``clk_b`` (1,250 ps) and ``scan_clk`` (10,000 ps), and
-the top also ``cfg_clk`` (20,000 ps), because the mux flops run on the
+delivered as one self-contained file a mode for each grade (see Views).
+Every mode defines ``clk_a`` and ``clk_b`` at the grade's periods (1,000 and
+1,250 ps at the standard grade, 952 and 1,190 ps at the fast grade) and
+``scan_clk`` (10,000 ps), and the top also ``cfg_clk`` (20,000 ps), because the mux flops run on the
 converter clocks and the port's clock select on ``cfg_clk`` whatever the
 core clock is. Setup uncertainty is 30 ps in ``func_a`` and 38 ps in
 ``func_b`` and ``shift``, and hold uncertainty 8 ps. Cell and net delays are
@@ -411,6 +481,10 @@ lane, estimated at 490 ps and 430 ps.
 The exceptions are listed below. Each has its reason beside it in the
 constraint files, and in sign-off 08 the sign-off command found none of the
 60 in the top and the 30 in the lane without a reason or without a path.
+Release 1.5 adds the bounds between ``cfg_clk`` and the core clocks. A bound
+of one ``clk_a`` cycle is 1,000 ps at the standard grade and 952 ps at the
+fast grade. The specification's section "Bounds of one clk_a cycle" gives
+the reason for each at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -421,32 +495,41 @@ constraint files, and in sign-off 08 the sign-off command found none of the
      - reason
    * - ``rst_n``, ``cfg_rst_n`` to their synchronizers, and ``rst_n`` to the
        lanes' pins
-     - 1,000 ps, no hold
+     - one ``clk_a`` cycle, no hold
      - all
      - asynchronous resets, resolved by the synchronizers; the bound keeps
        the nine core synchronizers within a cycle of each other
    * - each mux side's flops to the other side's first flop
      - 300 ps, no hold
      - all
-     - the first flop is a synchronizer; 300 ps, under the shorter phase of
-       500 ps, lets it see a change at its next or second edge
+     - the first flop is a synchronizer; 300 ps, under the shorter phase
+       (500 ps at the standard grade, 476 ps at the fast grade), lets it see
+       a change at its next or second edge
    * - ``u_mode.clk_sel`` (top) or ``clk_sel`` (lane) to the first flop of
        the side that is not the mode's clock
-     - 1,000 ps, no hold
+     - one ``clk_a`` cycle, no hold
      - all (both sides in ``shift``)
      - the select crosses into a synchronizer; one ``clk_a`` cycle keeps the
        nine muxes within a cycle of each other
    * - top mux's ``b2`` to the sequencer's status synchronizer
-     - 1,000 ps, no hold
+     - one ``clk_a`` cycle, no hold
      - ``func_a``, ``shift``
      - status on ``clk_b`` read through a synchronizer
    * - register port: ``go`` and the held request words into the core, and
        ``done``, the held read data and the core's reset into the port side
-     - 1,000 ps, no hold
+     - one ``clk_a`` cycle, no hold
      - ``func_a``, ``func_b``
      - ``go`` and ``done`` cross through synchronizers, and the held words
        settle within one ``clk_a`` cycle, before the two synchronizer stages
        that follow each change
+   * - every other path between ``cfg_clk`` and ``clk_a`` or ``clk_b``, in
+       either direction
+     - one ``clk_a`` cycle, no hold
+     - ``func_a``, ``func_b``
+     - scan links between the port side's flops and the core's flops, which
+       carry nothing with ``scan_en`` at 0, between asynchronous clocks; at
+       the fast grade the timer would otherwise take the nearest edges of
+       the two clocks, 20 ps apart or less
    * - ``scan_in`` and ``scan_out`` ports
      - 5,000 ps, no hold
      - ``func_a``, ``func_b``
@@ -480,13 +563,16 @@ delivered file with the run that made it. ``<level>`` stands for
      - routed netlist without taps, fillers and decaps; ``tic_top.v``
        instantiates ``tic_lane`` and the SRAMs as cells
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - timing views, one corner a file
+     - timing views, one corner a file, for both grades; written at the fast
+       grade's periods, on which their arcs do not depend
    * - ``<level>_slow.spef``, ``<level>_typical.spef``,
        ``<level>_fast.spef``
      - parasitics of the final layout; the kit has one set of extraction
        rules, so the three files are copies of one extraction
-   * - ``<level>_func_a.sdc``, ``<level>_func_b.sdc``, ``<level>_shift.sdc``
-     - constraints of each mode, written by the timer from the project's
+   * - ``<level>_<grade>_func_a.sdc``, ``<level>_<grade>_func_b.sdc``,
+       ``<level>_<grade>_shift.sdc``
+     - constraints of each mode at each grade (``<grade>`` is ``standard``
+       or ``fast``), written by the timer from the project's
        constraints on the final layout at the slow corner, each port budget
        with the register that the extracted clock tree puts nearest the mean
        arrival as its reference pin; they source no other file, and ``make
@@ -496,7 +582,8 @@ delivered file with the run that made it. ``<level>`` stands for
      - the lane's pin order: edge, position, pin, direction, layer
    * - ``<level>_spares.csv``
      - the spare list: instance, cell, group, region, position (um) and
-       orientation of every spare cell as placed (see ECO resources)
+       orientation of every spare cell as placed, and the fix that uses it,
+       empty for every cell of release 1.5 (see ECO resources)
 
 The SRAM macros' own views are the kit's (``fakeram_256x128``,
 ``fakeram7_128x64``) and are not part of the hand-off.
@@ -520,8 +607,8 @@ What the views leave out
   on the SRAMs), and the views were written without a driving cell and with
   no output load.
 * The top's sign-off times the lanes through the lane's timing views, and
-  the project's flat timing check times the whole block flat (both on the
-  sign-off 08 build). The top's timing views are written by ``make
+  the project's flat timing check times the whole block flat, at both
+  grades from release 1.5. The top's timing views are written by ``make
   handoff`` from the same build, and no sign-off run has read them.
 * The kit's Liberty makes the clock arc of its clock gate depend on ``ENA``,
   so OpenSTA passes no clock through a gate whose enable is held at 1 (the
@@ -571,6 +658,87 @@ all) to what their Liberty states.
 Glitch power is left out, because the activity comes from a simulation
 without cell delays. Power in mode B and in test mode was not measured.
 
+Threshold voltages and power
+----------------------------
+
+Synthesis maps the logic to RVT and LVT cells. The layout may use SLVT
+cells in setup repair alone, and at most 25% of each level's cells may be
+SLVT. SLVT cells leak several times more than LVT, so the power report
+gives leakage by threshold voltage. The join of each core clock mux is LVT
+(see Clocks), and the spare cells are RVT. Power is taken at the sustained
+workload (``workload_a``, mode A, typical corner) at each grade's period.
+The SRAM allowance is the specification's, 36.0 mW in all at the standard
+grade and 37.8 mW at the fast grade (8.4 mW a 256x128, 2.1 mW a 128x64),
+an estimate at both.
+
+The tables below hold release 1.5's figures. Every figure cell is to be
+filled from sign-off 10, its release build.
+
+.. list-table:: Cells by threshold voltage, release 1.5 (to be filled from sign-off 10)
+   :header-rows: 1
+
+   * - level
+     - RVT
+     - LVT
+     - SLVT
+     - all cells
+     - SLVT share (at most 25%)
+   * - ``tic_lane``
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - ``tic_top``, its own cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+
+.. list-table:: Power at the workload, release 1.5 (to be filled from sign-off 10)
+   :header-rows: 1
+
+   * - part
+     - standard grade, 1,000 ps (mW)
+     - fast grade, 952 ps (mW)
+   * - one lane, its own power run
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - lane leakage, RVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - lane leakage, LVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - lane leakage, SLVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - eight lanes
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - the top's own logic and clock tree
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - top leakage, RVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - top leakage, LVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - top leakage, SLVT cells
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - six SRAMs, from their Liberty (estimate)
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - six SRAMs, the specification's allowance (estimate)
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+   * - whole block
+     - to be filled from sign-off 10
+     - to be filled from sign-off 10
+
 Test
 ----
 
@@ -582,14 +750,18 @@ from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops, the reset synchronizers and the spare flops are not in
-the chains. The project's scan shift check shifted every chain of the
+the chains. The chain lengths above are sign-off 08's. From release 1.5 the
+``cal_hold`` register is an ordinary scan flop on one of the top's chains,
+so a scan test can set and observe it. Release 1.5's chain lengths are to
+be filled from sign-off 10. The project's scan shift check shifted every chain of the
 sign-off 08 netlists at 10 ns without cell delays, with no wrong or unknown
 bit.
 
 With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no
 access power during shift, and a scan dump that shifts the state out and the
 same state back in resumes exactly. The project's scan dump check shows this
-on the final netlists. In sign-off 08 it passed on release 1.3's. In sign-off
+on the final netlists, from release 1.5 with ``cal_hold`` set and a capture
+under way. In sign-off 08 it passed on release 1.3's. In sign-off
 07 it also showed release 1.1's stores and capture buffer changed by the
 same dump. The first
 edge after a shift of any other state can write one word into each SRAM, as
@@ -670,22 +842,21 @@ the changed connections of a listed cell. It still fails if a listed cell
 was moved, resized or removed, or if a spare that is not listed is no longer
 tied and open.
 
+Release 1.5 uses no spare cell. Every group of both levels is tied and
+open, and both lists of used spares hold only their header.
+
 ``make spare-trial`` shows the metal-only flow on a scratch copy of the
 routed top, outside the release. Two spare inverters of one group go in
 series into a non-critical net, only the changed nets are routed again, and
 the sign-off command's frozen check is run against the routed top with
 ``keep = ["base_layers", "logic"]``.
 
-Release 1.4: calibration held during a capture
-----------------------------------------------
+Calibration held during a capture
+---------------------------------
 
-Release 1.4 is ECO 2, a change of the metal and via layers of ``tic_top``
-alone, made with its spare cells. The cells and their places, the lane, the
-outline, the pins and the pin order are release 1.3's, so the block
-integrates as before.
-
-The release adds one register bit, and ``ID`` reads a new revision of the
-register map, by which software can tell whether the bit exists:
+Release 1.4 added one register bit, and ``ID`` reads a new revision of the
+register map, by which software can tell whether the bit exists. Release
+1.5 keeps both:
 
 .. list-table::
    :header-rows: 1
@@ -711,11 +882,8 @@ them, software sets the bit once, then starts each capture, waits until
 section "Calibration held during a capture" gives the rule and its limits.
 With ``cal_hold`` at 0 the block behaves exactly as release 1.3.
 
-The bit is held in a spare flop on no scan chain, so a scan test can
-neither set nor observe it. ECO 2 uses 14 spare cells of four north-band
-groups of the top: ``band_04`` (the register, its next-value mux and reset
-gate), ``band_12`` (read data bit 2), ``band_10`` (``ID``) and ``band_00``
-(the round grant). The specification's ECO 2 section lists each cell and
-its function, and the hand-off's ``tic_top_spares.csv`` marks them with the
-fix that uses them (``eco2``). The other 20 groups of the top and all six
-of the lane remain free for later fixes.
+Release 1.4 made the change as ECO 2, in the metal and via layers of
+``tic_top`` alone, with 14 spare cells of four north-band groups, and held
+the bit in a spare flop on no scan chain. Release 1.5 holds the change in
+the RTL. Its register is an ordinary flop on a scan chain, and no spare cell
+is used, so every group of both levels is free for later fixes.

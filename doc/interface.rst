@@ -3,11 +3,13 @@ Browallia-TIC interface
 
 This note gives what is seen at the ports and registers of ``tic_top`` and of
 the lane partition ``tic_lane``. It is the contract that the testbench checks.
-It describes release 1.4, which adds one register bit, ``CTRL.cal_hold``,
-and a new revision in ``ID`` (see Calibration held during a capture). With
-that bit at 0, release 1.4 behaves exactly as release 1.3. Release 1.3
-behaves as release 1.2 at every port and register, and both differ from
-release 1.1 only in test mode (see Test mode).
+It describes release 1.5, which behaves as release 1.4 at every port and
+register in functional use, at both speed grades of the converter (see Top
+ports), and whose scan chains also carry ``cal_hold``. Release 1.4 added one
+register bit, ``CTRL.cal_hold``, and a new revision in ``ID`` (see
+Calibration held during a capture). With that bit at 0, release 1.4 behaves
+exactly as release 1.3. Release 1.3 behaves as release 1.2 at every port and
+register, and both differ from release 1.1 only in test mode (see Test mode).
 Cycle numbers count rising edges of the core clock, which is ``clk_a`` in mode A
 and ``clk_b`` in mode B.
 
@@ -61,7 +63,9 @@ Top ports
      - 1, 1
      - in
      -
-     - 1,000 MHz and 800 MHz converter clocks, asynchronous to each other
+     - converter clocks, asynchronous to each other: 1,000 and 800 MHz at
+       the standard grade, 1,050.4 and 840.3 MHz (952 and 1,190 ps) at the
+       fast grade
    * - ``cfg_clk``
      - 1
      - in
@@ -607,9 +611,9 @@ for a due round, which then starts inside the capture.
 
 The second start must be done in the core before the first capture has
 taken its 1,024 words, which is 1,024 core cycles after the first start at
-the earliest (1.024 us in mode A with every word valid). If the first
-capture ends before that, ``busy`` falls between the starts, and a round
-granted in that gap is not held.
+the earliest (1.024 us in mode A at the standard grade with every word
+valid). If the first capture ends before that, ``busy`` falls between the
+starts, and a round granted in that gap is not held.
 
 Test mode
 ---------
@@ -643,10 +647,11 @@ high:
   lowers ``scan_en``, resumes exactly. The access that was due at the first
   shift edge is made at the first rising edge after ``scan_en`` falls, and
   its read data arrive one cycle later, as they would have without the dump.
-* From release 1.4 ``cal_hold`` is held in a flop on no scan chain, which
-  takes its own value at every shift edge. A shift leaves the bit as it
-  was, so a scan dump resumes with it, and a scan test can neither set nor
-  observe it. The chains keep their lengths.
+* From release 1.5 ``cal_hold`` is a scan flop on a chain like every other
+  register, so a scan test can set and observe it, and a scan dump shifts
+  it out and back in and resumes with it. In release 1.4 it was held in a
+  flop on no chain, which kept its own value through a shift and which a
+  scan test could neither set nor observe.
 * The first rising edge with ``scan_en`` low uses the SRAM enables that the
   last shift loaded. After a shift of any other state (a test pattern or a
   chain test) that edge can write one arbitrary word into each SRAM, even

@@ -2,9 +2,11 @@ Browallia-TIC specification
 ===========================
 
 Browallia-TIC corrects the timing skew, gain and offset of an 8-way
-time-interleaved ADC. Eight 12-bit samples arrive every core cycle, 8 GS/s at
-1 GHz in mode A and 6.4 GS/s at 800 MHz in mode B, and eight corrected 14-bit
-samples leave 14 cycles later. The block is built on ASAP7 as two levels.
+time-interleaved ADC. Eight 12-bit samples arrive every core cycle, and eight
+corrected 14-bit samples leave 14 cycles later. At the standard speed grade
+that is 8 GS/s at 1 GHz in mode A and 6.4 GS/s at 800 MHz in mode B, and at
+the fast grade 8.4 and 6.72 GS/s. One layout serves both grades (see Speed
+grades). The block is built on ASAP7 as two levels.
 ``tic_lane`` corrects one sub-ADC and is hardened once and placed eight times
 (``u_lane0`` to ``u_lane7``). ``tic_top`` holds the sample spine, the capture
 buffer, the calibration engine, the register port and six SRAMs.
@@ -131,6 +133,79 @@ entries, 128 cycles, before the port can reach them. The capture buffer is four
 ``fakeram_256x128`` behind ``tic_sram_cap``, one 128-bit word a cycle and 256
 words a macro, addressed as one memory of 1,024 words.
 
+Speed grades
+------------
+
+The converter family comes in two speed grades, and the receiver takes a
+converter of either grade with the same block. Release 1.5 is one layout,
+signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_a``
+     - ``clk_b``
+     - samples in mode A and mode B
+   * - standard
+     - 1,000 ps (1,000 MHz)
+     - 1,250 ps (800 MHz)
+     - 8.0 and 6.4 GS/s
+   * - fast
+     - 952 ps (1,050.4 MHz)
+     - 1,190 ps (840.3 MHz)
+     - 8.4 and 6.72 GS/s
+
+The fast grade is defined by these periods and not by 1/1,050 MHz
+(952.381 ps), which would exceed the period of 0.952 ns that the fast
+grade is signed off at. Only the two core clock periods depend on the
+grade. The uncertainties (30 ps in mode A, 38 ps in mode B and shift, 8 ps
+for hold), the 5% OCV, the register port's 10 ns budgets, ``cfg_clk`` at
+50 MHz and ``scan_clk`` at 100 MHz are the same at both. The port delays stay
+in ps (450 and 560 ps in, 400 and 500 ps out), because they are the
+converter's and the down-converter's own delays, which do not scale with the
+clock. The SRAM power allowance grows with the access rate, from 8 mW to
+8.4 mW for a 256x128 and from 2 mW to 2.1 mW for a 128x64 (estimates at both
+grades). Every other target holds unchanged at both grades.
+
+The function, the register map and the latency of 14 cycles do not depend
+on the grade, so the down-converter's NCO phase and sync settings serve
+both, and a part of either grade drops into the receiver unchanged.
+
+We stop at 5% because of the narrowest clock pulse. A mode switch must give
+no pulse under 450 ps at any mux output. At 952 ps the half period is
+476.0 ps, which leaves 26 ps for the duty-cycle distortion of the clock
+feeds and the mux, against 50 ps at the standard grade. Release 1.4 spent
+19.8 ps of it at SS (narrowest pulse 480.2 ps), most of it in the mux's
+join. A grade 10% above the standard one would have a half period of
+454.5 ps, and no real tree keeps its distortion within the 4.5 ps left.
+
+How the grade is applied:
+
+* The constraints are one SDC per level and mode. Each reads the core clock
+  periods from the grade table in ``constraints/grade.sdc``, selected by the
+  environment variable ``GRADE`` (``standard`` or ``fast``).
+* The layout is synthesized, placed, clocked, routed and repaired at the
+  fast grade. The standard grade is timed on the same files.
+* Four sign-off configurations read the same layout files: ``tic_lane`` and
+  ``tic_top`` at the standard grade, on release 1.4's limits, and
+  ``tic_lane_1050`` and ``tic_top_1050`` at the fast grade, on limits of
+  their own (0.952 and 1.190 ns in every mode, and the fast grade's SRAM
+  power).
+* Each grade has its own design descriptions, whose clock periods are the
+  grade's, because the sign-off command runs every bench run, the power
+  workload included, at the period of the description's first clock, and
+  the power check wants the workload at the SDC's period.
+  ``designs/fast_grade.py`` generates the fast descriptions from the
+  standard ones and changes only the periods of ``clk_a`` and ``clk_b``.
+* The fast top takes its lanes' power from the fast lane's sign-off report,
+  so each lane counts with its own grade's power.
+* The project's checks that depend on the clock (flat timing with skew and
+  insertion, the timed mode-switch check, the timing of ``scan_en`` to the
+  SRAM enables and the duty-cycle report) run at both grades with the
+  periods of the grade table. Each fails when the periods that it uses
+  differ from the SDC's. The other checks run once.
+
 Clocks
 ------
 
@@ -138,18 +213,23 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - standard grade
+     - fast grade
      - source
    * - ``clk_a``
-     - 1.000 ns
+     - 1,000 ps
+     - 952 ps
      - converter clock divider, mode A
    * - ``clk_b``
-     - 1.250 ns
+     - 1,250 ps
+     - 1,190 ps
      - second divider output, mode B, asynchronous to ``clk_a``
    * - ``cfg_clk``
      - 20 ns
+     - 20 ns
      - control processor, asynchronous to all
    * - ``scan_clk``
+     - 10 ns
      - 10 ns
      - tester, shift only
 
@@ -162,7 +242,8 @@ own ``tic_clk_mux``:
 * Because each side looks at both flops of the other side, a side that has
   started to turn on blocks the other side even if the select reverses in the
   middle of a switch. The output never shows a pulse shorter than a phase of
-  either input clock (500 ps and 625 ps).
+  either input clock (500 ps and 625 ps at the standard grade, 476 ps and
+  595 ps at the fast grade).
 * ``sel`` is the registered clock select ANDed with the raw ``rst_n``, so a
   core reset requests ``clk_a`` at once and the mux goes there by an ordinary
   switch. No mux flop has a reset.
@@ -180,25 +261,52 @@ The mode sequencer holds the lanes' inputs low, drains the pipeline, drives the
 new select to all nine muxes, waits for its own mux and then for the slowest
 lane's, loads the new mode's coefficients and waits for software to confirm the
 converter's rate. Each mux switches in at most 2.5 cycles of the old clock plus
-3 of the new one, under 10 ns. The nine muxes take the select through their own
-synchronizers, so they finish within one old and one new cycle of each other
-(2.25 ns). After its own mux reports, the sequencer's status synchronizer adds
-2 cycles, and it then waits 8 more, which covers the spread and the difference
-in insertion delay between top and lanes with margin.
+3 of the new one, under 10 ns at either grade. The select reaches the first
+flops of all nine muxes within one ``clk_a`` cycle (see Bounds of one clk_a
+cycle), and each mux takes it through its own synchronizers, so the nine
+finish within one old and one new cycle of each other. That spread is
+1,000 + 1,250 ps = 2.25 ns at the standard grade and 952 + 1,190 ps =
+2.142 ns at the fast grade, in either direction. After its own mux reports,
+the sequencer's status synchronizer adds 2 cycles, and it then waits 8 more.
+These are cycles of the new clock, at least 7.6 ns at the fast grade, which
+covers the spread and the difference in insertion delay between top and
+lanes with margin.
 
 Every phase of ``clk_a`` and ``clk_b`` shrinks on its way from the port to a
 mux output, because cells rise and fall at different speeds. The 450 ps bound
-on the narrowest pulse leaves 50 ps of this at SS, and we keep at least 20 ps
-of it unused (narrowest phase at least 470 ps at SS):
+on the narrowest pulse holds at SS and FF, in both directions of a switch, at
+both grades. At SS it leaves 50 ps of distortion at the standard grade and
+26 ps at the fast grade. We keep part of it unused: the narrowest pulse at SS
+must be at least 470 ps at the standard grade and at least 460 ps at the
+fast grade, so the fast grade allows 16 ps of distortion.
 
-* The mux keeps the cells that its RTL instantiates (``ICGx1_ASAP7_75t_R`` and
-  ``OR3x1_ASAP7_75t_R``), held from resizing in layout. The join falls about
-  19 ps slower than it rises at SS; an ``OR3x4`` falls 32 ps slower.
+* The mux keeps the cells that its RTL instantiates (``ICGx1_ASAP7_75t_R``
+  and ``OR3x1_ASAP7_75t_R``), held from resizing in layout, since an upsized
+  join falls far slower than it rises (an ``OR3x4`` 32 ps slower). The one
+  change is the join swap below.
 * The feeds from the clock ports to the nine muxes are built from inverters,
   so rise and fall alternate at every stage. Their delay is set by the
   balance against the top's core tree.
 * ``make duty-cycle`` reports each stage's share for both clocks at SS and
-  FF (run record top 10).
+  FF at both grades (the method is in run record top 10).
+
+The join swap. The join is most of the distortion. In place (2.5 to 2.7 fF
+of load, 10 to 20 ps of input slew, SS) its fall is slower than its rise by
+19 to 20 ps for the RTL's RVT cell, 13.3 to 13.6 ps for the LVT cell and
+10.4 to 11.3 ps for the SLVT cell. The RVT join alone spends more than the
+16 ps that the fast grade allows. The floorplan step of the layout flow
+therefore swaps the core clock mux's join (``u_clk_mux.u_join``, in the top
+and in the lane) to ``OR3x1_ASAP7_75t_L``, the same function and footprint
+at another threshold voltage, before the mux cells are held. The SLVT cell
+(``OR3x1_ASAP7_75t_SL``) is the fallback if the LVT join misses the goal.
+
+The swap is a named step, set per level in its design settings
+(``join_swaps``), because the mux cells are held and no repair may change
+them. The step fails unless the new cell is the same cell at another
+threshold voltage, so the function and the footprint are kept and the
+equivalence, which reads all three threshold voltages, still pairs the
+netlist with the RTL. The gates stay RVT, and the register port's clock
+select keeps its RVT cells.
 
 In timing analysis each mode keeps ``clk_a`` and ``clk_b`` defined at their own
 periods, since every mux's flops run on them. Case analysis 0 on the enable of
@@ -206,6 +314,62 @@ the unselected clock gate picks the mode's clock inside a level. At the top,
 case analysis 0 on the lane clock pins of the unused clocks does the same for
 the lanes. We use no clock groups between ``clk_a`` and ``clk_b``, because they
 would remove the bound on the crossings into each mux.
+
+Bounds of one clk_a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings below are bounded by one cycle of ``clk_a``, the faster
+converter clock, and have no hold relation. The bound follows the grade:
+1,000 ps at the standard grade and 952 ps at the fast grade. Each reason
+holds for one cycle at either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - modes
+     - reason
+   * - ``rst_n`` and ``cfg_rst_n`` to their synchronizers, and ``rst_n`` to
+       the lanes' pins
+     - all
+     - the synchronizers resolve the raw resets; one cycle keeps the release
+       of the nine core synchronizers within a cycle of each other
+   * - the select (``u_mode.clk_sel`` in the top, the ``clk_sel`` pin in a
+       lane, its input budget included) to the first flop of the side that
+       is not the mode's clock
+     - all (both sides in ``shift``)
+     - the first flop is a synchronizer; one cycle lets every mux see a new
+       select within a cycle of the others, which bounds the spread of a
+       switch
+   * - the top mux's status flop (``b2``) to the sequencer's status
+       synchronizer
+     - ``func_a``, ``shift``
+     - the status on ``clk_b`` is read through a synchronizer
+   * - register port: ``go`` and the held request words into the core, and
+       ``done``, the held read data and the core's reset into the port side
+     - ``func_a``, ``func_b``
+     - ``go`` and ``done`` cross through synchronizers; one cycle is shorter
+       than the two synchronizer stages that follow every change, so the
+       held words have settled before they are taken
+   * - every other path between ``cfg_clk`` and ``clk_a`` or ``clk_b``, in
+       either direction
+     - ``func_a``, ``func_b``
+     - these are the scan links between the port side's flops and the
+       core's flops, which carry nothing while ``scan_en`` is 0, between
+       asynchronous clocks (see below)
+
+At the standard grade ``cfg_clk``'s 20 ns is a whole number of core cycles
+(20 of ``clk_a``, 16 of ``clk_b``), so the timer takes a full core cycle for
+the scan links. At the fast grade the edges drift and the timer takes the
+nearest pair of edges, 20 ps apart or less. Without a bound of their own
+those links failed by up to 624 ps, so they keep the crossings' bound of one
+``clk_a`` cycle. In ``shift`` they are timed on ``scan_clk`` alone, with
+hold.
+
+The bound between each mux side's flops and the other side's first flop is
+300 ps at both grades. It must stay under the shorter phase (500 ps at the
+standard grade, 476 ps at the fast grade), so that the first stage sees a
+change at its next or second edge, as the switch's cycle count assumes.
 
 Resets
 ------
@@ -244,17 +408,22 @@ The spare flops are the one exception. Each is a scan flop (``SDFHx1``) on no
 chain, and its clock pin is tied low, so it has no clock (see Spare cells).
 The floorplan check's chain item and flat timing read the spare list of each
 level, exclude exactly the spare flops listed there and count them, and still
-fail on any other flop that is off a chain or unclocked. From release 1.4 one
-spare flop of the top holds ``CTRL.cal_hold`` (see ECO 2). It is clocked and
-still on no chain, and the checks know it from the list of used spares as a
-clocked register off the chains.
+fail on any other flop that is off a chain or unclocked. Release 1.5 uses no
+spare flop, so every spare flop is tied and unclocked.
+
+``CTRL.cal_hold`` (``u_regs.ctl_cal_hold``) is an ordinary register of the
+RTL from release 1.5, a scan flop on a chain like every other, so a scan test
+can set and observe it and a scan dump shifts it out and back in. In release
+1.4 it was a used spare flop on no chain (see ECO 2).
 
 Floorplan
 ---------
 
 The lane core is sized from the cell area after scan, as
 ``area x 1.08 / 0.52``, at an aspect of 1:2.5 (height to width), with inputs on
-the west edge and outputs on the east. Lanes route M1 to M6 with their power on
+the west edge and outputs on the east. From release 1.5 the lane's outline is
+frozen, and its core is the fixed figure that this sizing gave release 1.3's
+netlist, 82.08 x 32.40 um, whatever the size of the netlist. Lanes route M1 to M6 with their power on
 M6, the top routes up to M7, and M8 and M9 carry the top's power.
 
 Every gap between two hard blocks of the top is a channel of at most 12 um:
@@ -286,8 +455,10 @@ The top's die is 132.30 x 381.24 um (50,438 um2) and its core 127.98 x
 figures, those of release 1.2, and the floorplan no longer sizes the band
 from the synthesized area. ECO 1's gates in the RTL change that area, and a
 band one 2.16 um step taller or shorter would move the die and every pin.
-The sign-off of each level keeps its ports, pins, pin order and outline
-frozen against release 1.2's final layout (the lane's is release 1.1's).
+From release 1.5 the sign-off of each level keeps its ports, pins, pin
+order and outline frozen against release 1.4's final layout (the top's is
+ECO 2's, the lane's release 1.3's), which keeps release 1.2's outline and
+pins.
 
 The readback multiplexer of the capture buffer is placed with the register
 port, so the SRAMs' read ports, the lanes' estimates and the capture write
@@ -301,6 +472,29 @@ The picture shows the lane's die and core outlines, its placed logic cells,
 the pin groups on the west and east edges and the cells of ``u_clk_mux`` and
 ``u_rst_sync``, drawn by ``make pictures`` from the final DEF of the lane's
 layout build.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT. SLVT cells leak several times more than LVT,
+so the layout uses them only on paths that need them:
+
+* SLVT is free only during setup repair, in whichever stage of the layout it
+  runs. Every other step is barred from it, placement's own sizing and
+  buffering, hold repair and electrical repair among them.
+* Setup repair first swaps threshold voltages alone, which keeps every
+  footprint, and only then upsizes and buffers. The lane's outline is frozen
+  and its placed utilization was 50.0% in sign-off 08, close to the 52% that
+  it is planned at, so time is found by swaps and placement before area is
+  spent. The floorplan check and the run record give the lane's utilization
+  after placement and after repair.
+* The only other SLVT cell that the layout may hold is the join swap's
+  fallback (see Clocks).
+* At most 25% of the cells of each level are SLVT. The SLVT share check
+  counts each level's cells by threshold voltage on its final netlist and
+  fails above 25%.
+* The equivalence check reads all three threshold voltages.
+* The power report gives leakage by threshold voltage.
 
 Budgets
 -------
@@ -319,7 +513,9 @@ Budgets
    * - spine path, top register to lane register
      - 1 cycle
      - up to 300 um from the mid-height registers, about 300 ps of wire and
-       buffers
+       buffers; with the lane's port budgets (500 ps in, 450 ps out) and
+       30 ps of uncertainty, the lane keeps 470 and 520 ps of a 1,000 ps
+       cycle for its own side, and 422 and 472 ps of a 952 ps cycle
    * - insertion delay, clock port to any flop
      - 595 ps
      - about 170 ps to a lane pin, 250 ps in the lane
@@ -328,12 +524,14 @@ Budgets
      - top tree balanced to the lane's pin-to-flop latency
    * - SLVT
      - at most 25% of cells
-     - LVT and RVT first, SLVT on critical paths only
+     - RVT and LVT in synthesis, SLVT in setup repair only, threshold-voltage
+       swaps first
    * - IR drop
      - 3% per rail
      - 1% in the lane, 2% in the top
    * - SRAM power
-     - 8 mW a 256x128, 2 mW a 128x64
+     - 8 mW a 256x128, 2 mW a 128x64 at the standard grade; 8.4 and 2.1 mW
+       at the fast grade
      - estimates
 
 ECO 1: no SRAM access during shift
@@ -568,163 +766,39 @@ have its connections changed, and nothing else.
 ECO 2: calibration held during a capture
 ----------------------------------------
 
-Release 1.4 adds one register bit, ``CTRL[2]`` (``cal_hold``). While it is
-set, a block whose round would be granted during a capture gives no round,
+``CTRL[2]`` (``cal_hold``) keeps calibration rounds out of captures. While it
+is set, a block whose round would be granted during a capture gives no round,
 so that software can take 1,024 words corrected with one set of
 coefficients without clearing ``CAL_EN`` around every capture. ``ID`` reads
-a new revision of the register map. The function and the capture procedure
-are given in the interface note's section "Calibration held during a
-capture".
+0x71C0_0002, whose revision tells software that the bit exists. The function
+and the capture procedure are given in the interface note's section
+"Calibration held during a capture".
 
-In the RTL, ``top_regs`` gets ``ctl_cal_hold``, reset 0, written and read at
-``CTRL``, and the new ``ID`` value. ``top_cal`` gets the inputs ``cal_hold``
-and ``cap_busy`` and gates ``round_fire`` with ``!(cal_hold && cap_busy)``.
-``rtl/`` stays release 1.3's. The change is the patch ``eco/rtl.patch``,
-which ``make`` applies to a copy, as release 1.2 did with ECO 1.
+In the RTL, ``top_regs`` holds ``ctl_cal_hold``, reset 0, written and read at
+``CTRL`` beside ``bypass`` and ``cap_raw`` on the register file's clock, and
+the new ``ID`` value. ``top_cal`` takes ``cal_hold`` and ``cap_busy`` and
+gates ``round_fire`` with ``!(cal_hold && cap_busy)``. The register is an
+ordinary scan flop on a chain (see Scan). The top's sign-off applies a fault
+to ``rtl/`` that drops the gate from the round grant, and the bench's
+``cal_hold`` run must catch it.
 
-The change is made as a metal-only ECO on release 1.3's routed top. It uses
-spare cells only. No cell is added, removed, moved or resized, fill
-included, so release 1.3's base layers are kept and only metal and via masks
-change. The lane is release 1.3's.
-
-* The ECO stage starts from release 1.3's routed top, rebuilt by ``make``
-  from the same commit. A start check shows that the rebuilt top equals
-  release 1.3's hand-off before anything is changed.
-* A committed gate-level patch, a Tcl stage, names each spare that it uses
-  (``spare_<group>_<role>``), cuts its inputs from the tie net and wires it
-  to nets found by query from their function, never by the net names that
-  synthesis gave. It uses groups of the north band next to the logic that it
-  changes. The used spares go into ``flow/tic_top/spares_used.csv``.
-
-The register bit is a spare ``SDFHx1``, built like ``CTRL[1:0]``:
-
-* Its clock is the ``CTRL`` flops' own clock net, the register file's gated
-  clock, which runs only on a write or in reset, found from those flops. The
-  other leaves near them are free-running or gated for other work (rounds,
-  estimates, shadow, bus). On a leaf gated for rounds a write of ``CTRL``
-  while the engine is idle would give no edge, and on a free-running leaf
-  with the decode as its strobe a read of ``CTRL`` would load bit 2 of the
-  read's write data.
-* Its data input is that of the ``CTRL`` flops for bit 2: 0 in reset,
-  ``cmd_wdata[2]`` when the address decode selects ``CTRL``, else its own
-  value. ``SDFHx1`` has no reset pin and only ``QN``. An ``AO22`` takes the
-  decode with ``cmd_wdata[2]`` and the inverted decode with the bit, a
-  ``NAND2`` gates it with the synchronized reset (active low) and an
-  inverter restores the polarity, so the flop stores the bit itself, as the
-  RTL's register does, and a second inverter turns ``QN`` into
-  ``cal_hold``. A flop that stored the inverse (the ``NAND2`` alone) would
-  save a cell, but the sign-off command's equivalence does not pair a
-  register with its inverse.
-* Its ``SE`` comes from the nearest ``scan_en`` leaf and its ``SI`` from its
-  own state, the output of the inverter on ``QN``. With ``scan_en``
-  high it takes its own value at every shift edge, so a scan dump resumes
-  with the bit unchanged. Its ``SE`` pin is on ``scan_en``'s fan-out, so the
-  shift constraints hold it at 1 like every other shift sink.
-* The flop is on no chain, so scan can neither control nor observe it. This
-  is a test gap of release 1.4.
-
-The rest of the patch:
-
-* Read path. The read data register (``core_rdata``) takes its new value
-  when an access completes. For bit 2 its input is ORed (an ``AO22`` with
-  its inputs paired) with ``exec`` AND the ``CTRL`` address AND no answer
-  from the engine or the capture unit AND ``cal_hold`` (two ``NAND2`` and a
-  ``NOR2``). Before the change that input is 0 whenever the term is 1, so
-  the OR changes nothing else.
-* ``ID``. Synthesis shares the address terms of the read mux, so bit 0 of
-  ``ID`` cannot be cut out. The change is made at the inputs of
-  ``core_rdata[1:0]``: a ``NAND2`` forms NOT (``exec`` AND an ``ID`` read),
-  an ``AO22`` ANDs bit 0 with it, and an inverter and a ``NAND2`` OR bit 1
-  with an ``ID`` read.
-* Round grant. The inverted grant of the marker timer, which feeds every
-  use of the grant in the engine, is ORed with ``cal_hold`` AND ``busy`` in
-  an ``AO22``. ``busy`` also drives the capture SRAMs' write enable, so a
-  long branch on its x1 output would slow the capture unit's own paths,
-  which no repair may fix. In release 1.3's placement the busy flop lies in
-  the north band, and the gate takes ``busy`` from its net where it feeds
-  the band's read mux, 40 um from the flop.
-
-The nets that the patch reads are found by their logic function. A script
-simulates every combinational net of the start's netlist with random and
-address-biased register values against each function written from the RTL,
-and the stage takes, of the nets that match, the copy nearest to the spare
-that reads it. Each function takes the free north-band group nearest to the
-registers it changes.
-
-Routing and timing:
-
-* Only the changed nets are routed: incremental global route, the changed
-  nets' old wires removed, then detailed route. The router may move a
-  neighbour's wire, and the run record lists what moved.
-* An antenna violation is fixed by the route (a layer jump), not by a diode,
-  which would add a cell.
-* No repair runs, because repair adds or resizes cells. Every new path must
-  close with the project's margins in every mode at SS and FF as wired. If a
-  path misses, the fix is another choice of spares or wiring. If no choice
-  closes it, the ECO is not metal-only, and the run record says so with the
-  figures. The target is not eased.
-
-The sign-off configuration is ``tic_top_eco2``, on its own copy of the top's
-limits. Its ``files.synth`` is the patched RTL synthesized, with the ``cal_hold``
-register given its spare's name, because the command pairs registers by
-name. ``equiv`` proves the ECO netlist against it, and ``rtl`` checks
-against the patched RTL, where that one register's pairing rests on random
-cycles (``[[retimed]]``). Its
-``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
-``base_layers`` and ``clock_tree`` against release 1.3's routed top, with
-the used spare flop excepted from the tree and its reason given. Its
-``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
-are all 0.
+Release 1.4 made the change as a metal-only ECO on release 1.3's routed top.
+Its RTL change was a patch applied to a copy, and spare cells of four
+north-band groups formed the register, its read path, the ``ID`` bits and
+the round grant, with no cell added, removed, moved or resized, so only
+metal and via masks changed. The register was a spare flop on no chain,
+which scan could neither set nor observe. Release 1.5 holds the change in
+the RTL and rebuilds both levels from it, so the RTL, the netlists and the
+layout agree without patches, and that test gap is closed. Release 1.4 still
+builds from its own commit, with its ECO stage and its configuration
+``tic_top_eco2``.
 
 Spares used
 ~~~~~~~~~~~
 
-Each spare cell that ECO 2 uses, with its role in the change (sign-off 09):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - role
-     - cell
-     - function
-   * - band_04
-     - flop
-     - ``SDFHx1``
-     - the ``cal_hold`` register
-   * - band_04
-     - ao22
-     - ``AO22x1``
-     - next value: ``cmd_wdata[2]`` on a ``CTRL`` write, else the bit
-   * - band_04
-     - nand2_0, inv_1
-     - ``NAND2xp5``, ``INVx1``
-     - reset gate of the data input
-   * - band_04
-     - inv_0
-     - ``INVx1``
-     - ``cal_hold`` from ``QN``, and the flop's scan input
-   * - band_12
-     - nand2_0, nand2_1, nor2_0
-     - ``NAND2xp5``, ``NOR2xp33``
-     - a completed local read of ``CTRL`` with ``cal_hold`` set
-   * - band_12
-     - ao22
-     - ``AO22x1``
-     - ORs it into read data bit 2
-   * - band_10
-     - nand2_0
-     - ``NAND2xp5``
-     - NOT (``exec`` AND an ``ID`` read)
-   * - band_10
-     - ao22
-     - ``AO22x1``
-     - clears read data bit 0 on an ``ID`` read
-   * - band_10
-     - inv_0, nand2_1
-     - ``INVx1``, ``NAND2xp5``
-     - sets read data bit 1 on an ``ID`` read
-   * - band_00
-     - ao22
-     - ``AO22x1``
-     - round grant held while ``cal_hold`` and ``busy``
+Release 1.5's layouts use no spare cells. The committed lists of used spares
+of both levels (``flow/tic_lane/spares_used.csv``,
+``flow/tic_top/spares_used.csv``) hold only their header, so every group
+of both levels is tied and open and the spare check accepts no changed
+connection. The 14 spares that ECO 2 used in release 1.4 are listed in that
+release's commit.
