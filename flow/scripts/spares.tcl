@@ -189,10 +189,42 @@ proc local_density {point} {
   expr {double($area) / (9.0 * $bin * $bin)}
 }
 
-# Of the registers nearest to a centre, the anchor is the one in the least
-# dense bins, and the nearest of those where several are equal.
-proc open_anchor {points centre} {
-  global anchor_candidates group_width
+# REGISTERS AROUND A POINT
+# A group lies inside its logic when more than half of the registers nearest
+# its centre belong to the units it serves (the specification's Spare cells
+# section, which the spare check judges). An anchor is taken only where at
+# least anchor_own_min of its anchor_nearest nearest registers are the
+# group's own, so that the shift of legalization keeps the group inside. The
+# registers are those of the placed design, before any spare is inserted.
+set all_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lassign [inst_center $inst] x y
+    lappend all_registers [list [lindex [split [$inst getName] .] 0] $x $y]
+  }
+}
+
+proc own_nearest {point units} {
+  global all_registers anchor_nearest
+  lassign $point point_x point_y
+  set ranked [lmap register $all_registers {
+    lassign $register unit x y
+    list $unit [expr {($x - $point_x) ** 2 + ($y - $point_y) ** 2}]
+  }]
+  set own 0
+  foreach register [lrange [lsort -real -index 1 $ranked] 0 [expr {$anchor_nearest - 1}]] {
+    if {[lindex $register 0] in $units} {
+      incr own
+    }
+  }
+  return $own
+}
+
+# Of the group's own registers nearest to a centre that lie inside its
+# logic, the anchor is the one in the least dense bins, and the nearest of
+# those where several are equal.
+proc open_anchor {points centre units} {
+  global anchor_candidates anchor_nearest anchor_own_min group_width
   lassign $centre centre_x centre_y
   set ranked {}
   foreach point $points {
@@ -204,7 +236,18 @@ proc open_anchor {points centre} {
     }
     lappend ranked [list $point [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]]
   }
-  set nearest [lrange [lsort -real -index 1 $ranked] 0 [expr {$anchor_candidates - 1}]]
+  set nearest {}
+  foreach entry [lsort -real -index 1 $ranked] {
+    if {[own_nearest [lindex $entry 0] $units] >= $anchor_own_min} {
+      lappend nearest $entry
+      if {[llength $nearest] == $anchor_candidates} {
+        break
+      }
+    }
+  }
+  if {![llength $nearest]} {
+    error "spares: no register of [join $units ,] has $anchor_own_min of its $anchor_nearest nearest registers in its units"
+  }
   set rated [lmap entry $nearest { list [lindex $entry 0] [local_density [lindex $entry 0]] }]
   lindex [lsort -real -index 1 $rated] 0 0
 }
@@ -213,7 +256,7 @@ proc open_anchor {points centre} {
 # start centres are those of equal shares of the registers sorted along the
 # region's long side, so the result is the same in every run and the groups
 # keep their order along that side.
-proc spread_anchors {points count} {
+proc spread_centres {points count} {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -252,7 +295,7 @@ proc spread_anchors {points count} {
     }
     set centres $moved_centres
   }
-  lmap centre $centres { open_anchor $points $centre }
+  return $centres
 }
 
 set shares {}
@@ -262,6 +305,10 @@ foreach group $groups {
 set group_width 0
 dict for {role master_name} $recipe {
   incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
+}
+set group_units_of {}
+foreach group $groups {
+  dict set group_units_of [dict get $group name] [dict get $group units]
 }
 set anchors {}
 dict for {share names} $shares {
@@ -276,8 +323,9 @@ dict for {share names} $shares {
   if {[llength $points] < [llength $names]} {
     error "spares: region $region has [llength $points] registers for [llength $names] groups"
   }
-  foreach name $names anchor [spread_anchors $points [llength $names]] {
-    dict set anchors $name $anchor
+  foreach name $names centre [spread_centres $points [llength $names]] {
+    set group_units [dict get $group_units_of $name]
+    dict set anchors $name [open_anchor [unit_registers $group_units $box] $centre $group_units]
   }
 }
 
@@ -416,6 +464,21 @@ foreach spare $spares {
   set channel [wire_channel $cell]
   if {$channel ne ""} {
     lappend faults "[$inst getName] in the channel between $channel"
+  }
+}
+foreach group $groups {
+  set name [dict get $group name]
+  set boxes [lmap spare $spares {
+    if {[lindex $spare 1] ne $name} continue
+    [lindex $spare 0] getBBox
+  }]
+  set centre [list [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] +
+                           [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2}] \
+                   [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] +
+                           [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2}]]
+  set own [own_nearest $centre [dict get $group units]]
+  if {2 * $own <= $anchor_nearest} {
+    lappend faults "group $name has $own of its $anchor_nearest nearest registers in [join [dict get $group units] ,]"
   }
 }
 set faults [concat $faults [check_supplies 1]]
