@@ -78,6 +78,7 @@
       "+test=regs",
       "+test=capture",
       "+test=cal",
+      "+test=cal +seed=2",
       "+test=shift_access",
       "+test=cal_hold"
     ]
