@@ -667,7 +667,10 @@ the logic is legalized and the chains are stitched, and before the clock
 tree:
 
 * Each group goes on free legal sites inside the logic that it would serve,
-  never in a channel that carries only wires.
+  never in a channel that carries only wires. Its anchor is a register of
+  its own units with at least six of its eight nearest registers in those
+  units, and the stage fails a group whose centre has four or fewer, the
+  spare check's rule.
 * Every spare cell is placed FIRM, so that no later legalization moves it.
   The gates and the tie cell are also dont_touch, so that repair neither
   removes nor resizes them. The flop is held by its firm placement alone,
