@@ -18,18 +18,14 @@ Each level keeps the outline, pins and pin order of release 1.4, which are
 those of release 1.2 (the lane's of release 1.1) and which its sign-off
 holds frozen.
 
-Release 1.5's own figures come from sign-off 10, its release build, and are
-marked "to be filled from sign-off 10" until that run gives them. Every
-other figure here is named with its run. Most come from sign-off 08, the
-release build of release 1.3 (``make signoff`` on a clean checkout, with the
-commits named in the README), or from the project's own checks on that same
-build. Sign-off 09, the release build of release 1.4, gave the same figures
-for every view but the top's worst setup slack in ``func_a``, +36.6 ps
-(capture SRAM 3's read port to the read data register, through ECO 2's
-gates). Those builds have release 1.5's outline and pins but not its
-layout, and were timed at the standard grade only, so their figures for
-timing, skew, pulse widths, IR drop and power are a guide until sign-off 10
-replaces them.
+The figures come from sign-off 10, the release build of release 1.5
+(``make signoff`` on a clean checkout, with the commits named in the
+README), and from the project's own checks on that same build. Sign-off 10
+signs off the one layout four times: as ``tic_lane`` and ``tic_top`` at the
+standard grade and as ``tic_lane_1050`` and ``tic_top_1050`` at the fast
+grade. The project's checks that depend on the clock periods ran at both
+grades. A figure that names no grade holds at both. The few statements
+about earlier releases name their own runs.
 
 Speed grades
 ------------
@@ -62,6 +58,16 @@ block is signed off, and not 1/1,050 MHz and 1/840 MHz. ``cfg_clk`` (50 MHz),
 ``scan_clk`` (100 MHz), the port budgets, which are in ps, and the clock
 uncertainties are the same at both grades.
 
+The block is signed off at these two sets of periods only. At the fast
+grade the slow corner leaves +30.3 ps of setup slack in the lane (``clk_sel``
+into the first flop of its mux's side B, a bound of one ``clk_a`` cycle) and
++35.3 ps in the top (``adc_valid`` into ``u_in.word[86]``, against the
+450 ps input budget, which does not shrink with the period). The clock muxes
+narrow a phase of ``clk_a`` by 14.3 ps at the slow corner at both grades
+(see Bring-up and mode switch), so the 450 ps pulse limit would be reached
+at a ``clk_a`` period of 928.6 ps. No run has timed the block at a period
+shorter than 952 ps.
+
 Against release 1.4, an integrator sees this change:
 
 * Nothing at the pins. The outline, pins, pin order, signal layers and
@@ -76,8 +82,8 @@ Against release 1.4, an integrator sees this change:
 * The constraints come as one set for each grade, three modes for each
   level (see Views).
 * The layout may hold SLVT cells, up to 25% of each level's cells, and the
-  join of each core clock mux is an LVT cell. Power is given at each
-  grade's period (see Threshold voltages and power).
+  join of each core clock mux is an LVT cell (see Threshold voltages).
+  Power is given at each grade's period (see Power).
 * In test mode the ``cal_hold`` register is on a scan chain (see Test).
 
 Outline and pins
@@ -155,7 +161,7 @@ Layers over the block
 ---------------------
 
 The block's signals route on M2 to M7 in the top and M2 to M6 in the lanes,
-and M8 and M9 carry only the top's supply grid (sign-off 08 routing check: no
+and M8 and M9 carry only the top's supply grid (sign-off 10 routing check: no
 net above M7 in the top, none above M6 in the lane). The abstract
 ``tic_top.lef`` obstructs M1 to M9 over the whole outline, so the chip routes
 no wire across the block on any of those layers. Only the Pad layer above M9
@@ -239,33 +245,56 @@ Both analyses are static and take ideal supplies at the level's own pins.
    :header-rows: 1
 
    * - level
+     - grade
      - share
      - VDD
      - VSS
      - power drawn
    * - ``tic_lane``
+     - standard
      - 1%
-     - 0.101% (0.709 mV)
+     - 0.128% (0.893 mV)
+     - 0.116% (0.809 mV)
+     - 4.36 mW, its own workload run, over its 12 M6 pin shapes of each net
+   * -
+     - fast
+     - 1%
      - 0.134% (0.937 mV)
-     - 4.33 mW, its own workload run, over its 12 M6 pin shapes of each net
+     - 0.121% (0.849 mV)
+     - 4.53 mW, as above
    * - ``tic_top``
+     - standard
      - 2%
-     - 0.802% (5.61 mV)
-     - 0.823% (5.76 mV)
-     - 91.71 mW, lanes and SRAMs included, over its 6 M9 pin shapes of each net
+     - 0.801% (5.61 mV)
+     - 0.825% (5.77 mV)
+     - 91.95 mW, lanes and SRAMs included, over its 6 M9 pin shapes of each net
+   * -
+     - fast
+     - 2%
+     - 0.840% (5.88 mV)
+     - 0.865% (6.05 mV)
+     - 96.09 mW, as above
    * - sum
+     - standard
      - 3%
-     - 0.90%
-     - 0.96%
+     - 0.93%
+     - 0.94%
+     -
+   * -
+     - fast
+     - 3%
+     - 0.97%
+     - 0.99%
      -
 
-The figures are those of the sign-off command's IR check in sign-off 08. The
-worst points of the top are at coefficient store B (``u_cal.u_coef_b.u_ram``)
-for VDD and at store A (``u_cal.u_coef_a.u_ram``) for VSS. The drop in the
-chip's own grid up to the M9 straps is not in these analyses. No file of the
-project gives the chip a share of the 3%, so the chip's grid needs a budget
-of its own. Dynamic drop was not analysed. Release 1.5's drops, taken at
-the fast grade's power, are to be filled from sign-off 10.
+The figures are those of the sign-off command's IR check in sign-off 10,
+each grade at its own workload power. The worst points of the top are at
+coefficient store B (``u_cal.u_coef_b.u_ram``) for VDD and at store A
+(``u_cal.u_coef_a.u_ram``) for VSS, and those of the lane at the west end of
+the strip near mid-height, at both grades. The drop in the chip's own grid
+up to the M9 straps is not in these analyses. No file of the project gives
+the chip a share of the 3%, so the chip's grid needs a budget of its own.
+Dynamic drop was not analysed.
 
 Clocks
 ------
@@ -307,17 +336,20 @@ gates and an ``OR3x1_ASAP7_75t_R`` join), except that the layout swaps the
 join of each core clock mux to the LVT cell of the same function and
 footprint (``OR3x1_ASAP7_75t_L``), which narrows the clock's phases less at
 the fast grade. The feeds from the ``clk_a`` and ``clk_b`` ports to the nine
-muxes are built from inverters only. Release 1.5's insertion delay and skew
-at both grades are to be filled from sign-off 10. In the project's flat
-timing check of the sign-off 08 build at the slow corner
-(late arrivals, with the 5% derate), the clock reaches the flops of the top
-and the lanes 407.4 to 459.1 ps after its port in mode A and 409.9 to
-455.6 ps in mode B. The earliest are registers of a lane's correction
-(``u_corr``) and the latest a register of the calibration engine in the
-north band (``u_cal``), and the muxes' own flops lie between 428.3 and
-442.2 ps. Taking the worse of the slow and the fast corner, the skew within
-a lane is 14.2 ps in both modes, and between the top's and the lanes' flops
-51.7 ps (mode A) and 45.7 ps (mode B).
+muxes are built from inverters only.
+
+In the project's flat timing check of sign-off 10 at the slow corner (late
+arrivals, with the 5% derate), the clock reaches the flops of the top and the
+lanes 398.0 to 447.5 ps after its port in mode A and 369.6 to 415.0 ps in
+mode B. The latest is in both modes a register of the input stage in the
+west spine (``u_in.word_previous[89]``). The earliest is a register of a
+lane's correction in mode A (``u_lane5/u_corr.gain_high[9]``) and a register
+of the calibration engine in the north band in mode B (``u_cal.field[1]``).
+The muxes' own flops lie between 404.3 and 439.1 ps in mode A and between
+403.5 and 407.5 ps in mode B. Taking the worse of the slow and the fast
+corner, the skew within a lane is 15.6 ps in both modes, and between the
+top's and the lanes' flops 49.5 ps (mode A) and 49.7 ps (mode B). The check
+gives the same clock figures at both grades.
 
 Resets
 ------
@@ -364,11 +396,67 @@ Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
 No mux output may carry a pulse under 450 ps, at the slow and the fast
 corner, in both directions, at both grades. The project's own goal at the
 slow corner is 470 ps at the standard grade and 460 ps at the fast grade.
-The timed mode-switch check on the routed netlists of sign-off 08, with SDF,
-found no pulse under 450 ps at any mux output in 14 scenarios at each
-corner. The narrowest pulse is 480.2 ps at the slow corner (a low phase at
-the muxes of lanes 2 and 3) and 492.6 ps at the fast corner. Release 1.5's
-narrowest pulses at both grades are to be filled from sign-off 10.
+The timed mode-switch check on the routed netlists of sign-off 10, with SDF,
+found no pulse under 450 ps at any mux output in 14 scenarios at each corner
+and each grade. The narrowest pulse at the slow corner is 485.7 ps at the
+standard grade and 461.7 ps at the fast grade, both a low phase at the muxes
+of lanes 6 and 7 and each above its grade's goal. At the fast corner it is
+493.5 and 469.5 ps, at the muxes of lanes 2 and 3. The narrowest pulse at
+each mux is a low phase in every case:
+
+.. list-table:: Narrowest pulse at each mux output over 14 scenarios (ps)
+   :header-rows: 1
+
+   * - mux
+     - standard grade, SS
+     - standard grade, FF
+     - fast grade, SS
+     - fast grade, FF
+   * - top (``u_clk_mux``)
+     - 491.3
+     - 493.9
+     - 467.3
+     - 469.9
+   * - ``u_lane0``
+     - 490.5
+     - 494.6
+     - 466.5
+     - 470.6
+   * - ``u_lane1``
+     - 490.5
+     - 494.6
+     - 466.5
+     - 470.6
+   * - ``u_lane2``
+     - 490.9
+     - 493.5
+     - 466.9
+     - 469.5
+   * - ``u_lane3``
+     - 490.9
+     - 493.5
+     - 466.9
+     - 469.5
+   * - ``u_lane4``
+     - 486.3
+     - 495.8
+     - 462.3
+     - 471.8
+   * - ``u_lane5``
+     - 486.3
+     - 495.8
+     - 462.3
+     - 471.8
+   * - ``u_lane6``
+     - 485.7
+     - 495.2
+     - 461.7
+     - 471.2
+   * - ``u_lane7``
+     - 485.7
+     - 495.2
+     - 461.7
+     - 471.2
 
 Latency
 -------
@@ -377,9 +465,10 @@ A word sampled with ``adc_valid`` high at rising edge ``n`` of the core clock
 is sampled by the down-converter at edge ``n + 14``, in both modes, at both
 grades and after every reset, since the pipeline never stalls. The bound is
 17 cycles. Every copy of ``tic_top`` runs the same netlist, so the four
-converters see the same latency. The testbench measures 14 cycles in its streaming runs of
-both modes, on the RTL and on the synthesized and routed netlists, and the
-project's latency check measures 14 cycles on the synthesized netlists.
+converters see the same latency. In sign-off 10 the testbench measures
+14 cycles in its streaming runs of both modes at both grades, on the RTL and
+on the synthesized and routed netlists, and the project's latency check
+measures 14 cycles on the synthesized netlists at the standard grade.
 
 Constraints
 -----------
@@ -479,12 +568,12 @@ its register, up to 300 um of spine and up to 100 ps of skew between top and
 lane, estimated at 490 ps and 430 ps.
 
 The exceptions are listed below. Each has its reason beside it in the
-constraint files, and in sign-off 08 the sign-off command found none of the
-60 in the top and the 30 in the lane without a reason or without a path.
-Release 1.5 adds the bounds between ``cfg_clk`` and the core clocks. A bound
-of one ``clk_a`` cycle is 1,000 ps at the standard grade and 952 ps at the
-fast grade. The specification's section "Bounds of one clk_a cycle" gives
-the reason for each at both grades.
+constraint files, and in sign-off 10 the sign-off command found none of the
+64 in the top and the 30 in the lane without a reason or without a path, in
+all four configurations. Release 1.5 adds the bounds between ``cfg_clk``
+and the core clocks. A bound of one ``clk_a`` cycle is 1,000 ps at the
+standard grade and 952 ps at the fast grade. The specification's section
+"Bounds of one clk_a cycle" gives the reason for each at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +706,8 @@ What the views leave out
   the gate without that condition, so those registers' ports have reference
   pins. A timer that reads the stock Liberty leaves the registers behind such
   a gate unclocked. How many endpoints that leaves unconstrained was not
-  counted on the views of sign-off 06, 07 or 08. The sign-off command times these
-  registers.
+  counted, on sign-off 10's views or on any earlier release's. The sign-off
+  command times these registers.
 * The hand-off holds no test patterns. The chains were checked by shift
   simulation only (see Test).
 
@@ -626,55 +715,62 @@ Power
 -----
 
 The table gives the whole block's power at the sustained workload (the
-bench's ``workload_a`` run, mode A at 1 GHz, typical corner, activity from
-the RTL simulation without cell delays), from sign-off 08. The SRAM figures
-are estimates: the abstracts have typical views only, and sign-off adds the
-specification's allowance per macro (8 mW a 256x128, 2 mW a 128x64, 36 mW in
-all) to what their Liberty states.
+bench's ``workload_a`` run, mode A, typical corner, activity from the RTL
+simulation without cell delays) at each grade's periods, from sign-off 10.
+The top's power run at each grade counts every lane with that grade's own
+lane run. The SRAM figures are estimates: the abstracts have typical views
+only, and sign-off adds the specification's allowance per macro to what
+their Liberty states, 8 mW a 256x128 and 2 mW a 128x64 at the standard grade
+and 8.4 mW and 2.1 mW at the fast grade.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
+     - standard grade, 1,000 ps (mW)
+     - fast grade, 952 ps (mW)
      - source
+   * - one lane
+     - 4.359
+     - 4.531
+     - the lane's own power run on its routed parasitics
    * - eight lanes
-     - 34.61
-     - 8 x 4.326 mW, the lane's own power run on its routed parasitics
+     - 34.88
+     - 36.25
+     - 8 x one lane
    * - the top's own logic and clock tree
-     - 4.19
+     - 4.16
+     - 4.32
      - computed: the whole block less the macro power of the top's power
-       run (87.52 mW, which holds the lanes, the SRAMs and the allowance)
+       run (87.79 and 91.77 mW, which hold the lanes, the SRAMs and the
+       allowance)
    * - six SRAMs, from their Liberty (estimate)
      - 16.91
-     - the top's power run, 2.818 mW each
+     - 17.72
+     - the top's power run, 2.818 and 2.954 mW each
    * - six SRAMs, the specification's allowance (estimate)
      - 36.00
-     - power.macro_mw of the top's limits
+     - 37.80
+     - ``power.macro_mw`` of the top's limits at each grade
    * - whole block
-     - 91.71
+     - 91.95
+     - 96.09
      - the top's power run
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays. Power in mode B and in test mode was not measured.
 
-Threshold voltages and power
-----------------------------
+Threshold voltages
+------------------
 
 Synthesis maps the logic to RVT and LVT cells. The layout may use SLVT
 cells in setup repair alone, and at most 25% of each level's cells may be
-SLVT. SLVT cells leak several times more than LVT, so the power report
-gives leakage by threshold voltage. The join of each core clock mux is LVT
-(see Clocks), and the spare cells are RVT. Power is taken at the sustained
-workload (``workload_a``, mode A, typical corner) at each grade's period.
-The SRAM allowance is the specification's, 36.0 mW in all at the standard
-grade and 37.8 mW at the fast grade (8.4 mW a 256x128, 2.1 mW a 128x64),
-an estimate at both.
+SLVT. SLVT cells leak several times more than LVT, so leakage is given by
+threshold voltage. The join of each core clock mux is LVT (see Clocks), and
+the spare cells are RVT. Sign-off 10's layout holds no SLVT cell at either
+level.
 
-The tables below hold release 1.5's figures. Every figure cell is to be
-filled from sign-off 10, its release build.
-
-.. list-table:: Cells by threshold voltage, release 1.5 (to be filled from sign-off 10)
+.. list-table:: Cells and their leakage at TT by threshold voltage, sign-off 10
    :header-rows: 1
 
    * - level
@@ -684,60 +780,24 @@ filled from sign-off 10, its release build.
      - all cells
      - SLVT share (at most 25%)
    * - ``tic_lane``
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
+     - 5,837 (0.674 uW)
+     - 3,209 (2.914 uW)
+     - 0
+     - 9,046
+     - 0.0%
    * - ``tic_top``, its own cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
+     - 14,371 (1.532 uW)
+     - 5,911 (8.051 uW)
+     - 0
+     - 20,282
+     - 0.0%
 
-.. list-table:: Power at the workload, release 1.5 (to be filled from sign-off 10)
-   :header-rows: 1
-
-   * - part
-     - standard grade, 1,000 ps (mW)
-     - fast grade, 952 ps (mW)
-   * - one lane, its own power run
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - lane leakage, RVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - lane leakage, LVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - lane leakage, SLVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - eight lanes
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - the top's own logic and clock tree
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - top leakage, RVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - top leakage, LVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - top leakage, SLVT cells
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - six SRAMs, from their Liberty (estimate)
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - six SRAMs, the specification's allowance (estimate)
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
-   * - whole block
-     - to be filled from sign-off 10
-     - to be filled from sign-off 10
+Fill, decap and tap cells and the macros are not counted, and the top's
+count leaves out the lanes. The counts are those of the project's SLVT
+check. The leakage comes from the project's leakage count (``make
+leakage``) on the same layout. It reads no activity, so it holds at both
+grades. The power runs take each cell's state from the workload and give a
+little more, 4.02 uW (standard) and 4.04 uW (fast) for the lane's cells.
 
 Test
 ----
@@ -750,22 +810,22 @@ from its inverting output, so a bit is inverted once for every flop that it
 passes. The chain order files in the build (``scan_chains.txt`` of each
 level) give each chain's flops in order with their inversion count. The
 clock muxes' flops, the reset synchronizers and the spare flops are not in
-the chains. The chain lengths above are sign-off 08's. From release 1.5 the
-``cal_hold`` register is an ordinary scan flop on one of the top's chains,
-so a scan test can set and observe it. Release 1.5's chain lengths are to
-be filled from sign-off 10. The project's scan shift check shifted every chain of the
-sign-off 08 netlists at 10 ns without cell delays, with no wrong or unknown
-bit.
+the chains. The lengths are those of sign-off 10, in which the top's chains
+hold 2,154 of its own scan flops and each lane's two chains 1,664. From
+release 1.5 the ``cal_hold`` register (``u_regs.ctl_cal_hold``) is an
+ordinary scan flop, on chain 3 at position 96 counted from 0 at
+``scan_in[3]``, so a scan test can set and observe it. The project's scan
+shift check shifted every chain of the sign-off 10 netlists at 10 ns without
+cell delays, with no wrong or unknown bit.
 
 With ``scan_en`` high no SRAM is read or written, so the SRAMs draw no
 access power during shift, and a scan dump that shifts the state out and the
 same state back in resumes exactly. The project's scan dump check shows this
-on the final netlists, from release 1.5 with ``cal_hold`` set and a capture
-under way. In sign-off 08 it passed on release 1.3's. In sign-off
-07 it also showed release 1.1's stores and capture buffer changed by the
-same dump. The first
-edge after a shift of any other state can write one word into each SRAM, as
-the interface note says.
+on the final netlists. In sign-off 10 it passed with ``cal_hold`` set and a
+capture write due at the dump, and no SRAM enable was high at a rising shift
+edge. In sign-off 07 it also showed release 1.1's stores and capture buffer
+changed by the same dump. The first edge after a shift of any other state
+can write one word into each SRAM, as the interface note says.
 
 With ``test_mode`` high every core clock and the register port's clock is
 ``scan_clk``, and the block works on it as on the core clock. The interface
