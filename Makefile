@@ -240,29 +240,35 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb
 	test -s $(2)/6_final.spef
 	cp $(2)/6_final.spef $$@
 
-# Each mode's constraints, written out from a session that read them and
-# then read back in a fresh one. A copy stays in the layout folder when the
-# check fails.
-$(HANDOFF)/$(1)/$(1)_standard_%.sdc $(HANDOFF)/$(1)/$(1)_fast_%.sdc: HANDOFF_GRADE = $$(if $$(findstring _fast_,$$@),fast,standard)
-$(HANDOFF)/$(1)/$(1)_standard_%.sdc $(HANDOFF)/$(1)/$(1)_fast_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
+endef
+
+# Each mode's constraints at one grade, written out from a session that read
+# them and then read back in a fresh one. A copy stays in the layout folder
+# when the check fails. One rule for each grade, since a rule with two target
+# patterns makes both files in one run.
+# $(1) level, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER, $(4) constraints, $(5) grade
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(5)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(1)/$(1).v $(subst CORNER,slow,$(3)) \
   $(subst CORNER,fast,$(3)) $(wildcard $(4)/*.sdc) constraints/grade.sdc flow/scripts/export_sdc.tcl \
   flow/scripts/check_sdc.py
 	@mkdir -p $$(@D)
-	@echo "handoff: $(1) $$(HANDOFF_GRADE) $$* constraints"
-	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) GRADE=$$(HANDOFF_GRADE) \
+	@echo "handoff: $(1) $(5) $$* constraints"
+	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) GRADE=$(5) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* \
-	  SDC_OUT=$(abspath $(2))/handoff_$$(HANDOFF_GRADE)_$$*.sdc \
+	  SDC_OUT=$(abspath $(2))/handoff_$(5)_$$*.sdc \
 	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit $(FLOW_DIR)/scripts/export_sdc.tcl \
-	  > $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log; exit 1; }
-	python3 flow/scripts/check_sdc.py $(2)/handoff_$$(HANDOFF_GRADE)_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	  > $(2)/logs/handoff_$(5)_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$(5)_$$*.log; exit 1; }
+	python3 flow/scripts/check_sdc.py $(2)/handoff_$(5)_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
 	  --liberty slow $$(call handoff_cell_libs,SS) $(subst CORNER,slow,$(3)) \
 	  --liberty fast $$(call handoff_cell_libs,FF) $(subst CORNER,fast,$(3)) \
-	  --work $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$* | tee -a $(2)/logs/handoff_$$(HANDOFF_GRADE)_$$*.log
-	cp $(2)/handoff_$$(HANDOFF_GRADE)_$$*.sdc $$@
+	  --work $(2)/logs/handoff_$(5)_$$* | tee -a $(2)/logs/handoff_$(5)_$$*.log
+	cp $(2)/handoff_$(5)_$$*.sdc $$@
 endef
 
 $(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
 $(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc,tic_lane,$(LANE_PNR),,constraints/tic_lane,$(grade))))
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top,$(grade))))
 
 # The spare lists that the spare stage wrote at insertion, with the fix that
 # uses each spare from the committed lists of used spares.
