@@ -54,7 +54,10 @@ both, and only the core clock periods differ.
      - ``<level>_fast_<mode>.sdc``
 
 The fast grade's periods are 952 and 1,190 ps as written, which is how the
-block is signed off, and not 1/1,050 MHz and 1/840 MHz. ``cfg_clk`` (50 MHz),
+block is signed off, and not 1/1,050 MHz and 1/840 MHz. The fast SDCs of
+the hand-off give ``clk_a`` and each bound of one ``clk_a`` cycle as
+952.0001 ps, since the timer writes the stored period back with four
+decimals. ``cfg_clk`` (50 MHz),
 ``scan_clk`` (100 MHz), the port budgets, which are in ps, and the clock
 uncertainties are the same at both grades.
 

@@ -39,3 +39,9 @@ signoff_08_lane,tic_lane,sign-off (release 1.3; spares),33.3,64.0,0,14.1,0,0,138
 signoff_08_top,tic_top,sign-off (release 1.3; ECO 1 in the RTL and spares),44.4,152.5,0,12.7,0,0,2616.5,65.7,signoff_08_release_1_3.rst
 signoff_09_lane,tic_lane,sign-off (release 1.4; release 1.3's lane),33.3,64.0,0,14.1,0,0,1385.1,52.5,signoff_09_release_1_4.rst
 signoff_09_top,tic_top_eco2,sign-off (release 1.4; ECO 2 with 14 spares; metal and vias only),36.6,152.5,0,12.7,0,0,2616.5,65.7,signoff_09_release_1_4.rst
+signoff_10_r14_lane,tic_lane,release 1.4's layout timed at the fast grade (failing endpoints),-14.7,,,,,,1385.1,52.5,signoff_10_release_1_5.rst
+signoff_10_r14_top,tic_top_eco2,release 1.4's layout timed at the fast grade (failing endpoints; sign-off slack with the fast periods),-58.6,-623.8,,12.7,,,2616.5,65.7,signoff_10_release_1_5.rst
+signoff_10_lane,tic_lane,sign-off (release 1.5; standard grade),78.3,82.5,0,13.7,0,0,1396.1,53.0,signoff_10_release_1_5.rst
+signoff_10_lane_1050,tic_lane_1050,sign-off (release 1.5; fast grade; same layout),30.3,34.5,0,13.7,0,0,1396.1,53.0,signoff_10_release_1_5.rst
+signoff_10_top,tic_top,sign-off (release 1.5; standard grade),83.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_10_release_1_5.rst
+signoff_10_top_1050,tic_top_1050,sign-off (release 1.5; fast grade; same layout),35.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_10_release_1_5.rst
