@@ -213,7 +213,9 @@ the project checks' own tests, the lane's flow through placement and the
 spare stage with the floorplan and scan check and an equivalence proof of
 the placed netlist, and the early sign-off of both fast configurations.
 The standard configurations read the same RTL, bench and layout, and differ
-only in their periods. `.ci/run` on a clean checkout of b0949a1 with an empty HOME passed in 10.0 minutes on this machine, beside the release round's checks (202 tests passed, 11 skipped); later commits change only records and documents. Some tests of the timed mode-switch, scan dump
+only in their periods. `.ci/run` on a clean checkout of 416a411 with an empty HOME passed in 10.5
+minutes on this machine (202 tests passed, 11 skipped); the later commit
+changes only this README. Some tests of the timed mode-switch, scan dump
 and scan enable checks need a routed build; CI skips them and says so.
 
     make signoff
