@@ -25,18 +25,29 @@ $(LANE_SYNTH)/tic_lane.v: $(LANE_SYNTH)/inputs.sha
 	@grep -h "FLOW-040" $(LANE_SYNTH)/synth.log || true
 	@cat $(LANE_SYNTH)/cell_count.txt
 
-TOP_SYNTH_SETTINGS := $(SYNTH_VT) | $(LAYOUT_GRADE) | $(TOP_MACROS) | $(shell gatesyn --version)
-$(TOP_SYNTH)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
+WIDE_SYNTH := $(BUILD)/tic_top_wide/synth
+WIDE_MACROS := fakeram7_256x256 fakeram7_128x64
 
-$(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
-	rm -rf $(TOP_SYNTH)/stages
-	GRADE=$(LAYOUT_GRADE) SYNTH_TOP=tic_top SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
-	SYNTH_VT='$(SYNTH_VT)' SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
-	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(TOP_RTL)' \
-	gatesyn tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log || true
-	@cat $(TOP_SYNTH)/cell_count.txt
+synth-wide: $(WIDE_SYNTH)/tic_top.v
+
+# Both products' tops: the base and the derivative with wide capture SRAMs.
+# $(call top_synth,folder,RTL,macros)
+define top_synth
+$(1)/inputs.sha: FORCE
+	$$(call content_stamp,$$@,$(2) $$(TOP_SDC) tools/synth.tcl,$$(SYNTH_VT) | $$(LAYOUT_GRADE) | $(3) | $$(shell gatesyn --version))
+
+$(1)/tic_top.v: $(1)/inputs.sha
+	rm -rf $(1)/stages
+	GRADE=$$(LAYOUT_GRADE) SYNTH_TOP=tic_top SYNTH_DIR=$(1) SYNTH_THREADS=$$(THREADS) \
+	SYNTH_VT='$$(SYNTH_VT)' SYNTH_MACROS='$(3)' SYNTH_BLACKBOXES=tic_lane SYNTH_PARAMS= \
+	SYNTH_SDC=constraints/tic_top/func_a.sdc SYNTH_FILES='$(2)' \
+	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log || true
+	@cat $(1)/cell_count.txt
+endef
+
+$(eval $(call top_synth,$(TOP_SYNTH),$(TOP_RTL),$(TOP_MACROS)))
+$(eval $(call top_synth,$(WIDE_SYNTH),$(WIDE_RTL),$(WIDE_MACROS)))
 
 # EQUIVALENCE
 # The netlist is proved against a reference written from the RTL. Any netlist
@@ -45,8 +56,10 @@ $(TOP_SYNTH)/tic_top.v: $(TOP_SYNTH)/inputs.sha
 # that the layout stitched are compared in functional mode.
 EQ_LANE_NETLIST ?= $(LANE_SYNTH)/tic_lane.v
 EQ_TOP_NETLIST ?= $(TOP_SYNTH)/tic_top.v
+EQ_WIDE_NETLIST ?= $(WIDE_SYNTH)/tic_top.v
 EQ_LANE := $(BUILD)/eq/tic_lane
 EQ_TOP := $(BUILD)/eq/tic_top
+EQ_WIDE := $(BUILD)/eq/tic_top_wide
 EQ_BUDGET_S ?= 3600
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 eq_libs = $(foreach vt,$(EQ_VT),$(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,SEQ_$(vt)VT_SS_nldm_220123.lib \
@@ -58,6 +71,7 @@ comma := ,
 
 eq-lane: $(EQ_LANE)/pass
 eq-top: $(EQ_TOP)/pass
+eq-wide: $(EQ_WIDE)/pass
 
 # $(call eq_rule,level,folder,netlist,rtl,macros,blackboxes,clocks)
 define eq_rule
@@ -83,6 +97,7 @@ endef
 
 $(eval $(call eq_rule,tic_lane,$(EQ_LANE),$(EQ_LANE_NETLIST),$(LANE_RTL),,,clk_a clk_b scan_clk))
 $(eval $(call eq_rule,tic_top,$(EQ_TOP),$(EQ_TOP_NETLIST),$(TOP_RTL),$(TOP_MACROS),tic_lane,clk_a clk_b cfg_clk scan_clk))
+$(eval $(call eq_rule,tic_top,$(EQ_WIDE),$(EQ_WIDE_NETLIST),$(WIDE_RTL),$(WIDE_MACROS),tic_lane,clk_a clk_b cfg_clk scan_clk))
 
 # NETLIST SIMULATION
 # Four-state runs of a netlist with timing off, and two-state runs from a
