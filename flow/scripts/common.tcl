@@ -2,7 +2,9 @@
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 set flow_dir $::env(FLOW_DIR)
-set settings_dir $flow_dir/$design
+# A layout's settings folder is named by its layout, which may differ from
+# its module.
+set settings_dir $flow_dir/[expr {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne "" ? $::env(SETTINGS) : $design}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $results/reports
 file mkdir $reports

@@ -3,7 +3,10 @@
 # the clock mux's join, and the equivalence check reads all three.
 set vt_flavors {R L SL}
 set lane_pnr $::env(LANE_PNR)
-set sram_cells {fakeram_256x128 fakeram7_128x64}
+# The derivative names its own SRAMs before it reads these settings.
+if {![info exists sram_cells]} {
+  set sram_cells {fakeram_256x128 fakeram7_128x64}
+}
 set macro_lefs [list $lane_pnr/tic_lane.lef]
 foreach cell $sram_cells {
   lappend macro_lefs $platform/lef/$cell.lef

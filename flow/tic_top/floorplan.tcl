@@ -16,11 +16,7 @@ set store_channel 8.64
 set store_gap 10.8
 set router_gcell 0.57
 
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
-}
+source $flow_dir/scripts/top_floorplan.tcl
 
 lassign [master_size tic_lane] lane_width lane_height
 lassign [master_size fakeram_256x128] capture_width capture_height
@@ -42,59 +38,6 @@ set core_width [expr {$west_spine + $lane_width + $east_channel + $capture_width
 # the band. It keeps release 1.2's height, so that the die, the core and every
 # pin stay where they were; release 1.1 sized it from the register port's and
 # the calibration engine's area, which ECO 1's gates move.
-# The netlist is flat and only registers keep their module's name, so a unit
-# is taken as its registers and then every cell whose loads all lie in it.
-proc region_members {prefixes} {
-  set block [ord::get_db_block]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach prefix $prefixes {
-      if {[string match "$prefix.*" [$inst getName]]} {
-        dict set members [$inst getName] $inst
-        break
-      }
-    }
-  }
-  set grown 1
-  while {$grown} {
-    set grown 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $members $name] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set loads 0
-      set inside 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {[llength [$net getBTerms]]} {
-          set inside 0
-        }
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          incr loads
-          if {![dict exists $members [[$load getInst] getName]]} {
-            set inside 0
-          }
-        }
-      }
-      if {$loads && $inside} {
-        dict set members $name $inst
-        set grown 1
-      }
-    }
-  }
-  dict values $members
-}
-
 set band_units {u_cal u_regs}
 set macro_halo {2.16 3.78}
 lassign $macro_halo halo_x halo_y

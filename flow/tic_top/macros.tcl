@@ -1,26 +1,3 @@
-# Macros are found by their cells and placed on a grid that both the rows and
-# the M4 tracks of their pins share.
-proc macros_of {cell} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $cell} {
-      lappend found $inst
-    }
-  }
-  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
-}
-
-proc place_on_grid {inst x y orientation {x_grid ""}} {
-  global macro_grid
-  if {$x_grid eq ""} {
-    set x_grid $macro_grid
-  }
-  set x [expr {round($x / $x_grid) * $x_grid}]
-  set y [expr {round($y / $macro_grid) * $macro_grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  puts [format "macro: %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
-}
-
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -74,18 +51,5 @@ place_on_grid $store_b $edge_b $store_y R0 0.001
 # cfg port buffers, and stands off the lanes by a channel in which the
 # spines' wires turn into the band. The region is released before legalization, so that
 # clock and repair buffers may go anywhere.
-proc place_region {name members box} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  foreach inst $members {
-    $region addInst $inst
-  }
-  puts [format "region: %s holds %d cells in %.2f %.2f %.2f %.2f" $name [llength $members] {*}$box]
-}
-
 place_region north_band [region_members $band_units] \
   [list $core_left [expr {$lane_top + $halo_y}] $core_right [expr {$core_top - 4.32}]]

@@ -30,7 +30,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
 # The SRAMs' M4 supply pins meet M5 straps laid over each of them.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_128x64} -grid_over_boundary
+define_pdn_grid -name srams -macro -cells $sram_cells -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

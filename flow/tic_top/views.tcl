@@ -8,4 +8,4 @@ set view_output_load 0
 # The top's arcs carry the same on-chip variation as its sign-off, and the
 # SRAMs, which have one view for every corner, take 10% each way.
 set view_derate 0.05
-set view_cell_derates {{*/fakeram_256x128 */fakeram7_128x64} 0.10}
+set view_cell_derates {*/fakeram* 0.10}

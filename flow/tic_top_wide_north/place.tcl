@@ -1,0 +1,1 @@
+source $flow_dir/tic_top_wide/place.tcl
