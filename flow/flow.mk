@@ -6,10 +6,11 @@ PNR_THREADS ?= 4
 PNR_TIME_LIMIT ?= 3h
 PYTHON_EXE ?= python3
 FLOW_DIR := flow
-# The timing views, the exported constraints and the spare trial start from
-# the final database, so their scripts are no input of the layout stages.
+# The timing views, the exported constraints, the spare trial and the
+# candidate figures start from a finished stage, so their scripts are no
+# input of the layout stages.
 VIEW_SCRIPTS := $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/export_sdc.tcl $(FLOW_DIR)/scripts/spare_trial.tcl \
-  $(FLOW_DIR)/scripts/def_compare.tcl
+  $(FLOW_DIR)/scripts/def_compare.tcl $(FLOW_DIR)/scripts/candidate.tcl
 FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
