@@ -5,10 +5,10 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all synth eq synth-lane synth-top eq-lane eq-top clean FORCE
+.PHONY: all synth eq synth-lane synth-top synth-wide eq-lane eq-top eq-wide clean FORCE
 all: synth eq
-synth: synth-lane synth-top
-eq: eq-lane eq-top
+synth: synth-lane synth-top synth-wide
+eq: eq-lane eq-top eq-wide
 
 # SOURCES
 # The RTL file lists are those of the design descriptions, so synthesis,
@@ -16,6 +16,7 @@ eq: eq-lane eq-top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/tic_lane.json)
 TOP_RTL := $(call design_files,designs/tic_top.json)
+WIDE_RTL := $(call design_files,designs/tic_top_wide.json)
 LANE_SDC := $(wildcard constraints/tic_lane/*.sdc) constraints/grade.sdc
 TOP_SDC := $(wildcard constraints/tic_top/*.sdc) constraints/grade.sdc
 
@@ -45,7 +46,7 @@ include tools/tools.mk
 -include flow/spare_trial.mk
 
 clean:
-	rm -rf $(BUILD)/tic_lane/synth $(BUILD)/tic_top/synth $(BUILD)/eq
+	rm -rf $(BUILD)/tic_lane/synth $(BUILD)/tic_top/synth $(BUILD)/tic_top_wide/synth $(BUILD)/eq
 
 # PROJECT CHECKS
 -include checks/checks.mk
@@ -56,10 +57,16 @@ clean:
 
 # FROZEN START
 # Each level keeps the interface of release 1.4: the lane's is release 1.3's
-# layout, the top's ECO 2's. Their final DEFs are committed compressed, and
-# are unpacked and checked against the checksums of the files that release
-# 1.4's build wrote.
+# layout, the top's ECO 2's. The derivative keeps the ports and pin order of
+# release 1.5's top. Their final DEFs are committed compressed, and are
+# unpacked and checked against the checksums of the files that those
+# releases' builds wrote.
 FROZEN_START := $(BUILD)/start
+
+# The derivative's sign-off loads only its own SRAMs, so it reads release
+# 1.5's top without the base's capture SRAMs, which hold no port.
+$(FROZEN_START)/tic_top_release_1_5_ports.def: $(FROZEN_START)/tic_top_release_1_5.def flow/scripts/def_drop_cells.py
+	python3 flow/scripts/def_drop_cells.py $< $@ --cell fakeram_256x128
 
 $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
 	@mkdir -p $(@D)
@@ -68,46 +75,68 @@ $(FROZEN_START)/%.def: signoff/start/%.def.xz signoff/start/SHA256SUMS
 	mv $@.part $@
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, once, then the sign-off command
-# on the four configurations: each level at the standard grade (tic_lane,
-# tic_top) and the fast grade (tic_lane_1050, tic_top_1050), on the same
-# layout files. A top's run needs the verdict of its own grade's lane. Then
-# the project's checks: the clock-dependent ones at both grades, the rest
+# The lane and both products' tops from a clean checkout to GDS, once, then
+# the sign-off command on the six configurations: each layout at the
+# standard grade (tic_lane, tic_top, tic_top_wide) and the fast grade
+# (tic_lane_1050, tic_top_1050, tic_top_wide_1050), on the same layout files.
+# A top's run needs the verdict of its own grade's lane. Then the project's
+# checks on both tops: the clock-dependent ones at both grades, the rest
 # once.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := signoff-tic_lane signoff-tic_lane_1050
 SIGNOFF_TOPS := signoff-tic_top signoff-tic_top_1050
+SIGNOFF_WIDE := signoff-tic_top_wide signoff-tic_top_wide_1050
 
-.PHONY: signoff $(SIGNOFF_LANES) $(SIGNOFF_TOPS) release checks-release ci ci-function ci-lane ci-top ci-early
-signoff: $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
+.PHONY: signoff $(SIGNOFF_LANES) $(SIGNOFF_TOPS) $(SIGNOFF_WIDE) release checks-release ci ci-function ci-lane \
+  ci-top ci-wide ci-early
+signoff: $(SIGNOFF_LANES) $(SIGNOFF_TOPS) $(SIGNOFF_WIDE)
 	$(MAKE) checks-release
 
 $(SIGNOFF_LANES): signoff-%: lane $(FROZEN_START)/tic_lane_release_1_3.def
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
-signoff-tic_top: signoff-tic_lane
-signoff-tic_top_1050: signoff-tic_lane_1050
+signoff-tic_top signoff-tic_top_wide: signoff-tic_lane
+signoff-tic_top_1050 signoff-tic_top_wide_1050: signoff-tic_lane_1050
 $(SIGNOFF_TOPS): signoff-%: top top-views $(FROZEN_START)/tic_top_release_1_4.def
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+$(SIGNOFF_WIDE): signoff-%: wide wide-views $(FROZEN_START)/tic_top_release_1_5_ports.def
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # Every project check on the final layouts: the list of `checks`, the scan
 # dump with cal_hold set and a capture under way, the spare check, and at
 # each grade the flat timing, the timed mode switch, the timing of scan_en to
 # the SRAM enables (and that check failing with the constant on the tree's
-# leaves) and the duty-cycle report.
-checks-release: lane top top-views
+# leaves) and the duty-cycle report; then the top's checks on the
+# derivative, whose scan dump also holds half a pair.
+checks-release: lane top top-views wide wide-views
 	$(MAKE) checks check-scan-dump check-spares SCAN_DUMP_FLAGS=--cal-hold
 	$(foreach grade,$(GRADES),$(MAKE) checks-grade CHECK_GRADE=$(grade) &&) true
+	$(MAKE) checks-wide
+	$(foreach grade,$(GRADES),$(MAKE) checks-grade-wide CHECK_GRADE=$(grade) &&) true
 
 # RELEASE
-# The release bars on the four configurations, on the build that `make
+# The release bars on the six configurations, on the build that `make
 # signoff` left.
-SIGNOFF_CONFIGS := tic_lane tic_lane_1050 tic_top tic_top_1050
+SIGNOFF_CONFIGS := tic_lane tic_lane_1050 tic_top tic_top_1050 tic_top_wide tic_top_wide_1050
 release:
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --release -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/$(config)_release &&) true
+
+# BASE AGAINST RELEASE 1.5
+# The base's final DEFs (lane and top) against those of a build of release
+# 1.5 at the same thread count, whose build folder RELEASE_1_5_BUILD names.
+# Each pair is reported as equal, or with the count of lines that differ by
+# DEF section, for the run record to explain.
+RELEASE_1_5_BUILD ?=
+
+.PHONY: compare-release-1-5
+compare-release-1-5:
+	@test -n "$(RELEASE_1_5_BUILD)" || { echo "FAIL: RELEASE_1_5_BUILD names no build of release 1.5"; exit 2; }
+	@$(foreach level,tic_lane tic_top,python3 flow/scripts/def_sections.py \
+	  $(RELEASE_1_5_BUILD)/$(level)/pnr/6_final.def $(BUILD)/$(level)/pnr/6_final.def &&) true
 
 # FAILING ENDPOINTS
 # The setup endpoints under ENDPOINT_SLACK_MAX ps at the slow corner in each
@@ -146,22 +175,24 @@ leakage:
 	  && echo "$(level):" && cat $(LEAKAGE_DIR)/$(level).txt &&) true
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels' fast configurations, the fast design
-# descriptions against the standard ones, the model's and the checks' own
+# The function checks of the fast configurations of the lane and both
+# tops, the derived design descriptions, the model's and the checks' own
 # tests, the lane's flow through global placement with its floorplan check
-# and the equivalence of that netlist, and the early sign-off of both fast
-# configurations. The standard configurations read the same RTL, bench and
-# layout; only their periods differ.
+# and the equivalence of that netlist, both tops' synthesis and equivalence,
+# and the early sign-off of the three fast configurations. The standard
+# configurations read the same RTL, bench and layout; only their periods
+# differ.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants
 
-ci: ci-function ci-lane ci-top ci-early
+ci: ci-function ci-lane ci-top ci-wide ci-early
 
 ci-function:
 	signoff lock
 	python3 designs/fast_grade.py --check
 	signoff run signoff/tic_lane_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_1050_function
 	signoff run signoff/tic_top_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_1050_function
+	signoff run signoff/tic_top_wide_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_wide_1050_function
 	python3 -m pytest -q model tests
 
 ci-lane: pnr-ci
@@ -171,9 +202,14 @@ ci-lane: pnr-ci
 ci-top: synth-top
 	$(MAKE) eq-top
 
-ci-early: pnr-ci synth-top
+ci-wide: synth-wide
+	$(MAKE) eq-wide
+
+ci-early: pnr-ci synth-top synth-wide
 	signoff run signoff/tic_lane_1050.toml --early $(LANE_PNR)/2_gpl.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_1050_early
 	signoff run signoff/tic_top_1050.toml --early $(TOP_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_1050_early
+	signoff run signoff/tic_top_wide_1050.toml --early $(WIDE_SYNTH)/tic_top.v -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/tic_top_wide_1050_early
 
 # HAND-OFF
 # The views that chip integration takes, from the final layout of each level:
@@ -183,13 +219,15 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func_a func_b shift
 HANDOFF_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+HANDOFF_WIDE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # $(call handoff_names,level)
 handoff_names = $(addprefix $(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
   $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),_$(grade)_$(mode).sdc)))
 HANDOFF_NAMES := $(call handoff_names,tic_lane) tic_lane/tic_lane_pins.csv tic_lane/tic_lane_spares.csv \
-  $(call handoff_names,tic_top) tic_top/tic_top_spares.csv
+  $(call handoff_names,tic_top) tic_top/tic_top_spares.csv \
+  $(call handoff_names,tic_top_wide) tic_top_wide/tic_top_wide_spares.csv
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 # The run that made each file: the log of its stage in the layout folder.
@@ -201,7 +239,8 @@ handoff_sources = $(1)/$(1).gds=$(2)/logs/6_gds.log $(1)/$(1).lef=$(2)/logs/6_fi
   $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(grade)_$(mode).sdc=$(2)/logs/handoff_$(grade)_$(mode).log))
 HANDOFF_SOURCES := $(call handoff_sources,tic_lane,$(LANE_PNR)) \
   tic_lane/tic_lane_pins.csv=$(LANE_PNR)/logs/6_final.log tic_lane/tic_lane_spares.csv=$(LANE_PNR)/logs/3_spares.log \
-  $(call handoff_sources,tic_top,$(TOP_PNR)) tic_top/tic_top_spares.csv=$(TOP_PNR)/logs/3_spares.log
+  $(call handoff_sources,tic_top,$(TOP_PNR)) tic_top/tic_top_spares.csv=$(TOP_PNR)/logs/3_spares.log \
+  $(call handoff_sources,tic_top_wide,$(WIDE_PNR)) tic_top_wide/tic_top_wide_spares.csv=$(WIDE_PNR)/logs/3_spares.log
 
 # The cells' Liberty at a corner (SS, TT or FF), in the flavours of the layout.
 handoff_cell_libs = $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -223,15 +262,16 @@ define handoff_copy
 cp $< $@
 endef
 
-# $(1) level, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER, $(4) constraints
+# The derivative's files are named by its product and hold the module tic_top.
+# $(1) product, $(2) layout folder, $(3) Liberty of the level's macros at corner CORNER, $(4) constraints
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(call layout_module,$(1)).lef
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(call layout_module,$(1))_%.lib
 	$$(handoff_copy)
 
 # The final stage writes the SPEF beside its database.
@@ -253,12 +293,13 @@ $(HANDOFF)/$(1)/$(1)_$(5)_%.sdc: $(2)/6_final.odb $(2)/6_final.def $(HANDOFF)/$(
   flow/scripts/check_sdc.py
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(5) $$* constraints"
-	@DESIGN=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath $(4)) GRADE=$(5) \
+	@DESIGN=$(call layout_module,$(1)) SETTINGS=$(1) RESULTS=$(abspath $(2)) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	  SDC_DIR=$(abspath $(4)) GRADE=$(5) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) MODE=$$* \
 	  SDC_OUT=$(abspath $(2))/handoff_$(5)_$$*.sdc \
 	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit $(FLOW_DIR)/scripts/export_sdc.tcl \
 	  > $(2)/logs/handoff_$(5)_$$*.log 2>&1 || { tail -n 25 $(2)/logs/handoff_$(5)_$$*.log; exit 1; }
-	python3 flow/scripts/check_sdc.py $(2)/handoff_$(5)_$$*.sdc --top $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	python3 flow/scripts/check_sdc.py $(2)/handoff_$(5)_$$*.sdc --top $(call layout_module,$(1)) --netlist $(HANDOFF)/$(1)/$(1).v \
 	  --liberty slow $$(call handoff_cell_libs,SS) $(subst CORNER,slow,$(3)) \
 	  --liberty fast $$(call handoff_cell_libs,FF) $(subst CORNER,fast,$(3)) \
 	  --work $(2)/logs/handoff_$(5)_$$* | tee -a $(2)/logs/handoff_$(5)_$$*.log
@@ -269,6 +310,8 @@ $(eval $(call handoff_level,tic_lane,$(LANE_PNR),,constraints/tic_lane))
 $(eval $(call handoff_level,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top))
 $(foreach grade,$(GRADES),$(eval $(call handoff_sdc,tic_lane,$(LANE_PNR),,constraints/tic_lane,$(grade))))
 $(foreach grade,$(GRADES),$(eval $(call handoff_sdc,tic_top,$(TOP_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_SRAM_LIBS),constraints/tic_top,$(grade))))
+$(eval $(call handoff_level,tic_top_wide,$(WIDE_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_WIDE_SRAM_LIBS),constraints/tic_top))
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc,tic_top_wide,$(WIDE_PNR),$(HANDOFF)/tic_lane/tic_lane_CORNER.lib $(HANDOFF_WIDE_SRAM_LIBS),constraints/tic_top,$(grade))))
 
 # The spare lists that the spare stage wrote at insertion, with the fix that
 # uses each spare from the committed lists of used spares.
@@ -282,6 +325,8 @@ $(HANDOFF)/tic_lane/tic_lane_spares.csv: $(LANE_PNR)/spares.csv flow/tic_lane/sp
 	$(call mark_used,$<,flow/tic_lane/spares_used.csv)
 $(HANDOFF)/tic_top/tic_top_spares.csv: $(TOP_PNR)/spares.csv flow/tic_top/spares_used.csv
 	$(call mark_used,$<,flow/tic_top/spares_used.csv)
+$(HANDOFF)/tic_top_wide/tic_top_wide_spares.csv: $(WIDE_PNR)/spares.csv flow/tic_top_wide/spares_used.csv
+	$(call mark_used,$<,flow/tic_top_wide/spares_used.csv)
 
 $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -290,21 +335,22 @@ $(HANDOFF)/tic_lane/tic_lane_pins.csv: $(LANE_PNR)/tic_lane.lef flow/scripts/pin
 # Files left from an earlier hand-off are removed, and the manifest fails on
 # any view that is missing or empty.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS)
+handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS) $(WIDE_VIEWS)
 	find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES),-not -path '$(file)') -delete
 	find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	python3 flow/scripts/manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	  $(foreach source,$(HANDOFF_SOURCES),--file $(subst =, ,$(source))) \
-	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) \
+	  --layout tic_lane $(LANE_PNR) --layout tic_top $(TOP_PNR) --layout tic_top_wide $(WIDE_PNR) \
 	  $(foreach config,$(SIGNOFF_CONFIGS),--signoff $(config) $(subst _1050,,$(config)) $(SIGNOFF_OUT)/$(config)) \
 	  $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/MANIFEST.txt
 
 # FLOORPLAN PICTURES
-# doc/images/tic_lane.png and tic_top.png are generated by this target from
-# the final DEFs and spare lists of both levels, and committed with it. It
-# draws from the layouts that the last run left and never starts one, so run
-# `make lane top` first.
+# doc/images/tic_lane.png, tic_top.png and tic_top_wide.png and both tops'
+# congestion pictures are generated by this target from the final DEFs,
+# spare lists and global routes of the three layouts, and committed with it.
+# It draws from the layouts that the last run left and never starts one, so
+# run `make lane top wide` first.
 PICTURE_SCRIPT := flow/scripts/floorplan_picture.py
 LANE_PICTURE_GROUPS := --group 'smp_*=^smp_' --group 'nbr_data=^nbr_' \
   --group 'clocks, rst_n=^(clk_|scan_clk|rst_n)' --group 'cal_*=^cal_' \
@@ -328,3 +374,13 @@ pictures:
 	  $(TOP_PICTURE_GROUPS) --alias 'u_cal.u_coef_a.u_ram=coef A' --alias 'u_cal.u_coef_b.u_ram=coef B' \
 	  --spares $(TOP_PNR)/spares.csv --size 1300 --out doc/images/tic_top.png
 	$(MAKE) top-congestion TOP_CONGESTION_PICTURE=doc/images/tic_top_congestion.png
+	@test -s $(WIDE_PNR)/6_final.def -a -s $(WIDE_PNR)/spares.csv \
+	  || { echo "pictures: no final DEF or spare list in $(WIDE_PNR)"; exit 1; }
+	$(PYTHON_EXE) $(PICTURE_SCRIPT) --def $(WIDE_PNR)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(WIDE_SRAM_LEFS)) \
+	  $(TOP_PICTURE_GROUPS) --alias 'u_cal.u_coef_a.u_ram=coef A' --alias 'u_cal.u_coef_b.u_ram=coef B' \
+	  --spares $(WIDE_PNR)/spares.csv --size 1300 --out doc/images/tic_top_wide.png
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/congestion_picture.py --guide $(WIDE_PNR)/reports/5_1_grt.guide \
+	  --def $(WIDE_PNR)/4_cts.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(addprefix --lef ,$(LANE_PNR)/tic_lane.lef $(WIDE_SRAM_LEFS)) --settings $(FLOW_DIR)/tic_top/route.tcl \
+	  $(WIDE_CHANNEL_REGIONS) --out doc/images/tic_top_wide_congestion.png

@@ -131,6 +131,12 @@ $(BUILD)/$(1)/pnr/reports/candidate.rpt: $(BUILD)/$(1)/pnr/5_1_grt.odb $(FLOW_DI
 	  --def $(BUILD)/$(1)/pnr/4_cts.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(addprefix --lef ,$(LANE_PNR)/tic_lane.lef $(WIDE_SRAM_LEFS)) --settings $(FLOW_DIR)/tic_top/route.tcl \
 	  $(WIDE_CHANNEL_REGIONS) --out $(BUILD)/$(1)/$(1)_congestion.png > $(BUILD)/$(1)/pnr/reports/candidate_congestion.txt
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/floorplan_picture.py --def $(BUILD)/$(1)/pnr/4_cts.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_PNR)/tic_lane.lef $(WIDE_SRAM_LEFS)) \
+	  --group 'adc_*=^adc_' --group 'clocks, rst_n=^(clk_|rst_n)' --group 'cfg_*=^cfg_' \
+	  --group 'scan_*, test_mode=^(scan_|test_mode)' --group 'cor_*=^cor_' \
+	  --alias 'u_cal.u_coef_a.u_ram=coef A' --alias 'u_cal.u_coef_b.u_ram=coef B' \
+	  --spares $(BUILD)/$(1)/pnr/spares.csv --size 1000 --out $(BUILD)/$(1)/$(1)_placed.png
 endef
 $(foreach layout,tic_top_wide tic_top_wide_north,$(eval $(call candidate_figures,$(layout))))
 

@@ -27,6 +27,8 @@ foreach mode $modes {
   if {$mode eq "shift"} {
     continue
   }
+  with_output_to_variable worst { report_checks -path_delay max -group_path_count 4 -scenes $scene -format end }
+  puts $out "$mode worst endpoints:\n$worst"
   with_output_to_variable write { report_checks -path_delay max -to $write_pins -scenes $scene -format end }
   with_output_to_variable readback {
     report_checks -path_delay max -through $read_pins -to [get_pins u_regs.*/D] -scenes $scene -format end
@@ -36,11 +38,21 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 
 # CLOCKS
+# Rising-edge arrivals at the lanes' clock pins and at the top's own
+# registers. The lanes' own trees are the same in both candidates.
+set_mode [lindex $modes 0]
+set top_sinks [get_pins -quiet -filter "is_register_clock" -of_objects [get_cells -filter "!is_macro"]]
 foreach clock {clk_a clk_b} {
-  set pins [get_pins u_lane*/$clock]
-  set arrivals [lmap pin $pins { get_property $pin max_rise_arrival }]
-  puts $out [format "%s at the lane pins: %.1f to %.1f ps" $clock [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals]]
+  set lane_arrivals [lmap pin [get_pins u_lane*/$clock] { get_property $pin arrival_max_rise }]
+  set top_arrivals {}
+  foreach pin $top_sinks {
+    if {[lsearch -exact [lmap clk [get_property $pin clocks] { get_name $clk }] $clock] >= 0} {
+      lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts $out [format "%s rising at the lane pins: %.1f to %.1f ps, at the top's registers: %.1f to %.1f ps" \
+    $clock [tcl::mathfunc::min {*}$lane_arrivals] [tcl::mathfunc::max {*}$lane_arrivals] \
+    [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals]]
 }
 
 # IR DROP

@@ -18,10 +18,11 @@ model = ["macros/fakeram7_128x64.sv"]
 
 # INTERFACE
 # The derivative keeps the ports and pin order of release 1.5's top, whose
-# final DEF make unpacks from signoff/start. Its outline and pin positions
-# are its own.
+# final DEF make unpacks from signoff/start and copies without the base's
+# four capture SRAMs, which the derivative does not load. Its outline and pin
+# positions are its own.
 [frozen]
-start = "build/start/tic_top_release_1_5.def"
+start = "build/start/tic_top_release_1_5_ports.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative has its own outline and floorplan; an integrator sees the base's ports in the base's order on each edge"
 
