@@ -255,7 +255,8 @@ HANDOFF_NOTES := \
   --note "The kit's clock gate makes its clock arc depend on ENA, so OpenSTA passes no clock through a gate whose ENA is constant 1 (the port clock mux in func_a and func_b, the scan clock gates in shift). The SDC files were written with that condition removed, so that those registers' ports have reference pins. A timer that reads the stock Liberty leaves those registers unclocked." \
   --note "The SRAM views are the kit's, with one timing view for every corner, so figures that rest on them are estimates." \
   --note "Release 1.5: both levels rebuilt from the RTL, which holds ECO 2, against the fast grade, with spare groups. One layout serves both grades: each SDC file's name gives its grade (standard: clk_a 1000 ps, clk_b 1250 ps; fast: 952 ps and 1190 ps) and its mode. The Liberty views were written at the fast grade's periods; their arcs do not depend on the period." \
-  --note "Each level's spare list gives every spare cell's instance, cell, group, region and origin in um. Its last column names the fix that uses a spare, empty where it is unused."
+  --note "Each level's spare list gives every spare cell's instance, cell, group, region and origin in um. Its last column names the fix that uses a spare, empty where it is unused." \
+  --note "Release 1.6: two products. tic_top/ is the base product, release 1.5's layout rebuilt. tic_top_wide/ is the derivative with two fakeram7_256x256 capture SRAMs: its files are named by product and hold the module tic_top, with the base's ports and pin order on each edge, its own outline and pin positions, and the same tic_lane views."
 
 define handoff_copy
 @mkdir -p $(@D)

@@ -631,3 +631,80 @@ the rows below.
        limits, and ECO 2's configuration's limits leave it.
      - ``lock`` check of ``tic_lane``, ``tic_top``, ``tic_lane_1050`` and
        ``tic_top_1050`` (sign-off 10).
+
+Rows W1 to W4 come from the review of the derivative with wide capture
+memories for release 1.6, two products built from one checkout. The review
+had the requirements and the whole plan with its section on release 1.6,
+read release 1.5's capture unit, register file, bench, configurations,
+constraints, floorplan check and run record and the kit's abstracts of the
+three SRAMs, and worked by reading. It timed nothing but a constraint lookup
+on the SRAM Liberty in a scratch session. It found two serious and two minor
+faults. It found sound the wide SRAM's timing and clock power, equal to the
+256x128's in the abstract, its 523 signal pins on the west edge, the address
+split with every completed capture ending on a full pair, the locked bench
+reading only completed captures, ``shift_access`` and the dropped-gate faults
+still reaching both wide SRAMs, the scan dump restoring a held half from the
+chains, both candidates' widths and areas under 52,000 um2, and the SRAM
+power totals. Sign-off 11 is the release build that covers the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 30 25 15
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - W1
+     - One SDC cannot name both products' capture SRAM cells
+     - serious
+     - The SRAM derate named ``fakeram_256x128`` and ``fakeram7_128x64``.
+       Each product loads only its own SRAM Liberty, so a list with
+       ``fakeram7_256x256`` added matches nothing in one of the products,
+       and sign-off fails on a constraint that matches nothing.
+     - The derate takes every loaded SRAM cell by the pattern
+       ``*/fakeram*``, and the same SDC text serves both products.
+     - ``sdc``, ``constrained`` and ``exceptions`` checks of all six
+       configurations in sign-off 11.
+   * - W2
+     - A register stage on the pair's way north writes the last pair after
+       ``busy`` falls
+     - serious
+     - In the north-band floorplan lane 7's capture words travel 400 to
+       470 um to the wide SRAMs, which needs a register stage at 952 ps.
+       Words 1,022 and 1,023 are then written one cycle after ``busy``
+       falls, and a ``CAP_DATA`` read in that cycle meets the write on the
+       single-port SRAM.
+     - The east column is the chosen floorplan and its pair needs no stage:
+       the pair is written at the edge at which ``busy`` falls and ``done``
+       rises. The interface note lists the meeting under Where requests
+       meet.
+     - The unit test of the derivative's capture unit with a read issued at
+       the end of a capture; the locked bench's capture runs on
+       ``tic_top_wide`` and ``tic_top_wide_1050`` (sign-off 11).
+   * - W3
+     - A reset or a restart with half a pair held loses a word that the base
+       keeps
+     - minor
+     - A capture cut by ``rst_n`` or a start after an even word and before
+       the odd one leaves that buffer word with the previous capture's
+       contents, where the base holds the new word.
+     - The SRAM has no write mask, so the half cannot be written alone. The
+       derivative's part of the interface note states it as the one
+       difference at the ports.
+     - The unit test of the derivative's capture unit: reset and restart
+       with half a pair held, and the buffer's contents after each.
+   * - W4
+     - East column: the coefficient stores break the 12 um rule where the
+       plan first placed them, and the column's free area was miscounted
+     - minor
+     - Stores under the ``cfg_*`` pins face the upper wide SRAM across about
+       117 um with no block between. The column above the wide SRAMs holds
+       about 4,900 um2 before the stores, not 2,000 um2.
+     - The stores stack on the upper wide SRAM, 2.16 um above it and each
+       other, and face the lanes across the east channel. The register file
+       and the calibration engine take the column above them.
+     - The floorplan check of ``tic_top_wide`` in sign-off 11; both
+       candidates' figures in the run record top 11.

@@ -2,7 +2,11 @@ Browallia-TIC integration notes
 ===============================
 
 Browallia-TIC is delivered as one hardened block, ``tic_top``, which contains
-eight placed copies of the hardened lane ``tic_lane`` and six SRAM macros. The
+eight placed copies of the hardened lane ``tic_lane`` and six SRAM macros.
+From release 1.6 it comes as two products: the base product and the
+derivative ``tic_top_wide``, whose capture buffer is two 256x256 SRAMs (see
+Derivative with wide capture memories). Everything below holds for both
+unless that section says otherwise. The
 receiver places four copies of ``tic_top``, one behind each converter. These
 notes give what the chip must provide to each copy and what it receives. The
 ports, registers and their timing in cycles are in the Browallia-TIC
@@ -950,3 +954,62 @@ Release 1.4 made the change as ECO 2, in the metal and via layers of
 the bit in a spare flop on no scan chain. Release 1.5 holds the change in
 the RTL. Its register is an ordinary flop on a scan chain, and no spare cell
 is used, so every group of both levels is free for later fixes.
+
+Derivative with wide capture memories
+-------------------------------------
+
+The derivative is delivered in ``tic_top_wide/`` of the hand-off, with its
+files named by product (``tic_top_wide.gds``, ``tic_top_wide.lef`` and so
+on). They hold the module and cell ``tic_top``, so a chip takes one product
+or the other, never both under one name. The lane views are the same
+files for both products.
+
+What does not differ:
+
+* the ports, their names, directions and order along each edge, and the
+  edge and layer of each interface (``adc_*``, clocks and ``rst_n`` west on
+  M4, ``cor_*`` east on M6, ``cfg_*`` north on M5, ``scan_*`` and
+  ``test_mode`` south on M5);
+* the registers, their reset values and ``ID`` (0x71C0_0002);
+* the latency of 14 cycles in both modes, the modes, the speed grades, the
+  clocks and the constraints, which are the same SDC text;
+* test mode, the scan chains' count and order through the lanes, and the
+  bring-up sequence.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base product
+     - derivative
+   * - die (um)
+     - 132.30 x 381.24 (50,438 um2)
+     - 149.04 x 342.36 (51,025 um2)
+   * - capture SRAMs
+     - four ``fakeram_256x128``
+     - two ``fakeram7_256x256``
+   * - SRAM power allowance, standard and fast grade
+     - 4 x 8 mW, 4 x 8.4 mW
+     - 2 x 16 mW, 2 x 16.8 mW
+   * - ``adc_*`` and clock pins, west edge (um from the south)
+     - 126.40 to 215.96
+     - 131.00 to 211.36
+   * - ``cor_*`` pins, east edge
+     - 156.24 to 186.13
+     - 157.78 to 184.59
+   * - ``cfg_*`` pins, north edge (um from the west)
+     - 28.19 to 104.08
+     - 89.29 to 143.68
+   * - ``scan_*`` and ``test_mode`` pins, south edge
+     - 16.43 to 115.88
+     - 18.30 to 130.76
+
+The capture buffer behaves as the base's in every completed capture. A
+core reset or a ``CAP_CTRL`` start while the derivative holds an even word
+of a capture drops that word, so that buffer word keeps the previous
+capture's contents. Software that reads only completed captures sees no
+difference. The interface note states the case under Derivative with wide
+capture memories.
+

@@ -3,7 +3,11 @@ Browallia-TIC interface
 
 This note gives what is seen at the ports and registers of ``tic_top`` and of
 the lane partition ``tic_lane``. It is the contract that the testbench checks.
-It describes release 1.5, which behaves as release 1.4 at every port and
+Release 1.6 has two products with this interface: the base product and a
+derivative whose capture buffer is two 256x256 SRAMs. They behave alike at
+every port and register except in one aborted-capture case (see Derivative
+with wide capture memories). The rest of this note describes the base
+product of release 1.6, which is release 1.5's. Release 1.5 behaves as release 1.4 at every port and
 register in functional use, at both speed grades of the converter (see Top
 ports), and whose scan chains also carry ``cal_hold``. Release 1.4 added one
 register bit, ``CTRL.cal_hold``, and a new revision in ``ID`` (see
@@ -343,7 +347,8 @@ clock, two cycles after ``rst_n`` rises. A mux that is switching when ``rst_n``
 falls first finishes that switch and then switches back to ``clk_a``; 100 ns
 covers two whole switches (each at most 10 ns), the synchronizers and the
 register port's view of the reset. The capture buffers keep their contents
-through any reset. With ``test_mode`` high the lengths and the conditions of
+through any reset (in the derivative, with the exception given in Derivative
+with wide capture memories). With ``test_mode`` high the lengths and the conditions of
 Test mode below apply.
 
 Register port
@@ -542,6 +547,11 @@ Where requests meet
   sample not yet past the correction stages, so a few samples around a write
   may use either the old or the new value of each coefficient. A capture
   that spans a round can therefore hold words corrected with either set.
+* Readback at the end of a capture (derivative). The derivative writes the
+  last two words of a capture together, at the edge at which ``CAP_CTRL.busy``
+  falls and ``done`` rises. A ``CAP_DATA`` read that the core takes from that
+  edge on reads the completed capture, and one that it takes before is
+  answered as a read during a capture. No read meets a write still under way.
 * ``cal_hold`` and a capture (from release 1.4). Whether a block's round is
   held is decided at its grant point from ``cal_hold`` and
   ``CAP_CTRL.busy`` as they stand there, after every access that the core
@@ -558,6 +568,25 @@ the core. Word bits [14k+13:14k] hold lane ``k``'s capture data and bits
 reset, taken when the word leaves on ``cor_data``. Consecutive words of an
 unbroken stream differ by 1 in this field. The buffer's contents are undefined
 after power-up until a capture has written them.
+
+Derivative with wide capture memories
+-------------------------------------
+
+The derivative (release 1.6) holds the capture buffer in two 256x256 SRAMs
+where the base product has four 256x128 SRAMs. Its ports, registers, reset
+values, latency, modes and test mode are the base's, and a completed capture
+holds, reads back and is started, stopped and reported exactly as described
+above.
+
+Each SRAM row holds two consecutive buffer words, the even one in its low
+half. The SRAM has no write mask, so an even word waits in a register and is
+written with the odd word that follows it. A core reset or a start while an
+even word waits drops that word: the buffer word keeps what the previous
+capture wrote there (undefined if none has), where the base product holds the
+new word. Every other word of the aborted capture is as in the base product,
+and a capture that completes overwrites all 1,024 words. This is the one
+difference at the ports, and it is seen only in a capture that a reset or a
+restart cuts short.
 
 Calibration held during a capture
 ---------------------------------

@@ -805,3 +805,91 @@ of both levels (``flow/tic_lane/spares_used.csv``,
 of both levels is tied and open and the spare check accepts no changed
 connection. The 14 spares that ECO 2 used in release 1.4 are listed in that
 release's commit.
+
+Derivative with wide capture memories
+-------------------------------------
+
+Release 1.6 has two products built from one checkout. The base product is
+release 1.5's. The derivative, ``tic_top_wide``, holds the 1,024-word
+capture buffer in two ``fakeram7_256x256`` SRAMs (33.25 x 84.0 um, pins on
+the west edge on M4) in place of four ``fakeram_256x128``. Its module is
+``tic_top`` with the same ports, registers, latency and modes, and it places
+the same hardened lanes.
+
+Capture unit
+~~~~~~~~~~~~
+
+The derivative's design descriptions replace ``rtl/top_cap.sv`` and
+``rtl/tic_sram_cap.sv`` with ``rtl_wide/top_cap.sv`` (the same module name
+and ports) and ``rtl_wide/tic_sram_cap_wide.sv``. Every other file is the
+base's.
+
+* An SRAM row holds two consecutive words, the even one in its low half. The
+  SRAM is pointer bit 9, the row bits 8 to 1 and the half bit 0.
+* The even word waits in a 128-bit register (``even_word``) and is written
+  with the odd word, in the cycle in which the odd word leaves on
+  ``cor_data``. A completed capture ends on a full pair, so ``busy`` falls
+  and ``done`` rises at the edge that writes the last pair. The east-column
+  floorplan needs no register stage on the pair's way to the SRAMs.
+* The readback reads the row of ``CAP_ADDR``, selects the half by bit 0 and
+  then the 32-bit part, as the base does.
+* A start or a core reset while an even word waits drops it, so that buffer
+  word keeps the previous capture's contents (see the interface note).
+* Each SRAM enable is gated with NOT ``scan_en``, as in the base. The
+  half-pair register is an ordinary scan flop on a chain.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's top is 149.04 x 342.36 um (51,025 um2), against the base's
+132.30 x 381.24 um. The lane column, the west spine, the lane pitch of
+41.04 um with ``u_lane0`` at the north, the pins' edges and their order by
+interface are the base's. The east column replaces the base's north band:
+
+* The two wide SRAMs stand at the south end of the east column, ``u_cap1``
+  below ``u_cap0``, 2.16 um apart, across the 11.88 um east channel from the
+  lanes, with their pins facing west into it.
+* The coefficient stores stack on ``u_cap0``, 2.16 um above it and each
+  other, at the same x, so that they too face the lanes across the east
+  channel.
+* The register file and the calibration engine are held above the stores
+  in the east channel and the column (43.2 x 112.3 um, about 4,850 um2 for
+  about 1,700 um2 of cells), under the ``cfg_*`` pins, which stand over the
+  column (0.6 to 0.98 of the north edge). An 8.64 um strip above lane 0
+  carries the port's wires.
+* The core is 144.72 x 338.04 um. Rounded up to whole sites it is 0.23 um
+  wider than its parts, and the column is placed from the lanes, so the
+  east channel keeps its 11.88 um.
+
+The north-band candidate of the plan was placed and globally routed on the
+same netlist and compared with the east column; run record top 11 gives both
+candidates' figures and the reason for the choice. Its settings stay in
+``flow/tic_top_wide_north`` and it is never routed.
+
+Constraints and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's SDCs serve both products with the same text. The 10% derate on
+the SRAMs' own delays takes every loaded SRAM cell by the pattern
+``*/fakeram*``, since each product loads only its own SRAMs and a named cell
+that is not loaded fails sign-off.
+
+A 256x256 holds the bits of two 256x128s, so its allowance is theirs
+together: 16 mW at the standard grade and 16.8 mW at the fast grade. The
+capture buffer's total is the base's 32 mW (33.6 mW), and the top keeps 2%
+of the 3% IR drop. The layout's IR analysis draws 16 mW from each wide SRAM.
+
+Configurations and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tic_top_wide`` and ``tic_top_wide_1050`` are signed off on their own
+limits, which are the base top's with the wide SRAM's allowance, and each
+names the lane as hardened with the same grade's lane report. ``[frozen]``
+keeps the ports and pin order of release 1.5's top. Every project check of
+the base top runs on the derivative: flat timing, the timed mode switch,
+the ``scan_en`` timing to its four SRAM enables and the duty-cycle report at
+both grades, and the scan shift, the scan dump (with ``cal_hold`` set and
+half a pair held), spares, floorplan and channels, SLVT share, latency and
+four-state once. Its spare groups keep the base's shares: 16 in the east
+column over the register file and the calibration engine, 3 in the west
+spine and 5 in the east channel.
