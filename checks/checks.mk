@@ -4,8 +4,10 @@ CHECKS_OUT ?= build/checks
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-RAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
-RAM_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeram7_128x64.lib
+# The top's SRAMs, capture buffers first, as the kit's cell names
+TOP_SRAMS ?= fakeram_256x128 fakeram7_128x64
+RAM_LEFS = $(foreach ram,$(TOP_SRAMS),$(KIT_DIR)/lef/$(ram).lef)
+RAM_LIBS = $(foreach ram,$(TOP_SRAMS),$(KIT_DIR)/lib/NLDM/$(ram).lib)
 
 LANE_PNR ?= build/tic_lane/pnr
 TOP_PNR ?= build/tic_top/pnr
@@ -72,7 +74,7 @@ NETLIST_SIM ?=
 NETLIST_SIM_RANDOM ?=
 CHECKS_SIM_JOBS ?= 4
 CHECKS_CPUS ?=
-RAM_MODELS = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
+RAM_MODELS = $(foreach ram,$(TOP_SRAMS),macros/$(ram).sv)
 
 .PHONY: checks checks-grade check-floorplan check-floorplan-lane check-floorplan-top check-slvt \
   check-slvt-lane check-slvt-top check-flat-timing \
@@ -102,11 +104,33 @@ check-floorplan-lane:
 
 # Samples enter west, corrected samples leave east and the register port sits
 # north. The clocks and the core reset enter by the west spine and scan takes
-# the south edge. The capture buffers' pins face west, while the coefficient
-# stores' face each other. The port side has its own clock mux and reset
-# synchronizer, kept out of the chains like the core's. Chain 2k+c passes the
-# top's own flops, then lane k's chain c.
+# the south edge. The port side has its own clock mux and reset synchronizer,
+# kept out of the chains like the core's. Chain 2k+c passes the top's own
+# flops, then lane k's chain c.
+#
+# The macro pins, the lane order and the required channels are the product's
+# own. In the base the capture buffers' pins face west, while the coefficient
+# stores' face each other. Each line of the rules ends in a continuation, so
+# that the command shows one rule a line.
+TOP_CHANNEL_MAX = 12
+backslash := \$(strip)
+define TOP_FLOORPLAN_OPTIONS ?=
+--macro-pins fakeram_256x128 west $(backslash)
+  --channel-max $(TOP_CHANNEL_MAX) --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) $(backslash)
+  $(foreach k,1 2 3 4 5 6 7,--channel-required u_lane$(k) u_lane$(word $(k),0 1 2 3 4 5 6)) $(backslash)
+  --channel-required 'u_cap.u_cap*.u_ram' 'u_lane*' $(backslash)
+  $(foreach k,1 2 3,--channel-required u_cap.u_cap$(k).u_ram u_cap.u_cap$(word $(k),0 1 2).u_ram) $(backslash)
+  --channel-required 'u_cal.u_coef_*.u_ram' u_lane0 $(backslash)
+  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram
+endef
+
+# A placeholder (NAME_UNSET) in place of a product's rules fails the check
+# before it runs.
+# $(call unset_test,check,options)
+unset_test = $(if $(filter %_UNSET,$(2)),echo "FAIL $(1): the product's rules are not set ($(filter %_UNSET,$(2)))"; exit 2)
+
 check-floorplan-top:
+	@$(call unset_test,check-floorplan-top,$(TOP_FLOORPLAN_OPTIONS))
 	@$(call spare_test,check-floorplan-top,$(TOP_PLACED_DEF),$(TOP_SPARES))
 	$(CHECKS_PYTHON) checks/floorplan.py --def $(TOP_PLACED_DEF) \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --settings $(TOP_SETTINGS) \
@@ -115,13 +139,7 @@ check-floorplan-top:
 	  --every-pin-ruled --max-layer M7 \
 	  --setting signal_layers le M7 --setting clock_layers le M7 \
 	  --nonscan-scope u_clk_mux u_rst_sync u_cfg_clk_mux u_cfg_rst_sync \
-	  --macro-pins fakeram_256x128 west \
-	  --channel-max 12 --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
-	  $(foreach k,1 2 3 4 5 6 7,--channel-required u_lane$(k) u_lane$(word $(k),0 1 2 3 4 5 6)) \
-	  --channel-required 'u_cap.u_cap*.u_ram' 'u_lane*' \
-	  $(foreach k,1 2 3,--channel-required u_cap.u_cap$(k).u_ram u_cap.u_cap$(word $(k),0 1 2).u_ram) \
-	  --channel-required 'u_cal.u_coef_*.u_ram' u_lane0 \
-	  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram \
+	  $(TOP_FLOORPLAN_OPTIONS) \
 	  --chains 16 --chain-through 'u_lane{n//2}/scan_in[{n%2}]' --sync-first 'sync_meta' \
 	  $(call spare_option,--spares,$(TOP_PLACED_DEF),$(TOP_SPARES)) \
 	  $(call spare_option,--used,$(TOP_PLACED_DEF),$(TOP_SPARES_USED) $(call fix_options,$(TOP_FIXES)))
@@ -215,7 +233,9 @@ check-scan-top:
 # write-back in test mode, against the same run without the shift, on the
 # final netlists. Both runs go at once, one thread each. The ECO's top runs
 # with SCAN_DUMP_FLAGS=--cal-hold, which sets CTRL cal_hold before the
-# capture and places the dump while it holds rounds.
+# capture and places the dump while it holds rounds. The derivative adds
+# --half-pair, which places the dump while its capture unit holds an even
+# word without its odd partner.
 SCAN_DUMP_CHAINS ?= $(TOP_PNR)/scan_chains.txt
 SCAN_DUMP_FLAGS ?=
 
@@ -311,6 +331,56 @@ check-latency:
 	$(CHECKS_PYTHON) checks/latency.py --design $(LATENCY_DESIGN) --expect 14 \
 	  --files $(TOP_SYNTH_NETLIST) $(LANE_SYNTH_NETLIST) $(RAM_MODELS) \
 	  --simulator '$(NETLIST_SIM_RANDOM)' $(if $(CHECKS_CPUS),--cpus $(CHECKS_CPUS)) --out $(CHECKS_OUT)/latency
+
+# DERIVATIVE
+# The derivative product (tic_top_wide) is the module tic_top with a capture
+# unit of its own on two fakeram7_256x256, and the base's lane as hardened.
+# Its top takes the base top's checks in a second make, with its own build,
+# settings, SRAMs and floorplan rules, and writes under
+# $(CHECKS_OUT)/tic_top_wide beside the base's results. The lane's checks are
+# the base's and are not repeated.
+WIDE_PNR ?= build/tic_top_wide/pnr
+WIDE_SYNTH_NETLIST ?= build/tic_top_wide/synth/tic_top.v
+WIDE_SRAMS ?= fakeram7_256x256 fakeram7_128x64
+WIDE_SCAN_EN_SRAMS ?= u_cap.u_cap0.u_ram u_cap.u_cap1.u_ram u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram
+
+# The derivative's design and route settings source the base's, which the
+# settings reader does not follow, so the base's files are read first.
+WIDE_SETTINGS ?= flow/tic_top/design.tcl flow/tic_top/route.tcl \
+  $(addprefix flow/tic_top_wide/,design.tcl floorplan.tcl route.tcl)
+
+# The derivative's macro pins, lane order and required channels for
+# check-floorplan-top, and its spare regions for check-spares-top. Every
+# SRAM faces west, the wide ones and the stores across the east channel from
+# the lanes, and the stores stack on the upper wide SRAM.
+WIDE_FLOORPLAN_OPTIONS ?= --macro-pins fakeram7_256x256 west --macro-pins fakeram7_128x64 west \
+  --block-order $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k)) \
+  $(foreach k,1 2 3 4 5 6 7,--channel-required u_lane$(k) u_lane$(word $(k),0 1 2 3 4 5 6)) \
+  --channel-required 'u_cap.u_cap*.u_ram' 'u_lane*' --channel-required u_cap.u_cap1.u_ram u_cap.u_cap0.u_ram \
+  --channel-required 'u_cal.u_coef_*.u_ram' 'u_lane*' --channel-required u_cal.u_coef_b.u_ram u_cap.u_cap0.u_ram \
+  --channel-required u_cal.u_coef_a.u_ram u_cal.u_coef_b.u_ram
+WIDE_SPARE_REGIONS ?= east_column west_spine east_channel
+
+# The values are passed as references, which the second make expands, so
+# that quoted patterns in the rules reach the check as they are written.
+wide_variables = TOP_PNR=$(WIDE_PNR) TOP_SYNTH_NETLIST=$(WIDE_SYNTH_NETLIST) CHECKS_OUT=$(CHECKS_OUT)/tic_top_wide \
+  'TOP_SRAMS=$$(WIDE_SRAMS)' 'TOP_SETTINGS=$$(WIDE_SETTINGS)' LATENCY_DESIGN=designs/tic_top_wide.json \
+  SCAN_DUMP_CHAINS=$(WIDE_PNR)/scan_chains.txt 'SCAN_DUMP_FLAGS=--cal-hold --half-pair' \
+  'TOP_FLOORPLAN_OPTIONS=--channel-max $$(TOP_CHANNEL_MAX) $$(WIDE_FLOORPLAN_OPTIONS)' \
+  TOP_SPARE_PLAN=flow/tic_top_wide/spares.txt TOP_SPARES_USED=flow/tic_top_wide/spares_used.csv TOP_FIXES= \
+  'TOP_SPARE_REGIONS=$$(WIDE_SPARE_REGIONS)' 'SCAN_EN_SRAMS=$$(WIDE_SCAN_EN_SRAMS)'
+
+.PHONY: checks-wide checks-grade-wide
+
+# The top's checks that run once, then those that run at CHECK_GRADE, as for
+# the base.
+checks-wide:
+	$(MAKE) check-floorplan-top check-slvt-top check-scan-top check-xprop check-latency \
+	  check-scan-dump check-spares-top $(wide_variables)
+
+checks-grade-wide:
+	$(MAKE) check-flat-timing check-mode-switch check-scan-en check-scan-en-leaves duty-cycle \
+	  $(wide_variables)
 
 # TESTS OF THE CHECKS
 check-tests:

@@ -12,9 +12,13 @@ from netlist import NetlistError, numbered, read_netlist
 from scan_shift import cell_of, chain_cells, read_chains
 
 HERE = Path(__file__).resolve().parent
-PLAN_MARK = "  // RAMS, RAM_NAME, RAM_STORE and the SRAM pin probes ram_ce and ram_we here.\n"
+PLAN_MARK = "  // HALF_PAIR with its probes pair_pointer and held_half here.\n"
 MACRO = re.compile(r"^fakeram")
 STORE_MACRO = re.compile(r"^fakeram7_128x64$")
+# The registers of a capture unit that writes its buffer a pair of words at a
+# time: the word pointer and the even word that waits for its partner
+PAIR_POINTER = "u_cap.pointer"
+HELD_HALF = "u_cap.even_word"
 NO_SOURCE = 0xFFFF
 SHOWN = 4
 
@@ -138,7 +142,39 @@ def sram_instances(modules, top):
     return found
 
 
-def write_bench(path, plan_path, first, edges, inverts, rams):
+def register_flops(modules, top, register):
+    """The flops of an RTL register by bit, each as (instance, output pin, whether the pin inverts)."""
+    pattern = re.compile(re.escape(register) + r"\[(\d+)\](?:\$.*)?")
+    bits = {}
+    for instance in modules[top].instances:
+        match = pattern.fullmatch(instance.name)
+        if not match:
+            continue
+        bit = int(match.group(1))
+        if bit in bits:
+            raise NetlistError(f"{register}[{bit}] is held by both {bits[bit][0]} and {instance.name}")
+        if instance.pins.get("QN"):
+            bits[bit] = (instance.name, "QN", True)
+        elif instance.pins.get("Q"):
+            bits[bit] = (instance.name, "Q", False)
+        else:
+            raise NetlistError(f"{instance.name} ({instance.cell}) drives neither Q nor QN")
+    if not bits:
+        raise NetlistError(f"{top} has no flops of {register}")
+    if sorted(bits) != list(range(len(bits))):
+        raise NetlistError(f"{register} has flops of bits {min(bits)} to {max(bits)}, but only {len(bits)} of them")
+    return [bits[bit] for bit in range(len(bits))]
+
+
+def probe_lines(name, flops):
+    lines = [f"  wire [{len(flops) - 1}:0] {name};"]
+    for bit, (instance, pin, inverts) in enumerate(flops):
+        lines.append(f"  assign {name}[{bit}] = {'~' if inverts else ''}dut.{escaped(instance)}.{pin};")
+    return lines
+
+
+def write_bench(path, plan_path, first, edges, inverts, rams, pair=None):
+    """The bench with its plan; pair holds the flops of the pointer and the held half, or None."""
     chains = len(inverts)
     invert_bits = "".join(str(inverts[chain]) for chain in reversed(range(chains)))
     lines = [
@@ -157,6 +193,12 @@ def write_bench(path, plan_path, first, edges, inverts, rams):
     for index, (name, _) in enumerate(rams):
         lines.append(f"  assign ram_ce[{index}] = dut.{escaped(name)}.ce_in;")
         lines.append(f"  assign ram_we[{index}] = dut.{escaped(name)}.we_in;")
+    if pair:
+        lines.append("  localparam bit HALF_PAIR = 1'b1;")
+        lines += probe_lines("pair_pointer", pair[0]) + probe_lines("held_half", pair[1])
+    else:
+        lines += ["  localparam bit HALF_PAIR = 1'b0;", "  wire [0:0] pair_pointer = 1'b0;",
+                  "  wire [0:0] held_half = 1'b0;"]
     text = (HERE / "scan_dump_tb.sv").read_text()
     if text.count(PLAN_MARK) != 1:
         raise SimError("the bench has no place for its plan")
@@ -172,12 +214,13 @@ def write_plan(path, sources):
 
 # RESULTS
 RECORD = re.compile(r"^(COR|CAP|COEF|STORE|REG|HOLD) (\S+) (\S+)(?: (\S+))?$")
-RECORD_WORDS = {"COR", "CAP", "COEF", "STORE", "REG", "HOLD", "DUMP", "DUMP_TB", "SHIFT"}
+RECORD_WORDS = {"COR", "CAP", "COEF", "STORE", "REG", "HOLD", "DUMP", "DUMP_TB", "SHIFT", "PAIR"}
 POINT = re.compile(r"^DUMP point cycle (\d+)$")
 DONE = re.compile(r"^DUMP_TB done (\d+) cycles$")
 ERROR = re.compile(r"^DUMP_TB ERROR at cycle (\d+): (.*)$")
 RAM = re.compile(r"^SHIFT ram (\S+) enabled (\d+) written (\d+)$")
 SHIFTED = re.compile(r"^SHIFT edges (\d+)$")
+PAIR = re.compile(r"^PAIR (held|restored) (\S+) (\S+)$")
 
 
 class LogError(Exception):
@@ -187,7 +230,7 @@ class LogError(Exception):
 def read_run(text):
     """Items by group from one run's log: corrected samples by functional cycle and the read-back."""
     run = {"groups": {kind: {} for kind in ("COR", "CAP", "COEF", "STORE", "REG", "HOLD")}, "point": None,
-           "done": None, "error": None, "rams": [], "shift_edges": None}
+           "done": None, "error": None, "rams": [], "shift_edges": None, "pair": {}}
     for number, line in enumerate(text.splitlines(), 1):
         if line.split(" ", 1)[0] not in RECORD_WORDS:
             continue
@@ -208,6 +251,11 @@ def read_run(text):
             run["rams"].append((name, int(enabled), int(written)))
         elif SHIFTED.match(line):
             run["shift_edges"] = int(SHIFTED.match(line).group(1))
+        elif PAIR.match(line):
+            when, pointer, word = PAIR.match(line).groups()
+            if when in run["pair"]:
+                raise LogError(f"line {number}: PAIR {when} twice")
+            run["pair"][when] = (pointer, word)
         else:
             raise LogError(f"line {number} is not understood: {line[:80]}")
     return run
@@ -279,6 +327,45 @@ def hold_faults(result):
     return faults
 
 
+def read_hex(value):
+    return int(value, 16) if re.fullmatch(r"[0-9a-fA-F]+", value) else None
+
+
+def half_pair_faults(result):
+    """Why a run did not hold half a pair at its dump point.
+
+    Half a pair is held when the pointer is odd and the held word is the
+    capture's even word before it, as the run read the buffer back at its end.
+    """
+    held = result["pair"].get("held")
+    if held is None:
+        return ["no pointer or held word is reported at the dump point"]
+    pointer, word = (read_hex(value) for value in held)
+    if pointer is None or word is None:
+        return [f"the pointer reads {held[0]} and the held word {held[1]} at the dump point"]
+    if not pointer & 1:
+        return [f"the pointer is {pointer} at the dump point, so no even word waits for its partner"]
+    captured = result["groups"]["CAP"].get(str(pointer - 1), "missing")
+    if read_hex(captured) != word:
+        return [f"the held word {held[1]} at the dump point (pointer {pointer}) is not word {pointer - 1} "
+                f"of the capture, {captured}"]
+    return []
+
+
+def pair_lost(reference, dumped):
+    """Why the run with the dump did not keep the half pair that the run without it held."""
+    held = reference["pair"]["held"]
+    faults = []
+    if dumped["pair"].get("held") != held:
+        faults.append(f"the pointer and held word read {' and '.join(dumped['pair'].get('held', ['nothing']))} "
+                      f"at the dump point, not {held[0]} and {held[1]}")
+    restored = dumped["pair"].get("restored")
+    if restored != held:
+        shown = f"{restored[0]} and the held word {restored[1]}" if restored else "nothing"
+        faults.append(f"after the shift the pointer reads {shown}, not {held[0]} and {held[1]}")
+    return faults
+
+
 def run(args, models, bench, dump):
     name = "dump" if dump else "reference"
     log = Path(args.out) / f"{name}.log"
@@ -330,6 +417,9 @@ def main():
     parser.add_argument("--cpus", help="CPUs that the simulations may use, as 0-3")
     parser.add_argument("--cal-hold", action="store_true",
                         help="set CTRL cal_hold before the capture and dump while it holds rounds")
+    parser.add_argument("--half-pair", action="store_true",
+                        help=f"dump while the capture unit holds an even word without its odd partner "
+                             f"({PAIR_POINTER} odd, {HELD_HALF} loaded)")
     parser.add_argument("--out", default="build/checks/scan_dump")
     args = parser.parse_args()
 
@@ -343,6 +433,9 @@ def main():
                 raise NetlistError(f"module {module} is not in the netlists")
         kinds, inverts = chain_paths(args, modules)
         rams = sram_instances(modules, args.top)
+        pair = None
+        if args.half_pair:
+            pair = [register_flops(modules, args.top, register) for register in (PAIR_POINTER, HELD_HALF)]
         first, edges, sources = shift_plan(kinds)
         for port in ("scan_in", "scan_out", "scan_clk", "scan_en", "test_mode"):
             if port not in modules[args.top].directions:
@@ -359,7 +452,7 @@ def main():
     lengths = [len(k) for k in kinds.values()]
     try:
         write_plan(plan_path, sources)
-        write_bench(bench, plan_path, first, edges, inverts, rams)
+        write_bench(bench, plan_path, first, edges, inverts, rams, pair)
         models = cell_models(out.parent / "cells")
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda dump: run(args, models, bench, dump), (False, True)))
@@ -380,6 +473,11 @@ def main():
         print(f"FAIL {label}: the run without the dump does not hold rounds with cal_hold set ("
               + "; ".join(faults) + ")")
         return 2
+    faults = half_pair_faults(reference) if args.half_pair else []
+    if faults:
+        print(f"FAIL {label}: the run without the dump holds no half pair at its dump point ("
+              + "; ".join(faults) + ")")
+        return 2
     if dumped["point"] is None or dumped["shift_edges"] != edges:
         print(f"FAIL {label}: the dump run made no shift of {edges} edges, see {dump_log}")
         return 2
@@ -396,7 +494,10 @@ def main():
         print(f"FAIL {label}: {reason}")
         return 2
 
-    due = "a capture write due and cal_hold set" if args.cal_hold else "a capture write and a store write-back due"
+    due = ["a capture write due", "cal_hold set"] if args.cal_hold else ["a capture write and a store write-back due"]
+    if args.half_pair:
+        due.append("half a pair held")
+    due = " and ".join([", ".join(due[:-1]), due[-1]]) if len(due) > 1 else due[0]
     print(f"dump: at functional cycle {dumped['point']}, with {due}; "
           f"{len(kinds)} chains of {min(lengths)} to {max(lengths)} flops, {edges // 2} shift cycles "
           f"from a {'rising' if first == 'R' else 'falling'} edge; "
@@ -414,15 +515,24 @@ def main():
     lost = [] if stopped or not args.cal_hold else hold_faults(dumped)
     for fault in lost:
         print(f"FAIL run with the dump: {fault}")
+    lost_half = pair_lost(reference, dumped) if args.half_pair else []
+    for fault in lost_half:
+        print(f"FAIL run with the dump: {fault}")
+    if args.half_pair and not stopped and not lost_half:
+        pointer = read_hex(reference["pair"]["held"][0])
+        print(f"PASS half pair: word {pointer - 1} of the capture waits for its partner at the dump point "
+              f"(pointer {pointer}), and the shift restores the pointer and the word")
 
     groups = GROUPS + [HOLD_GROUP] if args.cal_hold else GROUPS
     lines, failed = compare(reference, dumped, groups)
     for line in lines:
         print(line)
-    if failed or stopped or accesses or lost:
+    if failed or stopped or accesses or lost or lost_half:
         reported = f"the SRAM models report {len(accesses)} accesses during shift, and " if accesses else ""
         held = "cal_hold is lost, and " if lost else ""
-        print(f"FAIL {label}: {reported}{held}{failed} of {len(groups)} groups differ from the run without the dump")
+        half = "the half pair is lost, and " if lost_half else ""
+        print(f"FAIL {label}: {reported}{held}{half}{failed} of {len(groups)} groups differ from the run "
+              "without the dump")
         return 1
     print(f"PASS {label}: the run resumes after the dump exactly as without it")
     return 0

@@ -98,7 +98,8 @@ module scan_dump_tb;
 
   // PLAN
   // The check writes CHAINS, START_FALLING, SHIFT_EDGES, INVERT, PLAN_FILE,
-  // RAMS, RAM_NAME, RAM_STORE and the SRAM pin probes ram_ce and ram_we here.
+  // RAMS, RAM_NAME, RAM_STORE, the SRAM pin probes ram_ce and ram_we, and
+  // HALF_PAIR with its probes pair_pointer and held_half here.
 
   // CONVERTER CLOCKS
   // Both run, as the interface note asks whenever rst_n is high, and the
@@ -143,6 +144,11 @@ module scan_dump_tb;
       dump_armed = 1'b0;
       dump_cycle = cycle_count;
       $display("DUMP point cycle %0d", cycle_count);
+      if (HALF_PAIR) begin
+        fork
+          #0.4 report_pair("held");
+        join_none
+      end
       if (dump_run) shift_dump();
     end
   endtask
@@ -227,7 +233,9 @@ module scan_dump_tb;
   // The dump starts where a capture write and a store write-back are both
   // due at the next rising edge, so that the shift would make both. With
   // cal_hold set no round ends inside the capture, so a capture write alone
-  // places the dump, with CAP_CTRL.busy at 1.
+  // places the dump, with CAP_CTRL.busy at 1. A capture unit that writes its
+  // buffer a pair of words at a time (HALF_PAIR) holds each even word until
+  // its odd partner comes, and the dump then also waits for an odd pointer.
   function automatic bit dump_due();
     bit capture_write = 1'b0;
     bit store_write = 1'b0;
@@ -237,8 +245,15 @@ module scan_dump_tb;
         else capture_write = 1'b1;
       end
     end
-    return capture_write && (store_write || hold_run);
+    return capture_write && (store_write || hold_run) && (!HALF_PAIR || pair_pointer[0] === 1'b1);
   endfunction
+
+  // The pointer and the held word are reported once the flops have settled
+  // after the dump point, which matters where the dump follows a rising edge,
+  // and again after the shift.
+  task automatic report_pair(input string when);
+    $display("PAIR %s %h %h", when, pair_pointer, held_half);
+  endtask
 
   // SHIFT
   // Every chain shifts by SHIFT_EDGES / 2 cycles together. At each edge the
@@ -295,6 +310,7 @@ module scan_dump_tb;
       $display("SHIFT ram %s enabled %0d written %0d", RAM_NAME[ram], ram_enables[ram], ram_writes[ram]);
     end
     $display("SHIFT edges %0d", SHIFT_EDGES);
+    if (HALF_PAIR) report_pair("restored");
   endtask
 
   // RUN
@@ -341,6 +357,7 @@ module scan_dump_tb;
     if (hold_run) hold_read("rounds_armed", ADDR_ROUNDS);
     dump_armed = 1'b1;
     run_cycles(DUMP_SEARCH);
+    if (dump_cycle < 0 && HALF_PAIR) stop("no cycle with a capture write due and half a pair held");
     if (dump_cycle < 0 && hold_run) stop("no cycle with a capture write due");
     if (dump_cycle < 0) stop("no cycle with a capture write and a store write-back due");
     if (dump_run && !dump_done) stop("the dump was not made");

@@ -8,8 +8,13 @@ CHECK_GRADE ?= fast
 SCAN_EN_PERIODS = $(shell $(or $(CHECKS_PYTHON),python3) checks/grade.py --periods $(CHECK_GRADE))
 SCAN_EN_OUT ?= $(or $(CHECKS_OUT),build/checks)/scan_en_$(CHECK_GRADE)
 SCAN_EN_SDC ?= $(TOP_SDC_DIR)/shift.sdc
-# The threshold voltages that the layout keeps to, from the top's settings
-SCAN_EN_FLAVOURS ?= $(shell sed -n 's/^set vt_flavors {\(.*\)}$$/\1/p' flow/tic_top/design.tcl)
+# The threshold voltages that the layout keeps to, from the last setting in
+# the top's design settings
+SCAN_EN_SETTINGS ?= $(or $(filter %/design.tcl,$(TOP_SETTINGS)),flow/tic_top/design.tcl)
+SCAN_EN_FLAVOURS ?= $(shell sed -n 's/^set vt_flavors {\(.*\)}$$/\1/p' $(SCAN_EN_SETTINGS) | tail -n 1)
+# The SRAMs whose chip enables are timed. When empty, the check takes its own
+# list, the base's six.
+SCAN_EN_SRAMS ?=
 SCAN_EN_JOBS ?= $(or $(CHECKS_THREADS),2)
 
 # $(call scan_en_timing,constraints,output folder)
@@ -17,7 +22,7 @@ scan_en_timing = $(CHECKS_PYTHON) checks/scan_en_timing.py --def $(TOP_PNR)/6_fi
   --spef $(TOP_PNR)/6_final.spef --lef $(KIT_LEFS) $(RAM_LEFS) $(LANE_PNR)/tic_lane.lef --sdc $(1) \
   --lane-liberty '$(LANE_PNR)/tic_lane_{corner}.lib' --macro-liberty $(RAM_LIBS) --flavours $(SCAN_EN_FLAVOURS) \
   --grade $(CHECK_GRADE) --periods $(SCAN_EN_PERIODS) --clocks-sdc $(dir $(SCAN_EN_SDC))clocks.sdc \
-  --corners slow fast --timer 'openroad -no_init -exit -threads 1' --jobs $(SCAN_EN_JOBS) --out $(2)
+  $(if $(SCAN_EN_SRAMS),--srams $(SCAN_EN_SRAMS) )--corners slow fast --timer 'openroad -no_init -exit -threads 1' --jobs $(SCAN_EN_JOBS) --out $(2)
 
 .PHONY: check-scan-en check-scan-en-leaves
 

@@ -9,6 +9,7 @@ from pathlib import Path
 import grade
 
 HERE = Path(__file__).resolve().parent
+# The base product's SRAMs, timed when no others are named
 SRAMS = ["u_cap.u_cap0.u_ram", "u_cap.u_cap1.u_ram", "u_cap.u_cap2.u_ram", "u_cap.u_cap3.u_ram",
          "u_cal.u_coef_a.u_ram", "u_cal.u_coef_b.u_ram"]
 SECTIONS = ["read", "parasitics", "constraints", "sinks", "paths", "end"]
@@ -240,7 +241,7 @@ def main():
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--flavours", nargs="+", default=["R", "L"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_LETTER))
-    parser.add_argument("--srams", nargs="+", default=SRAMS)
+    parser.add_argument("--srams", nargs="+", default=SRAMS, help="the SRAM instances, the base's six if not given")
     parser.add_argument("--pin", default="ce_in")
     parser.add_argument("--port", default="scan_en")
     parser.add_argument("--clock", default="scan_clk")

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CHECKS = ROOT / "checks"
 sys.path.insert(0, str(CHECKS))
 
-from scan_dump import PlanError, hold_faults, shift_plan  # noqa: E402
+from scan_dump import PlanError, half_pair_faults, hold_faults, pair_lost, shift_plan  # noqa: E402
 
 
 def run(*args):
@@ -244,7 +244,7 @@ def test_scan_dump_cal_hold_passes_on_final_netlists(tmp_path):
 def scan_input_tied(netlist, out):
     """The top's netlist with the cal_hold flop's scan input at 0, so that a shift clears cal_hold."""
     text = netlist.read_text()
-    match = re.search(r"^\s*SDF\S+ \\?u_regs\.ctl_cal_hold\S* \(", text, re.M)
+    match = re.search(r"^\s*SDF\S+ \\?u_regs\.ctl_cal_hold\S*\s+\(", text, re.M)
     assert match, "the netlist has no scan flop u_regs.ctl_cal_hold"
     start = match.start()
     end = text.index(";", start)
@@ -261,3 +261,137 @@ def test_scan_dump_fails_when_cal_hold_is_lost(tmp_path):
     assert code == 1, out
     assert "FAIL run with the dump: CTRL reads 00000000 after the capture, cal_hold (bit 2) is not 1" in out
     assert "FAIL scan_dump tic_top: " in out
+
+
+# HALF PAIR
+# The derivative's capture unit holds each even word in u_cap.even_word until
+# its odd partner comes, and writes the pair at once. The dump must be placed
+# with a word held (the pointer odd) and keep it through the shift.
+PAIR_FLOPS = """  wire [2:0] pair;
+  SDFHx1_ASAP7_75t_R \\u_cap.pointer[0]$_SDFFE_PP0P_  (.CLK(scan_clk), .D(1'b0), .QN(pair[0]));
+  SDFHx1_ASAP7_75t_R \\u_cap.pointer[1]$_SDFFE_PP0P_  (.CLK(scan_clk), .D(1'b0), .QN(pair[1]));
+  DFFHQx4_ASAP7_75t_R \\u_cap.even_word[0]$_DFFE_PP_  (.CLK(scan_clk), .D(1'b0), .Q(pair[2]));
+"""
+PAIR_MINI = MINI.replace("  tic_lane u_lane0 (", PAIR_FLOPS + "  tic_lane u_lane0 (")
+
+
+def test_scan_dump_half_pair_fails_without_its_registers(tmp_path):
+    code, out = run(*mini_inputs(tmp_path), "--half-pair", "--simulator", "")
+    assert code == 2, out
+    assert "FAIL scan_dump tic_top: cannot read the inputs (tic_top has no flops of u_cap.pointer)" in out
+
+
+def test_scan_dump_half_pair_probes_each_flop_output(tmp_path):
+    args = mini_inputs(tmp_path)
+    args[1].write_text(PAIR_MINI)
+    code, out = run(*args, "--half-pair", "--simulator", "")
+    assert code == 2, out
+    assert "FAIL scan_dump tic_top: no simulator command is set" in out
+    bench = (tmp_path / "dump" / "scan_dump_tb.sv").read_text()
+    assert "  localparam bit HALF_PAIR = 1'b1;\n  wire [1:0] pair_pointer;\n" in bench
+    assert "  assign pair_pointer[1] = ~dut.\\u_cap.pointer[1]$_SDFFE_PP0P_ .QN;\n" in bench
+    assert "  assign held_half[0] = dut.\\u_cap.even_word[0]$_DFFE_PP_ .Q;\n" in bench
+
+
+def test_scan_dump_half_pair_fails_on_missing_register_bit(tmp_path):
+    args = mini_inputs(tmp_path)
+    args[1].write_text(PAIR_MINI.replace("u_cap.pointer[1]$", "u_cap.pointer[2]$"))
+    code, out = run(*args, "--half-pair", "--simulator", "")
+    assert code == 2, out
+    assert "u_cap.pointer has flops of bits 0 to 2, but only 2 of them" in out
+
+
+HELD = "0401188bbe6ec9c3c8fd2875ef45b64c"
+
+
+def pair_run(held=("13f", HELD), restored=None, captured=HELD):
+    pair = {"held": held} if held else {}
+    if restored:
+        pair["restored"] = restored
+    return {"pair": pair, "groups": {"CAP": {"318": captured}}}
+
+
+def test_half_pair_faults_accept_odd_pointer_with_its_even_word():
+    assert half_pair_faults(pair_run()) == []
+    assert pair_lost(pair_run(), pair_run(restored=("13f", HELD))) == []
+
+
+def test_half_pair_faults_on_even_pointer():
+    faults = half_pair_faults(pair_run(held=("13e", HELD)))
+    assert faults == ["the pointer is 318 at the dump point, so no even word waits for its partner"]
+
+
+@pytest.mark.parametrize("held", [("1xf", HELD), ("13f", "x" * 32)])
+def test_half_pair_faults_on_unknown_state(held):
+    faults = half_pair_faults(pair_run(held=held))
+    assert faults == [f"the pointer reads {held[0]} and the held word {held[1]} at the dump point"]
+
+
+def test_half_pair_faults_on_word_other_than_the_capture():
+    faults = half_pair_faults(pair_run(captured="0" * 32))
+    assert faults == [f"the held word {HELD} at the dump point (pointer 319) is not word 318 of the capture, "
+                      f"{'0' * 32}"]
+
+
+def test_half_pair_faults_without_report():
+    assert half_pair_faults(pair_run(held=None)) == ["no pointer or held word is reported at the dump point"]
+
+
+def test_pair_lost_on_word_cleared_by_the_shift():
+    faults = pair_lost(pair_run(), pair_run(restored=("13f", "0" * 32)))
+    assert faults == [f"after the shift the pointer reads 13f and the held word {'0' * 32}, not 13f and {HELD}"]
+
+
+# The derivative's stitched netlist: the final one, else the one from
+# placement. The run is skipped, with a printed reason, where it is absent.
+WIDE_PNR = ROOT / "build" / "tic_top_wide" / "pnr"
+WIDE_MODELS = [ROOT / "macros" / "fakeram7_256x256.sv", ROOT / "macros" / "fakeram7_128x64.sv"]
+
+
+def wide_netlist():
+    stitched = [p for p in (WIDE_PNR / "6_final.v", WIDE_PNR / "2_gpl.v") if p.exists()]
+    needed = [WIDE_PNR / "scan_chains.txt", LANE_PNR / "6_final.v", LANE_PNR / "scan_chains.txt"]
+    missing = [str(p.relative_to(ROOT)) for p in needed if not p.exists()]
+    if not stitched:
+        missing.insert(0, "build/tic_top_wide/pnr/2_gpl.v")
+    if missing:
+        pytest.skip(f"no derivative build ({', '.join(missing)} missing), its scan dump not run")
+    return stitched[0]
+
+
+def wide_dump(tmp_path, top_netlist):
+    command = os.environ.get("NETLIST_SIM", "")
+    assert command, "NETLIST_SIM, the netlist simulator's command, is not set"
+    return run("--netlist", top_netlist, LANE_PNR / "6_final.v", "--chains", WIDE_PNR / "scan_chains.txt",
+               "--block-chains", LANE_PNR / "scan_chains.txt", "--models", *WIDE_MODELS,
+               "--simulator", command, "--cal-hold", "--half-pair", "--out", tmp_path / "dump")
+
+
+def test_scan_dump_half_pair_passes_on_derivative(tmp_path):
+    code, out = wide_dump(tmp_path, wide_netlist())
+    assert code == 0, out
+    assert "with a capture write due, cal_hold set and half a pair held" in out
+    assert re.search(r"^PASS half pair: word \d*[02468] of the capture waits for its partner at the dump point", out,
+                     re.M)
+    assert "PASS capture buffer: 1024 words equal" in out
+    assert "PASS scan_dump tic_top" in out
+
+
+def half_inputs_tied(netlist, out):
+    """The netlist with the scan input of every flop of the held word at 0, so that a shift clears the word."""
+    text, count = re.subn(r"^\s*SDF\S+ \\u_cap\.even_word\[\d+\]\S*\s+\([^;]*;",
+                          lambda cell: re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", cell.group(0)), netlist.read_text(),
+                          flags=re.M)
+    assert count == 128, f"the netlist has {count} scan flops of u_cap.even_word, not 128"
+    out.write_text(text)
+    return out
+
+
+def test_scan_dump_fails_when_half_pair_is_lost(tmp_path):
+    netlist = half_inputs_tied(wide_netlist(), tmp_path / "top.v")
+    code, out = wide_dump(tmp_path, netlist)
+    assert code == 1, out
+    assert re.search(r"^FAIL run with the dump: after the shift the pointer reads \w+ and the held word 0{32}, not ",
+                     out, re.M)
+    assert "FAIL capture buffer" in out
+    assert "FAIL scan_dump tic_top: the half pair is lost" in out
