@@ -161,16 +161,16 @@ failing-endpoints:
 	  && echo "$(mode):" && grep -e "^group" -e "^endpoints" $(ENDPOINT_RUN)/endpoints/$(mode)_$(CHECK_GRADE).log &&) true
 
 # LEAKAGE BY THRESHOLD VOLTAGE
-# Each level's own cells and their leakage at TT, by threshold voltage, from
-# the final DEF, for the power figures of the run record and the
+# Each layout's own cells and their leakage at TT, by threshold voltage,
+# from the final DEF, for the power figures of the run record and the
 # integration notes.
 LEAKAGE_DIR = $(CHECKS_OUT)/leakage
 
 .PHONY: leakage
 leakage:
 	@mkdir -p $(LEAKAGE_DIR)
-	@$(foreach level,tic_lane tic_top,LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(LANE_PNR)/tic_lane.lef" LIBS="$(call handoff_cell_libs,TT)" \
-	  DEF=$(BUILD)/$(level)/pnr/6_final.def OUT=$(LEAKAGE_DIR)/$(level).txt \
+	@$(foreach level,tic_lane tic_top tic_top_wide,LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(WIDE_SRAM_LEFS) $(LANE_PNR)/tic_lane.lef" \
+	  LIBS="$(call handoff_cell_libs,TT)" DEF=$(BUILD)/$(level)/pnr/6_final.def OUT=$(LEAKAGE_DIR)/$(level).txt \
 	  openroad -no_init -exit -threads 2 checks/leakage_by_vt.tcl > $(LEAKAGE_DIR)/$(level).log 2>&1 \
 	  && echo "$(level):" && cat $(LEAKAGE_DIR)/$(level).txt &&) true
 
