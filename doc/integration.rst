@@ -5,15 +5,16 @@ Browallia-TIC is delivered as one hardened block, ``tic_top``, which contains
 eight placed copies of the hardened lane ``tic_lane`` and six SRAM macros.
 From release 1.6 it comes as two products: the base product and the
 derivative ``tic_top_wide``, whose capture buffer is two 256x256 SRAMs (see
-Derivative with wide capture memories). Everything below holds for both
-unless that section says otherwise. The
-receiver places four copies of ``tic_top``, one behind each converter. These
+Derivative with wide capture memories). Everything below describes the base
+product and holds for the derivative unless that section says otherwise.
+The receiver places four copies of ``tic_top``, one behind each converter. These
 notes give what the chip must provide to each copy and what it receives. The
 ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-The views describe release 1.5. Both levels are built from the RTL, in
+The base's views describe release 1.6, whose lane and base top are
+release 1.5's layouts, rebuilt byte for byte. Both levels are built from the RTL, in
 which every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1) and
 ``CTRL.cal_hold`` holds calibration rounds out of a capture (ECO 2), and
 both carry groups of spare cells for fixes in metal (see ECO resources).
@@ -22,12 +23,14 @@ Each level keeps the outline, pins and pin order of release 1.4, which are
 those of release 1.2 (the lane's of release 1.1) and which its sign-off
 holds frozen.
 
-The figures come from sign-off 10, the release build of release 1.5
+The figures come from sign-off 11, the release build of release 1.6
 (``make signoff`` on a clean checkout, with the commits named in the
-README), and from the project's own checks on that same build. Sign-off 10
-signs off the one layout four times: as ``tic_lane`` and ``tic_top`` at the
-standard grade and as ``tic_lane_1050`` and ``tic_top_1050`` at the fast
-grade. The project's checks that depend on the clock periods ran at both
+README), and from the project's own checks on that same build. Sign-off 11
+signs off the lane and each product's top at both grades: ``tic_lane``,
+``tic_top`` and ``tic_top_wide`` at the standard grade and
+``tic_lane_1050``, ``tic_top_1050`` and ``tic_top_wide_1050`` at the fast
+grade. Its base figures equal sign-off 10's, where the notes below still
+name that run. The project's checks that depend on the clock periods ran at both
 grades. A figure that names no grade holds at both. The few statements
 about earlier releases name their own runs.
 
@@ -1005,6 +1008,43 @@ What differs:
    * - ``scan_*`` and ``test_mode`` pins, south edge
      - 16.43 to 115.88
      - 18.30 to 130.76
+
+Timing, clocks and power of the derivative beside the base, from sign-off
+11 (SS unless named; standard grade / fast grade where they differ):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base product
+     - derivative
+   * - setup, func_a
+     - +83.3 / +35.3 ps
+     - +75.3 / +27.3 ps
+   * - hold, FF
+     - +15.7 ps
+     - +12.4 ps
+   * - insertion delay, func_a / func_b
+     - 447.5 / 415.0 ps
+     - 478.5 / 479.4 ps
+   * - top to lane skew, func_a / func_b
+     - 49.5 / 43.9 ps
+     - 37.7 / 33.6 ps
+   * - narrowest mode-switch pulse, SS
+     - 485.7 / 461.7 ps
+     - 485.6 / 461.6 ps
+   * - power at the workload (TT)
+     - 91.95 / 96.09 mW
+     - 86.32 / 90.20 mW
+   * - of which SRAMs, Liberty plus allowance
+     - 52.9 / 55.5 mW
+     - 47.3 / 49.6 mW
+   * - static IR drop
+     - 0.82% / 0.86%
+     - 1.01% / 1.06%
+   * - cells placed (RVT, LVT, SLVT)
+     - 14,371, 5,911, 0
+     - 14,998, 5,233, 0
 
 The capture buffer behaves as the base's in every completed capture. A
 core reset or a ``CAP_CTRL`` start while the derivative holds an even word
