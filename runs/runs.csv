@@ -47,3 +47,9 @@ signoff_10_top,tic_top,sign-off (release 1.5; standard grade),83.3,157.1,0,15.7,
 signoff_10_top_1050,tic_top_1050,sign-off (release 1.5; fast grade; same layout),35.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_10_release_1_5.rst
 top_11_east_column,tic_top_wide,global route (candidate; fast grade; slow corner alone),-20.7,134.6,,,33,,2806.5,64.8,top_11_wide_floorplans.rst
 top_11_north_band,tic_top_wide_north,global route (candidate; fast grade; slow corner alone),-88.2,141.8,,,958,,3069.0,67.0,top_11_wide_floorplans.rst
+signoff_11_lane,tic_lane,sign-off (release 1.6; standard grade; release 1.5's layout),78.3,82.5,0,13.7,0,0,1396.1,53.0,signoff_11_release_1_6.rst
+signoff_11_lane_1050,tic_lane_1050,sign-off (release 1.6; fast grade; same layout),30.3,34.5,0,13.7,0,0,1396.1,53.0,signoff_11_release_1_6.rst
+signoff_11_top,tic_top,sign-off (release 1.6; standard grade; release 1.5's layout),83.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_11_release_1_6.rst
+signoff_11_top_1050,tic_top_1050,sign-off (release 1.6; fast grade; same layout),35.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_11_release_1_6.rst
+signoff_11_wide,tic_top_wide,sign-off (release 1.6; derivative; standard grade),75.3,145.8,0,12.4,0,0,2643.7,64.8,signoff_11_release_1_6.rst
+signoff_11_wide_1050,tic_top_wide_1050,sign-off (release 1.6; derivative; fast grade; same layout),27.3,145.8,0,12.4,0,0,2643.7,64.8,signoff_11_release_1_6.rst

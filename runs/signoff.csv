@@ -95,3 +95,35 @@ tic_top_eco2,setup_slack_ns,0.036559
 tic_top_eco2,synth_cells,11287
 tic_top_eco2,timed_endpoints,18993
 tic_top_eco2,wire_length_um,522361
+tic_top_wide,bench_cycles,4096
+tic_top_wide,bench_latency_cycles,14
+tic_top_wide,bench_samples_per_cycle,8
+tic_top_wide,cell_area_um2,2643.67
+tic_top_wide,core_area_um2,48921.1
+tic_top_wide,die_area_um2,51025.3
+tic_top_wide,excepted_endpoints,964
+tic_top_wide,exceptions,64
+tic_top_wide,hold_slack_ns,0.012447
+tic_top_wide,max_delays_ns,6.3
+tic_top_wide,period_ns,1
+tic_top_wide,power_mw,86.3178
+tic_top_wide,setup_slack_ns,0.075313
+tic_top_wide,synth_cells,11771
+tic_top_wide,timed_endpoints,19701
+tic_top_wide,wire_length_um,457315
+tic_top_wide_1050,bench_cycles,4096
+tic_top_wide_1050,bench_latency_cycles,14
+tic_top_wide_1050,bench_samples_per_cycle,8
+tic_top_wide_1050,cell_area_um2,2643.67
+tic_top_wide_1050,core_area_um2,48921.1
+tic_top_wide_1050,die_area_um2,51025.3
+tic_top_wide_1050,excepted_endpoints,964
+tic_top_wide_1050,exceptions,64
+tic_top_wide_1050,hold_slack_ns,0.012447
+tic_top_wide_1050,max_delays_ns,6.252
+tic_top_wide_1050,period_ns,0.952
+tic_top_wide_1050,power_mw,90.1972
+tic_top_wide_1050,setup_slack_ns,0.027313
+tic_top_wide_1050,synth_cells,11771
+tic_top_wide_1050,timed_endpoints,19701
+tic_top_wide_1050,wire_length_um,457315
