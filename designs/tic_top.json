@@ -4,6 +4,7 @@
     "rtl/lane_diff_pkg.sv",
     "rtl/tic_sync.sv",
     "rtl/tic_rst_sync.sv",
+    "rtl/tic_port_rst_sync.sv",
     "rtl/tic_clk_gate.sv",
     "rtl/tic_clk_mux.sv",
     "rtl/tic_test_clk_mux.sv",

@@ -31,10 +31,12 @@ set_output_delay {*}$outside -max 450 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # RESET
-# The raw reset is asynchronous to every clock. It reaches the reset
-# synchronizer and, through the select, the mux's first stages. The bound of
-# one clk_a cycle keeps the release of this lane's synchronizer within a cycle
-# of the others'.
+# The raw reset is asynchronous to every clock. It reaches the clear pins of
+# the reset synchronizer, and through them the data input of its last stage,
+# and, through the select, the mux's first stages. No core register takes the
+# raw reset: the lane's reset is the last stage's output, an ordinary path
+# timed in every mode. The bound of one clk_a cycle keeps the assertion and
+# the release of this lane's synchronizer within a cycle of the others'.
 set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers resolve the raw reset, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_n]

@@ -5,11 +5,13 @@ if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
 set_load 10 [all_outputs]
 
 # RESETS
-# The raw resets are asynchronous to every clock. rst_n reaches the core's
-# reset synchronizer, the select of the core mux and every lane, and
-# cfg_rst_n the register port's synchronizer. The bound of one clk_a cycle
-# keeps the release of the nine core synchronizers within a cycle of each
-# other.
+# The raw resets are asynchronous to every clock. rst_n reaches the clear
+# pins of the core's reset synchronizer, and through them the data input of
+# its last stage, the select of the core mux and every lane; cfg_rst_n
+# reaches the register port's synchronizer. No core register takes the raw
+# reset: the core's reset is the last stage's output, an ordinary path timed
+# in every mode. The bound of one clk_a cycle keeps the assertion and the
+# release of the nine core synchronizers within a cycle of each other.
 set_max_delay $clk_a_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers resolve the raw resets, so they have no hold relation.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -1,7 +1,7 @@
 # REGISTER PORT CROSSINGS
 set port_to_core_from [get_cells {u_regs.go* u_regs.port_addr* u_regs.port_we* u_regs.port_wdata*}]
 set port_to_core_to [get_pins {u_regs.u_go_sync.sync_meta*/D u_regs.cmd_addr*/D u_regs.cmd_we*/D u_regs.cmd_wdata*/D}]
-set core_to_port_from [get_cells {u_regs.done* u_regs.core_rdata* u_rst_sync.release_sync*}]
+set core_to_port_from [get_cells {u_regs.done* u_regs.core_rdata* u_rst_sync.rst_n_q*}]
 set core_to_port_to [get_pins {u_regs.u_done_sync.sync_meta*/D u_regs.u_ready_sync.sync_meta*/D u_regs.cfg_rdata*/D}]
 
 # In the functional modes the port side runs on cfg_clk and the core on the

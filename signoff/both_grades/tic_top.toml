@@ -22,7 +22,7 @@ model = ["macros/fakeram7_128x64.sv"]
 [frozen]
 start = "build/start/tic_top_release_1_4.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 rebuilds the top from the RTL, which holds ECO 2, for the fast grade, with its spare groups; only the interface is held"
+reason = "the top is rebuilt from the RTL, which holds ECO 2, with its spare groups; only the interface is held"
 
 # FAULTS
 # Each drops the shift gate at one macro, and the bench's shift_access run

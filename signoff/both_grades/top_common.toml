@@ -34,18 +34,18 @@ output_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync"]
-reason = "the raw core reset asserts the top's reset synchronizer at once and is released by it"
+to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync", "u_rst_sync.rst_n_q"]
+reason = "the raw core reset clears the top's reset synchronizer at once; its last stage, without a clear, gives the top's reset at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_rst_sync.release_meta", "u_cfg_rst_sync.release_sync"]
-reason = "the register port's reset is released by its own synchronizer on cfg_clk"
+reason = "the register port's reset asserts its own synchronizer on cfg_clk at once and is released by it"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_sync.release_sync"]
+from = ["u_rst_sync.rst_n_q"]
 reason = "the core's synchronized reset reaches the register port as the core ready flag, through a synchronizer"
 
 [[crossing]]

@@ -29,7 +29,7 @@ module top_regs_tb;
     .rst_n_sync (core_rst_n)
   );
 
-  tic_rst_sync u_port_reset (
+  tic_port_rst_sync u_port_reset (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
     .rst_n_sync (port_rst_n)

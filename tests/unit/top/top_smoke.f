@@ -1,6 +1,7 @@
 checks/tic_tb_scan_pkg.sv
 rtl/tic_sync.sv
 rtl/tic_rst_sync.sv
+rtl/tic_port_rst_sync.sv
 rtl/tic_clk_gate.sv
 rtl/tic_clk_mux.sv
 rtl/tic_test_clk_mux.sv
