@@ -27,8 +27,8 @@ load_ff = 10.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync", "u_rst_sync.rst_n_q"]
-reason = "the raw core reset clears the lane's reset synchronizer at once; its last stage, without a clear, gives the lane's reset at clock edges"
+to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync"]
+reason = "the raw core reset clears the lane's reset synchronizer at once and is released by it; a further stage without a clear gives the lane's reset at clock edges"
 
 # The glitch-free mux is its own synchronizer: each side's first flop takes the
 # select, the raw reset and both flops of the other side, and its second flop

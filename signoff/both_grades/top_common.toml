@@ -34,8 +34,8 @@ output_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync", "u_rst_sync.rst_n_q"]
-reason = "the raw core reset clears the top's reset synchronizer at once; its last stage, without a clear, gives the top's reset at clock edges"
+to = ["u_rst_sync.release_meta", "u_rst_sync.release_sync"]
+reason = "the raw core reset clears the top's reset synchronizer at once and is released by it; a further stage without a clear gives the top's reset at clock edges"
 
 [[crossing]]
 scheme = "reset"
