@@ -368,8 +368,9 @@ Resets
   resets only the register port's handshake.
 * Both are active low and asynchronous. Each must be held low for at least
   100 ns, which covers two mux switches, the synchronizers and the register
-  port's view of the reset. The release needs no timing relation to any
-  clock, since every level synchronizes it on its own clock. Inside the
+  port's view of the reset. Neither the fall nor the release needs a
+  timing relation to any clock, since every level synchronizes both on its
+  own clock. Inside the
   block the raw reset reaches the nine core synchronizers within one
   ``clk_a`` cycle (1,000 ps at the standard grade, 952 ps at the fast
   grade).
@@ -597,7 +598,9 @@ standard grade and 952 ps at the fast grade. The specification's section
      - one ``clk_a`` cycle, no hold
      - all
      - asynchronous resets, resolved by the synchronizers; the bound keeps
-       the nine core synchronizers within a cycle of each other
+       the nine core synchronizers within a cycle of each other. Each core
+       reset leaves its synchronizer's last stage and is timed as an
+       ordinary path
    * - each mux side's flops to the other side's first flop
      - 300 ps, no hold
      - all

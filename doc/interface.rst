@@ -79,7 +79,8 @@ Top ports
      - 1, 1
      - in
      -
-     - core reset and register port reset, active low, asynchronous assertion
+     - core reset and register port reset, active low, asynchronous to every
+       clock
    * - ``scan_clk``, ``scan_en``, ``test_mode``
      - 1, 1, 1
      - in
@@ -342,11 +343,26 @@ Resets
      - 100 ns
      - the register port's handshake and ``PORT_STATUS``, nothing in the core
 
-The core reset asserts at once and releases through a synchronizer on each core
-clock, two cycles after ``rst_n`` rises. A mux that is switching when ``rst_n``
-falls first finishes that switch and then switches back to ``clk_a``; 100 ns
-covers two whole switches (each at most 10 ns), the synchronizers and the
-register port's view of the reset. The capture buffers keep their contents
+The top and each lane synchronize ``rst_n`` on their own core clock, and
+every register, output and SRAM control of a level takes the core reset at
+the same core clock edge. Counted in edges of the core clock, whichever input
+clock it runs on:
+
+* The reset acts at the second edge after ``rst_n`` falls, or at the third
+  if the fall meets the first edge inside its setup window. ``cor_valid`` and
+  ``cor_data`` are 0 after that edge. Until then the core works normally.
+* The core leaves reset at edge ``r + 3``, where ``r`` is the first edge at
+  which ``rst_n`` is high: that edge is the first at which registers take
+  new values.
+* The register port reads core ready (``PORT_STATUS[1]``) as 0 from at most
+  4 ``cfg_clk`` cycles after ``rst_n`` falls, and as 1 at most 4 ``cfg_clk``
+  cycles after the core has left reset.
+
+A core reset also returns every mux to ``clk_a``, and the edges above are
+counted across that switch. A mux that is switching when ``rst_n`` falls
+first finishes that switch and then switches back to ``clk_a``. 100 ns covers two whole switches
+(each at most 10 ns), the synchronizers and the register port's view of the
+reset. The capture buffers keep their contents
 through any reset (in the derivative, with the exception given in Derivative
 with wide capture memories). With ``test_mode`` high the lengths and the conditions of
 Test mode below apply.
@@ -362,8 +378,7 @@ lowers it. ``cfg_rdata`` is 0 except while ``cfg_ack`` is high after a read.
 A new request may start once ``cfg_ack`` is low again. Accesses are executed one
 at a time, in order.
 
-While the core is in reset, or in the first cycles after its reset ends before
-the port has seen the release (at most 4 ``cfg_clk`` cycles), the port refuses
+While the port reads core ready as 0 (see Resets), the port refuses
 requests: it acknowledges them with read data 0, discards writes and sets
 ``PORT_STATUS.refused``. An access under way when ``rst_n`` falls ends in one
 of two ways. If the core had finished it before the reset, and the port sees
@@ -378,8 +393,8 @@ Registers
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 RW registers read back what was written, within their fields, and WO registers
-read 0. ``STEP_*``, ``DZ_*`` and ``SKEW_THR`` are taken by the next round,
-and ``BLOCK`` by the next block.
+read 0. A round reads ``STEP_*``, ``DZ_*`` and ``SKEW_THR`` as given in Where
+requests meet, and ``BLOCK`` is taken by the next block.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +436,7 @@ and ``BLOCK`` by the next block.
      - ``BLOCK``
      - RW
      - 10
-     - [4:0] ``k``; a write stores the value clipped to 6 .. 16
+     - [4:0] ``k``; a write stores ``wdata[4:0]`` clipped to 6 .. 16
    * - 0x0006
      - ``CAL_EN``
      - RW
@@ -470,7 +485,8 @@ and ``BLOCK`` by the next block.
      - ``CAP_CTRL``
      - RW
      - 0
-     - write [0] = 1 starts a capture; read [0] busy, [1] done, [2]
+     - write [0] = 1 starts a capture; read [0] busy, [1] done (cleared by a
+       start), [2]
        ``read_busy`` (sticky, cleared by a start)
    * - 0x0021
      - ``CAP_ADDR``
@@ -487,7 +503,7 @@ and ``BLOCK`` by the next block.
      - RO
      - nominal
      - lane ``k``'s coefficient ``f``: 0 gain (zero-extended), 1 offset,
-       2 skew, 3 integrator (sign-extended)
+       2 skew, 3 integrator (each sign-extended)
    * - 0x0200 + 4k + s
      - ``EST``
      - RO
@@ -527,9 +543,15 @@ Where requests meet
   ``DRAIN``, ``SWITCH``, ``LOAD`` or ``INIT`` is ignored, since the switch loads
   anyway; one written earlier and still waiting for a round is done before the
   drain ends.
+* A block's marker leaves the top with its last word. For a last word sampled
+  at edge ``n``, ``CAL_EN`` is taken at edge ``n + 1``, and the round is
+  granted at edge ``n + 24`` from ``cal_hold`` and ``CAP_CTRL.busy`` as they
+  stand after edge ``n + 23``. It starts then, or once the engine has
+  finished a ``LOAD`` or an access that it is serving.
 * ``CAL_EN`` is taken at each block's marker, so a change applies from the next
-  round on, and the steps, dead zones and threshold are taken when a round
-  starts, 24 cycles after its marker. ``BAND`` is taken at each write-back
+  round on. Each step, dead zone and the threshold is read once during the
+  round's first 18 cycles, so a write that lands then applies to that round or
+  to the next. ``BAND`` is taken at each write-back
   and each ``LOAD``. The active store is that of the current mode
   (``STATE[0]``): store A in mode A and store B in mode B, also in test mode,
   where the core runs on ``scan_clk``.
@@ -564,9 +586,12 @@ Capture
 A capture writes 1,024 consecutive valid output words into the capture buffer,
 words 0 to 1,023, from the first valid output word after the start is done in
 the core. Word bits [14k+13:14k] hold lane ``k``'s capture data and bits
-[127:112] the low 16 bits of a core cycle counter that counts every cycle from
-reset, taken when the word leaves on ``cor_data``. Consecutive words of an
-unbroken stream differ by 1 in this field. The buffer's contents are undefined
+[127:112] a core cycle count: a word sampled at edge ``n`` carries
+``n - r + 10`` (modulo 2^16), where ``r`` is the first core edge at which
+``rst_n`` is high. Consecutive words of an unbroken stream differ by 1 in
+this field. A core reset that cuts a capture can leave one word more in the
+buffer than left on ``cor_data``: the word that the output register would
+have taken at the edge at which the reset acts. The buffer's contents are undefined
 after power-up until a capture has written them.
 
 Derivative with wide capture memories
@@ -833,8 +858,8 @@ edge earlier):
   after edge ``m + 11``.
 * ``nbr_data`` is sampled at edge ``m + 12`` and must then carry the preceding
   channel's corrected sample of the same position in the stream.
-* The held estimates of a block that ends with that word are visible on
-  ``est_data`` from edge ``m + 19`` on. ``est_data`` is registered and shows the
+* ``est_data`` changes to the held estimates of a block that ends with that
+  word after edge ``m + 19``. ``est_data`` is registered and shows the
   value selected by ``est_sel`` one cycle after ``est_sel`` is presented.
 * ``cal_*`` is sampled at every edge, and a write takes effect from the next
   cycle on. ``ctl_block_k`` is read when a block ends and must then be stable.

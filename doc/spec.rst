@@ -332,8 +332,10 @@ holds for one cycle at either grade.
    * - ``rst_n`` and ``cfg_rst_n`` to their synchronizers, and ``rst_n`` to
        the lanes' pins
      - all
-     - the synchronizers resolve the raw resets; one cycle keeps the release
-       of the nine core synchronizers within a cycle of each other
+     - the synchronizers resolve the raw resets; one cycle keeps the
+       assertion and the release of the nine core synchronizers within a
+       cycle of each other. Each core reset leaves its synchronizer's last
+       stage and is timed as an ordinary path
    * - the select (``u_mode.clk_sel`` in the top, the ``clk_sel`` pin in a
        lane, its input budget included) to the first flop of the side that
        is not the mode's clock
@@ -375,12 +377,28 @@ Resets
 ------
 
 ``rst_n`` resets the core. It reaches each lane and the top raw, and each level
-has its own ``tic_rst_sync`` on its core clock, which asserts at once and
-releases after two edges. Core registers use the synchronized reset
-synchronously, so that scan flops without a reset pin serve every register.
+has its own ``tic_rst_sync`` on its core clock. Its first two stages are
+cleared at once by the raw reset and release it after two edges. A third
+stage without a clear takes their output at every edge, and its output is
+the level's core reset, so the reset changes only at a clock edge and its net
+is an ordinary timed path. The core reset falls at the first edge after
+``rst_n`` falls, and every register, output and SRAM control of the level
+takes it at the next edge. Core registers use it synchronously, so that scan
+flops without a reset pin serve every register. The raw reset itself reaches
+only the synchronizer and the clock muxes' select.
 Datapath registers that only carry samples have no reset, because the valid
 pipeline qualifies them, except the top output register, which clears to 0.
-``cfg_rst_n`` resets the register port's own side in the ``cfg_clk`` domain.
+``cfg_rst_n`` resets the register port's own side in the ``cfg_clk`` domain
+through ``tic_port_rst_sync``, which asserts at once, so that the port
+acknowledges nothing from the first ``cfg_clk`` edge of the reset. A reset
+that reaches some port registers one edge before the others leaves no state
+behind it: the port registers all take it at the next edge, and the only
+port state that the core reads is ``go`` with the held request words. Those
+words have no reset and are taken when a request is accepted, which does not
+depend on the reset, so the worst case is one ``go`` pulse for a request
+that the requester had made, with its own address and data. The core does
+that access wholly or not at all, as the interface note states for an access
+cut by ``cfg_rst_n``.
 The reset lengths and their effects are in the interface note.
 
 Register port crossing
