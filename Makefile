@@ -175,15 +175,16 @@ leakage:
 	  && echo "$(level):" && cat $(LEAKAGE_DIR)/$(level).txt &&) true
 
 # CONTINUOUS INTEGRATION
-# The function checks of the fast configurations of the lane and both
-# tops, the derived design descriptions, the model's and the checks' own
-# tests, the lane's flow through global placement with its floorplan check
-# and the equivalence of that netlist, both tops' synthesis and equivalence,
-# and the early sign-off of the three fast configurations. The standard
+# The function checks (lock, design, bench, mutants and coverage) of the
+# fast configurations of the lane and both tops, the derived design
+# descriptions, the model's and the checks' own tests, the lane's flow
+# through global placement with its floorplan check and the equivalence of
+# that netlist, both tops' synthesis and equivalence, and the early sign-off
+# of the three fast configurations. The standard
 # configurations read the same RTL, bench and layout; only their periods
 # differ.
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 ci: ci-function ci-lane ci-top ci-wide ci-early
 
