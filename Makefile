@@ -185,16 +185,22 @@ leakage:
 # differ.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,mutants,coverage
+CI_FUNCTION_CONFIGS := tic_lane_1050 tic_top_1050 tic_top_wide_1050
+CI_FUNCTION_CORES ?= 5
 
 ci: ci-function ci-lane ci-top ci-wide ci-early
 
+# The three configurations' function checks run side by side, each on its
+# own share of the cores, with each run's output kept together.
 ci-function:
 	signoff lock
 	python3 designs/fast_grade.py --check
-	signoff run signoff/tic_lane_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_lane_1050_function
-	signoff run signoff/tic_top_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_1050_function
-	signoff run signoff/tic_top_wide_1050.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/tic_top_wide_1050_function
+	$(MAKE) -j3 -Otarget $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
 	python3 -m pytest -q model tests
+
+.PHONY: $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/$*_function
 
 ci-lane: pnr-ci
 	$(MAKE) check-floorplan-lane
