@@ -122,13 +122,89 @@ remove_fillers
 set cells_before [cell_places]
 set pins_before [net_pins]
 
+# DESIGN RULES
+# A few failing nets each get one buffer halfway between their driver and
+# their loads. A full repair on the routed design also rebuffers the nets
+# that merely lie near their limits: on the derivative it changed 2,031 nets
+# for two slew misses of hold buffers with long wires, and the incremental
+# route then overflowed. The full repair runs only for more failing nets.
+set targeted_net_limit 20
+
+proc failing_nets {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      foreach pin [get_pins -quiet $name] {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc buffer_halfway {name buffer} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set net [$block findNet $name]
+  set driver {}
+  set load_x 0.0
+  set load_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [list $x $y]
+    } else {
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  if {![llength $driver] || !$loads} {
+    return 0
+  }
+  lassign $driver x y
+  set x [expr {($x + $load_x / $loads) / 2 / $dbu}]
+  set y [expr {($y + $load_y / $loads) / 2 / $dbu}]
+  insert_buffer -buffer_cell $buffer -net [get_nets $name] -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew
+  return 1
+}
+
 # REPAIR
 foreach {layer_name adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
 global_route -start_incremental
 if {$electrical_before > 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
+  set nets [failing_nets]
+  if {[llength $nets] && [llength $nets] <= $targeted_net_limit} {
+    set count 0
+    foreach name $nets {
+      incr count [buffer_halfway $name $slew_buffer]
+    }
+    puts "eco: [llength $nets] failing nets, $count buffered halfway"
+  } else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
+  }
 }
 if {[llength $setup_misses]} {
   repair_setup
