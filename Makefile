@@ -195,11 +195,12 @@ ci: ci-function ci-lane ci-top ci-wide ci-early
 ci-function:
 	signoff lock
 	python3 designs/fast_grade.py --check
-	$(MAKE) -j3 -Otarget $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
+	$(MAKE) -j3 -Otarget $(CI_FUNCTION_TARGETS)
 	python3 -m pytest -q model tests
 
-.PHONY: $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
-ci-function-%:
+CI_FUNCTION_TARGETS := $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
+.PHONY: $(CI_FUNCTION_TARGETS)
+$(CI_FUNCTION_TARGETS): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/$*_function
 
 ci-lane: pnr-ci
