@@ -359,11 +359,12 @@ handoff: $(HANDOFF_FILES) $(LANE_VIEWS) $(TOP_VIEWS) $(WIDE_VIEWS)
 # synchronizer to the registers that take it, in every mode and corner at
 # both grades, from the routed layouts with the flow's own extraction.
 RESET_PATHS := $(BUILD)/checks/reset_paths.txt
+RESET_PATH_LAYOUTS ?= tic_lane tic_top tic_top_wide
 .PHONY: reset-paths
 reset-paths:
 	@mkdir -p $(dir $(RESET_PATHS))
 	@rm -f $(RESET_PATHS)
-	$(foreach layout,tic_lane tic_top tic_top_wide,$(foreach grade,$(GRADES),\
+	$(foreach layout,$(RESET_PATH_LAYOUTS),$(foreach grade,$(GRADES),\
 	  DESIGN=$(call layout_module,$(layout)) SETTINGS=$(layout) RESULTS=$(abspath $(BUILD)/$(layout)/pnr) \
 	  FLOW_DIR=$(abspath $(FLOW_DIR)) SDC_DIR=$(abspath constraints/$(call layout_module,$(layout))) GRADE=$(grade) \
 	  PNR_THREADS=$(PNR_THREADS) LANE_PNR=$(abspath $(LANE_PNR)) PNR_HOOKS=$(abspath $(PNR_HOOKS)) \

@@ -15,13 +15,20 @@ if {![llength $source]} {
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
   set line [format "reset paths %s %-12s" $::env(GRADE) $scene]
   foreach {kind delay} {setup max hold min} {
-    set paths [find_timing_paths -from $source -path_delay $delay -scenes $scene -group_path_count 1 \
-      -endpoint_path_count 1]
-    if {![llength $paths]} {
-      puts "FAIL reset paths: no $kind path from the synchronizer in $scene"
+    # The register port's ready synchronizer takes the core reset across
+    # clocks under the crossings' bound, so it is left out here.
+    set path {}
+    foreach candidate [find_timing_paths -from $source -path_delay $delay -scenes $scene \
+        -group_path_count 20 -endpoint_path_count 1] {
+      if {![string match u_regs.u_ready_sync.* [get_full_name [$candidate pin]]]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq {}} {
+      puts "FAIL reset paths: no $kind path from the synchronizer to a core register in $scene"
       exit 1
     }
-    set path [lindex $paths 0]
     append line [format " %s %7.1f ps to %-40s" $kind [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
   }
   puts $line
