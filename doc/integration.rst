@@ -13,26 +13,25 @@ ports, registers and their timing in cycles are in the Browallia-TIC
 interface note, and the structure behind them in the Browallia-TIC
 specification.
 
-The base's views describe release 1.6, whose lane and base top are
-release 1.5's layouts, rebuilt byte for byte. Both levels are built from the RTL, in
-which every SRAM's chip enable is gated with NOT ``scan_en`` (ECO 1) and
-``CTRL.cal_hold`` holds calibration rounds out of a capture (ECO 2), and
-both carry groups of spare cells for fixes in metal (see ECO resources).
-One layout serves both speed grades of the converter (see Speed grades).
-Each level keeps the outline, pins and pin order of release 1.4, which are
-those of release 1.2 (the lane's of release 1.1) and which its sign-off
-holds frozen.
+The views describe release 1.7. Its lane and both tops are laid out from
+the RTL, in which every SRAM's chip enable is gated with NOT ``scan_en``
+(ECO 1), ``CTRL.cal_hold`` holds calibration rounds out of a capture (ECO
+2) and the core reset asserts at a clock edge, and all carry groups of
+spare cells for fixes in metal (see ECO resources). One layout serves both
+speed grades of the converter (see Speed grades). Each level keeps the
+outline, pins and pin order of release 1.4, which are those of release 1.2
+(the lane's of release 1.1) and which its sign-off holds frozen; the
+derivative keeps the base's ports and pin order.
 
-The figures come from sign-off 11, the release build of release 1.6
+The figures come from sign-off 12, the release build of release 1.7
 (``make signoff`` on a clean checkout, with the commits named in the
-README), and from the project's own checks on that same build. Sign-off 11
+README), and from the project's own checks on that same build. Sign-off 12
 signs off the lane and each product's top at both grades: ``tic_lane``,
 ``tic_top`` and ``tic_top_wide`` at the standard grade and
 ``tic_lane_1050``, ``tic_top_1050`` and ``tic_top_wide_1050`` at the fast
-grade. Its base figures equal sign-off 10's, where the notes below still
-name that run. The project's checks that depend on the clock periods ran at both
-grades. A figure that names no grade holds at both. The few statements
-about earlier releases name their own runs.
+grade. Where a paragraph below still gives an earlier run's figures, it
+names that run. The project's checks that depend on the clock periods ran at
+both grades. A figure that names no grade holds at both.
 
 Speed grades
 ------------
@@ -70,12 +69,13 @@ uncertainties are the same at both grades.
 
 The block is signed off at these two sets of periods only. At the fast
 grade the slow corner leaves +30.3 ps of setup slack in the lane (``clk_sel``
-into the first flop of its mux's side B, a bound of one ``clk_a`` cycle) and
-+35.3 ps in the top (``adc_valid`` into ``u_in.word[86]``, against the
-450 ps input budget, which does not shrink with the period). The clock muxes
-narrow a phase of ``clk_a`` by 14.3 ps at the slow corner at both grades
-(see Bring-up and mode switch), so the 450 ps pulse limit would be reached
-at a ``clk_a`` period of 928.6 ps. No run has timed the block at a period
+into the first flop of its mux's side B, a bound of one ``clk_a`` cycle),
++12.3 ps in the base top (lane 1's capture data into the write data of
+``u_cap.u_cap3``) and +21.4 ps in the derivative (lane 2's capture data into
+the half-pair register). The base's clock muxes narrow a phase of
+``clk_a`` by 8.4 ps at the slow corner at both grades (see Bring-up and mode
+switch), so the 450 ps pulse limit would be reached at a ``clk_a`` period of
+916.8 ps, and setup in the base top at about 940 ps. No run has timed the block at a period
 shorter than 952 ps.
 
 Against release 1.4, an integrator sees this change:
@@ -348,18 +348,14 @@ footprint (``OR3x1_ASAP7_75t_L``), which narrows the clock's phases less at
 the fast grade. The feeds from the ``clk_a`` and ``clk_b`` ports to the nine
 muxes are built from inverters only.
 
-In the project's flat timing check of sign-off 10 at the slow corner (late
-arrivals, with the 5% derate), the clock reaches the flops of the top and the
-lanes 398.0 to 447.5 ps after its port in mode A and 369.6 to 415.0 ps in
-mode B. The latest is in both modes a register of the input stage in the
-west spine (``u_in.word_previous[89]``). The earliest is a register of a
-lane's correction in mode A (``u_lane5/u_corr.gain_high[9]``) and a register
-of the calibration engine in the north band in mode B (``u_cal.field[1]``).
-The muxes' own flops lie between 404.3 and 439.1 ps in mode A and between
-403.5 and 407.5 ps in mode B. Taking the worse of the slow and the fast
-corner, the skew within a lane is 15.6 ps in both modes, and between the
-top's and the lanes' flops 49.5 ps (mode A) and 49.7 ps (mode B). The check
-gives the same clock figures at both grades.
+In the project's flat timing check of sign-off 12 at the slow corner (late
+arrivals, with the 5% derate), the clock reaches the flops of the base top
+and its lanes 364.2 to 433.3 ps after its port in mode A and 380.1 to 443.3
+ps in mode B. The latest is in both modes the output register
+(``u_out.cor_data[91]``), and the earliest in mode A is side A's first flop
+of the top's mux. The skew within a lane is 9.7 ps in both modes, and
+between the top's and the lanes' flops 47.7 ps (mode A) and 61.9 ps (mode
+B). The check gives the same clock figures at both grades.
 
 Resets
 ------
@@ -407,13 +403,14 @@ Each mux switches within 2.5 cycles of the old clock and 3 of the new one.
 No mux output may carry a pulse under 450 ps, at the slow and the fast
 corner, in both directions, at both grades. The project's own goal at the
 slow corner is 470 ps at the standard grade and 460 ps at the fast grade.
-The timed mode-switch check on the routed netlists of sign-off 10, with SDF,
-found no pulse under 450 ps at any mux output in 14 scenarios at each corner
-and each grade. The narrowest pulse at the slow corner is 485.7 ps at the
-standard grade and 461.7 ps at the fast grade, both a low phase at the muxes
-of lanes 6 and 7 and each above its grade's goal. At the fast corner it is
-493.5 and 469.5 ps, at the muxes of lanes 2 and 3. The narrowest pulse at
-each mux is a low phase in every case:
+The timed mode-switch check on the routed netlists of sign-off 12, with SDF,
+found no pulse under 450 ps at any mux output of the base in 14 scenarios
+at each corner and each grade. The narrowest pulse at the slow corner is
+486.8 ps at the standard grade and 462.8 ps at the fast grade, a low phase
+at lane 0's mux, each above its grade's goal. At the fast corner it is 494.1
+and 470.1 ps, at the top's mux. The table gives sign-off 10's figures at
+each mux of release 1.5's layout; the narrowest pulse at each mux was a low
+phase in every case:
 
 .. list-table:: Narrowest pulse at each mux output over 14 scenarios (ps)
    :header-rows: 1

@@ -53,3 +53,11 @@ signoff_11_top,tic_top,sign-off (release 1.6; standard grade; release 1.5's layo
 signoff_11_top_1050,tic_top_1050,sign-off (release 1.6; fast grade; same layout),35.3,157.1,0,15.7,0,0,2622.9,65.7,signoff_11_release_1_6.rst
 signoff_11_wide,tic_top_wide,sign-off (release 1.6; derivative; standard grade),75.3,145.8,0,12.4,0,0,2643.7,64.8,signoff_11_release_1_6.rst
 signoff_11_wide_1050,tic_top_wide_1050,sign-off (release 1.6; derivative; fast grade; same layout),27.3,145.8,0,12.4,0,0,2643.7,64.8,signoff_11_release_1_6.rst
+signoff_12_wide_eco_full_repair,tic_top_wide,ECO stage (build of d1bd1b1; full design-rule repair; failed at extraction),-36.1,127.6,-477.7,31.2,23358,13637,,,signoff_12_release_1_7.rst
+signoff_12_wide_eco_targeted,tic_top_wide,ECO stage (same database; one buffer on the failing net; scratch run),20.1,131.1,0,31.2,,0,2901.9,64.9,signoff_12_release_1_7.rst
+signoff_12_lane,tic_lane,sign-off (release 1.7; standard grade),78.3,83.7,0,15.0,0,0,1395.2,52.9,signoff_12_release_1_7.rst
+signoff_12_lane_1050,tic_lane_1050,sign-off (release 1.7; fast grade; same layout),30.3,35.7,0,15.0,0,0,1395.2,52.9,signoff_12_release_1_7.rst
+signoff_12_top,tic_top,sign-off (release 1.7; standard grade),60.3,159.0,0,13.7,0,0,2619.4,65.7,signoff_12_release_1_7.rst
+signoff_12_top_1050,tic_top_1050,sign-off (release 1.7; fast grade; same layout),12.3,143.2,0,13.7,0,0,2619.4,65.7,signoff_12_release_1_7.rst
+signoff_12_wide,tic_top_wide,sign-off (release 1.7; derivative; standard grade),69.4,135.4,0,14.1,0,0,2739.1,64.9,signoff_12_release_1_7.rst
+signoff_12_wide_1050,tic_top_wide_1050,sign-off (release 1.7; derivative; fast grade; same layout),21.4,135.4,0,14.1,0,0,2739.1,64.9,signoff_12_release_1_7.rst

@@ -32,7 +32,7 @@ capture memories).
 <img src="doc/images/tic_top.png" alt="tic_top floorplan" width="300"> <img src="doc/images/tic_top_wide.png" alt="tic_top_wide floorplan" width="300">
 
 Floorplans of the base `tic_top` (left) and the derivative (right) at
-release 1.6, drawn from the final DEFs of sign-off 11's layouts by `make
+release 1.7, drawn from the final DEFs of sign-off 12's layouts by `make
 pictures`. Both stack the eight lanes `u_lane0` to `u_lane7` north to south
 and mark the 24 spare groups and the pin groups on each edge (`adc_*` west,
 `cor_*` east on M6 over the SRAMs, `cfg_*` north, `scan_*` south). The base
@@ -57,6 +57,7 @@ registers and every collision), the design review and the integration notes.
 | 1.4 | b2e91cb | ECO 2 on release 1.3's routed top: `CTRL[2]` `cal_hold` holds calibration rounds during a capture, and `ID` reads 0x71C0_0002; made with 14 spare cells of four north-band groups, with no cell added, removed, moved or resized, so only metal and via masks change (M2 to M7, V1 to V6); the lane is release 1.3's | sign-off 09 (build of 657e102) |
 | 1.5 | 9fcdf8e | one layout signed off at the standard grade (`clk_a` 1,000 ps, `clk_b` 1,250 ps) and the fast grade (952 and 1,190 ps); both levels rebuilt from the RTL, which now holds ECO 2, with `cal_hold` an ordinary flop on a scan chain; built and repaired against the fast grade, with no SLVT cell; outline, pins and pin order of release 1.4 kept | sign-off 10 (build of b13abe7) |
 | 1.6 | 98c2cef | a derivative product, `tic_top_wide`, with two `fakeram7_256x256` capture SRAMs, its own capture unit, east-column floorplan and outline, and the same lane; both products signed off at both grades from one build; the base's layouts equal release 1.5's byte for byte | sign-off 11 (build of a34e499) |
+| 1.7 | in sign-off (see Status) | the core reset asserts at a clock edge: a third synchronizer stage without a clear in the top and every lane, in both products; the lane and both tops laid out again with their outlines, pins and pin order kept; the ECO stage mends a few design-rule misses with one buffer each; the interface note's reset timing and nine clarifications | sign-off 12 (build of cf2e3db) |
 
 Each release builds from its own commit with `make signoff`. Releases 1.2
 and earlier carry no spare cells. Release 1.2's configuration
@@ -65,16 +66,13 @@ stage and start check in `eco/`) live only in their own commits.
 
 ## Targets and results
 
-Figures are from sign-off 11, the release build of release 1.6: `make
+Figures are from sign-off 12, the release build of release 1.7: `make
 signoff SIGNOFF_FLAGS=--record THREADS=8 PNR_THREADS=8` on a clean checkout
-of a34e499, whose recorded figures make up the release commit, then `make
-release` and `make handoff` on the same build. All six configurations gave
-SIGNOFF PASS on their layout files and passed the release bars, and every
-project check passed on both tops, the clock-dependent ones at both
-grades. The base's final DEFs (lane and top) are byte-equal to those of
-release 1.5's build at the same thread count, so every base figure is
-release 1.5's. The record is `runs/signoff_11_release_1_6.rst`, and the
-choice of the derivative's floorplan is in `runs/top_11_wide_floorplans.rst`.
+of cf2e3db, whose recorded figures make up the release commit, with some
+record runs repeated on the same build (run record
+`runs/signoff_12_release_1_7.rst`). All six configurations gave SIGNOFF PASS
+on their layout files. The core reset change made new layouts of the lane
+and both tops; their outlines, pins and pin order are kept.
 
 Timing, SS unless named, with 5% OCV and 30 ps (func_a) or 38 ps (func_b,
 shift) of uncertainty; each cell gives the standard grade (1,000 / 1,250
@@ -82,15 +80,16 @@ ps) and then the fast grade (952 / 1,190 ps):
 
 | target | specification | lane | base top | derivative top |
 |---|---|---|---|---|
-| setup, func_a | slack >= 0 | +78.3 / +30.3 ps | +83.3 / +35.3 ps, flat +90.8 / +42.8 ps | +75.3 / +27.3 ps, flat +83.4 / +35.4 ps |
-| setup, func_b | slack >= 0 | +82.5 / +34.5 ps | +157.1 ps, flat +157.2 ps | +145.8 ps, flat +146.3 ps |
-| setup, shift | slack >= 0 | +81.9 / +33.9 ps | +157.1 ps | +145.8 ps |
-| hold, SS and FF, every mode (8 ps) | slack >= 0 | +13.7 ps (FF) | +15.7 ps, flat +14.4 ps (FF) | +12.4 ps, flat +14.7 ps (FF) |
-| clock skew within a lane | 80 ps | | 15.6 ps | 15.6 ps |
-| skew between top and lane flops | 100 ps | | func_a 49.5 ps, func_b 43.9 ps | func_a 37.7 ps, func_b 33.6 ps |
-| insertion delay, mode's clock port to any flop | 595 ps | | func_a 447.5 ps, func_b 415.0 ps | func_a 478.5 ps, func_b 479.4 ps |
-| mode switch under traffic: narrowest pulse at SS and FF | 450 ps; our goal at SS 470 ps (standard), 460 ps (fast) | | 485.7 / 461.7 ps SS, 493.5 / 469.5 ps FF | 485.6 / 461.6 ps SS, 493.1 / 469.1 ps FF |
-| `scan_en` to each SRAM chip enable, shift, budget 0 to 2,000 ps | a timed path to each, slack >= 0 | | 6 enables, setup +6,459.3 ps (SS), hold +373.4 ps (FF) | 4 enables, setup +6,936.6 ps (SS), hold +264.1 ps (FF) |
+| setup, func_a | slack >= 0 | +78.3 / +30.3 ps | +60.3 / +12.3 ps, flat +69.8 / +21.8 ps | +69.4 / +21.4 ps, flat +74.8 ps (standard) |
+| setup, func_b | slack >= 0 | +83.7 / +35.7 ps | +159.0 / +143.2 ps, flat +159.2 ps | +135.4 ps, flat +135.6 ps (standard) |
+| setup, shift | slack >= 0 | +81.5 / +33.5 ps | +159.0 ps | +135.4 ps |
+| hold, SS and FF, every mode (8 ps) | slack >= 0 | +15.0 ps (FF) | +13.7 ps, flat +5.4 ps (FF, `adc_data[95]` input) | +14.1 ps, flat +14.9 ps (FF, standard) |
+| clock skew within a lane | 80 ps | | 9.7 ps | 9.7 ps (standard) |
+| skew between top and lane flops | 100 ps | | func_a 47.7 ps, func_b 61.9 ps | func_a 42.0 ps, func_b 56.7 ps (standard) |
+| insertion delay, mode's clock port to any flop | 595 ps | | func_a 433.3 ps, func_b 443.3 ps | func_a 517.3 ps, func_b 508.5 ps (standard) |
+| mode switch under traffic: narrowest pulse at SS and FF | 450 ps; our goal at SS 470 ps (standard), 460 ps (fast) | | 486.8 / 462.8 ps SS, 494.1 / 470.1 ps FF | not yet reported (see Status) |
+| `scan_en` to each SRAM chip enable, shift, budget 0 to 2,000 ps | a timed path to each, slack >= 0 | | 6 enables, setup +6,319.1 ps (SS), hold +477.5 ps (FF) | not yet reported (see Status) |
+| core reset from its synchronizer to the core registers, every mode (`make reset-paths`, the flow's timer) | an ordinary timed path, slack >= 0 | setup +130.0 / +82.0 ps, hold +27.7 ps (FF) | setup +137.4 / +89.4 ps, hold +49.3 ps (FF) | setup +163.5 / +115.5 ps, hold +38.3 ps (FF) |
 
 Every other target:
 
@@ -98,14 +97,14 @@ Every other target:
 |---|---|---|---|---|
 | latency, input port to output port | at most 17 cycles | | 14 cycles in both modes | 14 cycles in both modes |
 | throughput | 8 samples a cycle | | 8.0 | 8.0 |
-| SLVT share | at most 25% of cells | 0.0% | 0.0% | 0.0% |
-| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | 0.13% | 0.82% / 0.86% | 1.01% / 1.06% |
-| whole-block power at the workload (TT), standard / fast | | 4.36 / 4.53 mW | 91.95 / 96.09 mW | 86.32 / 90.20 mW |
+| SLVT share | at most 25% of cells | 0.0% | 0.0% | 8.4% |
+| static IR drop (lane 1%, top 2% of the 3%) | 3% per rail | 0.17% / 0.18% | 0.83% / 0.87% | 1.01% / 1.06% |
+| whole-block power at the workload (TT), standard / fast | | 4.45 / 4.63 mW | 92.88 / 97.07 mW | 87.27 / 91.19 mW |
 | die (goal) | lane 2,821 um2, top 52,000 um2 | 2,820.4 um2 | 50,438.1 um2 | 51,025.3 um2 |
 | interface kept | ports and pin order (and, in the base, pins and outline) of the frozen start | 0 changes | 0 changes against release 1.4 | 0 changes to ports and pin order against release 1.5 |
 | top channels | every gap between hard blocks at most 12 um | | 23 channels, 2.40 to 11.90 um | 17 channels, 2.16 to 11.88 um |
-| utilization | lane 52% | 50.3% placed, 53.0% after repair | 65.7% | 64.8% |
-| cells synthesized / placed | lane about 8,000, top about 12,000 planned | 7,800 / 9,046 | 11,314 / 20,282 | 11,771 / 20,231 |
+| utilization | lane 52% | 50.3% placed, 52.9% after repair | 65.7% | 64.9% |
+| cells synthesized / placed | lane about 8,000, top about 12,000 planned | 7,747 / 8,975 | 11,272 / 20,061 | 11,543 / 21,314 |
 | spare groups | complete, tied, open, inside their logic | 6 groups (60 cells) | 24 groups (240 cells) | 24 groups (240 cells) |
 | scan shift | every chain | 2 x 832 flops | 16 x 966 to 967 flops | 16 x 974 to 975 flops |
 | scan dump in test mode | resumes exactly | | with `cal_hold` set and a capture under way | with `cal_hold` set and half a pair held (word 318 at pointer 319) |
@@ -115,89 +114,88 @@ Every other target:
 | mutants | 85% and 70% (control) | 100% and 95% | 100% and 95% | 100% and 100% |
 
 A slash separates the standard and the fast grade's figures; a single
-figure holds at both. Flat setup in func_b and shift is set by the path into
-side A's first flop of a clock mux, which runs on `clk_a` in every mode.
-SRAM power, and the timing of every path into or out of an SRAM, rests on
-the kit's typical-only abstract models, so those figures are estimates. The
-sign-off power counts the SRAMs with their Liberty figures (base 16.9 /
-17.7 mW for six, derivative 11.3 / 11.8 mW for four) plus the
-specification's allowance (36.0 / 37.8 mW in both products, the wide SRAM's
-16 / 16.8 mW being two 256x128s' together), and each lane with its own
-grade's lane run (4.359 and 4.531 mW). The derivative's power is lower by
-the Liberty figures of the two SRAMs that it does not have; its own cells
-draw about what the base's do (4.2 mW). Its IR drop peaks at the upper wide
-SRAM, which draws its 16 mW (16.8 mW) through one macro grid.
+figure holds at both. The base top's worst register path at SS is lane 1's
+capture data into the write data of `u_cap.u_cap3` (+12.3 ps at the fast
+grade), and the derivative's is lane 2's capture data into the half-pair
+register. Flat setup in func_b and shift is set by the path into side A's
+first flop of a clock mux, which runs on `clk_a` in every mode. SRAM power,
+and the timing of every path into or out of an SRAM, rests on the kit's
+typical-only abstract models, so those figures are estimates. The sign-off
+power counts the SRAMs with their Liberty figures plus the specification's
+allowance (36.0 / 37.8 mW in both products) and each lane with its own
+grade's lane run (4.451 and 4.627 mW).
 
-The fast grade's margin is release 1.5's for the base and the lane: setup
-would let `clk_a` go to about 922 ps, but the clock muxes' duty-cycle
-distortion limits it to 928.6 ps for the 450 ps bar and 948.6 ps for our
-460 ps goal. The derivative's worst top path is the same input bound as the
-base's (`adc_valid` to `u_in.word[74]`, +27.3 ps), its worst flat register
-path the capture word from lane 4 into the half-pair register (+35.4 ps),
-and its muxes have the same distortion (narrowest phase 466.4 ps against
-466.1 ps in the duty-cycle report at the fast grade), so its margin is the
-base's within a few ps.
+The fast grade's margin is smaller than release 1.6's: the base top's worst
+path at the fast grade is +12.3 ps (+35.3 ps in release 1.6), which would
+let `clk_a` go to about 940 ps, and the derivative's is +21.4 ps (+27.3
+ps). The base's clock muxes narrow a phase of `clk_a` by 8.4 ps at SS
+(narrowest phase 467.6 ps of 476 at the fast grade in the duty-cycle
+report), so the 450 ps bar would be reached at a period of 916.8 ps and our
+460 ps goal at 936.8 ps, just before setup.
 
 ## Status
 
-Release 1.6 is commit 98c2cef, signed off on `tic_lane`, `tic_lane_1050`,
-`tic_top`, `tic_top_1050`, `tic_top_wide` and `tic_top_wide_1050` with
-nothing open (`signoff/pending` is empty). Release 1.5 is commit 9fcdf8e,
-release 1.4 commit b2e91cb, release 1.3 commit 81ff16c, release 1.2 commit
-ab0be3b, release 1.1 commit 23218fc and release 1.0 commit a84ff20.
+Release 1.7 is in sign-off on the build of cf2e3db (sign-off 12). At this
+commit all six configurations have given SIGNOFF PASS in their record runs,
+and the release bars have passed on `tic_lane`, `tic_lane_1050` and
+`tic_top_1050`; the release runs of `tic_top`, `tic_top_wide` and
+`tic_top_wide_1050`, and the derivative's clock-dependent checks at the
+fast grade (flat timing, timed mode switch, `scan_en` timing, duty cycle),
+were still running, and the hand-off has not been written.
+`signoff/pending` is empty. Release 1.6 is commit 98c2cef, release 1.5
+commit 9fcdf8e, release 1.4 commit b2e91cb, release 1.3 commit 81ff16c,
+release 1.2 commit ab0be3b, release 1.1 commit 23218fc and release 1.0
+commit a84ff20.
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-* The derivative `tic_top_wide`: its own capture unit and SRAM wrapper in
-  `rtl_wide/`, a model of `fakeram7_256x256`, design descriptions generated
-  from the base's, two configurations on the locked limits, and the locked
-  bench passing unchanged with the base's coverage and mutant bars.
-* The derivative's floorplan: the east column and the north band were built
-  to global route on the same netlist and compared; the east column is
-  routed (33 gcells over the derated capacity against 958, worst path -20.7
-  ps against -88.2 ps at global route, and no register stage on the pair).
-* One SDC text for both products: the SRAM derate takes the loaded SRAM
-  cells by a pattern (W1).
-* The readback as a capture ends meets no write still under way (W2), and
-  the half pair that a reset or a restart drops (W3) is stated in the
-  interface note. A unit test of the capture unit shows both, and kills the
-  one capture-unit mutant that the locked bench leaves (at mutant seed 3).
-* Every project check of the base top runs on the derivative, the scan dump
-  with `cal_hold` set and half a pair held.
-* The base's final DEFs are byte-equal to release 1.5's at 8 threads, after
-  the flow was made to build two products.
-* CI adds the derivative's function checks, synthesis, equivalence and early
-  sign-off.
-* The top's lower coverage at the fast grade is traced: one register-file
-  branch (an access refused because the core went into reset before it was
-  done) that a random reset scenario of the bench reaches at one grade and
-  not at the other, since the bench draws its stimulus and its scenarios
-  from one generator.
+* The core reset asserts at a clock edge (issue 35). `tic_rst_sync` has a
+  third stage without a clear, whose output is the core reset of the top and
+  of every lane, so every register, output and SRAM control of a level takes
+  it at the same edge and its net is an ordinary timed path (`make
+  reset-paths`). The register port keeps its at-once synchronizer; the run
+  record says why no port state outlives it. `tests/test_core_reset.py`
+  fails on the old synchronizer and passes on the new one. The interface
+  note and the specification give the reset in core edges.
+* The interface note's nine points of issue 37: the round's parameter
+  reads, the marker in port terms, `est_data`'s timing, the word that a
+  reset can add to a cut capture, `BLOCK`'s clipping, `COEF`'s signs,
+  `CAP_CTRL.done`, the capture's cycle field (n - r + 10) and the port's
+  view of a core reset's fall (4 `cfg_clk` cycles).
+* CI runs the sign-off command's coverage check (issue 36).
+* The ECO stage mends a few design-rule misses with one buffer each instead
+  of a full repair, which on the derivative's routed top had overflowed the
+  incremental route.
 
 Open or noted:
 
 * The bench's `resets` run fails at other seeds than the one that sign-off
-  runs (7 of 32 seed and grade pairs in a probe outside sign-off): a port
-  monitor's bookkeeping when `cfg_rst_n` falls just after an acknowledge,
-  and a `PORT_STATUS` read that sees the core as ready one `cfg_clk` edge
-  after a core reset, for which the interface note gives no latency. The
-  bench is locked; `tb/README.rst` lists both.
+  runs (the same 7 of 32 seed and grade pairs before and after the core
+  reset change, in a probe outside sign-off): a port monitor's bookkeeping
+  when `cfg_rst_n` falls just after an acknowledge, and a `PORT_STATUS` read
+  answered two `cfg_clk` edges after `rst_n` falls that still sees the core
+  as ready, where the interface note now allows four cycles. Both are the
+  bench's expectations; the bench is locked, and `tb/README.rst` lists
+  them.
 * The derivative's east channel is its busiest routing region (vertical use
   72% mean, 114% at the 95th percentile at global route). It routes clean.
 * The flow's settings of the two products repeat the lane column's and the
-  pin plan's lines, and the candidate figures repeat the final stage's IR
-  drop setup; the duplicates tool lists them. They were not refactored
-  during the release, since that would change the base's layout inputs.
+  pin plan's lines, the candidate figures repeat the final stage's IR drop
+  setup, the ECO stage's search for failing nets repeats the global-route
+  stage's, and the register port's synchronizer repeats the core
+  synchronizer's first two stages; the duplicates tool lists them. None was
+  refactored during a release, since that changes the layout inputs or the
+  RTL's instance names.
 * The frozen check reads release 1.5's top without the base's four capture
   SRAMs, which the derivative does not load; ports and pin order are kept,
   and the SRAMs hold no port.
-* The lane's utilization after the tree and repair is 53.0%, over the 52%
+* The lane's utilization after the tree and repair is 52.9%, over the 52%
   that it is planned at (50.3% placed). The floorplan check judges the
   placed figure.
 * The timed mode-switch test of the lane mux's `a2` mutant at SS
-  (`tests/test_checks.py`) still fails on the lane: the mutant's dead time is
-  2,009 to 2,027 ps at the standard grade's phases, where the test expects
-  under 1,200 ps. It stays as a listed miss; the FF case catches the mutant.
+  (`tests/test_checks.py`) failed on release 1.6's lane: the mutant's dead
+  time was 2,009 to 2,027 ps at the standard grade's phases, where the test
+  expects under 1,200 ps. It was not run on release 1.7's lane. It stays as a listed miss; the FF case catches the mutant.
   CI skips both, since they need a routed build.
 * The bench's `cal_hold` run does not make a `LOAD` or store access between
   the two starts, never saw a round under way at the first start, and
@@ -214,6 +212,12 @@ Open or noted:
   capture and a write-back, from a four-state start without cell delays.
 * The base top's global route exceeds the derated capacity in rows of the
   east channel at the SRAM and lane edges. It routes clean.
+* The integration notes' detailed tables (IR drop by rail, the pulse at each
+  mux, leakage by threshold voltage, scan chain lengths) still give sign-off
+  10's figures of release 1.5's layout and name that run; their text and
+  the clock and margin paragraphs give sign-off 12's.
+* The derivative uses SLVT cells (8.4%, from its timing repair), where
+  release 1.6's used none. The limit is 25%.
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`.
 * The router's timer misses slew on long resistive nets. Only sign-off shows
   such a miss.
@@ -234,20 +238,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants) on the fast configurations `tic_lane_1050`, `tic_top_1050` and
-`tic_top_wide_1050`, checks that the derived design descriptions are
-current, runs the model's and the project checks' own tests (the unit test
-of the derivative's capture unit among them), the lane's flow through
-placement and the spare stage with the floorplan and scan check and an
-equivalence proof of the placed netlist, both tops' synthesis and
-equivalence, and the early sign-off of the three fast configurations. The
-standard configurations read the same RTL, bench and layout, and differ
-only in their periods. `.ci/run` on a clean checkout of 25fa8c4 with an
-empty HOME passed in 12.1 minutes on this machine (252 tests passed, 13
-skipped), with two release runs beside it; the later commits change only
-run records and this README. Some tests of the timed
-mode-switch, scan dump and scan enable checks need a routed build; CI skips
-them and says so.
+mutants and coverage) on the fast configurations `tic_lane_1050`,
+`tic_top_1050` and `tic_top_wide_1050`, the three side by side, checks that
+the derived design descriptions are current, runs the model's and the
+project checks' own tests (the unit tests of the derivative's capture unit
+and of the core reset among them), the lane's flow through placement and
+the spare stage with the floorplan and scan check and an equivalence proof
+of the placed netlist, both tops' synthesis and equivalence, and the early
+sign-off of the three fast configurations. The standard configurations read
+the same RTL, bench and layout, and differ only in their periods. `.ci/run` on a clean checkout of
+9b5b2db with an empty HOME passed in 31.4 minutes (260 tests passed, 13
+skipped), over the 20-minute aim. It ran beside four sign-off runs and the
+project's checks, which slowed its bench runs about fivefold (535 to 656 s,
+against about 100 s alone); a trial on an idle machine is still to be
+made, and until then the miss stands.
+Some tests of the timed mode-switch, scan dump and scan enable checks need a
+routed build; CI skips them and says so.
 
     make signoff
 
@@ -264,7 +270,9 @@ checks-grade-wide CHECK_GRADE=standard` run one grade for one product).
 release` then runs the release bars on the six configurations, and `make
 handoff` writes the views for chip integration to `build/handoff`, one
 folder a product, with each grade's SDCs, the spare lists and a manifest.
-`make compare-release-1-5 RELEASE_1_5_BUILD=folder` compares the base's
+`make reset-paths` reports the core reset's worst slack from each layout's
+synchronizer in every mode and corner at both grades. `make
+compare-release-1-5 RELEASE_1_5_BUILD=folder` compares the base's
 final DEFs with a build of release 1.5. `make leakage` counts each layout's
 cells and leakage by threshold voltage, and `make failing-endpoints
 ENDPOINT_RUN=build/signoff/CONFIG` lists the setup endpoints of a base
