@@ -8,7 +8,7 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 set dir $platform/lib/NLDM
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_liberty $dir/asap7sc7p5t_AO_${vt}VT_${letter}_nldm_211120.lib.gz
   read_liberty $dir/asap7sc7p5t_INVBUF_${vt}VT_${letter}_nldm_220122.lib.gz
   read_liberty $dir/asap7sc7p5t_OA_${vt}VT_${letter}_nldm_211120.lib.gz
