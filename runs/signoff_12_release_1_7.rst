@@ -186,6 +186,14 @@ Other figures:
      - 100%, 95%
      - 100%, 95%
      - 100%, 100%
+   * - cells by threshold voltage (RVT, LVT, SLVT)
+     - 6,140, 2,835, 0
+     - 14,294, 5,767, 0
+     - 16,708, 2,808, 1,798
+   * - leakage of the level's own cells at TT (``make leakage``)
+     - 3.3 uW
+     - 9.6 uW
+     - 25.8 uW (19.5 uW in SLVT; 8.6 uW in release 1.6)
 
 Core reset paths (``make reset-paths``, the flow's extraction and timer on
 the routed layouts), worst slack from ``u_rst_sync.rst_n_q``:
@@ -210,7 +218,12 @@ Checks
 ------
 
 ``make checks-release`` ran on the build after the record runs, beside
-the release runs. Every check that has ended passed.
+the release runs, and every check passed on both tops at both grades after
+one fix. The derivative's timed mode switch at the standard grade failed all
+28 runs with ``annotation incomplete: 1798 cells of the top without
+delays``: its SDF writer read only the RVT and LVT Liberty, and this layout
+has 1,798 SLVT cells. With the SLVT Liberty read as well (8560332) the
+derivative's clock-dependent checks ran again at both grades and passed.
 
 * Lane and base top, once: floorplan (the lane at 50.3% placed; the top's
   23 channels 2.40 to 11.90 um), SLVT 0.0% at both levels, scan shift (2
@@ -232,25 +245,47 @@ the release runs. Every check that has ended passed.
   scan shift (16 chains of 974 to 975 flops), four-state, latency 14, the
   scan dump with half a pair held (word 318 at pointer 319) and spares (24
   groups: east_column 16, west_spine 3, east_channel 5).
-* Derivative, at the standard grade: flat timing (setup func_a +74.8 ps,
+* Derivative, at each grade: flat timing (setup func_a +74.8 / +26.8 ps,
   func_b and shift +135.6 ps, hold +14.9 ps at FF; insertion 517.3 and
-  508.5 ps; skew 9.7 ps within a lane, 42.0 and 56.7 ps top to lane). Its
-  timed mode switch, ``scan_en`` timing and duty-cycle report, and every
-  check at the fast grade, were still running at this commit.
+  508.5 ps; skew 9.7 ps within a lane, 42.0 and 56.7 ps top to lane), the
+  timed mode switch (narrowest pulse 483.7 / 459.7 ps at SS, 494.7 / 470.7
+  ps at FF), the ``scan_en`` timing to its four SRAM enables (setup
+  +6,936.1 ps at SS, hold +252.7 ps at FF) and its failure with the constant
+  on the leaves, and the duty-cycle report (narrowest ``clk_a`` phase 488.4
+  / 464.4 ps).
+
+The derivative's 459.7 ps at SS at the fast grade is 0.3 ps under our own
+goal of 460 ps (release 1.6: 461.6 ps); the check reports the goal without
+failing, and the specification's 450 ps is met. Its insertion delay grew
+from 478.5 to 517.3 ps, now at the half-pair register (``u_cap.even_word``),
+and was not traced further.
 
 Release bars
 ------------
 
 ::
 
-   SIGNOFF PASS tic_lane_1050: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS tic_lane: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tic_lane_1050: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tic_top: 32 passed; not applicable: antenna, rebuilt
    SIGNOFF PASS tic_top_1050: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS tic_top_wide: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS tic_top_wide_1050: 32 passed; not applicable: antenna, rebuilt
 
 Each ran as ``signoff run signoff/CONFIG.toml --release -j 4`` (``-j 3`` for
-the lane) once its record run had ended. The release runs of ``tic_top``,
-``tic_top_wide`` and ``tic_top_wide_1050`` were still running at this
-commit, and the hand-off had not been written.
+the lane and ``tic_top_wide``) once its record run had ended, with the lock
+compared in every one. They took 63 to 109 minutes each, side by side with
+the other runs and the project's checks.
+
+``make handoff`` then wrote ``tic_lane/``, ``tic_top/`` and
+``tic_top_wide/`` with both grades' SDCs for every mode, each read back at
+the slow and the fast corner with no warning (36 read-backs), the spare
+lists and a manifest that names the six record runs::
+
+   tic_top: sign-off run build/signoff/tic_top, verdict PASS, judged this GDS (build/tic_top/pnr/6_final.gds)
+   tic_top_wide_1050: sign-off run build/signoff/tic_top_wide_1050, verdict PASS, judged this GDS (build/tic_top_wide/pnr/6_final.gds)
+
+It took 19.5 minutes.
 
 What was not checked
 --------------------

@@ -80,15 +80,15 @@ ps) and then the fast grade (952 / 1,190 ps):
 
 | target | specification | lane | base top | derivative top |
 |---|---|---|---|---|
-| setup, func_a | slack >= 0 | +78.3 / +30.3 ps | +60.3 / +12.3 ps, flat +69.8 / +21.8 ps | +69.4 / +21.4 ps, flat +74.8 ps (standard) |
-| setup, func_b | slack >= 0 | +83.7 / +35.7 ps | +159.0 / +143.2 ps, flat +159.2 ps | +135.4 ps, flat +135.6 ps (standard) |
+| setup, func_a | slack >= 0 | +78.3 / +30.3 ps | +60.3 / +12.3 ps, flat +69.8 / +21.8 ps | +69.4 / +21.4 ps, flat +74.8 / +26.8 ps |
+| setup, func_b | slack >= 0 | +83.7 / +35.7 ps | +159.0 / +143.2 ps, flat +159.2 ps | +135.4 ps, flat +135.6 ps |
 | setup, shift | slack >= 0 | +81.5 / +33.5 ps | +159.0 ps | +135.4 ps |
-| hold, SS and FF, every mode (8 ps) | slack >= 0 | +15.0 ps (FF) | +13.7 ps, flat +5.4 ps (FF, `adc_data[95]` input) | +14.1 ps, flat +14.9 ps (FF, standard) |
-| clock skew within a lane | 80 ps | | 9.7 ps | 9.7 ps (standard) |
-| skew between top and lane flops | 100 ps | | func_a 47.7 ps, func_b 61.9 ps | func_a 42.0 ps, func_b 56.7 ps (standard) |
-| insertion delay, mode's clock port to any flop | 595 ps | | func_a 433.3 ps, func_b 443.3 ps | func_a 517.3 ps, func_b 508.5 ps (standard) |
-| mode switch under traffic: narrowest pulse at SS and FF | 450 ps; our goal at SS 470 ps (standard), 460 ps (fast) | | 486.8 / 462.8 ps SS, 494.1 / 470.1 ps FF | not yet reported (see Status) |
-| `scan_en` to each SRAM chip enable, shift, budget 0 to 2,000 ps | a timed path to each, slack >= 0 | | 6 enables, setup +6,319.1 ps (SS), hold +477.5 ps (FF) | not yet reported (see Status) |
+| hold, SS and FF, every mode (8 ps) | slack >= 0 | +15.0 ps (FF) | +13.7 ps, flat +5.4 ps (FF, `adc_data[95]` input) | +14.1 ps, flat +14.9 ps (FF) |
+| clock skew within a lane | 80 ps | | 9.7 ps | 9.7 ps |
+| skew between top and lane flops | 100 ps | | func_a 47.7 ps, func_b 61.9 ps | func_a 42.0 ps, func_b 56.7 ps |
+| insertion delay, mode's clock port to any flop | 595 ps | | func_a 433.3 ps, func_b 443.3 ps | func_a 517.3 ps, func_b 508.5 ps |
+| mode switch under traffic: narrowest pulse at SS and FF | 450 ps; our goal at SS 470 ps (standard), 460 ps (fast) | | 486.8 / 462.8 ps SS, 494.1 / 470.1 ps FF | 483.7 / 459.7 ps SS (our fast-grade goal missed by 0.3 ps), 494.7 / 470.7 ps FF |
+| `scan_en` to each SRAM chip enable, shift, budget 0 to 2,000 ps | a timed path to each, slack >= 0 | | 6 enables, setup +6,319.1 ps (SS), hold +477.5 ps (FF) | 4 enables, setup +6,936.1 ps (SS), hold +252.7 ps (FF) |
 | core reset from its synchronizer to the core registers, every mode (`make reset-paths`, the flow's timer) | an ordinary timed path, slack >= 0 | setup +130.0 / +82.0 ps, hold +27.7 ps (FF) | setup +137.4 / +89.4 ps, hold +49.3 ps (FF) | setup +163.5 / +115.5 ps, hold +38.3 ps (FF) |
 
 Every other target:
@@ -135,17 +135,14 @@ report), so the 450 ps bar would be reached at a period of 916.8 ps and our
 
 ## Status
 
-Release 1.7 is in sign-off on the build of cf2e3db (sign-off 12). At this
-commit all six configurations have given SIGNOFF PASS in their record runs,
-and the release bars have passed on `tic_lane`, `tic_lane_1050` and
-`tic_top_1050`; the release runs of `tic_top`, `tic_top_wide` and
-`tic_top_wide_1050`, and the derivative's clock-dependent checks at the
-fast grade (flat timing, timed mode switch, `scan_en` timing, duty cycle),
-were still running, and the hand-off has not been written.
-`signoff/pending` is empty. Release 1.6 is commit 98c2cef, release 1.5
-commit 9fcdf8e, release 1.4 commit b2e91cb, release 1.3 commit 81ff16c,
-release 1.2 commit ab0be3b, release 1.1 commit 23218fc and release 1.0
-commit a84ff20.
+Release 1.7 is commit RELCOMMIT, signed off on `tic_lane`, `tic_lane_1050`,
+`tic_top`, `tic_top_1050`, `tic_top_wide` and `tic_top_wide_1050` with
+nothing open (`signoff/pending` is empty): SIGNOFF PASS in every record run
+and under the release bars, every project check passed on both tops at
+both grades, and the hand-off written, all on the build of cf2e3db
+(sign-off 12). Release 1.6 is commit 98c2cef, release 1.5 commit 9fcdf8e,
+release 1.4 commit b2e91cb, release 1.3 commit 81ff16c, release 1.2 commit
+ab0be3b, release 1.1 commit 23218fc and release 1.0 commit a84ff20.
 
 Closed in release 1.7:
 
@@ -218,6 +215,10 @@ Open or noted:
   the clock and margin paragraphs give sign-off 12's.
 * The derivative uses SLVT cells (8.4%, from its timing repair), where
   release 1.6's used none. The limit is 25%.
+* The derivative's narrowest mode-switch pulse at SS at the fast grade is
+  459.7 ps, 0.3 ps under our own goal of 460 ps (release 1.6: 461.6 ps).
+  The specification's 450 ps is met. The duty-cycle report gives its
+  narrowest `clk_a` phase as 464.4 ps at the fast grade (base 467.6 ps).
 * Mutant survivors that the ports cannot show are listed in `tb/README.rst`.
 * The router's timer misses slew on long resistive nets. Only sign-off shows
   such a miss.
@@ -247,11 +248,11 @@ the spare stage with the floorplan and scan check and an equivalence proof
 of the placed netlist, both tops' synthesis and equivalence, and the early
 sign-off of the three fast configurations. The standard configurations read
 the same RTL, bench and layout, and differ only in their periods. `.ci/run` on a clean checkout of
-9b5b2db with an empty HOME passed in 31.4 minutes (260 tests passed, 13
-skipped), over the 20-minute aim. It ran beside four sign-off runs and the
-project's checks, which slowed its bench runs about fivefold (535 to 656 s,
-against about 100 s alone); a trial on an idle machine is still to be
-made, and until then the miss stands.
+8560332 with an empty HOME passed in 19.8 minutes on this machine (260
+tests passed, 13 skipped), with the project's clock-dependent checks of
+the derivative running beside it for most of that time; the later commits
+change only run records and this README. An earlier trial on 9b5b2db took
+31.4 minutes beside four sign-off runs.
 Some tests of the timed mode-switch, scan dump and scan enable checks need a
 routed build; CI skips them and says so.
 
