@@ -57,7 +57,7 @@ registers and every collision), the design review and the integration notes.
 | 1.4 | b2e91cb | ECO 2 on release 1.3's routed top: `CTRL[2]` `cal_hold` holds calibration rounds during a capture, and `ID` reads 0x71C0_0002; made with 14 spare cells of four north-band groups, with no cell added, removed, moved or resized, so only metal and via masks change (M2 to M7, V1 to V6); the lane is release 1.3's | sign-off 09 (build of 657e102) |
 | 1.5 | 9fcdf8e | one layout signed off at the standard grade (`clk_a` 1,000 ps, `clk_b` 1,250 ps) and the fast grade (952 and 1,190 ps); both levels rebuilt from the RTL, which now holds ECO 2, with `cal_hold` an ordinary flop on a scan chain; built and repaired against the fast grade, with no SLVT cell; outline, pins and pin order of release 1.4 kept | sign-off 10 (build of b13abe7) |
 | 1.6 | 98c2cef | a derivative product, `tic_top_wide`, with two `fakeram7_256x256` capture SRAMs, its own capture unit, east-column floorplan and outline, and the same lane; both products signed off at both grades from one build; the base's layouts equal release 1.5's byte for byte | sign-off 11 (build of a34e499) |
-| 1.7 | in sign-off (see Status) | the core reset asserts at a clock edge: a third synchronizer stage without a clear in the top and every lane, in both products; the lane and both tops laid out again with their outlines, pins and pin order kept; the ECO stage mends a few design-rule misses with one buffer each; the interface note's reset timing and nine clarifications | sign-off 12 (build of cf2e3db) |
+| 1.7 | 901a317 | the core reset asserts at a clock edge: a third synchronizer stage without a clear in the top and every lane, in both products; the lane and both tops laid out again with their outlines, pins and pin order kept; the ECO stage mends a few design-rule misses with one buffer each; the interface note's reset timing and nine clarifications | sign-off 12 (build of cf2e3db) |
 
 Each release builds from its own commit with `make signoff`. Releases 1.2
 and earlier carry no spare cells. Release 1.2's configuration
@@ -135,7 +135,7 @@ report), so the 450 ps bar would be reached at a period of 916.8 ps and our
 
 ## Status
 
-Release 1.7 is commit RELCOMMIT, signed off on `tic_lane`, `tic_lane_1050`,
+Release 1.7 is commit 901a317, signed off on `tic_lane`, `tic_lane_1050`,
 `tic_top`, `tic_top_1050`, `tic_top_wide` and `tic_top_wide_1050` with
 nothing open (`signoff/pending` is empty): SIGNOFF PASS in every record run
 and under the release bars, every project check passed on both tops at
@@ -166,6 +166,15 @@ Closed in release 1.7:
 
 Open or noted:
 
+* The build is of cf2e3db; the derivative's clock-dependent checks ran
+  with the mode-switch SDF script of 8560332, which reads the SLVT Liberty
+  that its new layout needs. The lanes' record runs read the lock as N/A,
+  since no lock lay beside the clean checkout when they started; their
+  release runs compared it and passed.
+* The base top's margin at the fast grade fell to +12.3 ps (release 1.6:
+  +35.3 ps); its worst path is now a lane's capture data into a capture
+  SRAM's write data. Why the new placement gives it less slack was not
+  traced.
 * The bench's `resets` run fails at other seeds than the one that sign-off
   runs (the same 7 of 32 seed and grade pairs before and after the core
   reset change, in a probe outside sign-off): a port monitor's bookkeeping
